@@ -1,0 +1,530 @@
+Lahore-SCE interface
+====================
+
+Lahore-SCE is seen from outside through four interfaces: the load port, which
+the DMA uses to fill the stores, the output port, which carries one row of
+INT8 results per occupied voxel, the AXI4-Lite register port with its
+interrupt, and the test port. This document gives everything that a
+testbench needs to drive the block and to predict each output. The numbers
+in it are the ones that verification uses.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 937.5 ps
+   * - ``reg_phase``
+     - in
+     - 1
+     - clk
+     - Register clock phase from the fabric's clock controller
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register reset (AXI ARESETn), active low
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1
+     - clk
+     - Load handshake
+   * - ``load_data``
+     - in
+     - 128
+     - clk
+     - Load beat
+   * - ``load_dest``
+     - in
+     - 2
+     - clk
+     - Destination store of the beat
+   * - ``load_last``
+     - in
+     - 1
+     - clk
+     - Last beat of an image
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - clk
+     - Output handshake
+   * - ``out_data``
+     - out
+     - 128
+     - clk
+     - Output row, channel c in byte c
+   * - ``out_last``
+     - out
+     - 1
+     - clk
+     - Last row of a tile
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``
+     - in, out, in
+     -
+     - reg_clk
+     - Write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - reg_clk
+     - Write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - reg_clk
+     - Write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[7:0]``
+     - in, out, in
+     -
+     - reg_clk
+     - Read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - reg_clk
+     - Read data channel
+   * - ``irq``
+     - out
+     - 1
+     - reg_clk
+     - Interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation, 1 for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - clk
+     - Scan chains
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. Before scan
+insertion ``scan_out`` is driven low.
+
+Every valid/ready pair follows the usual rule: a transfer takes place at a
+rising edge of its clock at which both are 1, valid must not fall before its
+transfer, and the data is held steady while valid is 1.
+
+Clocks
+------
+
+The register clock ``reg_clk`` is ``clk`` divided by two inside the block.
+Its phase comes from ``reg_phase``. The fabric must drive ``reg_phase`` from
+a core-clock register so that it is 1 in exactly those core cycles in which
+the fabric's own register clock is high. The block registers ``reg_phase``
+once in a port flop and once more in the divider, so its ``reg_clk`` rises
+at the same core edges as the fabric's register clock.
+
+Example: the fabric's register clock rises at core edges 0, 2, 4 and so on.
+``reg_phase`` is 1 between edges 0 and 1, 2 and 3, and so on. The port flop
+holds 1 between edges 1 and 2, the divider holds 1 between edges 2 and 3,
+and ``reg_clk`` rises at edge 2.
+
+The AXI4-Lite port and ``irq`` are timed to ``reg_clk``. In ``test_mode``
+the divider is bypassed and the register file runs on ``clk``.
+
+Resets
+------
+
+Both resets are asynchronous to assert and are released through a
+synchronizer of two stages on their own clock. Every ready and valid output
+of a port falls in the same cycle in which its reset pin falls, so no
+transfer completes from the assertion on. After the pin rises, the port
+stays idle for two edges of its clock and then accepts transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves
+   * - ``rst_n``
+     - 4 core cycles
+     - the running tile, every open image and its position, the start request,
+       the output port, the counters NODES, VOXELS, HITS and CYCLES
+     - the registers, the store contents
+   * - ``reg_rst_n``
+     - 4 register cycles (8 core cycles), with ``reg_phase`` toggling
+     - every register to its reset value, the AXI4-Lite port, ``irq``
+     - the running tile, the loader, the stores
+
+A minimum length counts the synchronizer's two stages, the clock gates,
+whose enables are forced while their domain is in reset, and the pipelines
+behind them. A shorter pulse is not supported.
+
+A core reset alone aborts a running tile at once. ``out_valid`` falls and no
+further row is sent, so the tile's last row may never appear. STATUS.DONE is
+not set for an aborted tile. Images are loaded again after a core reset.
+
+A register reset alone returns every register to its reset value. A running
+tile continues, and rows requantized from then on use the reset values of
+BIAS, SCALE and LAYER. Its completion sets STATUS.DONE once the register
+reset has been released.
+
+Load port
+---------
+
+Each beat is written to the store that ``load_dest`` names. Each store keeps
+its own beat position, which starts at 0 after a core reset and after a beat
+with ``load_last`` for that store. Images for different stores may therefore
+be interleaved beat by beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load_dest
+     - Store
+     - Beat n holds
+     - Capacity
+   * - 0
+     - occupancy
+     - node bytes 16n to 16n+15, node 16n+j in bits 8j+7:8j
+     - 64 beats (1,024 nodes)
+   * - 1
+     - weights
+     - half n%2 of weight word n/2 (bits 127:0 first)
+     - 432 beats (216 words)
+   * - 2
+     - features
+     - feature row n, channel c in bits 8c+7:8c as signed INT8
+     - 512 beats
+   * - 3
+     - none
+     - discarded
+     -
+
+Beats past a store's capacity are accepted and discarded. ``load_ready`` is
+0 while a tile is running, from the cycle after a start is taken until the
+cycle after STATUS.DONE is set. An occupancy beat takes four core cycles in
+the loader, because each beat fills four store words. Weight and feature
+beats take one cycle.
+
+Occupancy image
+~~~~~~~~~~~~~~~
+
+A tile is a cube of 32 voxels a side, with coordinates x, y and z from 0 to
+31. It is stored as an octree of five levels in breadth-first order. Node 0
+is the root. Each node is a byte in which bit n, with n = 4z + 2y + x,
+marks its child octant n as occupied. At level L (root at level 0) the
+octant of a voxel at (x, y, z) is formed from bit 4-L of each coordinate.
+Children are numbered in breadth-first order after their parents, and the
+children of level-4 nodes are the voxels themselves. The image holds only
+the internal nodes, from node 0 to node NODES-1, followed by zero bytes to
+fill the last beat.
+
+Example: a tile with voxels at (0,0,0) and (1,0,0) has the root byte 0x01,
+then 0x01, 0x01, 0x01 for levels 1 to 3, and 0x03 at level 4. NODES is 5
+and the tile has two voxels.
+
+The loader forms the store word for nodes 4w to 4w+3 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - node bytes, node 4w+j in bits 8j+7:8j
+   * - 47:32
+     - one plus the number of set bits in words 0 to w-1
+   * - 53:48
+     - even parity of bytes 0 to 5 of the word, bit 48+b for byte b
+   * - 63:54
+     - zero
+
+The child of node i in octant n has the index count + popcount, where count
+is the word's field 47:32 and popcount counts the set bits of the word's
+bits 31:0 below bit 8(i%4)+n. A voxel's index is the child index at level 4
+minus NODES, and equals its rank in Morton order. The loader records NODES
+as one plus the position of the last nonzero byte of the image, or 1 for an
+image of zero bytes, and VOXELS as the total number of set bits minus NODES
+plus one. Both are read in the registers of the same names.
+
+Weights
+~~~~~~~
+
+Weight word a = 8k + 4h + g holds the weights of neighbor offset k for input
+channels 8h to 8h+7 and output channels 4g to 4g+3. The weight from input
+channel 8h+i to output channel 4g+o is the signed INT8 byte at bits
+8(8o+i)+7 : 8(8o+i).
+
+Neighbor offset k = 9(dz+1) + 3(dy+1) + (dx+1) for dx, dy and dz from -1 to
+1, so offset 13 is the voxel itself.
+
+Features
+~~~~~~~~
+
+Feature row v holds the 16 input channels of voxel v, the voxel of Morton
+rank v. Rows past VOXELS-1 are not read.
+
+Computation
+-----------
+
+Writing 1 to CTRL.START runs one tile on the stores as loaded. For every
+voxel v in Morton order the block computes, for each output channel o,
+
+.. code-block:: text
+
+   acc[o] = sum over offsets k with an occupied neighbor u = v + (dx, dy, dz)
+            of sum over i of W[k][o][i] * F[u][i]
+
+where neighbors outside the cube are unoccupied. The sum is exact in 32
+bits. It then requantizes each channel:
+
+.. code-block:: text
+
+   p = (acc[o] + BIAS[o]) * SCALE[o]          33-bit signed times 16-bit unsigned, exact
+   q = round(p / 2^SHIFT), ties to even       SHIFT from 0 to 63
+   q = max(q, 0) if RELU
+   out[o] = min(max(q, -128), 127)
+
+Rows leave in Morton order, one per voxel, on the output port. The row of
+voxel VOXELS-1 carries ``out_last``. After the last row has been accepted,
+STATUS.DONE is set. A tile with no voxels (a root byte of 0x00) sends no row
+and sets STATUS.DONE alone. No feature image is needed for it.
+
+``tile_cycles`` in the throughput figures counts core cycles from the AXI
+write that sets START to the acceptance of the row that carries
+``out_last``.
+
+Starting
+~~~~~~~~
+
+A start is taken by the core when the core is idle and out of reset. If an
+image is open on any store (at least one beat accepted since its last
+``load_last``), the start is held and STATUS.PENDING is 1 until every open
+image has received its ``load_last`` and its last write has reached the
+store. The tile then runs on the complete images.
+
+The write response to a CTRL write that sets START is given once the core
+has taken or refused the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core state at the CTRL write
+     - Response
+     - Outcome
+   * - idle, no image open
+     - OKAY
+     - tile starts
+   * - idle, image open
+     - OKAY
+     - start held, then tile starts
+   * - running, or a start already held
+     - SLVERR
+     - no effect
+   * - in reset at any time before the start is taken
+     - SLVERR
+     - no effect
+
+An OKAY always means that the tile will run to STATUS.DONE unless a core
+reset aborts it later.
+
+Parity errors
+~~~~~~~~~~~~~
+
+Every read of the occupancy store checks the parity bits 53:48. A
+neighbor lookup that reads a word with a parity mismatch ends as a miss, and
+STATUS.PERR is set. The tile completes otherwise normally.
+
+The walk that enumerates the tile's voxels reads the internal nodes in
+depth-first order, each once, when it first enters them. When it reads a
+node whose word has a parity mismatch, the walk stops. The rows of the
+voxels found before it are computed and sent, without ``out_last``, followed
+by one closing row of zeros with ``out_last``. Then STATUS.PERR and
+STATUS.DONE are set. The voxels found are those that come in Morton order
+before the first node with a bad word that the walk enters. Their neighbor
+lookups still see every word, and a lookup that reads the bad word ends as a
+miss. HITS counts the voxel itself as one of its occupied neighbors.
+
+Registers (LAYER.PERR_INJECT) can flip parity bit 48 of every occupancy word
+written while they are set, so that software and testbenches can exercise
+this path.
+
+Output port
+-----------
+
+``out_data`` byte c holds output channel c. The block holds a row with
+``out_valid`` until ``out_ready`` takes it. Back-pressure is unlimited.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
+``axi_araddr`` bits 1:0 are ignored. Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - CTRL
+     - 0 START
+     - W
+     - 0
+     - Write 1 to start a tile. Reads 0.
+   * - 0x04
+     - STATUS
+     - 0 BUSY
+     - R
+     - 0
+     - A tile is running or a start is held
+   * -
+     -
+     - 1 DONE
+     - W1C
+     - 0
+     - A tile has completed
+   * -
+     -
+     - 2 PERR
+     - W1C
+     - 0
+     - An occupancy read had a parity mismatch
+   * -
+     -
+     - 3 CORE_RESET
+     - R
+     -
+     - The core is in reset
+   * -
+     -
+     - 4 PENDING
+     - R
+     - 0
+     - A start is held for an open image
+   * - 0x08
+     - IRQ_ENABLE
+     - 1 DONE, 2 PERR
+     - RW
+     - 0
+     - ``irq`` is 1 while STATUS & IRQ_ENABLE is not 0
+   * - 0x0C
+     - LAYER
+     - 5:0 SHIFT
+     - RW
+     - 0
+     - Right shift after the scale
+   * -
+     -
+     - 8 RELU
+     - RW
+     - 0
+     - Clamp negative results to 0
+   * -
+     -
+     - 16 PERR_INJECT
+     - RW
+     - 0
+     - Flip parity bit 48 of occupancy words as written
+   * - 0x10
+     - HWCFG
+     - 3:0 COLUMNS
+     - R
+     - 4
+     - Output channels computed per cycle
+   * - 0x14
+     - NODES
+     - 10:0
+     - R
+     - 0
+     - Internal nodes of the loaded occupancy image
+   * - 0x18
+     - VOXELS
+     - 10:0
+     - R
+     - 0
+     - Voxels of the loaded occupancy image
+   * - 0x1C
+     - HITS
+     - 31:0
+     - R
+     - 0
+     - Occupied neighbors found in the last tile
+   * - 0x20
+     - CYCLES
+     - 31:0
+     - R
+     - 0
+     - Core cycles of the last tile, from start taken to the last row
+   * - 0x40 + 4c
+     - BIAS[c]
+     - 31:0
+     - RW
+     - 0
+     - Signed bias of output channel c, c = 0 to 15
+   * - 0x80 + 4j
+     - SCALE[2j], SCALE[2j+1]
+     - 15:0, 31:16
+     - RW
+     - 0x0001 each
+     - Unsigned scale of output channels 2j and 2j+1, j = 0 to 7
+
+Every write honours ``axi_wstrb`` byte by byte. CTRL.START is written only
+when strobe 0 is set.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - read of a defined address
+     - OKAY, with the value
+   * - write of a defined RW or W1C field
+     - OKAY
+   * - write to a read-only register (HWCFG, NODES, VOXELS, HITS, CYCLES)
+     - OKAY, no effect
+   * - write to LAYER, BIAS or SCALE while STATUS.BUSY is 1
+     - SLVERR, no effect
+   * - CTRL with START set
+     - as in Starting
+   * - CTRL with START clear
+     - OKAY, no effect
+   * - read or write of an undefined address
+     - SLVERR, read data 0
+
+The slave takes a write when both ``axi_awvalid`` and ``axi_wvalid`` are 1,
+raising ``axi_awready`` and ``axi_wready`` together, and holds one write
+response and one read response at a time. A read and a write taken at the
+same edge are ordered read first: the read returns the value from before the
+write. A read of STATUS taken at the edge at which a W1C write clears a bit
+likewise returns the bit still set.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is a registered output on ``reg_clk``. It rises in the register
+cycle after a STATUS bit and its enable are both 1, and falls in the
+register cycle after the write that clears the bit or the enable.
