@@ -217,8 +217,9 @@ be interleaved beat by beat.
      -
 
 Beats past a store's capacity are accepted and discarded. ``load_ready`` is
-0 while a tile is running, from the cycle after a start is taken until the
-cycle after STATUS.DONE is set. An occupancy beat takes four core cycles in
+0 while a tile is running, from the cycle after the tile begins until the
+cycle after STATUS.DONE is set. While a start is held for an open image the
+port stays open, so that the image can be completed. An occupancy beat takes four core cycles in
 the loader, because each beat fills four store words. Weight and feature
 beats take one cycle.
 
@@ -278,7 +279,10 @@ Features
 ~~~~~~~~
 
 Feature row v holds the 16 input channels of voxel v, the voxel of Morton
-rank v. Rows past VOXELS-1 are not read.
+rank v. Rows past VOXELS-1 are not read. A tile of the product holds at most 448
+voxels, but the block computes any tile whose rows fit the feature store, up
+to 512 voxels. An occupancy image of the full 1,024 nodes has at least 476
+voxels, so it is one of those larger tiles.
 
 Computation
 -----------

@@ -1,0 +1,174 @@
+Lahore-SCE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported only faults that
+they could show. Rows R1 to R8 are that review. Rows S1 to S5 come from a
+second reading of the fixed plan, and D1 records a design decision that
+refines R3. Every fix is now part of the plan (Lahore-SCE plan) or the
+interface specification (Lahore-SCE interface).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``load_ready`` is 1 mid-image and ``rst_n`` falls just after a core
+       edge. With a purely synchronous reset ``load_ready`` stays 1 to the
+       next edge, so the DMA retires a beat at the edge where the loader
+       resets and drops it. ``out_valid`` and the AXI response valids fail
+       the same way.
+     - high
+     - The internal reset asserts with the pin, and every ready and valid
+       output is ANDed with it inverted.
+     - ``+test=reset_core`` and ``+test=reset_reg``, each reset at several
+       phases of a transfer on every port
+   * - R2
+     - BIAS[3] is written, then ``reg_rst_n`` is held for the minimum length.
+       No write occurs, so the bias group's clock gate stays shut and BIAS[3]
+       keeps its value. A core reset mid-image likewise leaves the gated
+       loader's row pointer and child count, and the reload gets wrong
+       counts with clean parity.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the
+       minimum length counts the gated flops.
+     - ``+test=reset_reg`` reads every register after the reset,
+       ``+test=reset_core`` reloads and computes after a reset mid-image,
+       ``+test=reset_min``, the four-state reset simulation
+   * - R3
+     - ``rst_n`` is held alone and CTRL.START is written and answered OKAY,
+       but the start pulse falls inside the reset and is lost. No tile runs
+       and no interrupt comes. A pulse that straddles the release is taken,
+       so the outcome depends on a cycle that software cannot see.
+     - high
+     - A START write while the core is in reset gets SLVERR, and
+       STATUS.CORE_RESET shows the reset. Refined by D1.
+     - ``+test=reset_core`` writes CTRL in every cycle of a core reset and in
+       the first cycle after it
+   * - R4
+     - As a sink of the balanced ``clk`` tree the divider gets about 290 ps,
+       then 74 ps clock to output, 40 ps of mux and 100 to 200 ps of its own
+       tree, so ``reg_clk`` reaches 510 to 600 ps against 420, with up to
+       310 ps of skew across the crossing. In shift mode the register-file
+       flops then clock 76 to 125 ps early against the core flops.
+     - high
+     - The divider and test mux are clocked from the root buffer outside the
+       balanced tree, and the ``reg_clk`` tree is built from the mux output
+       (about 30 + 115 + 250 ps). Register-file flops form their own chain
+       segments.
+     - the insertion-delay script on the routed design, sign-off hold at FF
+       in both modes, the scan shift simulation
+   * - R5
+     - ``u_wgt2`` and ``u_wgt3`` at x 172 end at 205.25, past the 205 um core.
+       The spine between the weight macros holds about 3,860 um2 against the
+       3,160 um2 that the array and sequencer need, 82% at synthesis and
+       about 94% after scan and repair.
+     - high
+     - Features at x 36 and 54, ``u_wgt0`` and ``u_wgt1`` at x 83,
+       ``u_wgt2`` and ``u_wgt3`` at x 171.75, which gives the spine about
+       5,250 um2 (60% at synthesis).
+     - the CI floorplan check, and each region's utilization in the first
+       placement's run record
+   * - R6
+     - A tile with a root byte of 0x00 has no voxels and ends with no row,
+       so post-processing that frames tiles by ``out_last`` merges it into
+       the next tile. The DMA also cannot send an empty feature image,
+       because ``load_last`` needs a beat.
+     - medium
+     - An empty tile needs no feature image, sends no row and ends through
+       STATUS.DONE and ``irq`` alone. The integration notes tell software to
+       count tiles by DONE.
+     - ``+test=corners`` with tiles of 0 and 1 voxel, ``+test=workload`` with
+       448
+   * - R7
+     - If the sequencer waits for a voxel's hit list to be complete, plane
+       and shell tiles run at 1.04 to 1.11 of the array bound, over the 1.06
+       goal, and the 18-cycle issue-to-array latency cannot hold.
+     - medium
+     - The sequencer takes hits while the lanes still fill the list, and the
+       lists swap once the voxel's 26 lookups are done and its list is empty.
+     - the ``tile_rate`` goal of ``+test=workload``, and the RTL assertion on
+       the 18-cycle latency
+   * - R8
+     - Taking the load port's 470 ps output delay from an ideal clock,
+       ``load_ready`` would need its flop at 261 to 335 ps of insertion,
+       below the 350 ps ceiling.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers,
+       because the neighbours share the clock at a matching insertion. Only
+       the flop's distance from that mean counts. The clock network keeps its
+       flavour through Vt recovery.
+     - sign-off's port budget and port skew checks in every mode and corner
+   * - S1
+     - The phase of ``reg_phase`` was not defined. Read as "the fabric's
+       register clock is high" and registered once, it makes ``reg_clk`` rise
+       at the core edges where the fabric's register clock falls, so every
+       AXI transfer is sampled a core cycle away from where its 845 ps budget
+       assumes.
+     - high
+     - ``reg_phase`` is 1 in exactly the core cycles in which the fabric's
+       register clock is high, and the block registers it twice, so both
+       clocks rise at the same edges. The interface specification states it
+       with an example.
+     - ``+test=axi``, whose testbench generates the master's register clock
+       independently from that definition
+   * - S2
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) was timed in neither
+       mode, because the functional constraints hold ``test_mode`` at 0 and
+       the shift constraints held ``scan_en`` at 1. The test mux moves the
+       ``reg_clk`` branch, so capture hold between the branches was
+       unchecked.
+     - high
+     - The shift-mode constraints hold only ``test_mode`` and leave
+       ``scan_en`` free, so shift and capture paths are both timed and
+       repaired at both corners.
+     - sign-off setup and hold in shift mode at SS and FF
+   * - S3
+     - CTRL.START is written while the DMA is still sending the feature
+       image. The outcome was not defined, and the tile could run on a
+       partly written store while the loader still writes it.
+     - high
+     - A start is held while an image is open, with STATUS.PENDING set, and
+       ``load_ready`` is 0 from the start of the tile until DONE.
+     - ``+test=start_overtake``
+   * - S4
+     - The walk reads a node whose word has a parity error. It cannot trust
+       the node's children, and stopping silently would leave the tile
+       without ``out_last``.
+     - medium
+     - The walk stops. The rows of the voxels found so far are sent, then a
+       closing row of zeros with ``out_last``, then STATUS.PERR and
+       STATUS.DONE are set.
+     - ``+test=parity``
+   * - S5
+     - The divider is clocked from the root buffer at about 30 ps, far from
+       the mean ``clk`` arrival, so as the port register of ``reg_phase`` it
+       breaks the rule that port flops sit within 5% of the period (47 ps)
+       of the mean.
+     - high
+     - A port flop in the balanced tree captures ``reg_phase`` and feeds the
+       early divider. The phase definition of S1 already counts this flop.
+     - sign-off's port skew check
+   * - D1
+     - A START write answered OKAY before the core acts on it can still be
+       lost if a core reset begins in the cycles in between, which leaves
+       R3's race in a narrower window.
+     - decision
+     - The register side sees the core's reset only through a core-domain
+       flop, and the response to a START write is held until the core has
+       taken or refused the start. An OKAY therefore always means that the
+       tile runs, unless a later core reset aborts it.
+     - ``+test=reset_core``, ``+test=reset_min`` (resets in each cycle of a
+       transfer between clocks), ``+test=start_overtake``
+
+The review also checked and found sound the octree word format and index
+arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits
+with round-half-to-even, the weight and feature addressing at 2 and 4
+columns, the three-cycle descent loop at SS with the SRAM derate, the pin
+counts per edge, and the AXI and output port budgets.

@@ -1,0 +1,407 @@
+Lahore-SCE plan
+===============
+
+Lahore-SCE computes one submanifold sparse 3-D convolution layer over a lidar
+tile. For every occupied voxel it finds which of its 27 neighbours (itself
+included) are occupied, multiplies each occupied neighbour's 16 input channels
+by that offset's 16 x 16 weight matrix, sums the products exactly and
+requantizes the 16 sums into one row of INT8 outputs. The block is one flat
+ASAP7 hard macro, ``lahore_sce``, closed at 937.5 ps (1.067 GHz). What is seen
+at its ports and registers is defined in the interface specification
+(Lahore-SCE interface).
+
+Function
+--------
+
+A tile is a cube of 32 voxels a side with at most 448 occupied voxels. Its
+occupancy arrives as a breadth-first octree of five levels, at most 1,024 node
+bytes, and its features as one 16-channel INT8 row per voxel in Morton order.
+The weights hold 27 x 16 x 16 INT8 values, one 16 x 16 matrix per neighbour
+offset. The DMA fills the stores through the load port, software sets up the
+layer and writes CTRL.START, and the block sends one 128-bit row per voxel on
+the output port in Morton order. The exact arithmetic is given in the
+Computation section of the interface specification.
+
+Take a voxel with eight occupied neighbours. The block looks up all 26
+neighbour offsets in the octree, finds eight hits and adds the voxel itself,
+and then runs nine 16 x 16 matrix-vector products into the same 16
+accumulators. Only after the ninth does the requantizer turn the sums into
+the voxel's output row.
+
+Units and data flow
+-------------------
+
+.. code-block:: text
+
+   load_*  -> loader -> occupancy x2, features x2, weights x4
+   walker  -> issue -> lane 0 / lane 1 -> hit lists -> sequencer
+           -> feature row + weight word -> multiplier array (8 in x COLUMNS out)
+           -> accumulators -> requantizers -> output buffer -> out_*
+   axi_*  <-> register file (reg_clk) <-> run control (clk)
+
+==============================  ===========  =====================================================
+Module                          Rough cells  Function
+==============================  ===========  =====================================================
+``lahore_regs``                 6,000        AXI4-Lite slave and register file on ``reg_clk``
+``lahore_control``              600          run control on ``clk``: start handshake and held
+                                             start, busy, done and parity events, the HITS and
+                                             CYCLES counters
+``lahore_loader``               2,500        load port, store writes, child count and parity
+                                             generation, weight beat pairing
+``lahore_walker``               1,000        depth-first octree walk that yields each output voxel
+``lahore_issue``                2,500        neighbour coordinates, lane assignment, ping-pong
+                                             hit lists, voxel completion
+``lahore_lane`` (x2)            1,500 each   three-slot descent pipeline over its own occupancy
+                                             copy
+``lahore_sequencer``            1,500        the one sequencer for all multiplier lanes, feature
+                                             and weight addressing
+``lahore_array``                20,000       COLUMNS columns of 8 signed INT8 multipliers, adder
+                                             trees, two banks of 16 accumulators
+``lahore_requant`` (x COLUMNS)  2,000 each   bias add, scale multiply, rounding shift, ReLU,
+                                             INT8 saturation
+``lahore_outbuf``               800          row assembly, two-entry skid buffer, ``out_last``
+``lahore_clkgen``               100          ``reg_phase`` port flop, ``reg_clk`` divider, test
+                                             clock mux, reset synchronizers
+wrappers                                     ``lahore_sram_occ``, ``lahore_sram_feat``,
+                                             ``lahore_sram_wgt``, ``lahore_clock_gate``,
+                                             ``lahore_clock_mux``, ``lahore_sync``,
+                                             ``lahore_reset_sync``
+==============================  ===========  =====================================================
+
+The rough figures add up to 46,000 cells at COLUMNS = 4. We plan with 48,000
+before scan and repair until the first synthesis gives the real count.
+COLUMNS is the sizing parameter. It is 4 in the plan and may drop to 2 (3 does
+not divide the 16 output channels). It is fixed once the first synthesis has
+counted cells.
+
+The walker enumerates the occupied voxels in Morton order. For each one the
+issue unit sends its 26 neighbour lookups to the two lanes (neighbours outside
+the cube are misses without a read) and adds the self entry. The hits pass to
+the sequencer as a stream of (offset, voxel index) pairs closed by one end
+token per output voxel. A walk stopped by a parity error sends a closing token
+that asks for a row of zeros. One sequencer drives every multiplier lane, as
+in Baranov, "Design of high-performance digital signal processing systems",
+chapter 1. For each hit it reads the neighbour's feature row once, then steps
+through the 16/COLUMNS output groups and the two input halves, reading one
+weight word per cycle. After a voxel's last hit the accumulator banks swap,
+and the requantizers drain the full bank into one output row while the array
+fills the other.
+
+Pipeline and numerics
+---------------------
+
+Each word is the narrowest that stays bit-exact, following Plotnikov,
+"Automated design of digital filtering systems in FPGA and ASIC bases",
+chapter 2. The ranges follow from signed INT8 operands.
+
+=====================================  ===============================================  ===================
+Value                                  Range                                            Width
+=====================================  ===============================================  ===================
+product of two INT8                    -128 x 127 = -16,256 to -128 x -128 = 16,384     16 bits signed
+column sum of 8 products               -130,048 to 131,072 (2^17)                       19 bits signed
+accumulator, 27 x 16 = 432 products    -7,022,592 to 7,077,888, below 2^23 = 8,388,608  24 bits, 32 kept
+accumulator + BIAS                     two 32-bit signed values                         33 bits signed
+times SCALE (unsigned 16 bits)         magnitude below 2^32 x 2^16 = 2^48               49 bits signed
+=====================================  ===============================================  ===================
+
+The accumulators are 32 bits because the requirements name that width, even
+though 24 bits hold every sum. The scaled value p is shifted right by SHIFT
+(0 to 63) with round-half-to-even. Since every p is smaller than 2^48 in
+magnitude, any SHIFT of 49 or more gives 0, so the shifter spans 0 to 49 and
+larger values are clamped to 49. Rounding adds 2^(SHIFT-1) - 1 plus bit SHIFT
+of p before the arithmetic shift. For example, with SHIFT = 1 the value 5
+(2.5) rounds to 2, 7 (3.5) rounds to 4 and -5 rounds to -2. ReLU and the INT8
+saturation follow.
+
+The output group is the inner loop of the sequencer, so a given accumulator is
+written only every 16/COLUMNS cycles and the accumulate may be pipelined. Each
+requantizer drains 16/COLUMNS channels per voxel, which fits within the 32/COLUMNS
+cycles that even a voxel with only its self hit takes in the array.
+
+Descent pipeline
+~~~~~~~~~~~~~~~~
+
+A lane walks one lookup down five levels. Each level takes three cycles,
+fixed:
+
+=====  ===============================================  ==============================
+Cycle  Work                                             Budget at SS
+=====  ===============================================  ==============================
+1      occupancy SRAM read into a register              218 ps clock to output, 240 ps
+                                                        with the 10% derate
+2      masked popcount of the word's node bits below    a 31-bit popcount and a mux
+       the octant bit, and the bit test, into a
+       register
+3      add of the word's child count and the popcount,  55 ps of derated SRAM setup at
+       which is the SRAM's next address                 the end
+=====  ===============================================  ==============================
+
+A clear octant bit ends the lookup as a miss. Three lookups share the loop in
+its three slots, so a lane reads its SRAM every cycle. A full lookup takes
+5 x 3 = 15 cycles. The last child index minus NODES is the neighbour's voxel
+index, and writing it to the hit list and the sequencer taking it add three
+cycles, so a hit reaches the array within 18 cycles of issue when there is no
+contention. The front end carries an assertion of this bound. The walker uses
+lane 0's read slot when no lookup waits, and it wins when the next voxel is
+needed. It reads each internal node once per tile, so at most 1,024 of lane
+0's slots go to the walk. This loop is where the RVT floor of the Vt plan
+costs most.
+
+Memories
+--------
+
+========================  ===============  ============  ============  ========================================
+Instances                 Macro            Size (um)     Area (um2)    Contents
+========================  ===============  ============  ============  ========================================
+``u_occ0``, ``u_occ1``    fakeram_256x64   16.72 x 42.0  702.2 each    identical occupancy copies, one per lane
+``u_feat0``, ``u_feat1``  fakeram_256x128  16.72 x 84.0  1,404.5 each  feature rows, voxel index bit 8 selects
+``u_wgt0`` to ``u_wgt3``  fakeram7_64x256  33.25 x 46.8  1,556.1 each  weight words, address bits 7:6 select
+========================  ===============  ============  ============  ========================================
+
+The eight macros take 10,438 um2. The occupancy, weight and feature word
+formats are given in the interface specification (Occupancy image, Weights
+and Features). Each store holds its largest image with room to spare, since
+1,024 nodes fill 256 occupancy words, 27 x 8 = 216 weight words fit in
+4 x 64, and 448 voxels fit in 512 feature rows. All eight macros are single-port with registered read data and
+50 ps setup and hold. Their views are typical only, so they take a 10% derate,
+and every figure that rests on them is an estimate. Their pins sit on the left
+edge in M4. The fakeram model ORs a write into the array, so each wrapper
+simulates a plain write, and fakeram7_64x256 ships only a stub, so its wrapper
+carries its own behavioural model.
+
+Throughput and latency
+----------------------
+
+The array does 8 x COLUMNS products per cycle, and a neighbour needs
+16 x 16 = 256, so each occupied neighbour takes 8 cycles at COLUMNS = 4 and 16
+at COLUMNS = 2. A 448-voxel tile averaging nine occupied neighbours has 4,032
+of them and takes about 32,000 cycles (30 us). The workload run holds the
+engine to within 6% of that array bound:
+
+.. code-block:: text
+
+   tile_rate = tile_cycles * columns / (32 * tile_neighbors)  <=  1.06
+
+=======  ====================  ==============================  ==================
+COLUMNS  Cycles per neighbour  Array bound, 4,032 neighbours   Most cycles allowed
+=======  ====================  ==============================  ==================
+4        8                     32,256                          34,191
+2        16                    64,512                          68,382
+=======  ====================  ==============================  ==================
+
+The lanes only just keep pace. Two lanes read one node each per cycle, which
+is about 60 cycles of lookups for a voxel with nine hits against 72 cycles of
+array work, and voxels with few hits fall behind. Two ping-pong hit lists let
+the lanes work on voxel v+1 while the array computes voxel v. The sequencer
+takes hits from a list while the lanes are still filling it, and the lists
+swap once the voxel's 26 lookups are complete and its list is empty. Waiting
+for a complete list would leave the array idle for the lookup time of every
+sparse voxel. The design review (finding R7) puts that at 1.04 to 1.11 of the
+array bound on plane and shell tiles, over the goal, against 1.00 to 1.01
+when hits are taken as they arrive.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge. Its balanced tree reaches
+every flop, port flops included. The fabric's ``reg_phase`` is captured by a
+port flop in that tree, and the port flop feeds the divider, a single flop
+whose output is ``reg_clk``. The divider and the test clock mux behind it sit
+at the clock pin and are clocked from the root buffer, outside the balanced
+tree. The path from the port flop to the divider therefore sees a capture
+clock about 300 ps early, which this one-stage path absorbs easily. The
+generated clock ``reg_clk`` (divide by 2) is declared on the mux output, and
+its own tree is built from there to end near the ``clk`` sinks. How the phase
+of ``reg_phase`` is defined is in the interface specification (Clocks), and
+that definition counts both flops.
+
+============  ========  ===============  ================================================
+Clock         Period    Insertion at SS  Made of
+============  ========  ===============  ================================================
+``clk``       937.5 ps  at most 350 ps   balanced tree from the north pin
+``reg_clk``   1,875 ps  at most 420 ps   about 30 ps to the divider, 115 ps through divider
+                                         and mux, at most 250 ps of its own tree, so
+                                         about 395 ps
+``scan_clk``  10 ns                      the ``clk`` port in shift mode
+============  ========  ===============  ================================================
+
+Paths between ``reg_clk`` and ``clk`` are synchronous and timed without
+exceptions. A ``reg_clk`` pulse lasts two core cycles, so the core edge-detects
+commands from the register side, and core events are held as levels until the
+register side clears them.
+
+Port budgets count from the mean clock arrival at the registers, because the
+neighbouring blocks share the clock at a matching insertion. Every port flop
+must therefore sit within 5% of the period of that mean (47 ps for ``clk``,
+94 ps for ``reg_clk``). The setup uncertainty is 28 ps and the hold
+uncertainty 8 ps. The time left inside the block follows from the external
+delays:
+
+=====================================================  ============  ==============  ===========
+Ports                                                  Clock         External delay  Left inside
+=====================================================  ============  ==============  ===========
+``load_*``, ``reg_phase``, test ports (func)           ``clk``       470 ps          439.5 ps
+``out_*``                                              ``clk``       375 ps          534.5 ps
+``axi_*``, ``irq``                                     ``reg_clk``   845 ps          1,002 ps
+every port in shift                                    ``scan_clk``  4 ns (40%)      5,972 ps
+=====================================================  ============  ==============  ===========
+
+The block is hardened as one level, so a flat timing check across a
+hierarchy does not apply. Sign-off already times it flat.
+
+Resets
+------
+
+Each reset pin feeds a synchronizer of two flops on its own clock, and the
+pin clears both at once. The internal reset therefore asserts with the pin
+and is released two edges after the pin rises. These are the block's only
+flops with an asynchronous reset. Everything else uses the internal reset
+synchronously, because ASAP7 scan flops have no asynchronous reset. Every
+ready and valid output is ANDed with the inverted internal reset, so no
+transfer completes from the assertion on. Both reset pins are exempt from
+timing, and the constraints give the reason. A pin's assertion is
+asynchronous by definition, and its release reaches the logic only through
+the second stage, which is timed like any other flop.
+
+A core reset alone aborts the tile, clears the run control and the loader,
+and leaves the registers. The register side sees the core's reset only
+through a core-domain flop. It shows it in STATUS.CORE_RESET and refuses a
+start with SLVERR, and the response to a CTRL write that sets START is held
+until the core has taken or refused the start, so an OKAY always means that
+the tile runs. A register reset alone returns the registers to their reset
+values while a running tile finishes with those values. The full list of
+what each reset clears is in the interface specification (Resets).
+
+The minimum lengths are 4 core cycles for ``rst_n`` and 4 register cycles
+(8 core cycles, with ``reg_phase`` toggling) for ``reg_rst_n``. They count
+the edges of the reset's own clock while the pin is low:
+
+====  ========================================================================
+Edge  Needed for
+====  ========================================================================
+1     nothing that is counted. The pin clears the synchronizer's stages at
+      once, but the fall reaches the logic untimed, so this edge may clear
+      some flops and miss others
+2     every flop with a reset. Gated flops are cleared at the same edge,
+      because each clock gate's enable is ORed with the reset and was latched
+      open in the low phase before it
+3     the pipelines behind them. Registers without a reset of their own (SRAM
+      read data, operand and datapath stages, and in the register domain the
+      response and ``irq`` flops) take values under the cleared control
+4     the other domain. The flop that reports a core reset is set at edge 2,
+      and the register side samples it at its next edge, which is core edge
+      3 or 4, so a held start is refused. After a register reset the core
+      reads the cleared register values and command levels within the same
+      register cycle
+====  ========================================================================
+
+When the pin rises, the synchronizer's two stages keep the reset for two more
+edges, so the release is timed and reaches every flop at the same edge. Those
+two edges are not counted above. They leave margin for a pin that rises close
+to an edge, whose first stage may take the release one edge late.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight balanced chains of SDFH mux-D flops. Their QN output
+inverts the chain at every flop, and the chain definitions record the
+polarity. Chains are stitched by placement after global placement. The
+register-file flops form their own chain segments, so each chain crosses
+between the ``clk`` and ``reg_clk`` branches at most once, and that link gets
+its own hold repair. The first stage of a reset synchronizer ends no chain.
+
+In shift mode ``test_mode`` is 1. The test mux gives the register file
+``clk`` in place of the divider, clock gates pass through their test enable
+(``scan_en``), and the reset synchronizers are bypassed so that the pins
+control the reset directly. The shift-mode constraints hold only
+``test_mode`` and leave ``scan_en`` free. The shift paths (``scan_en`` = 1) and
+the capture paths (``scan_en`` = 0) are therefore both timed and repaired at
+both corners. This matters because the test mux moves the ``reg_clk`` branch.
+
+Clock gates sit behind ``lahore_clock_gate`` (ICG cells) on the accumulator
+banks, the operand registers, each lane, the requantizers, the loader, and the
+register file's bias and scale groups. Each gate's enable is ORed with its
+domain's reset.
+
+Floorplan
+---------
+
+At about 0.147 um2 per cell, a figure the first synthesis will replace, the
+48,000 cells take about 7,050 um2. With the 10,438 um2 of macros and 54%
+starting utilization the core needs (7,050 + 10,438) / 0.54 = 32,390 um2,
+which at 1.3:1 gives 205 x 158 um. This is the planned figure, to be
+confirmed by the first synthesis, and the coordinates below move with it.
+
+The data flow sets the order from west to east: load pins, occupancy and
+lanes, features, weights around the array spine, requantizers and output
+pins. The macros are kept off the north band, so the clock trunk reaches the
+register file, the lanes and the spine without passing a macro. The spine
+lies between the weight macros' halos, 51.5 x 102 um or about 5,250 um2. The
+array and sequencer (21,500 cells, about 3,160 um2) fill it to 60% at
+synthesis and about 70% after scan and repair. The other regions start
+between 20% and 40%.
+
+=========================  =============  ======================  ========================================
+Region                     x (um)         y (um)                  Contents and orientation
+=========================  =============  ======================  ========================================
+``u_occ0``                 0 to 16.72     110 to 152              flipped, pins east into the lane channel
+``u_occ1``                 0 to 16.72     6 to 48                 flipped, pins east into the lane channel
+loader                     0 to 16.72     50 to 108               load port flops at the west pins
+lane 0 and walker          16.72 to 36    110 to 152              beside ``u_occ0``
+issue and hit lists        16.72 to 36    50 to 108               between the lanes
+lane 1                     16.72 to 36    6 to 48                 beside ``u_occ1``
+``u_feat0``                36 to 52.72    40 to 124               pins west into the lane channel
+``u_feat1``                54 to 70.72    40 to 124               flipped, pins east, back to back with
+                                                                  ``u_feat0`` and 1.28 um from it, so
+                                                                  their halos overlap
+``u_wgt0``, ``u_wgt1``     83 to 116.25   4 to 50.8, 55 to 101.8  flipped, pins east into the spine
+array spine                118.25 to      0 to 102                weight mux, operand registers, columns,
+                           169.75                                 adder trees, accumulators, sequencer at
+                                                                  the north end
+``u_wgt2``, ``u_wgt3``     171.75 to 205  4 to 50.8, 55 to 101.8  pins west into the spine, backs on the
+                                                                  east edge
+requantizers and output    116.25 to 205  102 to 158              output buffer at the east pins
+register file and control  36 to 116      128 to 158              ``lahore_clkgen`` at the clock pin
+=========================  =============  ======================  ========================================
+
+Every macro has a 2 um halo and at least 10 um of channel in front of each
+pin edge. The lane channel is 19.3 um wide, the channel east of ``u_feat1``
+is 12.3 um, and the spine is 55.5 um between the weight macros' pin edges.
+
+=====  ===================================================  ====  =====================================
+Edge   Ports                                                Pins  Span
+=====  ===================================================  ====  =====================================
+north  ``clk`` (at x 102.5), ``reg_phase``, ``rst_n``,      103   x 36 to 116
+       ``reg_rst_n``, ``axi_*``, ``irq``
+west   ``load_*``                                           133   y 50 to 108, between the occupancy
+                                                                  macros
+east   ``out_*``                                            131   y 104 to 158, above ``u_wgt3``
+south  ``test_mode``, ``scan_en``, ``scan_in``,             18
+       ``scan_out``
+=====  ===================================================  ====  =====================================
+
+The west edge is the tightest at 58 um for 133 pins, a pitch of 0.44 um,
+which is nine M4 tracks per pin. Signals route on M1 to M7.
+
+Power grid
+----------
+
+The standard cells take their supply from M1 and M2 rails on every row. M5
+and M6 straps cross the core, and M5 continues over the macros to reach their
+M4 supply pins. M8 and M9 straps carry the supply in from above and are the
+block's supply pins. Static IR drop must stay within 3% per rail. The macros
+count with 5 mW per fakeram_256x64, 7 mW per fakeram_256x128 and 6 mW per
+fakeram7_64x256, 48 mW in all (about 69 mA at the nominal 0.7 V), and the
+standard cells with the activity of the workload run. The spine holds the
+array between two columns of weight macros and draws the most current per
+area, so its straps are checked first.
+
+Threshold voltages
+------------------
+
+Synthesis and timing closure use SLVT on at most 35% of the instances. After
+closure, the ``lahore_sce_vt`` ECO swaps flavours on the routed database
+until RVT reaches at least 30% of the instances with every timing target
+still met, and leakage is reported at TT and 25 C before and after on that
+database. The clock network keeps its flavour, because RVT clock buffers
+would add about 100 ps of insertion and break the budgets above.
