@@ -346,7 +346,11 @@ has taken or refused the start.
      - no effect
 
 An OKAY always means that the tile will run to STATUS.DONE unless a core
-reset aborts it later.
+reset aborts it later. The register file sees the core's reset through a
+core register, so it sees the core leave reset one core edge after the
+synchronizer releases it. A START taken at that edge is still answered
+SLVERR, and one taken at any later edge is answered as the core's state
+gives.
 
 Parity errors
 ~~~~~~~~~~~~~

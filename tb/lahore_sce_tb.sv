@@ -1425,7 +1425,8 @@ module lahore_sce_tb;
               end
             join
             fall_edge = edge_after(core_fall_time);
-            release_edge = edge_after(core_rise_time) + 1;
+            // the register file sees the core leave reset one core edge late
+            release_edge = edge_after(core_rise_time) + 2;
             core_step(60);
             read_status(status);
             $display("START taken at edge %0d of a core reset over edges %0d to %0d: response %0d, STATUS %h",
