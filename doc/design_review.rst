@@ -27,7 +27,7 @@ interface specification (Lahore-SCE interface).
      - high
      - The internal reset asserts with the pin, and every ready and valid
        output is ANDed with it inverted.
-     - ``+test=reset_core`` and ``+test=reset_reg``, each reset at several
+     - ``+test=core_reset`` and ``+test=reg_reset``, each reset at several
        phases of a transfer on every port
    * - R2
      - BIAS[3] is written, then ``reg_rst_n`` is held for the minimum length.
@@ -38,9 +38,9 @@ interface specification (Lahore-SCE interface).
      - high
      - Every clock gate's enable is ORed with its domain's reset, and the
        minimum length counts the gated flops.
-     - ``+test=reset_reg`` reads every register after the reset,
-       ``+test=reset_core`` reloads and computes after a reset mid-image,
-       ``+test=reset_min``, the four-state reset simulation
+     - ``+test=reg_reset`` reads every register after the reset,
+       ``+test=core_reset`` reloads and computes after a reset mid-image,
+       ``+test=min_reset``, the four-state reset simulation
    * - R3
      - ``rst_n`` is held alone and CTRL.START is written and answered OKAY,
        but the start pulse falls inside the reset and is lost. No tile runs
@@ -49,7 +49,7 @@ interface specification (Lahore-SCE interface).
      - high
      - A START write while the core is in reset gets SLVERR, and
        STATUS.CORE_RESET shows the reset. Refined by D1.
-     - ``+test=reset_core`` writes CTRL in every cycle of a core reset and in
+     - ``+test=core_reset`` writes CTRL in every cycle of a core reset and in
        the first cycle after it
    * - R4
      - As a sink of the balanced ``clk`` tree the divider gets about 290 ps,
@@ -136,7 +136,7 @@ interface specification (Lahore-SCE interface).
      - high
      - A start is held while an image is open, with STATUS.PENDING set, and
        ``load_ready`` is 0 from the start of the tile until DONE.
-     - ``+test=start_overtake``
+     - ``+test=pending``
    * - S4
      - The walk reads a node whose word has a parity error. It cannot trust
        the node's children, and stopping silently would leave the tile
@@ -164,8 +164,8 @@ interface specification (Lahore-SCE interface).
        flop, and the response to a START write is held until the core has
        taken or refused the start. An OKAY therefore always means that the
        tile runs, unless a later core reset aborts it.
-     - ``+test=reset_core``, ``+test=reset_min`` (resets in each cycle of a
-       transfer between clocks), ``+test=start_overtake``
+     - ``+test=core_reset``, ``+test=min_reset`` (resets in each cycle of a
+       transfer between clocks), ``+test=pending``
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits
