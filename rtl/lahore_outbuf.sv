@@ -86,9 +86,9 @@ module lahore_outbuf #(
   // row assembly, channel STEPS * group + fill_step from requantizer group
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      if (arrive & (fill == 1'(entry))) begin
-        for (int group = 0; group < COLUMNS; group++) begin
-          entry_data[entry][(STEPS*group + int'(fill_step))*8 +: 8] <= result_data[group*8 +: 8];
+      for (int channel = 0; channel < 16; channel++) begin
+        if (arrive & (fill == 1'(entry)) & (fill_step == STEP_BITS'(channel % STEPS))) begin
+          entry_data[entry][channel*8 +: 8] <= result_data[(channel / STEPS)*8 +: 8];
         end
       end
     end
