@@ -62,7 +62,7 @@
       "+test=core_reset +seed=3",
       "+test=reg_reset +seed=4",
       "+test=min_reset +seed=5",
-      "+test=axi",
+      "+test=axi +test_mode=1",
       "+test=pending +seed=6",
       "+test=repeat +seed=7"
     ]

@@ -116,7 +116,7 @@ interface specification (Lahore-SCE interface).
        register clock is high, and the block registers it twice, so both
        clocks rise at the same edges. The interface specification states it
        with an example.
-     - ``+test=axi``, whose testbench generates the master's register clock
+     - ``+test=axi +test_mode=1``, whose testbench generates the master's register clock
        independently from that definition
    * - S2
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) was timed in neither

@@ -536,3 +536,24 @@ Interrupt
 ``irq`` is a registered output on ``reg_clk``. It rises in the register
 cycle after a STATUS bit and its enable are both 1, and falls in the
 register cycle after the write that clears the bit or the enable.
+
+Test mode
+---------
+
+``test_mode`` is changed only while both resets are asserted. With
+``test_mode`` at 1 and ``scan_en`` at 0 the block computes as in functional
+operation, and its ports differ in three ways.
+
+The register file runs on ``clk`` whatever ``reg_phase`` does. The AXI4-Lite
+port and ``irq`` are then timed to ``clk``, and every register cycle in this
+document is one core cycle.
+
+The core still paces the start handshake and the STATUS bits by
+``reg_phase``, so ``reg_phase`` must be held at 0 from before a CTRL write
+that sets START until the tile's STATUS.DONE has been cleared. A start
+written while ``reg_phase`` toggles may never be answered.
+
+The reset synchronizers are bypassed, so each reset acts on its domain
+directly. A port is idle while its reset pin is low and at the first edge of
+its clock after the pin rises, and it accepts transfers from the second edge
+on. The minimum reset lengths still apply in core cycles.

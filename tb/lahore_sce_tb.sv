@@ -86,6 +86,7 @@ module lahore_sce_tb;
   int counter_registers = 4;
   int address_span = 256;
   int strobe_patterns = 16;
+  int edge_pairs = 8;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -93,7 +94,12 @@ module lahore_sce_tb;
   real period_ns = 0.9375;
   real drive_ns = 0.1875;
   logic reg_clock = 1'b0;
+  logic fabric_clock = 1'b0;
   bit clocks_running = 1'b0;
+
+  // test mode: the register clock follows clk, and reg_phase can be held at 0
+  bit test_clocking = 1'b0;
+  bit phase_held = 1'b0;
 
   // Edges are placed from absolute times so that rounding to the time
   // precision never accumulates into the period.
@@ -106,9 +112,11 @@ module lahore_sce_tb;
     forever begin
       #(k * period_ns - $realtime);
       clk = 1'b1;
-      reg_clock = k % 2 == 0;
+      fabric_clock = k % 2 == 0;
+      reg_clock = fabric_clock || test_clocking;
       #(k * period_ns + period_ns / 2.0 - $realtime);
       clk = 1'b0;
+      if (test_clocking) reg_clock = 1'b0;
       k++;
     end
   end
@@ -116,7 +124,7 @@ module lahore_sce_tb;
   // fabric phase register, high while the fabric's register clock is high
   always @(posedge clk) begin
     #(drive_ns);
-    reg_phase = reg_clock;
+    reg_phase = fabric_clock && !phase_held;
   end
 
   function automatic longint core_cycle();
@@ -124,7 +132,7 @@ module lahore_sce_tb;
   endfunction
 
   function automatic longint reg_cycle();
-    return core_cycle() / 2;
+    return test_clocking ? core_cycle() : core_cycle() / 2;
   endfunction
 
   // first core edge after time t, for times between edges
@@ -193,6 +201,8 @@ module lahore_sce_tb;
 
   logic [127:0] model_rows [0:511];
   int model_voxels = 0;
+  int model_nodes = 0;
+  int model_hits = 0;
   int voxel_x [0:511];
   int voxel_y [0:511];
   int voxel_z [0:511];
@@ -219,6 +229,8 @@ module lahore_sce_tb;
     logic [255:0] word;
     nodes = 1;
     for (int i = 0; i < 1024; i++) if (occ_byte(i) != 0) nodes = i + 1;
+    model_nodes = nodes;
+    model_hits = 0;
     foreach (voxel_at[i]) voxel_at[i] = -1;
     model_voxels = 0;
     node_level[0] = 0;
@@ -264,6 +276,7 @@ module lahore_sce_tb;
         if (x < 0 || x > 31 || y < 0 || y > 31 || z < 0 || z > 31) continue;
         u = voxel_at[32 * 32 * z + 32 * y + x];
         if (u < 0) continue;
+        model_hits++;
         for (int a = 8 * k; a < 8 * k + 8; a++) begin
           word = {weight_image[2 * a + 1], weight_image[2 * a]};
           for (int o = 0; o < channels / 4; o++)
@@ -310,6 +323,38 @@ module lahore_sce_tb;
       end
   endfunction
 
+  // Breadth-first occupancy image of the voxels marked in a map indexed by
+  // Morton code. Within a level, breadth-first order is Morton order.
+  bit [32767:0] voxel_map = '0;
+
+  function automatic int morton_code(int x, int y, int z);
+    int code;
+    code = 0;
+    for (int b = 0; b < 5; b++) code |= ((x >> b) & 1) << 3 * b | ((y >> b) & 1) << 3 * b + 1 | ((z >> b) & 1) << 3 * b + 2;
+    return code;
+  endfunction
+
+  function automatic int build_image();
+    bit [32767:0] present [0:5];
+    logic [7:0] value;
+    int node;
+    present[5] = voxel_map;
+    for (int depth = 4; depth >= 0; depth--) begin
+      present[depth] = '0;
+      for (int q = 0; q < 1 << 3 * (depth + 1); q++) if (present[depth + 1][q]) present[depth][q >> 3] = 1'b1;
+    end
+    foreach (occ_image[i]) occ_image[i] = '0;
+    node = 0;
+    for (int level = 0; level < 5; level++)
+      for (int p = 0; p < 1 << 3 * level; p++)
+        if (level == 0 || present[level][p]) begin
+          for (int n = 0; n < 8; n++) value[n] = present[level + 1][8 * p + n];
+          occ_image[node / 16][8 * (node % 16) +: 8] = value;
+          node++;
+        end
+    return node;
+  endfunction
+
   // ------------------------------------------------------------------
   // Core port monitor
 
@@ -329,6 +374,7 @@ module lahore_sce_tb;
   int reg_resets = 0;
   bit core_reset_fell = 1'b0;
   int core_edges_released = 99;
+  int idle_edges = 2;
   longint beats_taken = 0;
   longint discard_taken_cycle = -1;
   logic previous_out_valid = 1'b0;
@@ -383,7 +429,7 @@ module lahore_sce_tb;
       if ($isunknown({load_ready, out_valid, irq}) || (out_valid && $isunknown({out_data, out_last})))
         fail("unknown value on a core output");
       if (!rst_n && (load_ready || out_valid)) fail($sformatf("load_ready %0b out_valid %0b while rst_n is low", load_ready, out_valid));
-      if (rst_n && core_edges_released < 2 && (load_ready || out_valid))
+      if (rst_n && core_edges_released < idle_edges && (load_ready || out_valid))
         fail($sformatf("load_ready %0b out_valid %0b at edge %0d after the core reset release", load_ready, out_valid,
                        core_edges_released + 1));
       if (previous_out_valid && !previous_out_ready && rst_n && !core_reset_fell) begin
@@ -444,7 +490,7 @@ module lahore_sce_tb;
       if (!reg_rst_n && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
         fail("AXI ready or valid up while reg_rst_n is low");
       if (!reg_rst_n && reg_edges_in_reset >= 2 && irq) fail("irq is 1 during the register reset");
-      if (reg_rst_n && reg_edges_released < 2 && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
+      if (reg_rst_n && reg_edges_released < idle_edges && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
         fail($sformatf("AXI ready or valid up at edge %0d after the register reset release", reg_edges_released + 1));
       if (previous_bvalid && !previous_bready && reg_rst_n && !reg_reset_fell && (!axi_bvalid || axi_bresp !== previous_bresp))
         fail("write response dropped or changed before bready");
@@ -922,6 +968,7 @@ module lahore_sce_tb;
   localparam int WAIT_DONE = 8;
   localparam int FINISH_TILE = 9;
   localparam int MODEL_ROWS = 10;
+  localparam int EDGE_TILE = 11;
 
   bit step_claimed = 1'b0;
   bit step_go = 1'b0;
@@ -937,6 +984,7 @@ module lahore_sce_tb;
     logic [31:0] cycles;
     longint begin_cycle;
     int response;
+    int nodes;
     bit aborted;
     string folder;
     forever begin
@@ -1065,6 +1113,42 @@ module lahore_sce_tb;
           model_requantize(1'b1);
         end
 
+        // Voxel pairs along the edge at y = z = 31, split by a lone voxel so
+        // that pairs fall at both voxel parities. A voxel on that edge has no
+        // neighbour above offset 14, so its lookup of offset 5 is among the
+        // last issued, and the hit reaches a hit list that the sequencer has
+        // already emptied. Weights and registers stay those of the case read
+        // before, against which the bench model was checked.
+        EDGE_TILE: begin
+          voxel_map = '0;
+          for (int i = 0; i < edge_pairs; i++) begin
+            voxel_map[morton_code(4 * i, 31, 31)] = 1'b1;
+            voxel_map[morton_code(4 * i + 1, 31, 30)] = 1'b1;
+          end
+          voxel_map[morton_code(16, 28, 31)] = 1'b1;
+          nodes = build_image();
+          foreach (feature_image[i]) feature_image[i] = i <= 2 * edge_pairs ? random_beat() : '0;
+          model_accumulate();
+          model_requantize(1'b0);
+          if (model_nodes != nodes || model_voxels != 2 * edge_pairs + 1)
+            fatal($sformatf("edge tile decodes to %0d nodes and %0d voxels, built with %0d nodes", model_nodes, model_voxels, nodes));
+          case_name = "edge";
+          occ_beats = (nodes + 15) / 16;
+          feature_beats = model_voxels;
+          row_count = model_voxels;
+          inject_beat = -1;
+          for (int r = 0; r < row_count; r++) case_rows[r] = model_rows[r];
+          info[0] = occ_beats;
+          info[1] = feature_beats;
+          info[2] = row_count;
+          info[3] = model_nodes;
+          info[4] = model_voxels;
+          info[5] = model_hits;
+          info[6] = 0;
+          info[7] = 32'hFFFF_FFFF;
+          info[8] = 0;
+        end
+
         default: fatal($sformatf("unknown step %0d", step_operation));
       endcase
       step_go = 1'b0;
@@ -1120,6 +1204,10 @@ module lahore_sce_tb;
 
   task automatic model_default_rows();
     step(MODEL_ROWS, 0, "");
+  endtask
+
+  task automatic edge_tile();
+    step(EDGE_TILE, 0, "");
   endtask
 
   // A tile on the images as they stand
@@ -1251,6 +1339,19 @@ module lahore_sce_tb;
           finish_tile(1'b0);
         end
       end
+
+      // the edge tile under the weights and registers of the corners case
+      read_case("corners");
+      model_default_rows();
+      edge_tile();
+      clear_status();
+      configure();
+      load_images(1'b0);
+      check_loader_counts();
+      expect_case_rows();
+      start_tile();
+      wait_done(0);
+      finish_tile(1'b1);
       test_done = 1'b1;
     end
   end
@@ -1993,6 +2094,128 @@ module lahore_sce_tb;
   end
 
   // ------------------------------------------------------------------
+  // Test mode with scan_en at 0, after the run's own test
+
+  bit test_mode_go = 1'b0;
+  bit test_mode_done = 1'b0;
+
+  // test_mode changes under both resets
+  task automatic switch_test_mode(bit on);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_step(4);
+    test_mode = on;
+    test_clocking = on;
+    idle_edges = on ? 1 : 2;
+    core_step(8);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  initial begin : test_mode_run
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] status;
+    int response;
+    int columns;
+    bit same_edge;
+    bit found;
+    longint released;
+    wait (test_mode_go);
+    case_name = "-";
+    response_limit = 2000;
+    ready_percent = 100;
+    phase_held = 1'b0;
+    switch_test_mode(1'b1);
+    released = core_cycle();
+
+    // without synchronizers both ports open at the second edge
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        if (!load_ready) fail("load_ready low at the second edge after the resets rose in test mode");
+      end
+      begin
+        axi_read(HWCFG, value, response);
+        if (read_taken_cycle > released + 3)
+          fail($sformatf("first read taken %0d core edges after the resets rose in test mode", read_taken_cycle - released));
+      end
+    join
+
+    // register file on clk while reg_phase toggles
+    read_columns(columns);
+    for (int a = 0; a < address_span; a += 4) begin
+      axi_read(8'(a), value, response);
+      expected = a == HWCFG ? 32'(columns) : a >= SCALE && a <= SCALE + 8'h1C ? 32'h0001_0001 : 32'h0;
+      if (defined_address(8'(a)) && (response != OKAY || value !== expected))
+        fail($sformatf("reset value of %h in test mode is %h (response %0d), expected %h", a, value, response, expected));
+      if (!defined_address(8'(a)) && (response != SLVERR || value !== 32'h0))
+        fail($sformatf("read of undefined %h in test mode gave %h with response %0d", a, value, response));
+    end
+    for (int c = 0; c < channels; c++) write_expect(8'(BIAS + 4 * c), 32'h0101_0101 * c, OKAY);
+    for (int j = 0; j < scale_words; j++) begin
+      axi_write_detail(8'(SCALE + 4 * j), 32'hFFFF_FFFF, 4'(j + 1), j % 3, j % 2, j % 4, response);
+      if (response != OKAY) fail($sformatf("SCALE write with strobes %h answered %0d in test mode", j + 1, response));
+    end
+    for (int c = 0; c < channels; c++) read_expect(8'(BIAS + 4 * c), 32'h0101_0101 * c, 32'hFFFF_FFFF);
+    for (int j = 0; j < scale_words; j++) read_expect(8'(SCALE + 4 * j), merge(32'h0001_0001, 32'hFFFF_FFFF, 4'(j + 1)), 32'hFFFF_FFFF);
+    write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, OKAY);
+    read_expect(IRQ_ENABLE, 32'h6, 32'hFFFF_FFFF);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 9 + channels - 16 && !found; attempt++) begin
+      write_expect(LAYER, 32'h0000_0011, OKAY);
+      read_with_write(LAYER, LAYER, 32'h0000_0022, attempt % 3, attempt / 3, value, same_edge);
+      if (same_edge) begin
+        found = 1'b1;
+        if (value !== 32'h0000_0011) fail($sformatf("read taken with a write at one edge in test mode returned %h", value));
+      end
+      read_expect(LAYER, 32'h0000_0022, 32'hFFFF_FFFF);
+    end
+    if (!found) fail("no read and write were taken at the same edge in test mode");
+
+    // tiles, with reg_phase held at 0 for the start handshake and STATUS
+    phase_held = 1'b1;
+    core_step(4);
+    run_case("random_sparse", 1'b0, 1'b1);
+
+    // a core reset aborts the tile and is released at once
+    clear_status();
+    expect_case_rows();
+    ready_percent = 60;
+    start_tile();
+    wait (rows_taken >= row_count / 4);
+    pulse_core_reset(0.3 * period_ns, 4 * period_ns);
+    ready_percent = 100;
+    repeat (2) @(posedge clk);
+    if (!load_ready) fail("load_ready low at the second edge after a core reset in test mode");
+    #(drive_ns);
+    read_status(status);
+    if (status !== 32'h0) fail($sformatf("STATUS %h after a core reset that aborted a tile in test mode", status));
+    check_cleared_counters();
+    load_images(1'b1);
+    rerun_tile();
+
+    // a register reset alone, released at once
+    pulse_reg_reset(0.3 * period_ns, 8 * period_ns);
+    axi_read(LAYER, value, response);
+    if (read_taken_cycle > edge_after(reg_rise_time) + 2)
+      fail($sformatf("first read taken %0d core edges after a register reset in test mode", read_taken_cycle - edge_after(reg_rise_time)));
+    if (response != OKAY || value !== 32'h0) fail($sformatf("LAYER reads %h (response %0d) after a register reset in test mode", value, response));
+    for (int j = 0; j < scale_words; j++) read_expect(8'(SCALE + 4 * j), 32'h0001_0001, 32'hFFFF_FFFF);
+    configure();
+    rerun_tile();
+
+    // back to functional operation
+    phase_held = 1'b0;
+    switch_test_mode(1'b0);
+    core_step(4);
+    configure();
+    load_images(1'b0);
+    rerun_tile();
+    test_mode_done = 1'b1;
+  end
+
+  // ------------------------------------------------------------------
 
   initial begin : main
     int seed;
@@ -2018,6 +2241,10 @@ module lahore_sce_tb;
       fatal({"unknown test ", test_name});
     tests_go = 1'b1;
     wait (test_done);
+    if ($test$plusargs("test_mode")) begin
+      test_mode_go = 1'b1;
+      wait (test_mode_done);
+    end
     core_step(20);
     conclude();
   end
