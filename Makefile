@@ -16,13 +16,13 @@ export CLOCK_PERIOD := 937.5
 export THREADS := 4
 
 # Synthesis
-export SYNTH_VT := LVT RVT
+export SYNTH_VT := LVT
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-export ABC_DRIVER := BUFx2_ASAP7_75t_R
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
 export ABC_LOAD := 3.898
-export TIEHI := TIEHIx1_ASAP7_75t_R H
-export TIELO := TIELOx1_ASAP7_75t_R L
-export PASS_BUFFER := BUFx2_ASAP7_75t_R A Y
+export TIEHI := TIEHIx1_ASAP7_75t_L H
+export TIELO := TIELOx1_ASAP7_75t_L L
+export PASS_BUFFER := BUFx2_ASAP7_75t_L A Y
 
 # Floorplan
 export UTILIZATION := 0.54
@@ -108,3 +108,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# Continuous integration
+.PHONY: ci
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) ci-flow
+	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8

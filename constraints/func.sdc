@@ -26,6 +26,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # The mux passes the divided clock and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
+# Functional operation holds scan_en low. Its paths to the scan flops' SE pins
+# are timed in the shift mode, where it is left free.
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

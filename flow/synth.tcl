@@ -30,7 +30,15 @@ foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
 
-read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}$macro_libs
+# The RTL instantiates a few RVT cells by name (clock gate, clock mux), so the
+# RVT views are read as cell definitions even when mapping leaves them out.
+set instance_libs {}
+if {"RVT" ni $::env(SYNTH_VT)} {
+  foreach group {AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
+    lappend instance_libs $lib_dir/asap7sc7p5t_$group
+  }
+}
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}$instance_libs {*}$macro_libs
 
 # Elaboration
 set blackboxes {}

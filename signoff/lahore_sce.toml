@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lahore_sce/synth/lahore_sce.v"
-odb = "build/lahore_sce/final/lahore_sce.odb"
-gds = "build/lahore_sce/final/lahore_sce.gds"
+synth = "build/synth.v"
+odb = "build/final.odb"
+gds = "build/final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,28 @@
+# Layout picture of a DEF, rendered by KLayout with the LEF views
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, image_file = sys.argv[1], sys.argv[2]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+for name in sorted(os.listdir(os.path.join(platform, "lef"))):
+    if name.endswith(".lef") and name != "asap7_tech_1x_201209.lef":
+        lef_files.append(os.path.join(platform, "lef", name))
+lefdef.lef_files = lef_files
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(image_file, 900, 700)
