@@ -116,3 +116,10 @@ ci:
 	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
+
+# Layout picture of the placed database
+.PHONY: picture
+picture: $(BUILD)/place.odb
+	echo "read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def" > $(BUILD)/picture.tcl
+	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
