@@ -166,6 +166,15 @@ interface specification (Lahore-SCE interface).
        tile runs, unless a later core reset aborts it.
      - ``+test=core_reset``, ``+test=min_reset`` (resets in each cycle of a
        transfer between clocks), ``+test=pending``
+   * - D2
+     - In test mode the register file runs on ``clk``, but the core still
+       paces the start handshake and STATUS by ``reg_phase``. A START
+       written while ``reg_phase`` toggles can wait for an answer forever.
+     - medium
+     - None in the RTL yet. The interface specification requires
+       ``reg_phase`` at 0 around a tile in test mode. Forcing the pacing off
+       inside the block when ``test_mode`` is 1 would remove the rule.
+     - ``+test=axi +test_mode=1`` holds ``reg_phase`` at 0 around its tile
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

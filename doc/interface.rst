@@ -217,9 +217,10 @@ be interleaved beat by beat.
      -
 
 Beats past a store's capacity are accepted and discarded. ``load_ready`` is
-0 while a tile is running, from the cycle after the tile begins until the
-cycle after STATUS.DONE is set. While a start is held for an open image the
-port stays open, so that the image can be completed. An occupancy beat takes four core cycles in
+0 while a tile is running, from the cycle after its start is taken with no
+image open until the cycle after STATUS.DONE is set. While a start is held
+for an open image the port stays open, so that the image can be completed,
+and it closes in the cycle after the last open image is closed. An occupancy beat takes four core cycles in
 the loader, because each beat fills four store words. Weight and feature
 beats take one cycle.
 

@@ -68,11 +68,32 @@ wrappers                                     ``lahore_sram_occ``, ``lahore_sram_
                                              ``lahore_reset_sync``
 ==============================  ===========  =====================================================
 
-The rough figures add up to 46,000 cells at COLUMNS = 4. We plan with 48,000
-before scan and repair until the first synthesis gives the real count.
-COLUMNS is the sizing parameter. It is 4 in the plan and may drop to 2 (3 does
-not divide the 16 output channels). It is fixed once the first synthesis has
-counted cells.
+The rough figures add up to 46,000 cells at COLUMNS = 4, and the plan
+estimated 48,000. The first synthesis (run 001 and run 002) counted 56,687
+cells at COLUMNS = 4, so the planned size is corrected to about 57,000 cells
+before scan and repair.
+
+======================  ==========  =========================================
+Unit                    Cells       Note
+======================  ==========  =========================================
+``lahore_array``        22,433      products, column trees, two banks
+``lahore_requant`` x4   4,150 each  radix-4 Booth 33 x 16 product in two stages
+``lahore_regs``         5,268
+``lahore_issue``        4,870       two 27-entry hit lists
+``lahore_loader``       2,639
+``lahore_outbuf``       1,313
+``lahore_walker``       1,018
+``lahore_lane`` x2      821 each
+``lahore_control``      422
+``lahore_sequencer``    293
+clocks and wrappers     about 180
+======================  ==========  =========================================
+
+The requantizers are twice the rough figure because a 33 x 16-bit product
+does not fit one cycle at SS, so each is a Booth carry-save tree over two
+stages. The issue unit holds two full hit lists of 27 entries. COLUMNS stays
+at 4: at 2 the array would shrink by a third, but every tile would take twice
+the cycles, and the block would still be near 45,000 cells.
 
 The walker enumerates the occupied voxels in Morton order. For each one the
 issue unit sends its 26 neighbour lookups to the two lanes (neighbours outside
@@ -326,11 +347,12 @@ domain's reset.
 Floorplan
 ---------
 
-At about 0.147 um2 per cell, a figure the first synthesis will replace, the
-48,000 cells take about 7,050 um2. With the 10,438 um2 of macros and 54%
-starting utilization the core needs (7,050 + 10,438) / 0.54 = 32,390 um2,
-which at 1.3:1 gives 205 x 158 um. This is the planned figure, to be
-confirmed by the first synthesis, and the coordinates below move with it.
+The first synthesis mapped 56,687 cells into 6,991 um2. With the 10,438
+um2 of macros and 54% starting utilization the core needs
+(6,991 + 10,438) / 0.54 = 32,276 um2, which at 1.3:1 gives 204.8 x 157.7 um.
+The die adds 2.16 um on each side for 209.1 x 162.0 um. The region
+coordinates below are given for a 205 x 158 um core, and the flow scales
+them to the core it builds.
 
 The data flow sets the order from west to east: load pins, occupancy and
 lanes, features, weights around the array spine, requantizers and output
