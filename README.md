@@ -41,6 +41,14 @@ tree, routing and sign-off of the layout are the next stages.
 Figures from placement rest on the SRAMs' abstract, typical-only views and are
 estimates.
 
+## Open items
+
+Every sign-off check that needs the final netlist, the routed database or the
+GDS stands in `signoff/pending`, since the layout ends at placement. The RVT
+share is the other open target: synthesis maps in LVT, and the RVT floor of
+30% is reached by the leakage recovery on the routed database. The records
+in `runs/` give the cause and fix of each run.
+
 ## Layout of the repository
 
 | folder | contents |
