@@ -41,13 +41,15 @@ export PLACE_DENSITY := 0.60
 export SCAN_CHAINS := 8
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global_place place ci-flow check clean FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route insertion ci-flow check clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb $(REPORTS)/check_floorplan_place.txt
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 ci-flow: $(BUILD)/global_place.odb $(REPORTS)/check_floorplan_global_place.txt
 
 # Stage keys
@@ -98,6 +100,28 @@ $(BUILD)/place.key: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/place.log flow/place.tcl
 
+$(BUILD)/cts.key: $(BUILD)/place.odb FORCE
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$(PLACE_SETTINGS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
+	openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair.log flow/cts_repair.tcl
+
+ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
+
+$(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
+	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/global_route.tcl flow/report.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.key
+	openroad -exit -no_init -no_splash -log $(BUILD)/global_route.log flow/global_route.tcl
+
+# Insertion delay at SS, checked on every call
+export INSERTION_LIMIT_CLK ?= 350
+export INSERTION_LIMIT_REG_CLK ?= 420
+
+insertion: $(BUILD)/global_route.odb
+	INSERTION_DB=$< openroad -exit -no_init -no_splash -log $(BUILD)/insertion.log flow/insertion_delay.tcl
+
 # Floorplan and scan rules
 $(REPORTS)/check_floorplan_%.txt: $(BUILD)/%.odb $(BUILD)/floorplan.odb flow/check_floorplan.tcl signoff/lahore_sce.limits.toml
 	CHECK_DB=$< CHECK_REPORT=$@ openroad -exit -no_init -no_splash -log $(BUILD)/check_floorplan_$*.log flow/check_floorplan.tcl
@@ -123,3 +147,33 @@ picture: $(BUILD)/place.odb
 	echo "read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def" > $(BUILD)/picture.tcl
 	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
+
+# Scan shift simulation of the placed netlist
+SCAN_DB ?= $(BUILD)/place.odb
+SCAN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_LIBS = $(foreach vt,$(PLACE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*.lib*))) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: scan-sim
+scan-sim: $(BUILD)/scan_sim/Vscan_tb $(SCAN_LIST)
+	$< $$(awk '$$3 ~ /^scan_out/ {printf " +length%s=%s +inversions%s=%s", $$1, $$2, $$1, $$4}' $(SCAN_LIST))
+
+$(BUILD)/scan_netlist.v: $(SCAN_DB)
+	@mkdir -p $(BUILD)
+	echo "read_db $<; write_verilog $@" > $(BUILD)/scan_netlist.tcl
+	openroad -exit -no_init -no_splash $(BUILD)/scan_netlist.tcl
+
+$(BUILD)/scan_cells.v: $(BUILD)/scan_netlist.v tests/scan/cell_models.py
+	python3 tests/scan/cell_models.py $< $@ $(SCAN_LIBS) --skip ICGx1_ASAP7_75t_R
+
+$(BUILD)/scan_sim/Vscan_tb: tests/scan/scan_tb.sv tests/scan/clock_gate.v $(BUILD)/scan_cells.v $(BUILD)/scan_netlist.v
+	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module scan_tb -Mdir $(BUILD)/scan_sim $^ > $(BUILD)/scan_verilator.log 2>&1 || { tail -20 $(BUILD)/scan_verilator.log; exit 1; }
+
+# Reset simulation of the RTL from an unknown state
+.PHONY: reset-sim
+reset-sim:
+	@mkdir -p $(BUILD)
+	iverilog -g2012 -s reset_tb -o $(BUILD)/reset_sim.vvp tests/reset/reset_tb.sv tests/reset/kit_cells.v tests/scan/clock_gate.v \
+	  $(RTL_FILES) $(wildcard tb/macros/*.v) > $(BUILD)/reset_sim_compile.log 2>&1 || { cat $(BUILD)/reset_sim_compile.log; exit 1; }
+	vvp -n $(BUILD)/reset_sim.vvp

@@ -38,3 +38,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - not routed
      - 7,896
      - 002-lvt-synthesis.rst
+   * - 003
+     - this commit
+     - clock tree, unrepaired
+     - -622.8
+     - -82,800
+     - -613 / -381
+     - not routed
+     - not routed
+     - not measured
+     - 003-first-clock-tree.rst
