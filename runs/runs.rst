@@ -39,7 +39,7 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 7,896
      - 002-lvt-synthesis.rst
    * - 003
-     - this commit
+     - 88d5354
      - clock tree, unrepaired
      - -622.8
      - -82,800
