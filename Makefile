@@ -103,9 +103,12 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
 	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$(PLACE_SETTINGS))
 
-$(BUILD)/cts.odb: $(BUILD)/cts.key
+$(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
-	openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair.log flow/cts_repair.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
+	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_func.log flow/cts_repair.tcl
+	MODE=shift openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_shift.log flow/cts_repair.tcl
 
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
 
@@ -119,7 +122,10 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.key
 export INSERTION_LIMIT_CLK ?= 350
 export INSERTION_LIMIT_REG_CLK ?= 420
 
-insertion: $(BUILD)/global_route.odb
+# INSERTION_STAGE=clock_tree measures the tree before repair.
+INSERTION_STAGE ?= global_route
+
+insertion: $(BUILD)/$(INSERTION_STAGE).odb
 	INSERTION_DB=$< openroad -exit -no_init -no_splash -log $(BUILD)/insertion.log flow/insertion_delay.tcl
 
 # Floorplan and scan rules
