@@ -48,3 +48,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - not routed
      - not measured
      - 003-first-clock-tree.rst
+   * - 004
+     - f242dd5
+     - clock tree, repaired
+     - -12.7
+     - -14.7
+     - +6.5 / -36.1
+     - not routed
+     - not routed
+     - not measured
+     - 004-clock-tree-without-matching-delay.rst

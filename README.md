@@ -11,8 +11,8 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Placed layout, run 002](runs/img/002-placement.png)
 
-The design is **not signed off**. It has been taken through placement, and a
-first clock tree misses its insertion budget; closing the tree, routing and
+The design is **not signed off**. It has been taken through placement and a
+clock tree, which still misses its insertion budget; closing the tree, routing and
 sign-off of the layout are the next stages.
 
 ## Targets and results
@@ -25,7 +25,8 @@ sign-off of the layout are the next stages.
 | scan shift mode | 10 ns | placed WNS +1,452 ps, hold +4.9 ps | run 002, db524a1 |
 | uncertainty, derates | 28 / 8 ps, 5% OCV, 10% on SRAMs | in both SDCs; `signoff --early` sdc passes | run 002, db524a1 |
 | port budgets | 470 / 375 / 845 ps from the mean clock arrival | in the SDCs, `at_mean_arrival`; not yet judged on a clock tree | db524a1 |
-| insertion delay | at most 350 ps clk, 420 ps reg_clk | first tree: 672.5 ps clk, 629.5 ps reg_clk at SS, over budget (unrepaired) | run 003, 88d5354 |
+| insertion delay | at most 350 ps clk, 420 ps reg_clk | 405.4 ps clk (mean 320.6), 443.0 ps reg_clk (mean 419.8) at SS, over budget | run 004, f242dd5 |
+| timing after the clock tree | met at SS and FF | func SS WNS -12.7 ps, FF hold -36.1 ps; shift met (estimate, not routed) | run 004, f242dd5 |
 | full scan | eight chains | eight chains of 772 and 773 flops, one clock-branch change | run 002, db524a1 |
 | clock gating | gated banks, operands, lanes, requantizers, loader, bias and scale | 39 ICG cells | run 002, db524a1 |
 | SLVT share | at most 35% of instances | 0.5% | run 002, db524a1 |
