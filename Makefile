@@ -113,10 +113,90 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
 
 $(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
-	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/global_route.tcl flow/report.tcl,$(ROUTE_SETTINGS))
+	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/report.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/global_route.log flow/global_route.tcl
+
+# Detailed routing
+# The router's result depends on its thread count, which is pinned here.
+export ROUTE_THREADS := 8
+
+$(BUILD)/route.key: $(BUILD)/global_route.odb FORCE
+	$(call key,$(BUILD)/global_route.odb flow/platform.tcl flow/mode.tcl flow/fill.tcl flow/detailed_route.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
+
+$(BUILD)/route.odb: $(BUILD)/route.key
+	openroad -exit -no_init -no_splash -log $(BUILD)/route.log flow/detailed_route.tcl
+
+# Timing ECO on the routed database, func and then shift
+$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
+	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/fill.tcl flow/eco.tcl flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key
+	MODE=func ECO_SOURCE=$(BUILD)/route.odb ECO_TARGET=$(BUILD)/eco_func.odb \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
+	MODE=shift ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_shift.log flow/eco.tcl
+
+# Leakage recovery
+# Cells with over a third of the period in setup slack can be swapped all
+# along a path, since RVT is about 30% slower than LVT.
+export RECOVERY_THRESHOLD := 320
+
+$(BUILD)/recovery.key: $(BUILD)/eco.odb FORCE
+	$(call key,$(BUILD)/eco.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD)
+
+$(BUILD)/recovery.odb: $(BUILD)/recovery.key
+	RECOVERY_SOURCE=$(BUILD)/eco.odb RECOVERY_TARGET=$@ \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/recovery.log flow/recovery.tcl
+	RECOVERY_TARGET=$@ openroad -exit -no_init -no_splash -log $(BUILD)/recovery_check.log flow/recovery_check.tcl \
+	  || { mv $@ $(BUILD)/recovery_failed.odb; exit 1; }
+	LEAKAGE_DB=$(BUILD)/eco.odb LEAKAGE_REPORT=$(REPORTS)/leakage_before.txt \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_before.log flow/leakage.tcl
+	LEAKAGE_DB=$@ LEAKAGE_REPORT=$(REPORTS)/leakage_after.txt \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_after.log flow/leakage.tcl
+
+# Final views
+export FINAL_SOURCE ?= $(BUILD)/recovery.odb
+
+$(BUILD)/final.key: $(FINAL_SOURCE) FORCE
+	$(call key,$(FINAL_SOURCE) flow/platform.tcl flow/final.tcl,FINAL_SOURCE)
+
+$(BUILD)/final.odb: $(BUILD)/final.key
+	openroad -exit -no_init -no_splash -log $(BUILD)/final.log flow/final.tcl
+
+# GDS
+# The KLayout technology is written with absolute LEF paths, because a .lyt's
+# relative paths count from the DEF's folder. The SRAM abstracts have no
+# layout, so their cells stay empty. Every other warning stops the stage, since
+# a lost via or cell shows only as a warning.
+GDS_FILES = $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(abspath $(BUILD))
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@if grep -i warn $(BUILD)/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
+	  echo "GDS streamed with warnings"; exit 1; fi
+
+.PHONY: route eco recovery final gds final-timing
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+recovery: $(BUILD)/recovery.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# Timing on extracted parasitics, one mode a session
+final-timing: $(BUILD)/final.odb
+	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/final_timing_func.log flow/final_timing.tcl
+	MODE=shift openroad -exit -no_init -no_splash -log $(BUILD)/final_timing_shift.log flow/final_timing.tcl
 
 # Insertion delay at SS, checked on every call
 export INSERTION_LIMIT_CLK ?= 350
@@ -154,6 +234,10 @@ picture: $(BUILD)/place.odb
 	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
 
+.PHONY: picture-final
+picture-final: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/picture.py $< $(REPORTS)/final.png
+
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(BUILD)/place.odb
 SCAN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
@@ -183,3 +267,30 @@ reset-sim:
 	iverilog -g2012 -s reset_tb -o $(BUILD)/reset_sim.vvp tests/reset/reset_tb.sv tests/reset/kit_cells.v tests/scan/clock_gate.v \
 	  $(RTL_FILES) $(wildcard tb/macros/*.v) > $(BUILD)/reset_sim_compile.log 2>&1 || { cat $(BUILD)/reset_sim_compile.log; exit 1; }
 	vvp -n $(BUILD)/reset_sim.vvp
+
+include flow/layout_reports.mk
+
+# Full sign-off
+# Every stage is rebuilt as needed, then our own layout checks run on the final
+# database, then the sign-off command. A miss of our own checks must stand in
+# signoff/pending under its name.
+OWN_CHECKS := scan-sim reset-sim insertion vt-mix utilization
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(REPORTS)
+	@: > $(REPORTS)/own_checks.txt
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(BUILD)/final.odb; then \
+	    echo "$$check pass" >> $(REPORTS)/own_checks.txt; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "$$check fail (pending)" >> $(REPORTS)/own_checks.txt; \
+	  else \
+	    echo "$$check fail" >> $(REPORTS)/own_checks.txt; status=1; \
+	  fi; \
+	done; \
+	cat $(REPORTS)/own_checks.txt; \
+	signoff run signoff/lahore_sce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

@@ -422,8 +422,20 @@ Threshold voltages
 ------------------
 
 Synthesis and timing closure use SLVT on at most 35% of the instances. After
-closure, the ``lahore_sce_vt`` ECO swaps flavours on the routed database
-until RVT reaches at least 30% of the instances with every timing target
-still met, and leakage is reported at TT and 25 C before and after on that
-database. The clock network keeps its flavour, because RVT clock buffers
-would add about 100 ps of insertion and break the budgets above.
+closure, the leakage recovery stage (``make recovery``) swaps LVT cells to
+their RVT twins on the routed database wherever the setup slack at SS leaves
+room, until RVT reaches at least 30% of the instances with every timing
+target still met. The twins differ only in the implant, so no wire moves.
+Leakage is reported at TT before and after on that database. The clock
+network and the clock generator keep their flavour, because RVT clock
+buffers would add about 100 ps of insertion and break the budgets above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e168404``, the last change under ``rtl/``. The
+bench covers 100% of its lines and 99.5% of its branches (408 of 410) with no
+exclusion. The two missed branches are the ``else`` arms at
+``lahore_loader.sv`` lines 162 and 186. Any later RTL change needs a reason
+from a report, a review row or a failing test, and is listed in
+``runs/runs.rst`` with that reason.

@@ -1,4 +1,4 @@
-# Layout picture of a DEF, rendered by KLayout with the LEF views
+# Layout picture of a DEF with the LEF views, or of a GDS
 import os
 import sys
 
@@ -22,7 +22,11 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, True)
+    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+else:
+    view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
 view.save_image(image_file, 640, 500)
