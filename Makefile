@@ -128,36 +128,36 @@ $(BUILD)/route.key: $(BUILD)/global_route.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/route.log flow/detailed_route.tcl
 
-# Timing ECO on the routed database, func and then shift
-$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/fill.tcl flow/eco.tcl flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
-
-$(BUILD)/eco.odb: $(BUILD)/eco.key
-	MODE=func ECO_SOURCE=$(BUILD)/route.odb ECO_TARGET=$(BUILD)/eco_func.odb \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
-	MODE=shift ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_shift.log flow/eco.tcl
-
 # Leakage recovery
 # Cells with over a third of the period in setup slack can be swapped all
 # along a path, since RVT is about 30% slower than LVT.
 export RECOVERY_THRESHOLD := 320
 
-$(BUILD)/recovery.key: $(BUILD)/eco.odb FORCE
-	$(call key,$(BUILD)/eco.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD)
+$(BUILD)/recovery.key: $(BUILD)/route.odb FORCE
+	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD)
 
 $(BUILD)/recovery.odb: $(BUILD)/recovery.key
-	RECOVERY_SOURCE=$(BUILD)/eco.odb RECOVERY_TARGET=$@ \
+	RECOVERY_SOURCE=$(BUILD)/route.odb RECOVERY_TARGET=$@ \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/recovery.log flow/recovery.tcl
 	RECOVERY_TARGET=$@ openroad -exit -no_init -no_splash -log $(BUILD)/recovery_check.log flow/recovery_check.tcl \
 	  || { mv $@ $(BUILD)/recovery_failed.odb; exit 1; }
-	LEAKAGE_DB=$(BUILD)/eco.odb LEAKAGE_REPORT=$(REPORTS)/leakage_before.txt \
+	LEAKAGE_DB=$(BUILD)/route.odb LEAKAGE_REPORT=$(REPORTS)/leakage_before.txt \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_before.log flow/leakage.tcl
 	LEAKAGE_DB=$@ LEAKAGE_REPORT=$(REPORTS)/leakage_after.txt \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_after.log flow/leakage.tcl
 
+# Timing ECO on the routed database, func and then shift
+$(BUILD)/eco.key: $(BUILD)/recovery.odb FORCE
+	$(call key,$(BUILD)/recovery.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/fill.tcl flow/eco.tcl flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key
+	MODE=func ECO_SOURCE=$(BUILD)/recovery.odb ECO_TARGET=$(BUILD)/eco_func.odb \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
+	MODE=shift ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_shift.log flow/eco.tcl
+
 # Final views
-export FINAL_SOURCE ?= $(BUILD)/recovery.odb
+export FINAL_SOURCE ?= $(BUILD)/eco.odb
 
 $(BUILD)/final.key: $(FINAL_SOURCE) FORCE
 	$(call key,$(FINAL_SOURCE) flow/platform.tcl flow/final.tcl,FINAL_SOURCE)

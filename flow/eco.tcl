@@ -1,8 +1,10 @@
 # Timing ECO on the routed database, one mode a session
-# Repair runs on extracted parasitics. Only the nets whose pins were added,
+# Repair runs on extracted parasitics. The scan enable tree is free only in
+# shift mode, so its slew is repaired in that session. Only the nets whose pins were added,
 # resized or moved lose their wires, and the router then completes them.
 source flow/platform.tcl
 source flow/mode.tcl
+source flow/extract.tcl
 source flow/fill.tcl
 set mode $::env(MODE)
 read_db $::env(ECO_SOURCE)
@@ -11,8 +13,7 @@ set_parasitics
 set_cell_limits
 set_routing
 set_thread_count $::env(ROUTE_THREADS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 
 set reports $build/reports/eco_$mode
 file mkdir $reports
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 3
 detailed_placement
@@ -54,14 +56,17 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+# The incremental router reports congestion in a fresh session even for a few
+# hundred nets, so it is allowed here and the detailed router resolves it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 place_fill
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
+restore_cut_resistance
 write_db $::env(ECO_TARGET)
 
 # Timing after the edit
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_mode $mode

@@ -1,11 +1,11 @@
 # Timing of the final database on extracted parasitics, one mode a session
 source flow/platform.tcl
 source flow/mode.tcl
+source flow/extract.tcl
 read_db $build/final.odb
 set mode $::env(MODE)
 load_mode $mode
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 
 set reports $build/reports/final
 file mkdir $reports

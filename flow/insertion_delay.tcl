@@ -22,8 +22,8 @@ if {$routed} {
   if {![file exists $::env(RCX_RULES)]} {
     error "extraction rules $::env(RCX_RULES) do not exist"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/extract.tcl
+  extract_routed
   set parasitics "extracted from the routed wires"
 } elseif {![catch {estimate_parasitics -global_routing}]} {
   set parasitics "estimated from global routes"

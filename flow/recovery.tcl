@@ -7,10 +7,10 @@
 # a path whose every cell is swapped, and a fresh session checks the result.
 source flow/platform.tcl
 source flow/mode.tcl
+source flow/extract.tcl
 read_db $::env(RECOVERY_SOURCE)
 load_mode func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 
 set reports $build/reports/recovery
 file mkdir $reports
@@ -71,4 +71,5 @@ foreach inst $chosen {
   $inst swapMaster [$db findMaster [string range $name 0 end-1]R]
 }
 puts "swapped to RVT: [llength $chosen] cells with more than $threshold ps of setup slack"
+restore_cut_resistance
 write_db $::env(RECOVERY_TARGET)

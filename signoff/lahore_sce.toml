@@ -3,10 +3,14 @@ include = "signoff/lahore_sce.limits.toml"
 design = "design.json"
 patience = 4
 
+# another layout folder can be judged with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth.v"
-odb = "build/final.odb"
-gds = "build/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # modes
 [[mode]]
@@ -43,3 +47,14 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each released through its own two-stage synchronizer"
+
+# ports that the register interface leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "every response is OKAY (00) or SLVERR (10), so bit 0 of BRESP and RRESP is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the byte offset within a word is ignored"
