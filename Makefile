@@ -254,7 +254,7 @@ $(BUILD)/scan_netlist.v: $(SCAN_DB)
 	openroad -exit -no_init -no_splash $(BUILD)/scan_netlist.tcl
 
 $(BUILD)/scan_cells.v: $(BUILD)/scan_netlist.v tests/scan/cell_models.py
-	python3 tests/scan/cell_models.py $< $@ $(SCAN_LIBS) --skip ICGx1_ASAP7_75t_R
+	python3 tests/scan/cell_models.py $< $@ $(SCAN_LIBS) --skip ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_L
 
 $(BUILD)/scan_sim/Vscan_tb: tests/scan/scan_tb.sv tests/scan/clock_gate.v $(BUILD)/scan_cells.v $(BUILD)/scan_netlist.v
 	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -24,14 +24,25 @@ set divider_output NULL
 foreach term [[[$mux findITerm B1] getNet] getITerms] {
   if {[$term isOutputSignal]} { set divider_output [$term getInst] }
 }
-# Both are sized up, because every reg_clk register waits on their delay.
+# All three are sized up or made LVT, because every reg_clk register waits on
+# their delay.
 set db [ord::get_db]
 $divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
 $divider_output swapMaster [$db findMaster INVx6_ASAP7_75t_L]
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
 set offset 0
 foreach inst [list $divider $divider_output $mux] {
   $inst setLocation [expr {$pin_x - 6 * $dbu + $offset}] [expr {$pin_y - 3 * $dbu}]
   incr offset [expr {[[$inst getMaster] getWidth] + $dbu / 2}]
+}
+
+# Clock gates
+# Each gate will drive the first level of its own tree, where the tree builder
+# would put a BUFx12, so every gate becomes an ICGx8DC.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+  }
 }
 
 # SRAM clock pins
@@ -51,42 +62,158 @@ if {[llength $sram_pins] != 8} {
   error "found [llength $sram_pins] SRAM clock pins, the design has 8"
 }
 
+# Trunk and gate tap
+# The free registers and the clk gates hang on two BUFx16f of our own, so that
+# the tree builder gives each group a tree of its own. The gates' tree starts
+# from the trunk after the tree is built, one stage ahead of the free
+# registers' second level. Both are made with odb, because the tree builder
+# skips a net that already has a buffer from insert_buffer (CTS-0105).
+proc add_tap {name x y loads} {
+  global block db clock_net
+  set inst [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $clock_net
+  [$inst findITerm Y] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return $inst
+}
+
+set free_loads {}
+set gate_loads {}
+foreach term [$clock_net getITerms] {
+  if {[$term isOutputSignal]} continue
+  set inst [$term getInst]
+  if {$inst eq $divider || $inst eq $mux} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_loads $term
+  } else {
+    lappend free_loads $term
+  }
+}
+set trunk [add_tap clock_trunk $pin_x [expr {$pin_y - 6 * $dbu}] $free_loads]
+set gate_tap [add_tap clock_gate_tap [expr {$pin_x + 4 * $dbu}] [expr {$pin_y - 6 * $dbu}] $gate_loads]
+set tapped {}
+foreach term $gate_loads { lappend tapped [[$term getInst] getName] }
+
+set tree_nets [list clock_trunk_net clock_gate_tap_net [[[$mux findITerm Y] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
 # Tree
 # Clock buffers are LVT. The tree is built without non-default rules, because
-# repair after the tree stops on them (ODB-0445). Balancing the clock gates'
-# branches added a chain of 13 BUFx12 ahead of the registers, so the tree is
-# built without it and the gates are raised afterwards.
+# repair after the tree stops on them (ODB-0445), and without matching
+# insertion delay, which added a chain of 13 BUFx12 ahead of the registers.
+# Leaf clusters of 14 sinks within 35 um keep the clock-pin transition near
+# 80 ps at SS, where clusters of 20 within 50 um reached 132 ps.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 60 -no_insertion_delay -apply_ndr none -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 35 \
+  -distance_between_buffers 60 -no_insertion_delay -apply_ndr none -repair_clock_nets \
+  -clk_nets [join $tree_nets]
 
 # Divider and mux at the root
-# Both were sinks of the balanced tree. They move onto the port net behind a
-# buffer of their own at the pin, ahead of the tree.
-set clock_net [[$block findBTerm clk] getNet]
-set root_side {}
-foreach term [list [$divider findITerm CLK] [$mux findITerm A1]] {
-  set net [$term getNet]
-  $term disconnect
-  $term connect $clock_net
-  lappend root_side [[$term getInst] getName]/[[$term getMTerm] getName]
-  set loads 0
-  foreach other [$net getITerms] {
-    if {![$other isOutputSignal]} { incr loads }
-  }
-  if {$loads == 0} {
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match clkbuf* [[$other getInst] getName]]} {
-        odb::dbInst_destroy [$other getInst]
-      }
-    }
+# Both stayed on the port net, out of the tree, and get a buffer of their own
+# at the pin.
+insert_buffer -net clk -load_pins [get_pins {u_clkgen/divider_q$_DFF_P_/CLK u_clkgen/u_clock_mux/u_mux/A1}] \
+  -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 4}]] \
+  -buffer_name clock_root_side -net_name clock_root_side_net
+
+# Divider scan output
+# The divider sits in a requantizer's scan segment, whose next flop is across
+# the core. A buffer of its own at the divider takes that wire off the reg_clk
+# source.
+set scan_loads {}
+foreach term [[[$divider findITerm QN] getNet] getITerms] {
+  if {[$term isInputSignal] && [$term getInst] ne $divider_output} {
+    lappend scan_loads [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
   }
 }
-insert_buffer -net clk -load_pins [get_pins $root_side] \
-  -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 4}]] \
-  -buffer_name clock_root_side -net_name clock_root_side
+lassign [$divider getLocation] divider_x divider_y
+insert_buffer -net [[[$divider findITerm QN] getNet] getName] -load_pins $scan_loads \
+  -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {double($divider_x) / $dbu}] [expr {double($divider_y) / $dbu - 2}]] \
+  -buffer_name divider_scan_out -net_name divider_scan_out_net
+
+# Tree roots into their drivers
+# The tree builder puts a root buffer at the centre of every tree. The taps and
+# the gates take its place and its loads, a stage less on every path.
+proc absorb_root {inst output} {
+  set net [[$inst findITerm $output] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  if {[llength $loads] != 1} return
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf* [$buffer getName]]} return
+  set buffered [[$buffer findITerm Y] getNet]
+  set location [$buffer getLocation]
+  [$inst findITerm $output] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  [$inst findITerm $output] connect $buffered
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $inst setLocation {*}$location
+  }
+}
+absorb_root $trunk Y
+absorb_root $gate_tap Y
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { absorb_root $inst GCLK }
+}
+
+# Gate tap on the trunk
+[$gate_tap findITerm A] disconnect
+[$gate_tap findITerm A] connect [[$trunk findITerm Y] getNet]
+
+# Far gates on the trunk's second level
+# Gates far from the centre reach their own tree's buffers over long wires. A
+# gate more than 20 um nearer to one of the trunk's second-level buffers than
+# to its driver moves onto that buffer's net, where it takes the place of a
+# third level.
+set second_level {}
+foreach term [[[$trunk findITerm Y] getNet] getITerms] {
+  set inst [$term getInst]
+  if {[$term isInputSignal] && [string match clkbuf* [$inst getName]]} { lappend second_level $inst }
+}
+proc separation {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+foreach name $tapped {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set driver NULL
+  foreach term [[$clock_pin getNet] getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  set current [separation $inst $driver]
+  set best NULL
+  set nearest 1e12
+  foreach buffer $second_level {
+    set length [separation $inst $buffer]
+    if {$length < $nearest} {
+      set nearest $length
+      set best $buffer
+    }
+  }
+  if {$nearest + 20 * $dbu < $current} {
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    puts [format "%-50s from %s (%.0f um) to %s (%.0f um)" $name [$driver getName] \
+      [expr {double($current) / $dbu}] [$best getName] [expr {double($nearest) / $dbu}]]
+  }
+}
 
 # SRAMs on the register leaves
 # A leaf qualifies when buffers alone lead back to the port, so no SRAM is
@@ -137,118 +264,25 @@ foreach term $sram_pins {
 }
 close $channel
 
-# Clock gates higher in the tree
-# The tree builder hangs every clock gate at the depth of the free registers,
-# so gated registers came a whole subtree late. Each gate moves up its own
-# branch by the difference in buffer stages, and leaves left without loads go.
-proc clock_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return [$term getInst] }
+# Register clock gates at the root
+# The tree builder hangs the two reg_clk gates at the depth of the free
+# reg_clk registers. They move up onto the output of the reg_clk root buffer,
+# and leaves left without loads go.
+set register_root NULL
+foreach term [[[$mux findITerm Y] getNet] getITerms] {
+  if {[$term isInputSignal] && [string match clkbuf* [[$term getInst] getName]]} {
+    set register_root [[[$term getInst] findITerm Y] getNet]
   }
-  return NULL
 }
-
-proc stages_above {net} {
-  set stages 0
-  while {![llength [$net getBTerms]]} {
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-    incr stages
-  }
-  return $stages
+if {$register_root eq "NULL"} {
+  error "the reg_clk tree has no root buffer"
 }
-
-proc stages_below {net} {
-  set deepest 0
-  if {$net eq "NULL"} { return 0 }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
-      set deepest [expr {max($deepest, 1 + [stages_below [[$inst findITerm Y] getNet]])}]
-    }
-  }
-  return $deepest
-}
-
-set free_stages {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
-  set top $net
-  while {1} {
-    set up [clock_driver $top]
-    if {$up eq "NULL" || ![string match BUF* [[$up getMaster] getName]]} break
-    set top [[$up findITerm A] getNet]
-  }
-  dict lappend free_stages [$top getName] [stages_above $net]
-}
-dict for {top values} $free_stages {
-  set values [lsort -integer $values]
-  dict set free_stages $top [lindex $values [expr {[llength $values] / 2}]]
-}
-
-set moved 0
-set raised [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $tapped} continue
   set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  set top $net
-  set above [stages_above $net]
-  for {set step 0} {$step < $above} {incr step} { set top [[[clock_driver $top] findITerm A] getNet] }
-  if {![dict exists $free_stages [$top getName]]} continue
-  set below [stages_below [[$inst findITerm GCLK] getNet]]
-  set excess [expr {$above + 1 + $below - [dict get $free_stages [$top getName]]}]
-  set rise [expr {min($excess, $above - 1)}]
-  if {$rise <= 0} continue
-  set target $net
-  for {set step 0} {$step < $rise} {incr step} { set target [[[clock_driver $target] findITerm A] getNet] }
   $clock_pin disconnect
-  $clock_pin connect $target
-  incr moved
-  puts [format "%-52s stages %d+1+%d, up %d to %s" [$inst getName] $above $below $rise [$target getName]]
-  if {$excess == $rise} {
-    dict lappend raised [$target getName] [list [$inst getName]/CLK {*}[$inst getLocation]]
-  }
-}
-puts "clock gates raised: $moved"
-
-# Gate buffers
-# Gates that reached their stage count get BUFx12 drivers of their own, one per
-# quadrant around the gates' centre, so the free branches keep their load.
-# Gates still late at the top of the branch stay on its net.
-set group 0
-dict for {net gates} $raised {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach gate $gates { set sum_x [expr {$sum_x + [lindex $gate 1]}]; set sum_y [expr {$sum_y + [lindex $gate 2]}] }
-  set centre_x [expr {$sum_x / [llength $gates]}]
-  set centre_y [expr {$sum_y / [llength $gates]}]
-  set quadrants [dict create]
-  foreach gate $gates {
-    set key [expr {[llength $gates] > 8 ? 2 * ([lindex $gate 1] > $centre_x) + ([lindex $gate 2] > $centre_y) : 0}]
-    dict lappend quadrants $key $gate
-  }
-  dict for {key members} $quadrants {
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach gate $members {
-      lappend pins [sta::find_pin [lindex $gate 0]]
-      set sum_x [expr {$sum_x + [lindex $gate 1]}]
-      set sum_y [expr {$sum_y + [lindex $gate 2]}]
-    }
-    set x [expr {$sum_x / [llength $members] / $dbu}]
-    set y [expr {$sum_y / [llength $members] / $dbu}]
-    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
-      -location [list $x $y] -buffer_name clock_gate_driver_$group -net_name clock_gate_driver_$group
-    incr group
-  }
+  $clock_pin connect $register_root
+  puts "[$inst getName] on [$register_root getName]"
 }
 
 set removed 1

@@ -10,20 +10,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # M8 and M9 carry the block's supply pins. M5 runs over the macros, where it
-# meets their M4 supply pins.
+# meets their M4 supply pins. The M7 straps take a few percent of the top
+# signal layer.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so M8 meets the grid at the M5 straps. Via
-# arrays are spread to the cut pitches that keep V6, V7 and V8 spacing legal.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# M8 meets the grid through M7 straps. A stack from M5 straight to M8 left M6
+# landing pads as tall as the M8 strap, over the M6 width limit (M6.W.2).
+# Via arrays are spread to the cut pitches that keep V6, V7 and V8 spacing legal.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
