@@ -21,11 +21,24 @@ source flow/report.tcl
 report_mode $mode
 file rename -force $reports/timing_$mode.txt $reports/timing_${mode}_before.txt
 
-# Placement before the edit
+# Connections and placement before the edit
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -36,7 +49,16 @@ repair_timing -hold -hold_margin 3
 detailed_placement
 
 # Nets to reroute
+# A net is rerouted when its pins changed (a buffer added or removed, loads
+# moved) or when one of its cells was moved or resized.
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -56,8 +78,8 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets touched, $rerouted wires removed"
-# The incremental router reports congestion in a fresh session even for a few
-# hundred nets, so it is allowed here and the detailed router resolves it.
+# The incremental router ended congested after a few hundred changed nets, so
+# congestion is allowed here and left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 place_fill
