@@ -1,9 +1,10 @@
 # Extraction of a routed database
-# The technology LEF gives the cut layers no resistance, so RCX alone counts
-# every via as ideal, and setup came out about 90 ps better than sign-off's.
-# The platform's via figures (setRC.tcl, in kohm) are set on the cut layers
-# in ohms for the extraction, V9 taking V8's, and the LEF values are put back
-# before any database is written.
+# The timer takes RCX's result only through a SPEF, so it is written and read
+# back. Without that, nets kept their pin capacitance alone, and setup read
+# 70 ps where sign-off found -23 ps. The technology LEF gives the cut layers
+# no resistance, so the platform's via figures (setRC.tcl, in kohm) are set on
+# them in ohms, V9 taking V8's, as sign-off does, and the LEF values are put
+# back before any database is written.
 proc extract_routed {} {
   global platform cut_resistance
   set tech [ord::get_db_tech]
@@ -18,6 +19,10 @@ proc extract_routed {} {
     set ::process_corner_defined 1
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(BUILD)/extracted_[pid].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 }
 
 proc restore_cut_resistance {} {
