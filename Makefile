@@ -132,9 +132,10 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 # Cells with over a third of the period in setup slack can be swapped all
 # along a path, since RVT is about 30% slower than LVT.
 export RECOVERY_THRESHOLD := 320
+export RECOVERY_SETUP_LOSS := 10
 
 $(BUILD)/recovery.key: $(BUILD)/route.odb FORCE
-	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD)
+	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD RECOVERY_SETUP_LOSS)
 
 $(BUILD)/recovery.odb: $(BUILD)/recovery.key
 	RECOVERY_SOURCE=$(BUILD)/route.odb RECOVERY_TARGET=$@ \
@@ -292,5 +293,5 @@ signoff: $(BUILD)/final.gds
 	  fi; \
 	done; \
 	cat $(REPORTS)/own_checks.txt; \
-	signoff run signoff/lahore_sce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lahore_sce.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

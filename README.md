@@ -77,10 +77,17 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (coverage at least 90% of lines and branches), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
-| `make scan-sim`, `make reset-sim` | shift through every scan chain of the placed netlist; four-state RTL simulation through both minimum resets |
+| `make cts`, `make global_route`, `make route` | clock tree and its repair, global routing and repair, fill and detailed routing |
+| `make recovery`, `make eco` | LVT to RVT swaps by setup slack, then the timing ECO on extracted parasitics (func, then shift) |
+| `make final`, `make gds` | final database, DEF and netlists, and the GDS streamed with the platform's layer map |
+| `make signoff` | everything above as needed, our own layout checks, then `signoff run` on the final database and GDS |
+| `make vt-mix`, `make utilization`, `make insertion INSERTION_STAGE=final` | our own layout checks: Vt shares, utilization by region, insertion delay and clock-pin transition at SS |
+| `make scan-sim`, `make reset-sim` | shift through every scan chain of the placed (or, with `SCAN_DB`, final) netlist; four-state RTL simulation through both minimum resets |
+| `make picture`, `make picture-final` | layout pictures of the placed database and of the GDS |
 | `python3 model/make_cases.py` | writes `tests/cases/` again (the files are generated, do not edit them) |
 
 Each stage saves a database under `build/` and reruns only when the content of
-its inputs or settings changed.
+its inputs or settings changed. `make signoff BUILD=DIR` builds and judges in
+another folder.
