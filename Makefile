@@ -147,16 +147,16 @@ $(BUILD)/recovery.odb: $(BUILD)/recovery.key
 	LEAKAGE_DB=$@ LEAKAGE_REPORT=$(REPORTS)/leakage_after.txt \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_after.log flow/leakage.tcl
 
-# Timing ECO on the routed database, func and then shift, then routing again
+# Timing ECO on the routed database, shift and then func, then routing again
 $(BUILD)/eco.key: $(BUILD)/recovery.odb FORCE
 	$(call key,$(BUILD)/recovery.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/fill.tcl flow/eco.tcl flow/eco_route.tcl flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	MODE=func ECO_SOURCE=$(BUILD)/recovery.odb ECO_TARGET=$(BUILD)/eco_func.odb \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
-	MODE=shift ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$(BUILD)/eco_shift.odb \
+	MODE=shift ECO_SOURCE=$(BUILD)/recovery.odb ECO_TARGET=$(BUILD)/eco_shift.odb \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_shift.log flow/eco.tcl
-	ECO_SOURCE=$(BUILD)/eco_shift.odb ECO_TARGET=$@ \
+	MODE=func ECO_SOURCE=$(BUILD)/eco_shift.odb ECO_TARGET=$(BUILD)/eco_func.odb \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
+	ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_route.log flow/eco_route.tcl
 
 # Final views

@@ -403,15 +403,18 @@ south  ``test_mode``, ``scan_en``, ``scan_in``,             18
 =====  ===================================================  ====  =====================================
 
 The west edge is the tightest at 58 um for 133 pins, a pitch of 0.44 um,
-which is nine M4 tracks per pin. Signals route on M1 to M7.
+which is nine M4 tracks per pin. Signals route on M2 to M7 and clocks on M4
+to M7, with M1 left to the cells' pins.
 
 Power grid
 ----------
 
 The standard cells take their supply from M1 and M2 rails on every row. M5
-and M6 straps cross the core, and M5 continues over the macros to reach their
-M4 supply pins. M8 and M9 straps carry the supply in from above and are the
-block's supply pins. Static IR drop must stay within 3% per rail. The macros
+and M6 straps cross the core at a 5.4 um pitch, and M5 continues over the
+macros to reach their M4 supply pins. M7 straps (0.544 um at 10.8 um) join
+M6 to the M8 and M9 straps, which carry the supply in from above and are the
+block's supply pins. A via stack from M5 straight to M8 would leave M6 pads
+as tall as the M8 strap, over the M6 width limit. Static IR drop must stay within 3% per rail. The macros
 count with 5 mW per fakeram_256x64, 7 mW per fakeram_256x128 and 6 mW per
 fakeram7_64x256, 48 mW in all (about 69 mA at the nominal 0.7 V), and the
 standard cells with the activity of the workload run. The spine holds the

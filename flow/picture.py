@@ -25,6 +25,14 @@ view.set_config("text-visible", "false")
 if def_file.endswith(".gds"):
     view.load_layout(def_file, True)
     view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+    # Only the signal layers M2 to M7 and the die outline are drawn, because
+    # the cells' own layers and the supply straps hide the routing.
+    shown = {"20/0", "30/0", "40/0", "50/0", "60/0", "70/0", "100/0", "235/0"}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        node.visible = node.source.split("@")[0] in shown
+        layer.next()
 else:
     view.load_layout(def_file, options, True)
 view.max_hier()
