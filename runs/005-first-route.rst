@@ -3,7 +3,7 @@ Run 005: first route to GDS
 
 This run took the run 004 clock tree through global routing, detailed
 routing, leakage recovery, a timing ECO and GDS, with the scripts of commit
-``dd34c4f`` up to the route and of ``fe28e77`` from the recovery on. It was
+``dd34c4f`` up to the route and of ``3941b09`` for the recovery and the ECO. It was
 the first layout that sign-off could read, and most of what it found was
 fixed in the scripts of run 006.
 
@@ -72,5 +72,12 @@ Causes and fixes
   ``flow/eco_route.tcl`` routes every signal net again from new global
   routes.
 
-Results after the ECO and the full sign-off run are given below when they
-exist.
+After the ECO
+-------------
+
+Sign-off on the final database of this run (its own output folder) found
+setup at func SS -22.8 ps on 14 endpoints, hold -9.4 ps at SS, -3.2 ps at TT
+and -7.6 ps at FF, the scan enable slew (619 pins, 0.52 ns), port skew on
+``reg_clk``, 36 clock pins over 60 ps at TT, and static IR drop of 4.03% on
+VDD and 3.22% on VSS against 3%, and the 84 M6.W.2 markers again.
+Routing and LVS passed.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row per run of the flow. Timing is ``func`` at SS, after placement
-repair with ideal clocks, 5% derates and 28 ps setup uncertainty. Figures
+One row per run of the flow. Timing is ``func`` at SS with 5% derates and
+28 ps setup uncertainty, after placement repair with ideal clocks up to run
+004, and from sign-off's extracted timing from run 005 on. Figures
 rest on the SRAMs' abstract, typical-only views and are estimates.
 
 .. list-table::
@@ -58,3 +59,33 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - not routed
      - not measured
      - 004-clock-tree-without-matching-delay.rst
+   * - 005
+     - 3941b09
+     - routed, ECO'd, GDS
+     - -22.8
+     - -108.4
+     - -9.4 / -7.6
+     - 0
+     - 0 router, 84 M6.W.2
+     - not measured
+     - 005-first-route.rst
+   * - 006
+     - 3941b09
+     - routed, ECO'd, GDS
+     - -37.7
+     - -970
+     - met / -4.0
+     - 0
+     - 0
+     - 8,227
+     - 006-own-trunk-and-m7-straps.rst
+   * - 007
+     - 76a0d3a
+     - routed, ECO'd, GDS, full sign-off
+     - -59.4
+     - -4,665
+     - met / met
+     - 0
+     - 0
+     - 8,292
+     - 007-eco-with-margins.rst

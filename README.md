@@ -9,47 +9,63 @@ exactly, and requantizes the 16 sums into one INT8 output row. Two descent
 lanes feed one sequencer that drives a multiplier array of 8 inputs by 4
 output channels, with eight SRAM macros for occupancy, features and weights.
 
-![Placed layout, run 002](runs/img/002-placement.png)
+![Signal layers M2 to M7 of the final GDS, run 007](runs/img/007-final.png)
 
-The design is **not signed off**. It has been taken through placement and a
-clock tree, which still misses its insertion budget; closing the tree, routing and
-sign-off of the layout are the next stages.
+The design is **not signed off**. Run 007 (commit 76a0d3a) takes it from RTL to
+a routed GDS, and `make signoff` ran to a verdict on it. Every check passes
+but four, which stand in `signoff/pending` with their figures: setup at SS
+(-59.4 ps), the scan enable slew, one clock pin 1.7 ps over its transition
+limit, and the register pairing of the rtl check. The RTL is frozen at
+e168404 (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock | 937.5 ps at SS, 0.63 V, 100 C | placed func WNS +0.7 ps, TNS 0 (ideal clocks, estimate) | run 002, db524a1 |
-| register clock | 1,875 ps, divided, synchronous | timed with clk in func, no exception | run 002, db524a1 |
-| hold | SS and FF | placed WNS +29.4 ps (SS), +4.9 ps (FF) | run 002, db524a1 |
-| scan shift mode | 10 ns | placed WNS +1,452 ps, hold +4.9 ps | run 002, db524a1 |
-| uncertainty, derates | 28 / 8 ps, 5% OCV, 10% on SRAMs | in both SDCs; `signoff --early` sdc passes | run 002, db524a1 |
-| port budgets | 470 / 375 / 845 ps from the mean clock arrival | in the SDCs, `at_mean_arrival`; not yet judged on a clock tree | db524a1 |
-| insertion delay | at most 350 ps clk, 420 ps reg_clk | 405.4 ps clk (mean 320.6), 443.0 ps reg_clk (mean 419.8) at SS, over budget | run 004, f242dd5 |
-| timing after the clock tree | met at SS and FF | func SS WNS -12.7 ps, FF hold -36.1 ps; shift met (estimate, not routed) | run 004, f242dd5 |
-| full scan | eight chains | eight chains of 772 and 773 flops, one clock-branch change | run 002, db524a1 |
-| clock gating | gated banks, operands, lanes, requantizers, loader, bias and scale | 39 ICG cells | run 002, db524a1 |
-| SLVT share | at most 35% of instances | 0.5% | run 002, db524a1 |
-| RVT share | at least 30% after leakage recovery | 2.6% before recovery; recovery not run | run 002, db524a1 |
-| floorplan | about 1.3:1 at 54% | core 204.8 x 157.7 um (1.299:1), 54.0% at floorplan, 57% placed | run 002, db524a1 |
+| core clock | 937.5 ps at SS, 0.63 V, 100 C | sign-off func SS setup WNS -59.4 ps, 174 of 13,860 endpoints, TNS -4.67 ns (open) | run 007, 76a0d3a |
+| register clock | 1,875 ps, divided, synchronous | timed with clk in func, no exception | run 007, 76a0d3a |
+| hold | SS, TT and FF, both modes | met at every corner in both modes | run 007, 76a0d3a |
+| scan shift mode | 10 ns | setup and hold met at every corner | run 007, 76a0d3a |
+| uncertainty, derates | 28 / 8 ps, 5% OCV, 10% on SRAMs | in both SDCs; sign-off sdc passes | run 007, 76a0d3a |
+| port budgets | 470 / 375 / 845 ps from the mean clock arrival | in the SDCs, `at_mean_arrival`; port registers within 5% of the period (sign-off clocks) | run 007, 76a0d3a |
+| insertion delay | at most 350 ps clk, 420 ps reg_clk | 313.2 ps clk (mean 265.7), 362.4 ps reg_clk (mean 339.8) at SS, extracted | run 007, 76a0d3a |
+| clock-pin transition | at most 60 ps at TT (sign-off) | 61.7 ps on one pin, `u_array/g_column[0].product[0][40]` (open) | run 007, 76a0d3a |
+| pin transition | Liberty's 320 ps | 586 scan enable pins up to 537 ps at SS (open) | run 007, 76a0d3a |
+| full scan | eight chains | eight chains of 772 and 773 flops; `make scan-sim` shifts all eight in the final netlist | run 007, 76a0d3a |
+| clock gating | gated banks, operands, lanes, requantizers, loader, bias and scale | 39 ICGx8DC cells | run 007, 76a0d3a |
+| SLVT share | at most 35% of instances | 1.2% (`make vt-mix`) | run 007, 76a0d3a |
+| RVT share | at least 30% after leakage recovery | 43.5% (`make vt-mix`) | run 007, 76a0d3a |
+| leakage recovery | TT leakage before and after | standard cells 69.7 to 49.0 uW; SRAMs 1.03 mW (typical views) | runs 006 and 007 (one recovery), 3941b09 |
+| floorplan | about 1.3:1 at 54% | core 204.8 x 157.7 um (1.299:1), die 209.1 x 162.0 um; 58.0% of the core in cells and macros (`make utilization`) | run 007, 76a0d3a |
 | pin sides | load west, out east, AXI, irq and clock north | all 385 ports on their side | run 002, db524a1 |
-| routing layers | signals M1 to M7, supplies M8 and M9 | set in the flow, supply pins on M8 and M9; not routed yet | run 002, db524a1 |
-| static IR drop | within 3% per rail | not measured | |
-| size | about 48,000 cells (estimate) | 56,687 synthesized at COLUMNS = 4 | run 002, db524a1 |
+| routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, clocks M4 to M7, supply pins on M9; no router violation | run 007, 76a0d3a |
+| DRC, LVS | the flow's KLayout deck, metal traced to every pin | both pass (DRC on 72 of 357 windows) | run 007, 76a0d3a |
+| static IR drop | within 3% per rail | passes (run 005, before the M7 straps: 4.03% VDD, 3.22% VSS) | run 007, 76a0d3a |
+| size | about 48,000 cells (estimate) | 56,679 synthesized at COLUMNS = 4 | run 007, 76a0d3a |
 | throughput | tile_rate at most 1.06 | 1.0025 (33,795 cycles, 4,214 neighbours, 448 voxels) | bench workload, b4698a6 |
-| function | bit-exact against the reference model | twelve bench runs pass; coverage and mutant checks pass (29 of 30, 19 of 20) | b4698a6 |
-| leakage recovery | TT leakage before and after | not run | |
+| function | bit-exact against the reference model | twelve bench runs pass on the RTL, the synthesized and the final netlist; coverage 100% of lines, 99.5% of branches; mutants pass | run 007, 76a0d3a |
 
-Figures from placement rest on the SRAMs' abstract, typical-only views and are
-estimates.
+Timing and power figures rest on the SRAMs' abstract, typical-only views and
+are estimates.
 
 ## Open items
 
-Every sign-off check that needs the final netlist, the routed database or the
-GDS stands in `signoff/pending`, since the layout ends at placement. The RVT
-share is the other open target: synthesis maps in LVT, and the RVT floor of
-30% is reached by the leakage recovery on the routed database. The records
-in `runs/` give the cause and fix of each run.
+- Setup at SS misses by 59.4 ps on 174 endpoints, mostly from `sum_bank` and
+  the operand registers into the accumulators. The ECO repairs to within
+  its margin on extracted parasitics, but routing every net again afterwards
+  moves setup by up to 60 ps.
+- The scan enable tree keeps 586 SE pins over Liberty's 320 ps transition at
+  SS, although the shift ECO session repairs design rules on extracted
+  parasitics. The cause is not found yet.
+- One clock pin is 1.7 ps over the 60 ps transition limit at TT.
+- The rtl check pairs 167 registers wrongly and finds no partner for 102,
+  because synthesis names the flops of the unpacked `product` array in
+  `lahore_array` differently from the RTL. The synthesized and final
+  netlists are equivalent (equiv passes). A packed array in the RTL or a
+  renaming in synthesis would remove it, and is the first change after the
+  RTL freeze, with this check as its reason.
+- `runs/` holds the cause and fix of each run; `signoff/pending` holds each
+  open check with its figure.
 
 ## Layout of the repository
 
@@ -63,7 +79,7 @@ in `runs/` give the cause and fix of each run.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the recorded sign-off run |
 
 ## Tools
 
