@@ -159,8 +159,20 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key
 	ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_route.log flow/eco_route.tcl
 
+# Setup ECO by threshold voltage, on the routed result
+export VT_ECO_MARGIN := 10
+
+$(BUILD)/vt_eco.key: $(BUILD)/eco.odb FORCE
+	$(call key,$(BUILD)/eco.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/vt_eco.tcl flow/vt_apply.tcl flow/report.tcl,$(ROUTE_SETTINGS) VT_ECO_MARGIN)
+
+$(BUILD)/vt_eco.odb: $(BUILD)/vt_eco.key
+	VT_ECO_SOURCE=$(BUILD)/eco.odb VT_ECO_SWAPS=$(BUILD)/vt_eco_swaps.txt \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/vt_eco.log flow/vt_eco.tcl
+	VT_ECO_SOURCE=$(BUILD)/eco.odb VT_ECO_SWAPS=$(BUILD)/vt_eco_swaps.txt VT_ECO_TARGET=$@ \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/vt_apply.log flow/vt_apply.tcl
+
 # Final views
-export FINAL_SOURCE ?= $(BUILD)/eco.odb
+export FINAL_SOURCE ?= $(BUILD)/vt_eco.odb
 
 $(BUILD)/final.key: $(FINAL_SOURCE) FORCE
 	$(call key,$(FINAL_SOURCE) flow/platform.tcl flow/final.tcl,FINAL_SOURCE)
@@ -189,9 +201,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	@if grep -i warn $(BUILD)/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 	  echo "GDS streamed with warnings"; exit 1; fi
 
-.PHONY: route eco recovery final gds final-timing
+.PHONY: route eco vt-eco recovery final gds final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+vt-eco: $(BUILD)/vt_eco.odb
 recovery: $(BUILD)/recovery.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds

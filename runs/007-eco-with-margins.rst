@@ -64,4 +64,7 @@ Each check was seen to fail once:
 * Each of these with a missing database.
 * The leakage recovery check, when the first recovery on extracted
   parasitics took setup from -23.3 to -28.5 ps against a 1 ps allowance.
-* ``make scan-sim`` and ``make reset-sim`` on the bad inputs of run 004.
+* The scan simulation of the final netlist with chain 0 given one flop too
+  few (``FAIL: 1 of 8 chains``).
+* The reset simulation with both resets shortened to no edge (``FAIL:
+  control outputs after minimum resets``).

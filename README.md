@@ -96,7 +96,7 @@ as signed off.
 | `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (coverage at least 90% of lines and branches), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
 | `make cts`, `make global_route`, `make route` | clock tree and its repair, global routing and repair, fill and detailed routing |
-| `make recovery`, `make eco` | LVT to RVT swaps by setup slack, then the timing ECO on extracted parasitics (func, then shift) |
+| `make recovery`, `make eco`, `make vt-eco` | LVT to RVT swaps by setup slack, the timing ECO on extracted parasitics (shift, then func) with routing again, and a last setup ECO by Vt swaps alone on the routed result |
 | `make final`, `make gds` | final database, DEF and netlists, and the GDS streamed with the platform's layer map |
 | `make signoff` | everything above as needed, our own layout checks, then `signoff run` on the final database and GDS |
 | `make vt-mix`, `make utilization`, `make insertion INSERTION_STAGE=final` | our own layout checks: Vt shares, utilization by region, insertion delay and clock-pin transition at SS |
