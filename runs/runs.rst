@@ -89,3 +89,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,292
      - 007-eco-with-margins.rst
+   * - 008
+     - 192de51
+     - Vt ECO, GDS, full sign-off
+     - -33.4
+     - -89
+     - met / met
+     - 0
+     - 0
+     - 8,292
+     - 008-vt-eco.rst

@@ -9,51 +9,53 @@ exactly, and requantizes the 16 sums into one INT8 output row. Two descent
 lanes feed one sequencer that drives a multiplier array of 8 inputs by 4
 output channels, with eight SRAM macros for occupancy, features and weights.
 
-![Signal layers M2 to M7 of the final GDS, run 007](runs/img/007-final.png)
+![Signal layers M2 to M7 of the final GDS, run 008](runs/img/008-final.png)
 
-The design is **not signed off**. Run 007 (commit 76a0d3a) takes it from RTL to
+The design is **not signed off**. Run 008 (commit 192de51) takes it from RTL to
 a routed GDS, and `make signoff` ran to a verdict on it. Every check passes
 but four, which stand in `signoff/pending` with their figures: setup at SS
-(-59.4 ps), the scan enable slew, one clock pin 1.7 ps over its transition
-limit, and the register pairing of the rtl check. The RTL is frozen at
+(-33.4 ps on four load-port paths), the scan enable slew, one clock pin 1.7 ps
+over its transition limit, and the register pairing of the rtl check. The RTL is frozen at
 e168404 (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock | 937.5 ps at SS, 0.63 V, 100 C | sign-off func SS setup WNS -59.4 ps, 174 of 13,860 endpoints, TNS -4.67 ns (open) | run 007, 76a0d3a |
-| register clock | 1,875 ps, divided, synchronous | timed with clk in func, no exception | run 007, 76a0d3a |
-| hold | SS, TT and FF, both modes | met at every corner in both modes | run 007, 76a0d3a |
-| scan shift mode | 10 ns | setup and hold met at every corner | run 007, 76a0d3a |
-| uncertainty, derates | 28 / 8 ps, 5% OCV, 10% on SRAMs | in both SDCs; sign-off sdc passes | run 007, 76a0d3a |
-| port budgets | 470 / 375 / 845 ps from the mean clock arrival | in the SDCs, `at_mean_arrival`; port registers within 5% of the period (sign-off clocks) | run 007, 76a0d3a |
-| insertion delay | at most 350 ps clk, 420 ps reg_clk | 313.2 ps clk (mean 265.7), 362.4 ps reg_clk (mean 339.8) at SS, extracted | run 007, 76a0d3a |
-| clock-pin transition | at most 60 ps at TT (sign-off) | 61.7 ps on one pin, `u_array/g_column[0].product[0][40]` (open) | run 007, 76a0d3a |
-| pin transition | Liberty's 320 ps | 586 scan enable pins up to 537 ps at SS (open) | run 007, 76a0d3a |
-| full scan | eight chains | eight chains of 772 and 773 flops; `make scan-sim` shifts all eight in the final netlist | run 007, 76a0d3a |
-| clock gating | gated banks, operands, lanes, requantizers, loader, bias and scale | 39 ICGx8DC cells | run 007, 76a0d3a |
-| SLVT share | at most 35% of instances | 1.2% (`make vt-mix`) | run 007, 76a0d3a |
-| RVT share | at least 30% after leakage recovery | 43.5% (`make vt-mix`) | run 007, 76a0d3a |
+| core clock | 937.5 ps at SS, 0.63 V, 100 C | sign-off func SS setup WNS -33.4 ps, 4 of 13,860 endpoints, all from the load port, TNS -89 ps (open) | run 008, 192de51 |
+| register clock | 1,875 ps, divided, synchronous | timed with clk in func, no exception | run 008, 192de51 |
+| hold | SS, TT and FF, both modes | met at every corner in both modes | run 008, 192de51 |
+| scan shift mode | 10 ns | setup and hold met at every corner | run 008, 192de51 |
+| uncertainty, derates | 28 / 8 ps, 5% OCV, 10% on SRAMs | in both SDCs; sign-off sdc passes | run 008, 192de51 |
+| port budgets | 470 / 375 / 845 ps from the mean clock arrival | in the SDCs, `at_mean_arrival`; port registers within 5% of the period (sign-off clocks) | run 008, 192de51 |
+| insertion delay | at most 350 ps clk, 420 ps reg_clk | 313.2 ps clk (mean 265.7), 362.4 ps reg_clk (mean 339.8) at SS, extracted | run 008, 192de51 |
+| clock-pin transition | at most 60 ps at TT (sign-off) | 61.7 ps on one pin, `u_array/g_column[0].product[0][40]` (open) | run 008, 192de51 |
+| pin transition | Liberty's 320 ps | 586 scan enable pins up to 537 ps at SS (open) | run 008, 192de51 |
+| full scan | eight chains | eight chains of 772 and 773 flops; `make scan-sim` shifts all eight in the final netlist | run 008, 192de51 |
+| clock gating | gated banks, operands, lanes, requantizers, loader, bias and scale | 39 ICGx8DC cells | run 008, 192de51 |
+| SLVT share | at most 35% of instances | 1.3% (`make vt-mix`) | run 008, 192de51 |
+| RVT share | at least 30% after leakage recovery | 43.5% (`make vt-mix`) | run 008, 192de51 |
 | leakage recovery | TT leakage before and after | standard cells 69.7 to 49.0 uW; SRAMs 1.03 mW (typical views) | runs 006 and 007 (one recovery), 3941b09 |
-| floorplan | about 1.3:1 at 54% | core 204.8 x 157.7 um (1.299:1), die 209.1 x 162.0 um; 58.0% of the core in cells and macros (`make utilization`) | run 007, 76a0d3a |
+| floorplan | about 1.3:1 at 54% | core 204.8 x 157.7 um (1.299:1), die 209.1 x 162.0 um; 58.0% of the core in cells and macros (`make utilization`) | run 008, 192de51 |
 | pin sides | load west, out east, AXI, irq and clock north | all 385 ports on their side | run 002, db524a1 |
-| routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, clocks M4 to M7, supply pins on M9; no router violation | run 007, 76a0d3a |
-| DRC, LVS | the flow's KLayout deck, metal traced to every pin | both pass (DRC on 72 of 357 windows) | run 007, 76a0d3a |
-| static IR drop | within 3% per rail | passes (run 005, before the M7 straps: 4.03% VDD, 3.22% VSS) | run 007, 76a0d3a |
-| size | about 48,000 cells (estimate) | 56,679 synthesized at COLUMNS = 4 | run 007, 76a0d3a |
+| routing layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, clocks M4 to M7, supply pins on M9; no router violation | run 008, 192de51 |
+| DRC, LVS | the flow's KLayout deck, metal traced to every pin | both pass (DRC on 72 of 357 windows) | run 008, 192de51 |
+| static IR drop | within 3% per rail | passes (run 005, before the M7 straps: 4.03% VDD, 3.22% VSS) | run 008, 192de51 |
+| power | workload at the core clock | 89.3 mW at TT (estimate: SRAMs from their typical views and the specification's figures) | run 008, 192de51 |
+| size | about 48,000 cells (estimate) | 56,679 synthesized at COLUMNS = 4 | run 008, 192de51 |
 | throughput | tile_rate at most 1.06 | 1.0025 (33,795 cycles, 4,214 neighbours, 448 voxels) | bench workload, b4698a6 |
-| function | bit-exact against the reference model | twelve bench runs pass on the RTL, the synthesized and the final netlist; coverage 100% of lines, 99.5% of branches; mutants pass | run 007, 76a0d3a |
+| function | bit-exact against the reference model | twelve bench runs pass on the RTL, the synthesized and the final netlist; coverage 100% of lines, 99.5% of branches; mutants pass | run 008, 192de51 |
 
 Timing and power figures rest on the SRAMs' abstract, typical-only views and
 are estimates.
 
 ## Open items
 
-- Setup at SS misses by 59.4 ps on 174 endpoints, mostly from `sum_bank` and
-  the operand registers into the accumulators. The ECO repairs to within
-  its margin on extracted parasitics, but routing every net again afterwards
-  moves setup by up to 60 ps.
+- Setup at SS misses by 33.4 ps on four paths from `load_last` and
+  `load_valid` into `u_loader`. Their input side carries hold buffers that the
+  shift repair added, because shift times every input from 0 ns, and no Vt
+  swap recovers them. The full ECO lost up to 60 ps when every net was routed
+  again, so the last repair is by Vt swaps alone (run 008).
 - The scan enable tree keeps 586 SE pins over Liberty's 320 ps transition at
   SS, although the shift ECO session repairs design rules on extracted
   parasitics. The cause is not found yet.
