@@ -13,6 +13,7 @@ export TOP BUILD PLATFORM_DIR RTL_FILES CONSTRAINTS
 # Shared settings
 export MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 export CLOCK_PERIOD := 937.5
+export COLUMNS ?= 4
 export THREADS := 4
 
 # Synthesis
@@ -61,10 +62,10 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-SYNTH_SETTINGS := TOP RTL_FILES MACROS CLOCK_PERIOD SYNTH_VT DONT_USE ABC_DRIVER ABC_LOAD TIEHI TIELO PASS_BUFFER
+SYNTH_SETTINGS := TOP RTL_FILES MACROS CLOCK_PERIOD COLUMNS SYNTH_VT DONT_USE ABC_DRIVER ABC_LOAD TIEHI TIELO PASS_BUFFER
 
 $(BUILD)/synth.key: FORCE
-	$(call key,$(RTL_FILES) flow/synth.tcl,$(SYNTH_SETTINGS))
+	$(call key,$(RTL_FILES) flow/synth.tcl flow/abc.sh,$(SYNTH_SETTINGS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	@mkdir -p $(REPORTS)

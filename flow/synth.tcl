@@ -45,7 +45,7 @@ set blackboxes {}
 foreach macro $::env(MACROS) {
   lappend blackboxes --blackboxed-module $macro
 }
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS -G COLUMNS=$::env(COLUMNS) --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -71,7 +71,7 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell $::env(ABC_DRIVER)"
 puts $channel "set_load $::env(ABC_LOAD)"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD)
+abc -exe [file normalize flow/abc.sh] -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD)
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)

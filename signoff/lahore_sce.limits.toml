@@ -99,3 +99,9 @@ min = 448
 [[goal]]
 figure = "bench_tile_neighbors"
 min = 4032
+
+# outline at RTL freeze: 54% starting utilization on a 1.3:1 core of
+# 204.822 x 157.680 um, with a 2.16 um margin to a 209.142 x 162.000 um die
+[[goal]]
+figure = "die_area_um2"
+max = 33882
