@@ -13,7 +13,7 @@ export TOP BUILD PLATFORM_DIR RTL_FILES CONSTRAINTS
 # Shared settings
 export MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 export CLOCK_PERIOD := 937.5
-export COLUMNS ?= 4
+export COLUMNS ?= 2
 export THREADS := 4
 
 # Synthesis

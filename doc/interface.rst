@@ -220,9 +220,17 @@ Beats past a store's capacity are accepted and discarded. ``load_ready`` is
 0 while a tile is running, from the cycle after its start is taken with no
 image open until the cycle after STATUS.DONE is set. While a start is held
 for an open image the port stays open, so that the image can be completed,
-and it closes in the cycle after the last open image is closed. An occupancy beat takes four core cycles in
-the loader, because each beat fills four store words. Weight and feature
-beats take one cycle.
+and it closes in the cycle after the last open image is closed.
+
+Accepted beats wait in a buffer of two entries at the port until the loader
+takes them, and ``load_ready`` is driven by a register. It falls in the
+cycle after both entries have filled. The loader takes a weight or feature
+beat in one core cycle, so such beats can be accepted at every edge. An
+occupancy beat takes four core cycles in the loader, because each beat fills
+four store words, so once the buffer is full a run of occupancy beats is
+accepted at one beat in four cycles. With the loader free, a weight or feature beat is written to
+its store at the second core edge after the edge that accepted it, and the
+four words of an occupancy beat at the fourth to the seventh.
 
 Occupancy image
 ~~~~~~~~~~~~~~~
@@ -459,7 +467,7 @@ Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
      - HWCFG
      - 3:0 COLUMNS
      - R
-     - 4
+     - 2
      - Output channels computed per cycle
    * - 0x14
      - NODES
@@ -543,16 +551,11 @@ Test mode
 
 ``test_mode`` is changed only while both resets are asserted. With
 ``test_mode`` at 1 and ``scan_en`` at 0 the block computes as in functional
-operation, and its ports differ in three ways.
+operation, and its ports differ in two ways.
 
-The register file runs on ``clk`` whatever ``reg_phase`` does. The AXI4-Lite
-port and ``irq`` are then timed to ``clk``, and every register cycle in this
-document is one core cycle.
-
-The core still paces the start handshake and the STATUS bits by
-``reg_phase``, so ``reg_phase`` must be held at 0 from before a CTRL write
-that sets START until the tile's STATUS.DONE has been cleared. A start
-written while ``reg_phase`` toggles may never be answered.
+The register file runs on ``clk``, and ``reg_phase`` is ignored. The
+AXI4-Lite port and ``irq`` are then timed to ``clk``, and every register
+cycle in this document is one core cycle.
 
 The reset synchronizers are bypassed, so each reset acts on its domain
 directly. A port is idle while its reset pin is low and at the first edge of

@@ -436,9 +436,50 @@ buffers would add about 100 ps of insertion and break the budgets above.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e168404``, the last change under ``rtl/``. The
-bench covers 100% of its lines and 99.5% of its branches (408 of 410) with no
-exclusion. The two missed branches are the ``else`` arms at
-``lahore_loader.sv`` lines 162 and 186. Any later RTL change needs a reason
-from a report, a review row or a failing test, and is listed in
-``runs/runs.rst`` with that reason.
+The RTL was frozen at commit ``e168404``. At the freeze the bench covered
+100% of its lines and 99.5% of its branches (408 of 410) with no exclusion.
+Any later RTL change needs a reason from a report, a review row or a failing
+test, and is listed in ``runs/runs.rst`` with that reason. These are the
+changes made since the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - ``COLUMNS`` is 2 by default at the top and in every unit that takes
+       it, so HWCFG reads 2.
+     - The specification sizes the block at about 48,000 cells and accepts 2
+       to 4 columns. Synthesis counted 56,687 cells at 4 and 42,686 at 2
+       (run 009), and 2 lies nearer.
+   * - The load pins end in a two-entry skid buffer of port flops at the
+       front of ``lahore_loader``. ``load_ready`` is a flop output, gated
+       only by the core reset like every ready output, and the loader's
+       clock gate and store write enables are driven from flops alone. A
+       beat reaches its store one core cycle later than before.
+     - Run 008 missed setup at SS by 33.4 ps on paths from ``load_valid``
+       and ``load_last`` into the loader. Those pins drove the loader's
+       clock-gate enable and the enable of the 128-bit beat register, and
+       the shift-mode hold repair had put buffers on their input side. Each
+       load pin now passes at most a few gates before its port flop.
+   * - In test mode ``lahore_clkgen`` holds ``reg_clk_rising`` at 0, so the
+       run control answers a start and updates STATUS at every core edge.
+     - Row D2 of the design review. With the register file on ``clk`` a start
+       request lasts one core cycle, and pacing by ``reg_phase`` could skip
+       that cycle and leave the START write unanswered.
+   * - The product registers of ``lahore_array`` (``product``) and the
+       hit-list voxel registers of ``lahore_issue`` (``voxel_q``) are packed
+       arrays.
+     - The ``rtl`` check of run 008 failed, because synthesis names the
+       flops of an unpacked array inside a generate block differently from
+       the RTL (``product[0..1][0..63]`` for ``product[0..7][0..15]``), so
+       registers paired with the wrong RTL register or with none. Packed
+       arrays keep the same names in both.
+
+With these changes synthesis counts 43,195 cells at COLUMNS = 2, of which
+the loader takes 3,323 (2,639 before). The bench covers 100% of the lines
+(1,041 of 1,041) and 99.5% of the branches (418 of 420), still with no
+exclusion. The two missed branches are the ``else`` arms of the capacity
+tests at ``lahore_loader.sv`` lines 242 and 266, because no test sends more
+occupancy or feature beats than the store holds.

@@ -6,7 +6,7 @@
 // waits for the drain, which reads one channel per requantizer per cycle
 // once the output buffer has a row free.
 module lahore_array #(
-  parameter  int COLUMNS = 4,
+  parameter  int COLUMNS = 2,
   localparam int STEPS = 16 / COLUMNS,
   localparam int STEP_BITS = (COLUMNS == 4) ? 2 : 3
 ) (
@@ -178,7 +178,8 @@ module lahore_array #(
   logic signed [18:0] column_sum [COLUMNS];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic signed [15:0] product [8];
+    // Packed, so that synthesis names the product flops as the RTL does.
+    logic [7:0][15:0] product;
 
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < 8; lane++) begin
@@ -187,8 +188,10 @@ module lahore_array #(
     end
 
     always_ff @(posedge clk) begin
-      column_sum[column] <= 19'(product[0]) + 19'(product[1]) + 19'(product[2]) + 19'(product[3])
-                          + 19'(product[4]) + 19'(product[5]) + 19'(product[6]) + 19'(product[7]);
+      column_sum[column] <= 19'($signed(product[0])) + 19'($signed(product[1]))
+                          + 19'($signed(product[2])) + 19'($signed(product[3]))
+                          + 19'($signed(product[4])) + 19'($signed(product[5]))
+                          + 19'($signed(product[6])) + 19'($signed(product[7]));
     end
   end
 

@@ -29,8 +29,11 @@ module lahore_clkgen (
     divider_q <= phase_q;
   end
 
-  // The next core edge raises reg_clk whenever the phase flop holds 1.
-  assign reg_clk_rising = phase_q;
+  // The next core edge raises reg_clk whenever the phase flop holds 1. In
+  // test mode reg_clk is clk itself and every edge is a register edge, so
+  // reg_phase is ignored there. Pacing by it would let the core miss a
+  // one-cycle start request and never answer it.
+  assign reg_clk_rising = phase_q & ~test_mode;
 
   // scan takes clk directly
   lahore_clock_mux u_clock_mux (

@@ -244,14 +244,16 @@ module lahore_issue (
   logic                    take_end;
 
   for (genvar l = 0; l < 2; l++) begin : list
-    logic [OFFSETS-1:0] stored_q;
-    logic [8:0]         voxel_q [OFFSETS];
-    logic [4:0]         returned_q;
-    logic               last_q;
-    logic               zero_q;
-    logic               reading;
-    logic               filling;
-    logic [8:0]         first_voxel;
+    logic [OFFSETS-1:0]      stored_q;
+    logic [4:0]              returned_q;
+    logic                    last_q;
+    logic                    zero_q;
+    logic                    reading;
+    logic                    filling;
+    logic [8:0]              first_voxel;
+
+    // Packed, so that synthesis names the voxel flops as the RTL does.
+    logic [OFFSETS-1:0][8:0] voxel_q;
 
     assign reading = read_list_q == 1'(l);
     assign filling = allocate & (allocate_list_q == 1'(l));

@@ -1,11 +1,12 @@
 // Load port and store writes.
 //
-// Each accepted beat is held in the port register, and every store keeps
-// its own beat position, so images for different stores can interleave.
-// Feature and weight beats are written in the cycle after they are taken,
-// weight halves paired into one 256-bit word. An occupancy beat is split
-// into four store words over four cycles, each given the running count of
-// set bits before it and byte parity, while NODES and VOXELS are tracked.
+// Beats wait in a two-entry skid buffer of port flops with a registered
+// ready, and the loader takes the head beat whenever it is free. Every store
+// keeps its own beat position, so images for different stores can
+// interleave. Feature and weight beats are written in the cycle after they
+// are taken, weight halves paired into one 256-bit word. An occupancy beat is
+// split into four store words over four cycles, each given the running count
+// of set bits before it and byte parity, while NODES and VOXELS are tracked.
 module lahore_loader (
   input  logic         clk,
   input  logic         rst,
@@ -45,8 +46,23 @@ module lahore_loader (
   localparam logic [9:0] FEATURE_BEATS   = 10'd512;
 
   logic         gated_clock;
+  logic         head_clock;
+  logic         skid_clock;
 
+  // port stage
   logic         ready_q;
+  logic [2:0]   open_q;
+  logic         head_valid_q;
+  logic [127:0] head_data_q;
+  logic [1:0]   head_dest_q;
+  logic         head_last_q;
+  logic         head_inject_q;
+  logic         skid_valid_q;
+  logic [127:0] skid_data_q;
+  logic [1:0]   skid_dest_q;
+  logic         skid_last_q;
+  logic         skid_inject_q;
+
   logic         idle_q;
 
   logic [6:0]   occupancy_position_q;
@@ -80,18 +96,24 @@ module lahore_loader (
   logic [10:0]  voxels_q;
 
   logic         accept;
-  logic         accept_occupancy;
-  logic         accept_weights;
-  logic         accept_features;
+  logic [2:0]   accept_store;
+  logic [2:0]   open_next;
+  logic         loader_free;
+  logic         take;
+  logic         head_free;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_valid_next;
+  logic         skid_valid_next;
+
+  logic         take_occupancy;
+  logic         take_weights;
+  logic         take_features;
   logic         occupancy_keep;
   logic         weight_keep;
   logic         feature_keep;
   logic         occupancy_open;
-  logic         weight_open;
-  logic         feature_open;
-  logic         open_next;
   logic         pending;
-  logic         occupancy_block_next;
   logic         gate_enable;
 
   logic [31:0]  word;
@@ -103,38 +125,96 @@ module lahore_loader (
   logic [1:0]   last_byte;
   logic [15:0]  count;
 
-  // handshake
-  assign load_ready       = ready_q & ~rst;
-  assign accept           = load_valid & load_ready;
-  assign accept_occupancy = accept & (load_dest == OCCUPANCY);
-  assign accept_weights   = accept & (load_dest == WEIGHTS);
-  assign accept_features  = accept & (load_dest == FEATURES);
+  // port handshake
+  assign load_ready = ready_q & ~rst;
+  assign accept     = load_valid & load_ready;
+
+  for (genvar store = 0; store < 3; store++) begin : g_open
+    assign accept_store[store] = accept & (load_dest == 2'(store));
+    assign open_next[store]    = accept_store[store] ? ~load_last : open_q[store];
+  end
+
+  // An occupancy beat holds the beat register for four cycles, so the loader
+  // takes the next beat in the cycle that splits off the fourth word.
+  assign loader_free = ~occupancy_active_q | (occupancy_word_q == 2'd3);
+  assign take        = head_valid_q & loader_free;
+
+  // skid buffer
+  assign head_free       = ~head_valid_q | take;
+  assign head_load       = head_free & (ready_q | skid_valid_q);
+  assign skid_load       = ~head_free & ~skid_valid_q & ready_q;
+  assign head_valid_next = head_free ? skid_valid_q | accept : 1'b1;
+  assign skid_valid_next = ~head_free & (skid_valid_q | accept);
+
+  // While a start is held, the port takes beats only until no image is open.
+  always_ff @(posedge clk) begin
+    ready_q <= ~rst & ~skid_valid_next & ~(load_hold & (open_next == '0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q       <= '0;
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      open_q       <= open_next;
+      head_valid_q <= head_valid_next;
+      skid_valid_q <= skid_valid_next;
+    end
+  end
+
+  // Both entries load whether or not a beat is offered, so that load_valid
+  // stays off their clock gates and reaches only the port control flops.
+  lahore_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load | rst),
+    .test_enable (scan_en),
+    .gated_clock (head_clock)
+  );
+
+  lahore_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load | rst),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (skid_valid_q) begin
+      head_data_q   <= skid_data_q;
+      head_dest_q   <= skid_dest_q;
+      head_last_q   <= skid_last_q;
+      head_inject_q <= skid_inject_q;
+    end else begin
+      head_data_q   <= load_data;
+      head_dest_q   <= load_dest;
+      head_last_q   <= load_last;
+      head_inject_q <= perr_inject;
+    end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data_q   <= load_data;
+    skid_dest_q   <= load_dest;
+    skid_last_q   <= load_last;
+    skid_inject_q <= perr_inject;
+  end
+
+  // loader state
+  assign take_occupancy = take & (head_dest_q == OCCUPANCY);
+  assign take_weights   = take & (head_dest_q == WEIGHTS);
+  assign take_features  = take & (head_dest_q == FEATURES);
 
   assign occupancy_keep = occupancy_position_q != OCCUPANCY_BEATS;
   assign weight_keep    = weight_position_q != WEIGHT_BEATS;
   assign feature_keep   = feature_position_q != FEATURE_BEATS;
 
   assign occupancy_open = occupancy_position_q != '0;
-  assign weight_open    = weight_position_q != '0;
-  assign feature_open   = feature_position_q != '0;
 
-  // image state after this edge
-  assign open_next = (accept_occupancy ? ~load_last : occupancy_open)
-                   | (accept_weights ? ~load_last : weight_open)
-                   | (accept_features ? ~load_last : feature_open);
+  assign pending = head_valid_q | skid_valid_q | beat_valid_q | occupancy_active_q | split_valid_q
+                 | occ_write_enable;
 
-  assign pending = beat_valid_q | occupancy_active_q | split_valid_q | occ_write_enable;
-
-  assign image_open = occupancy_open | weight_open | feature_open | pending;
-
-  // An occupancy beat holds the port register for four cycles, so the port
-  // takes the next beat in the cycle that splits off the fourth word.
-  assign occupancy_block_next = accept_occupancy | (occupancy_active_q & (occupancy_word_q <= 2'd1));
-
-  // While a start is held, the port takes beats only until no image is open.
-  always_ff @(posedge clk) begin
-    ready_q <= ~rst & ~occupancy_block_next & ~(load_hold & ~open_next);
-  end
+  assign image_open = (open_q != '0) | pending;
 
   always_ff @(posedge clk) begin
     idle_q <= ~rst & load_hold & ~ready_q & ~image_open;
@@ -143,7 +223,7 @@ module lahore_loader (
   assign loader_idle = idle_q;
 
   // loader clock gate
-  assign gate_enable = load_valid | pending | rst;
+  assign gate_enable = pending | rst;
 
   lahore_clock_gate u_gate (
     .clk         (clk),
@@ -156,8 +236,8 @@ module lahore_loader (
   always_ff @(posedge gated_clock) begin
     if (rst) begin
       occupancy_position_q <= '0;
-    end else if (accept_occupancy) begin
-      if (load_last) begin
+    end else if (take_occupancy) begin
+      if (head_last_q) begin
         occupancy_position_q <= '0;
       end else if (occupancy_keep) begin
         occupancy_position_q <= occupancy_position_q + 7'd1;
@@ -168,8 +248,8 @@ module lahore_loader (
   always_ff @(posedge gated_clock) begin
     if (rst) begin
       weight_position_q <= '0;
-    end else if (accept_weights) begin
-      if (load_last) begin
+    end else if (take_weights) begin
+      if (head_last_q) begin
         weight_position_q <= '0;
       end else if (weight_keep) begin
         weight_position_q <= weight_position_q + 9'd1;
@@ -180,8 +260,8 @@ module lahore_loader (
   always_ff @(posedge gated_clock) begin
     if (rst) begin
       feature_position_q <= '0;
-    end else if (accept_features) begin
-      if (load_last) begin
+    end else if (take_features) begin
+      if (head_last_q) begin
         feature_position_q <= '0;
       end else if (feature_keep) begin
         feature_position_q <= feature_position_q + 10'd1;
@@ -189,11 +269,11 @@ module lahore_loader (
     end
   end
 
-  // port register
+  // beat register
   always_ff @(posedge gated_clock) begin
-    if (accept) begin
-      beat_q        <= load_data;
-      beat_inject_q <= perr_inject;
+    if (take) begin
+      beat_q        <= head_data_q;
+      beat_inject_q <= head_inject_q;
     end
   end
 
@@ -201,7 +281,7 @@ module lahore_loader (
     if (rst) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= accept;
+      beat_valid_q <= take;
     end
   end
 
@@ -210,13 +290,13 @@ module lahore_loader (
     if (rst) begin
       feat_write_enable <= '0;
     end else begin
-      feat_write_enable[0] <= accept_features & feature_keep & ~feature_position_q[8];
-      feat_write_enable[1] <= accept_features & feature_keep & feature_position_q[8];
+      feat_write_enable[0] <= take_features & feature_keep & ~feature_position_q[8];
+      feat_write_enable[1] <= take_features & feature_keep & feature_position_q[8];
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (accept_features) begin
+    if (take_features) begin
       feat_write_address <= feature_position_q[7:0];
     end
   end
@@ -229,16 +309,16 @@ module lahore_loader (
       weight_low_load_q <= 1'b0;
       wgt_write_enable  <= '0;
     end else begin
-      weight_low_load_q <= accept_weights & weight_keep & ~weight_position_q[0];
+      weight_low_load_q <= take_weights & weight_keep & ~weight_position_q[0];
       for (int m = 0; m < 4; m++) begin
-        wgt_write_enable[m] <= accept_weights & weight_keep & weight_position_q[0]
+        wgt_write_enable[m] <= take_weights & weight_keep & weight_position_q[0]
                              & (weight_position_q[8:7] == 2'(m));
       end
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (accept_weights) begin
+    if (take_weights) begin
       wgt_write_address <= weight_position_q[6:1];
     end
   end
@@ -256,7 +336,7 @@ module lahore_loader (
     if (rst) begin
       occupancy_active_q <= 1'b0;
       occupancy_word_q   <= '0;
-    end else if (accept_occupancy) begin
+    end else if (take_occupancy) begin
       occupancy_active_q <= 1'b1;
       occupancy_word_q   <= '0;
     end else if (occupancy_active_q) begin
@@ -266,7 +346,7 @@ module lahore_loader (
   end
 
   always_ff @(posedge gated_clock) begin
-    if (accept_occupancy) begin
+    if (take_occupancy) begin
       occupancy_keep_q  <= occupancy_keep;
       occupancy_first_q <= ~occupancy_open;
       occupancy_beat_q  <= occupancy_position_q[5:0];

@@ -2,7 +2,7 @@
 // and is filled over 16 / COLUMNS cycles as the requantizer results arrive,
 // then it is offered on the output port in the order taken.
 module lahore_outbuf #(
-  parameter  int COLUMNS = 4,
+  parameter  int COLUMNS = 2,
   localparam int STEPS = 16 / COLUMNS,
   localparam int STEP_BITS = (COLUMNS == 4) ? 2 : 3
 ) (

@@ -6,7 +6,7 @@
 // refused the start, or at once with SLVERR while the core is in reset.
 // Core events arrive as held levels and are cleared with a one-cycle pulse.
 module lahore_regs #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 2
 ) (
   input  logic         reg_clk,
   input  logic         reg_rst,

@@ -5,7 +5,7 @@
 // even with ReLU and INT8 saturation. The array drains a zero row with a zero
 // sum and the bias is cleared here, so the result is exactly 0.
 module lahore_requant #(
-  parameter  int COLUMNS = 4,
+  parameter  int COLUMNS = 2,
   localparam int STEPS = 16 / COLUMNS,
   localparam int STEP_BITS = (COLUMNS == 4) ? 2 : 3
 ) (

@@ -7,7 +7,7 @@
 // two accumulator banks is free, which is how output back-pressure reaches the
 // hit stream.
 module lahore_sequencer #(
-  parameter  int COLUMNS = 4,
+  parameter  int COLUMNS = 2,
   localparam int STEPS = 16 / COLUMNS,
   localparam int STEP_BITS = (COLUMNS == 4) ? 2 : 3
 ) (
