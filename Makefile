@@ -129,36 +129,21 @@ $(BUILD)/route.key: $(BUILD)/global_route.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/route.log flow/detailed_route.tcl
 
-# Leakage recovery
-# Cells with over a third of the period in setup slack can be swapped all
-# along a path, since RVT is about 30% slower than LVT.
-export RECOVERY_THRESHOLD := 320
-export RECOVERY_SETUP_LOSS := 10
-
-$(BUILD)/recovery.key: $(BUILD)/route.odb FORCE
-	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/recovery.tcl flow/recovery_check.tcl flow/leakage.tcl flow/report.tcl,$(ROUTE_SETTINGS) RECOVERY_THRESHOLD RECOVERY_SETUP_LOSS)
-
-$(BUILD)/recovery.odb: $(BUILD)/recovery.key
-	RECOVERY_SOURCE=$(BUILD)/route.odb RECOVERY_TARGET=$@ \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/recovery.log flow/recovery.tcl
-	RECOVERY_TARGET=$@ openroad -exit -no_init -no_splash -log $(BUILD)/recovery_check.log flow/recovery_check.tcl \
-	  || { mv $@ $(BUILD)/recovery_failed.odb; exit 1; }
-	LEAKAGE_DB=$(BUILD)/route.odb LEAKAGE_REPORT=$(REPORTS)/leakage_before.txt \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_before.log flow/leakage.tcl
-	LEAKAGE_DB=$@ LEAKAGE_REPORT=$(REPORTS)/leakage_after.txt \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/leakage_after.log flow/leakage.tcl
-
-# Timing ECO on the routed database, shift and then func, then routing again
-$(BUILD)/eco.key: $(BUILD)/recovery.odb FORCE
-	$(call key,$(BUILD)/recovery.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/fill.tcl flow/eco.tcl flow/eco_route.tcl flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
+# Timing ECO on the routed database, shift and then func, then the changed nets
+# routed again
+$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
+	$(call key,$(BUILD)/route.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/extract.tcl flow/fill.tcl flow/spef.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/report.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	MODE=shift ECO_SOURCE=$(BUILD)/recovery.odb ECO_TARGET=$(BUILD)/eco_shift.odb \
+	SPEF_DB=$(BUILD)/route.odb SPEF_FILE=$(BUILD)/route.odb.spef \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_spef_route.log flow/spef.tcl
+	MODE=shift ECO_SOURCE=$(BUILD)/route.odb ECO_TARGET=$(BUILD)/eco_shift.odb \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_shift.log flow/eco.tcl
+	SPEF_DB=$(BUILD)/eco_shift.odb SPEF_FILE=$(BUILD)/eco_shift.odb.spef \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_spef_shift.log flow/spef.tcl
 	MODE=func ECO_SOURCE=$(BUILD)/eco_shift.odb ECO_TARGET=$(BUILD)/eco_func.odb \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_func.log flow/eco.tcl
-	ECO_SOURCE=$(BUILD)/eco_func.odb ECO_TARGET=$@ \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/eco_route.log flow/eco_route.tcl
+	flow/eco_route.sh $(BUILD)/eco_func.odb $@
 
 # Setup ECO by threshold voltage, on the routed result
 export VT_ECO_MARGIN := 10
@@ -202,11 +187,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	@if grep -i warn $(BUILD)/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 	  echo "GDS streamed with warnings"; exit 1; fi
 
-.PHONY: route eco vt-eco recovery final gds final-timing
+.PHONY: route eco vt-eco final gds final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 vt-eco: $(BUILD)/vt_eco.odb
-recovery: $(BUILD)/recovery.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -251,9 +235,13 @@ picture: $(BUILD)/place.odb
 	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
 
-.PHONY: picture-final
+.PHONY: picture-final picture-plan
 picture-final: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/picture.py $< $(REPORTS)/final.png
+
+# Macros by instance name, the standard-cell area and the pins of the final DEF
+picture-plan: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/picture.py --plan $(BUILD)/final.def $(REPORTS)/plan.png
 
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(BUILD)/place.odb

@@ -112,12 +112,15 @@ foreach inst [$block getInsts] {
 # Clock buffers are LVT. The tree is built without non-default rules, because
 # repair after the tree stops on them (ODB-0445), and without matching
 # insertion delay, which added a chain of 13 BUFx12 ahead of the registers.
-# Leaf clusters of 14 sinks within 35 um keep the clock-pin transition near
-# 80 ps at SS, where clusters of 20 within 50 um reached 132 ps.
+# Leaf clusters of 14 sinks within 35 um kept the clock-pin transition near
+# 80 ps at SS, where clusters of 20 within 50 um reached 132 ps. Routed, a
+# BUFx8 leaf of 14 array registers still reached 61.7 ps at TT against 60, so
+# every leaf is a BUFx12 and clusters are 12 sinks within 30 um.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 35 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -distance_between_buffers 60 -no_insertion_delay -apply_ndr none -repair_clock_nets \
   -clk_nets [join $tree_nets]
 

@@ -1,24 +1,48 @@
 # Routing after the ECO
-# Every signal wire is routed again from new global routes. Keeping the wires
-# of untouched nets left the detailed router with about two million markers
-# in its first pass, and it stopped with a segmentation fault.
+# Only the listed nets lose their wires, and the router keeps every other
+# wire. The nets of pins named in ECO_EXTRA_PINS, which the router found
+# without access (DRT-1231) at an earlier attempt, are routed again too. With
+# ECO_ROUTE_ALL at 1, every signal wire goes and the global routes stay.
 source flow/platform.tcl
 source flow/mode.tcl
 source flow/fill.tcl
 read_db $::env(ECO_SOURCE)
 set_thread_count $::env(ROUTE_THREADS)
 set_routing
-place_fill
 
 set block [ord::get_db_block]
+set listed [dict create]
+set channel [open $::env(ECO_SOURCE).nets]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set listed $name 1
+}
+close $channel
+if {[file exists $::env(ECO_EXTRA_PINS)]} {
+  set channel [open $::env(ECO_EXTRA_PINS)]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} { error "ECO_EXTRA_PINS names $pin, which is not in the design" }
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    dict set listed [$net getName] 1
+  }
+  close $channel
+}
+
+set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {!$::env(ECO_ROUTE_ALL) && ![dict exists $listed [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
 }
+puts "ECO route: [dict size $listed] nets listed, $removed wires removed"
+
+place_fill
 
 set reports $build/reports/eco_route
 file mkdir $reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 set unrouted 0

@@ -36,21 +36,25 @@ source $platform/openRoad/make_tracks.tcl
 
 # Macros
 # Positions are the plan's, given for a 205 x 158 um core and scaled to this one.
-# The features pair stays back to back and the east weights stay on the east edge.
+# The features pair stays back to back, the east weights stay on the east edge,
+# and each weight stack keeps the plan's 51 um pitch, so that the channel
+# between its macros stays clear of both halos.
 # MY turns the pin edge from west to east.
 set scale_x [expr {$core_width / 205.0}]
 set scale_y [expr {$core_height / 158.0}]
 set features_x [expr {36 * $scale_x}]
 set weights_east_x [expr {$core_width - 33.25}]
+set weights_low_y [expr {4 * $scale_y}]
+set weights_high_y [expr {$weights_low_y + 51}]
 set macro_plan [list \
   u_occ0  0                        [expr {110 * $scale_y}] MY \
   u_occ1  0                        [expr {6 * $scale_y}]   MY \
   u_feat0 $features_x              [expr {40 * $scale_y}]  R0 \
   u_feat1 [expr {$features_x + 18}] [expr {40 * $scale_y}] MY \
-  u_wgt0  [expr {83 * $scale_x}]   [expr {4 * $scale_y}]   MY \
-  u_wgt1  [expr {83 * $scale_x}]   [expr {55 * $scale_y}]  MY \
-  u_wgt2  $weights_east_x          [expr {4 * $scale_y}]   R0 \
-  u_wgt3  $weights_east_x          [expr {55 * $scale_y}]  R0]
+  u_wgt0  [expr {83 * $scale_x}]   $weights_low_y          MY \
+  u_wgt1  [expr {83 * $scale_x}]   $weights_high_y         MY \
+  u_wgt2  $weights_east_x          $weights_low_y          R0 \
+  u_wgt3  $weights_east_x          $weights_high_y         R0]
 set placed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -121,8 +125,8 @@ spread [ports load_valid load_ready load_last load_dest* load_data*] west \
   [expr {$margin + 50 * $scale_y}] [expr {$margin + 108 * $scale_y}]
 
 # Output port on the east edge above u_wgt3
-spread [ports out_valid out_ready out_last out_data*] east \
-  [expr {$margin + 102 * $scale_y}] [expr {$margin + $core_height}]
+set weights_top [expr {double([[[$block findInst u_wgt3/u_macro] getBBox] yMax]) / $dbu + $::env(MACRO_HALO)}]
+spread [ports out_valid out_ready out_last out_data*] east $weights_top [expr {$margin + $core_height}]
 
 # Clock and resets at the middle of the north edge, register port on both sides
 set middle [expr {$margin + $core_width / 2}]

@@ -1,0 +1,26 @@
+#!/bin/sh
+# Routing after the ECO, in up to three attempts
+# The first routes the listed nets again. When the router stops on a pin
+# without access (DRT-1231), the second adds those pins' nets. The last routes
+# every signal net on the kept global routes.
+# usage: flow/eco_route.sh SOURCE.odb TARGET.odb
+set -u
+source=$1
+target=$2
+build=$(dirname "$target")
+pins=$build/eco_access_pins.txt
+rm -f "$pins"
+
+attempt() {
+  ECO_SOURCE=$source ECO_TARGET=$target ECO_ROUTE_ALL=$1 ECO_EXTRA_PINS=$pins \
+    openroad -exit -no_init -no_splash -log "$build/eco_route_$2.log" flow/eco_route.tcl
+}
+
+attempt 0 listed && exit 0
+grep -o 'DRT-1231.*' "$build/eco_route_listed.log" | sed 's/.* for //; s/[.]$//; s|^PIN/||' | sort -u > "$pins"
+if [ -s "$pins" ]; then
+  echo "ECO route: $(wc -l < "$pins") pins without access, their nets are added"
+  attempt 0 access && exit 0
+fi
+echo "ECO route: routing every signal net on the kept global routes"
+attempt 1 all
