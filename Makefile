@@ -269,11 +269,12 @@ $(BUILD)/scan_sim/Vscan_tb: tests/scan/scan_tb.sv tests/scan/clock_gate.v $(BUIL
 .PHONY: reset-sim
 reset-sim:
 	@mkdir -p $(BUILD)
-	iverilog -g2012 -s reset_tb -o $(BUILD)/reset_sim.vvp tests/reset/reset_tb.sv tests/reset/kit_cells.v tests/scan/clock_gate.v \
+	iverilog -g2012 -s reset_tb -o $(BUILD)/reset_sim.vvp tb/lahore_sce_tb_pkg.sv tests/reset/reset_tb.sv tests/reset/kit_cells.v tests/scan/clock_gate.v \
 	  $(RTL_FILES) $(wildcard tb/macros/*.v) > $(BUILD)/reset_sim_compile.log 2>&1 || { cat $(BUILD)/reset_sim_compile.log; exit 1; }
 	vvp -n $(BUILD)/reset_sim.vvp
 
 include flow/layout_reports.mk
+include flow/views.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed, then our own layout checks run on the final

@@ -44,6 +44,7 @@
   "bench": {
     "top": "lahore_sce_tb",
     "files": [
+      "tb/lahore_sce_tb_pkg.sv",
       "tb/lahore_sce_tb.sv"
     ],
     "inc": [],

@@ -5,9 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show. Rows R1 to R8 are that review. Rows S1 to S5 come from a
-second reading of the fixed plan, and D1 records a design decision that
-refines R3. Every fix is now part of the plan (Lahore-SCE plan) or the
-interface specification (Lahore-SCE interface).
+second reading of the fixed plan, D1 records a design decision that refines
+R3, and D2 a fault of test mode. Every fix is now part of the plan
+(Lahore-SCE plan) or the interface specification (Lahore-SCE interface).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ interface specification (Lahore-SCE interface).
      - high
      - The internal reset asserts with the pin, and every ready and valid
        output is ANDed with it inverted.
-     - ``+test=core_reset`` and ``+test=reg_reset``, each reset at several
-       phases of a transfer on every port
+     - ``+test=core_reset +seed=3`` and ``+test=reg_reset +seed=4``, each
+       reset at several phases of a transfer on every port
    * - R2
      - BIAS[3] is written, then ``reg_rst_n`` is held for the minimum length.
        No write occurs, so the bias group's clock gate stays shut and BIAS[3]
@@ -38,9 +38,10 @@ interface specification (Lahore-SCE interface).
      - high
      - Every clock gate's enable is ORed with its domain's reset, and the
        minimum length counts the gated flops.
-     - ``+test=reg_reset`` reads every register after the reset,
-       ``+test=core_reset`` reloads and computes after a reset mid-image,
-       ``+test=min_reset``, the four-state reset simulation
+     - ``+test=reg_reset +seed=4`` reads every register after the reset,
+       ``+test=core_reset +seed=3`` reloads and computes after a reset
+       mid-image, ``+test=min_reset +seed=5``, and the four-state reset
+       simulation (``make reset-sim``)
    * - R3
      - ``rst_n`` is held alone and CTRL.START is written and answered OKAY,
        but the start pulse falls inside the reset and is lost. No tile runs
@@ -49,8 +50,8 @@ interface specification (Lahore-SCE interface).
      - high
      - A START write while the core is in reset gets SLVERR, and
        STATUS.CORE_RESET shows the reset. Refined by D1.
-     - ``+test=core_reset`` writes CTRL in every cycle of a core reset and in
-       the first cycle after it
+     - ``+test=core_reset +seed=3`` writes CTRL in every cycle of a core reset
+       and in the first cycle after it
    * - R4
      - As a sink of the balanced ``clk`` tree the divider gets about 290 ps,
        then 74 ps clock to output, 40 ps of mux and 100 to 200 ps of its own
@@ -62,8 +63,9 @@ interface specification (Lahore-SCE interface).
        balanced tree, and the ``reg_clk`` tree is built from the mux output
        (about 30 + 115 + 250 ps). Register-file flops form their own chain
        segments.
-     - the insertion-delay script on the routed design, sign-off hold at FF
-       in both modes, the scan shift simulation
+     - the insertion-delay script (``make insertion``) on the routed design,
+       sign-off hold at FF in both modes (``slack``), and the scan shift
+       simulation (``make scan-sim``)
    * - R5
      - ``u_wgt2`` and ``u_wgt3`` at x 172 end at 205.25, past the 205 um core.
        The spine between the weight macros holds about 3,860 um2 against the
@@ -73,8 +75,8 @@ interface specification (Lahore-SCE interface).
      - Features at x 36 and 54, ``u_wgt0`` and ``u_wgt1`` at x 83,
        ``u_wgt2`` and ``u_wgt3`` at x 171.75, which gives the spine about
        5,250 um2 (60% at synthesis).
-     - the CI floorplan check, and each region's utilization in the first
-       placement's run record
+     - the floorplan check of CI (``flow/check_floorplan.tcl``), and the
+       utilization of each region from ``make utilization``
    * - R6
      - A tile with a root byte of 0x00 has no voxels and ends with no row,
        so post-processing that frames tiles by ``out_last`` merges it into
@@ -85,7 +87,7 @@ interface specification (Lahore-SCE interface).
        STATUS.DONE and ``irq`` alone. The integration notes tell software to
        count tiles by DONE.
      - ``+test=corners`` with tiles of 0 and 1 voxel, ``+test=workload`` with
-       448
+       448 voxels
    * - R7
      - If the sequencer waits for a voxel's hit list to be complete, plane
        and shell tiles run at 1.04 to 1.11 of the array bound, over the 1.06
@@ -93,8 +95,8 @@ interface specification (Lahore-SCE interface).
      - medium
      - The sequencer takes hits while the lanes still fill the list, and the
        lists swap once the voxel's 26 lookups are done and its list is empty.
-     - the ``tile_rate`` goal of ``+test=workload``, and the RTL assertion on
-       the 18-cycle latency
+     - the ``tile_rate`` goal of ``+test=workload``, and the assertion on the
+       18-cycle latency in ``lahore_issue``, which every bench run evaluates
    * - R8
      - Taking the load port's 470 ps output delay from an ideal clock,
        ``load_ready`` would need its flop at 261 to 335 ps of insertion,
@@ -104,7 +106,8 @@ interface specification (Lahore-SCE interface).
        because the neighbours share the clock at a matching insertion. Only
        the flop's distance from that mean counts. The clock network keeps its
        flavour through Vt recovery.
-     - sign-off's port budget and port skew checks in every mode and corner
+     - sign-off's output setup and hold (``slack``) and port skew
+       (``clocks``) in every mode and corner
    * - S1
      - The phase of ``reg_phase`` was not defined. Read as "the fabric's
        register clock is high" and registered once, it makes ``reg_clk`` rise
@@ -116,8 +119,8 @@ interface specification (Lahore-SCE interface).
        register clock is high, and the block registers it twice, so both
        clocks rise at the same edges. The interface specification states it
        with an example.
-     - ``+test=axi +test_mode=1``, whose testbench generates the master's register clock
-       independently from that definition
+     - ``+test=axi +test_mode=1``, whose testbench generates the master's
+       register clock independently from that definition
    * - S2
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) was timed in neither
        mode, because the functional constraints hold ``test_mode`` at 0 and
@@ -128,7 +131,7 @@ interface specification (Lahore-SCE interface).
      - The shift-mode constraints hold only ``test_mode`` and leave
        ``scan_en`` free, so shift and capture paths are both timed and
        repaired at both corners.
-     - sign-off setup and hold in shift mode at SS and FF
+     - sign-off setup and hold in shift mode at SS and FF (``slack``)
    * - S3
      - CTRL.START is written while the DMA is still sending the feature
        image. The outcome was not defined, and the tile could run on a
@@ -136,7 +139,7 @@ interface specification (Lahore-SCE interface).
      - high
      - A start is held while an image is open, with STATUS.PENDING set, and
        ``load_ready`` is 0 from the start of the tile until DONE.
-     - ``+test=pending``
+     - ``+test=pending +seed=6``
    * - S4
      - The walk reads a node whose word has a parity error. It cannot trust
        the node's children, and stopping silently would leave the tile
@@ -154,7 +157,7 @@ interface specification (Lahore-SCE interface).
      - high
      - A port flop in the balanced tree captures ``reg_phase`` and feeds the
        early divider. The phase definition of S1 already counts this flop.
-     - sign-off's port skew check
+     - sign-off's port skew check (``clocks``)
    * - D1
      - A START write answered OKAY before the core acts on it can still be
        lost if a core reset begins in the cycles in between, which leaves
@@ -164,20 +167,64 @@ interface specification (Lahore-SCE interface).
        flop, and the response to a START write is held until the core has
        taken or refused the start. An OKAY therefore always means that the
        tile runs, unless a later core reset aborts it.
-     - ``+test=core_reset``, ``+test=min_reset`` (resets in each cycle of a
-       transfer between clocks), ``+test=pending``
+     - ``+test=core_reset +seed=3``, ``+test=min_reset +seed=5`` (resets in
+       each cycle of a transfer between clocks), ``+test=pending +seed=6``
    * - D2
      - In test mode the register file runs on ``clk``, but the core still
        paces the start handshake and STATUS by ``reg_phase``. A START
        written while ``reg_phase`` toggles can wait for an answer forever.
      - medium
-     - None in the RTL yet. The interface specification requires
-       ``reg_phase`` at 0 around a tile in test mode. Forcing the pacing off
-       inside the block when ``test_mode`` is 1 would remove the rule.
-     - ``+test=axi +test_mode=1`` holds ``reg_phase`` at 0 around its tile
+     - Fixed in the RTL. With ``test_mode`` at 1 every core edge is a
+       register edge, so the core ignores ``reg_phase`` and no longer paces
+       the start handshake or STATUS by it.
+     - ``+test=axi +test_mode=1`` drives ``reg_phase`` at random in every
+       cycle of test mode, through its register accesses and its tiles
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits
 with round-half-to-even, the weight and feature addressing at 2 and 4
 columns, the three-cycle descent loop at SS with the SRAM derate, the pin
 counts per edge, and the AXI and output port budgets.
+
+Status of the covering tests
+----------------------------
+
+The bench runs and the four-state reset simulation were run on the current
+RTL, at COLUMNS = 2. The layout checks have not been run on it yet, so their
+results below come from the COLUMNS = 4 layout of run 008, and for the
+floorplan check from an earlier placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Test or check
+     - Rows
+     - Result
+   * - the twelve bench runs of ``design.json``
+     - R1 to R3, R6, R7, S1, S3, S4, D1, D2
+     - pass
+   * - assertion on the 18-cycle latency
+     - R7
+     - never fails in those runs
+   * - ``tile_rate`` goal of ``+test=workload``
+     - R7
+     - 1.001 (67,503 cycles for 4,214 neighbours), against at most 1.06
+   * - four-state reset simulation
+     - R2
+     - pass
+   * - insertion-delay script
+     - R4
+     - 313.2 ps for ``clk`` and 362.4 ps for ``reg_clk`` (run 008)
+   * - scan shift simulation
+     - R4
+     - pass (run 008)
+   * - sign-off hold at FF, setup and hold in shift mode
+     - R4, S2
+     - pass (run 008)
+   * - floorplan check and region utilization
+     - R5
+     - pass
+   * - output setup and hold, port skew
+     - R8, S5
+     - pass (run 008)

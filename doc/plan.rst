@@ -70,30 +70,32 @@ wrappers                                     ``lahore_sram_occ``, ``lahore_sram_
 
 The rough figures add up to 46,000 cells at COLUMNS = 4, and the plan
 estimated 48,000. The first synthesis (run 001 and run 002) counted 56,687
-cells at COLUMNS = 4, so the planned size is corrected to about 57,000 cells
-before scan and repair.
+cells at COLUMNS = 4. The trial netlist sets COLUMNS to the value whose count
+lies nearest 48,000, and at COLUMNS = 2 synthesis counted 42,686 (run 009),
+so COLUMNS is 2. With the registered load port the count is 43,195.
 
 ======================  ==========  =========================================
 Unit                    Cells       Note
 ======================  ==========  =========================================
-``lahore_array``        22,433      products, column trees, two banks
-``lahore_requant`` x4   4,150 each  radix-4 Booth 33 x 16 product in two stages
-``lahore_regs``         5,268
-``lahore_issue``        4,870       two 27-entry hit lists
-``lahore_loader``       2,639
-``lahore_outbuf``       1,313
-``lahore_walker``       1,018
+``lahore_array``        15,637      products, column trees, two banks
+``lahore_requant`` x2   4,561 each  radix-4 Booth 33 x 16 product in two stages
+``lahore_regs``         5,238
+``lahore_issue``        5,005       two 27-entry hit lists
+``lahore_loader``       3,323       two-entry skid buffer at the load pins
+``lahore_outbuf``       1,344
+``lahore_walker``       967
 ``lahore_lane`` x2      821 each
 ``lahore_control``      422
-``lahore_sequencer``    293
-clocks and wrappers     about 180
+``lahore_sequencer``    325
+clocks and wrappers     about 200
 ======================  ==========  =========================================
 
 The requantizers are twice the rough figure because a 33 x 16-bit product
 does not fit one cycle at SS, so each is a Booth carry-save tree over two
-stages. The issue unit holds two full hit lists of 27 entries. COLUMNS stays
-at 4: at 2 the array would shrink by a third, but every tile would take twice
-the cycles, and the block would still be near 45,000 cells.
+stages. The issue unit holds two full hit lists of 27 entries. At
+COLUMNS = 2 the array does 16 products a cycle, and every tile takes twice
+the cycles of COLUMNS = 4, which the throughput goal allows because it is
+normalized to the array bound per column.
 
 The walker enumerates the occupied voxels in Morton order. For each one the
 issue unit sends its 26 neighbour lookups to the two lanes (neighbours outside
@@ -189,6 +191,10 @@ and every figure that rests on them is an estimate. Their pins sit on the left
 edge in M4. The fakeram model ORs a write into the array, so each wrapper
 simulates a plain write, and fakeram7_64x256 ships only a stub, so its wrapper
 carries its own behavioural model.
+
+A macro's chip enable is high only in the cycles in which the loader writes
+it or a lane or the sequencer reads it, so an idle block draws macro leakage
+alone. The bench checks this rule in every run.
 
 Throughput and latency
 ----------------------
@@ -347,21 +353,23 @@ domain's reset.
 Floorplan
 ---------
 
-The first synthesis mapped 56,687 cells into 6,991 um2. With the 10,438
-um2 of macros and 54% starting utilization the core needs
-(6,991 + 10,438) / 0.54 = 32,276 um2, which at 1.3:1 gives 204.8 x 157.7 um.
-The die adds 2.16 um on each side for 209.1 x 162.0 um. The region
-coordinates below are given for a 205 x 158 um core, and the flow scales
-them to the core it builds.
+Synthesis at COLUMNS = 2 maps 43,195 cells into 5,337 um2 (run 010). With
+the 10,438 um2 of macros and 54% starting utilization the core needs
+(5,337 + 10,438) / 0.54 = 29,213 um2, which at 1.3:1 gives 194.9 x 149.9 um.
+The die adds 2.16 um on each side for 199.2 x 154.2 um. The region
+coordinates below are given for a 205 x 158 um core, as first planned, and
+the flow scales them to the core it builds. Two things do not scale: each
+weight stack keeps a 51 um pitch, so the channel between its macros stays
+clear of both halos, and the output pins start above the halo of
+``u_wgt3``.
 
 The data flow sets the order from west to east: load pins, occupancy and
 lanes, features, weights around the array spine, requantizers and output
 pins. The macros are kept off the north band, so the clock trunk reaches the
 register file, the lanes and the spine without passing a macro. The spine
-lies between the weight macros' halos, 51.5 x 102 um or about 5,250 um2. The
-array and sequencer (21,500 cells, about 3,160 um2) fill it to 60% at
-synthesis and about 70% after scan and repair. The other regions start
-between 20% and 40%.
+lies between the weight macros' halos, 45.4 x 101.6 um or about 4,610 um2 on
+the core of run 010. The array and sequencer (15,962 cells, about 1,918 um2)
+fill it to 42% at synthesis. The other regions start between 20% and 40%.
 
 =========================  =============  ======================  ========================================
 Region                     x (um)         y (um)                  Contents and orientation
@@ -479,7 +487,17 @@ changes made since the freeze.
 
 With these changes synthesis counts 43,195 cells at COLUMNS = 2, of which
 the loader takes 3,323 (2,639 before). The bench covers 100% of the lines
-(1,041 of 1,041) and 99.5% of the branches (418 of 420), still with no
-exclusion. The two missed branches are the ``else`` arms of the capacity
-tests at ``lahore_loader.sv`` lines 242 and 266, because no test sends more
-occupancy or feature beats than the store holds.
+(1,041 of 1,041) and 100% of the branches (420 of 420) with no exclusion.
+
+Of the mutants that the sign-off draws, one survives, and it is equivalent
+at the ports. It keeps ``start_taken`` in ``lahore_control`` through a core
+reset (``~rst`` stuck at 1 in ``~rst & start_request``). ``start_taken``
+rises only at a publish edge with the request at 1. With ``reg_phase``
+toggling as the interface requires, the next core edge is a register edge
+that drops the request, so both versions load 0 at the following publish
+edge. In test mode every edge is both kinds, and the one cycle in which they
+differ is hidden by the pending write response and the dropped request. A
+differential simulation of the two versions over 6 million cycles in
+functional mode and 4 million in test mode, with random AXI traffic and
+resets, found no difference at any port. They differ only when the register
+clock pauses, which the interface does not allow.

@@ -87,6 +87,9 @@ module lahore_sce_tb;
   int address_span = 256;
   int strobe_patterns = 16;
   int edge_pairs = 8;
+  int face_blocks = 4;
+  int edge_patterns = 2;
+  int empty_tiles = 16;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -97,9 +100,9 @@ module lahore_sce_tb;
   logic fabric_clock = 1'b0;
   bit clocks_running = 1'b0;
 
-  // test mode: the register clock follows clk, and reg_phase can be held at 0
+  // test mode: the register clock follows clk, and reg_phase is random
   bit test_clocking = 1'b0;
-  bit phase_held = 1'b0;
+  bit phase_random = 1'b0;
 
   // Edges are placed from absolute times so that rounding to the time
   // precision never accumulates into the period.
@@ -124,7 +127,7 @@ module lahore_sce_tb;
   // fabric phase register, high while the fabric's register clock is high
   always @(posedge clk) begin
     #(drive_ns);
-    reg_phase = fabric_clock && !phase_held;
+    reg_phase = phase_random ? 1'($urandom_range(1)) : fabric_clock;
   end
 
   function automatic longint core_cycle();
@@ -157,6 +160,7 @@ module lahore_sce_tb;
   string test_name = "workload";
   string case_name = "-";
   longint watchdog_cycles = 250000;
+  longint idle_cycles_judged = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -164,6 +168,7 @@ module lahore_sce_tb;
   endfunction
 
   task automatic conclude();
+    if (errors == 0 && idle_cycles_judged < 100) fail($sformatf("SRAM enables judged in %0d idle cycles only", idle_cycles_judged));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
     $finish;
@@ -451,6 +456,39 @@ module lahore_sce_tb;
     if (core_cycle() > watchdog_cycles)
       fatal($sformatf("watchdog: run not finished after %0d cycles, %0d of %0d rows taken", watchdog_cycles, rows_taken, expect_count));
     if (errors >= 25) conclude();
+  end
+
+  // ------------------------------------------------------------------
+  // SRAM enables
+
+  // Only the loader, in the cycles after a beat, and a running tile, during
+  // which load_ready is 0, use the stores. Each macro model counts the edges
+  // at which its chip enable is high. A cycle at least store_margin cycles
+  // away from load_valid, a low load_ready and a core reset is idle, and no
+  // macro may be enabled in it, since an enabled macro draws its full power.
+  int store_macros = 8;
+  int store_margin = 16;
+  longint store_busy_cycle = 0;
+  longint store_enables_before = 0;
+  longint store_enables_at [0:63];
+
+  always @(posedge clk) begin
+    longint cycle;
+    longint judged;
+    cycle = core_cycle();
+    if (!checks_on || !rst_n || !load_ready || load_valid) store_busy_cycle = cycle;
+
+    // after the models have counted this edge
+    #(drive_ns / 2);
+    store_enables_at[cycle % 64] = lahore_sce_tb_pkg::store_enables - store_enables_before;
+    store_enables_before = lahore_sce_tb_pkg::store_enables;
+    judged = cycle - store_margin;
+    if (store_busy_cycle < judged - store_margin) begin
+      idle_cycles_judged++;
+      if (store_enables_at[judged % 64] != 0)
+        fail($sformatf("%0d SRAM macros enabled at edge %0d, with no load beat or tile within %0d cycles",
+                       store_enables_at[judged % 64], judged, store_margin));
+    end
   end
 
   // ------------------------------------------------------------------
@@ -765,6 +803,7 @@ module lahore_sce_tb;
   logic [127:0] plan_data [0:1535];
   int load_gap_percent = 0;
   int discard_percent = 0;
+  int feature_extra = 0;
   logic [31:0] layer_value = '0;
 
   localparam int PLAN = 1;
@@ -801,7 +840,7 @@ module lahore_sce_tb;
     next[2] = 0;
     total[0] = occ_beats + occ_extra;
     total[1] = with_weights ? 432 + weight_extra : 0;
-    total[2] = feature_beats;
+    total[2] = feature_beats + feature_extra;
     while (next[0] < total[0] || next[1] < total[1] || next[2] < total[2]) begin
       if (interleave) begin
         do store = $urandom_range(2); while (next[store] >= total[store]);
@@ -811,7 +850,8 @@ module lahore_sce_tb;
       end
       if (store == 0) data = next[0] < occ_beats ? occ_image[next[0]] : random_beat() | 128'h1;
       else if (store == 1) data = next[1] < 432 ? weight_image[next[1]] : random_beat();
-      else data = feature_image[next[2]];
+      else if (next[2] < feature_beats) data = feature_image[next[2]];
+      else data = random_beat();
       if (store == 0 && next[0] == inject_beat) plan_add(1, 2'd0, '0, 1'b0);
       plan_add(0, 2'(store), data, next[store] == total[store] - 1);
       if (store == 0 && next[0] == inject_beat) plan_add(2, 2'd0, '0, 1'b0);
@@ -985,6 +1025,7 @@ module lahore_sce_tb;
     longint begin_cycle;
     int response;
     int nodes;
+    int voxels;
     bit aborted;
     string folder;
     forever begin
@@ -1117,22 +1158,37 @@ module lahore_sce_tb;
         // that pairs fall at both voxel parities. A voxel on that edge has no
         // neighbour above offset 14, so its lookup of offset 5 is among the
         // last issued, and the hit reaches a hit list that the sequencer has
-        // already emptied. Weights and registers stay those of the case read
-        // before, against which the bench model was checked.
+        // already emptied. Pattern 1 puts the pairs on the face at z = 31
+        // instead, one voxel at offset 11 of the other, with a lone voxel
+        // after every other pair. With no offset above 17 in the cube, offset
+        // 11 then goes to lane 1 late and its hit also finds an emptied list.
+        // Weights and registers stay those of the case read before, against
+        // which the bench model was checked.
         EDGE_TILE: begin
           voxel_map = '0;
-          for (int i = 0; i < edge_pairs; i++) begin
-            voxel_map[morton_code(4 * i, 31, 31)] = 1'b1;
-            voxel_map[morton_code(4 * i + 1, 31, 30)] = 1'b1;
+          if (step_argument == 0) begin
+            for (int i = 0; i < edge_pairs; i++) begin
+              voxel_map[morton_code(4 * i, 31, 31)] = 1'b1;
+              voxel_map[morton_code(4 * i + 1, 31, 30)] = 1'b1;
+            end
+            voxel_map[morton_code(16, 28, 31)] = 1'b1;
+          end else begin
+            for (int i = 0; i < face_blocks; i++)
+              for (int j = 0; j < face_blocks; j++) begin
+                voxel_map[morton_code(8 * i + 1, 8 * j, 31)] = 1'b1;
+                voxel_map[morton_code(8 * i, 8 * j + 1, 31)] = 1'b1;
+                if ((i + j) % 2 == 1) voxel_map[morton_code(8 * i + 4, 8 * j + 4, 31)] = 1'b1;
+              end
           end
-          voxel_map[morton_code(16, 28, 31)] = 1'b1;
+          voxels = $countones(voxel_map);
           nodes = build_image();
-          foreach (feature_image[i]) feature_image[i] = i <= 2 * edge_pairs ? random_beat() : '0;
+          foreach (feature_image[i]) feature_image[i] = i < voxels ? random_beat() : '0;
           model_accumulate();
           model_requantize(1'b0);
-          if (model_nodes != nodes || model_voxels != 2 * edge_pairs + 1)
-            fatal($sformatf("edge tile decodes to %0d nodes and %0d voxels, built with %0d nodes", model_nodes, model_voxels, nodes));
-          case_name = "edge";
+          if (model_nodes != nodes || model_voxels != voxels)
+            fatal($sformatf("edge tile decodes to %0d nodes and %0d voxels, built with %0d nodes and %0d voxels", model_nodes,
+                            model_voxels, nodes, voxels));
+          case_name = step_argument == 0 ? "edge" : "face";
           occ_beats = (nodes + 15) / 16;
           feature_beats = model_voxels;
           row_count = model_voxels;
@@ -1206,8 +1262,8 @@ module lahore_sce_tb;
     step(MODEL_ROWS, 0, "");
   endtask
 
-  task automatic edge_tile();
-    step(EDGE_TILE, 0, "");
+  task automatic edge_tile(int pattern);
+    step(EDGE_TILE, pattern, "");
   endtask
 
   // A tile on the images as they stand
@@ -1330,7 +1386,9 @@ module lahore_sce_tb;
           read_case(case_list[n]);
           clear_status();
           configure();
-          plan_case(1'b1, 0, occ_beats == 64 ? 1 : 0, 2, 1'b1);
+          feature_extra = 514 - feature_beats;
+          plan_case(1'b1, 0, occ_beats == 64 ? 2 : 0, 2, 1'b1);
+          feature_extra = 0;
           send_plan(0, plan_count, aborted);
           check_loader_counts();
           expect_case_rows();
@@ -1340,18 +1398,20 @@ module lahore_sce_tb;
         end
       end
 
-      // the edge tile under the weights and registers of the corners case
+      // the edge and face tiles under the weights and registers of the corners case
       read_case("corners");
       model_default_rows();
-      edge_tile();
-      clear_status();
-      configure();
-      load_images(1'b0);
-      check_loader_counts();
-      expect_case_rows();
-      start_tile();
-      wait_done(0);
-      finish_tile(1'b1);
+      for (int pattern = 0; pattern < edge_patterns; pattern++) begin
+        edge_tile(pattern);
+        clear_status();
+        configure();
+        load_images(1'b0);
+        check_loader_counts();
+        expect_case_rows();
+        start_tile();
+        wait_done(0);
+        finish_tile(1'b1);
+      end
       test_done = 1'b1;
     end
   end
@@ -1788,7 +1848,10 @@ module lahore_sce_tb;
         end
       begin
         core_step(20 + $urandom_range(200));
-        minimum_resets($urandom_range(99) * 0.01 * period_ns, kind[0], kind[1], $urandom_range(6) - 3);
+
+        // A pin that falls at the very time of a clock edge races the port
+        // monitors, so the phase is kept off whole periods from the drive point.
+        minimum_resets(($urandom_range(98) + 0.5) * 0.01 * period_ns, kind[0], kind[1], $urandom_range(6) - 3);
       end
     join
     load_gap_percent = 0;
@@ -1995,6 +2058,20 @@ module lahore_sce_tb;
   // ------------------------------------------------------------------
   // START while images are still open
 
+  // A beat for no store, which opens and closes no image. It is driven beside
+  // the load master, which is idle while this waits.
+  task automatic send_discard(bit last);
+    load_valid = 1'b1;
+    load_dest = 2'd3;
+    load_last = last;
+    load_data = random_beat();
+    discard_taken_cycle = -1;
+    wait (discard_taken_cycle >= 0);
+    #(drive_ns);
+    load_valid = 1'b0;
+    load_last = 1'b0;
+  endtask
+
   initial begin : pending_run
     bit aborted;
     int split;
@@ -2037,22 +2114,20 @@ module lahore_sce_tb;
           end
           begin
             core_step(40);
+
+            // a discarded last beat leaves the open image open
+            send_discard(1'b1);
+            core_step(4);
+            read_status(status);
+            if (status !== (BUSY_BIT | PENDING_BIT))
+              fail($sformatf("STATUS %h after a discarded last beat while a start is held for an open image", status));
+
             send_plan(split, plan_count, aborted);
             last_beat_cycle = core_cycle();
             fork
 
               // a discarded beat waits until the tile is done
-              begin
-                load_valid = 1'b1;
-                load_dest = 2'd3;
-                load_last = 1'b1;
-                load_data = random_beat();
-                discard_taken_cycle = -1;
-                wait (discard_taken_cycle >= 0);
-                #(drive_ns);
-                load_valid = 1'b0;
-                load_last = 1'b0;
-              end
+              send_discard(1'b1);
 
               // load_ready stays low once the held start is taken
               begin
@@ -2066,6 +2141,8 @@ module lahore_sce_tb;
         if (response != OKAY) fail($sformatf("CTRL.START with an open image answered %0d", response));
         $display("variant %0d: START answered %s the last beat", variant, response_cycle < last_beat_cycle ? "before" : "after");
         wait_done(0);
+        if (first_row_cycle >= 0 && first_row_cycle <= last_beat_cycle)
+          fail($sformatf("first row at cycle %0d, before the last beat of the open image at %0d", first_row_cycle, last_beat_cycle));
         if (discard_taken_cycle >= first_row_cycle && discard_taken_cycle <= last_row_cycle)
           fail($sformatf("load beat taken at cycle %0d while the tile sent rows from %0d to %0d", discard_taken_cycle, first_row_cycle,
                          last_row_cycle));
@@ -2106,6 +2183,7 @@ module lahore_sce_tb;
     core_step(4);
     test_mode = on;
     test_clocking = on;
+    phase_random = on;
     idle_edges = on ? 1 : 2;
     core_step(8);
     rst_n = 1'b1;
@@ -2125,7 +2203,6 @@ module lahore_sce_tb;
     case_name = "-";
     response_limit = 2000;
     ready_percent = 100;
-    phase_held = 1'b0;
     switch_test_mode(1'b1);
     released = core_cycle();
 
@@ -2173,9 +2250,11 @@ module lahore_sce_tb;
     end
     if (!found) fail("no read and write were taken at the same edge in test mode");
 
-    // tiles, with reg_phase held at 0 for the start handshake and STATUS
-    phase_held = 1'b1;
-    core_step(4);
+    // tiles, with reg_phase still random around each start and STATUS read
+    read_case("empty");
+    configure();
+    load_images(1'b0);
+    for (int i = 0; i < empty_tiles; i++) rerun_tile();
     run_case("random_sparse", 1'b0, 1'b1);
 
     // a core reset aborts the tile and is released at once
@@ -2206,7 +2285,6 @@ module lahore_sce_tb;
     rerun_tile();
 
     // back to functional operation
-    phase_held = 1'b0;
     switch_test_mode(1'b0);
     core_step(4);
     configure();
@@ -2235,6 +2313,8 @@ module lahore_sce_tb;
     rst_n = 1'b1;
     core_step(4);
     checks_on = 1'b1;
+    if (lahore_sce_tb_pkg::store_macros != store_macros)
+      fatal($sformatf("%0d SRAM macro models report their enables, the block has %0d", lahore_sce_tb_pkg::store_macros, store_macros));
 
     if (!(test_name inside {"workload", "random", "corners", "extremes", "parity", "core_reset", "reg_reset", "min_reset", "axi",
                             "pending", "repeat"}))

@@ -22,6 +22,15 @@ module fakeram7_64x256 (
 
    integer j;
 
+   // chip enables counted for the testbench
+   import lahore_sce_tb_pkg::store_macros;
+   import lahore_sce_tb_pkg::store_enables;
+
+   initial store_macros = store_macros + 1;
+
+   always @(posedge clk)
+      if (ce_in !== 1'b0) store_enables = store_enables + 1;
+
    always @(posedge clk) begin
       if (ce_in === 1'b1) begin
          // an unknown write enable or address spoils the whole array
