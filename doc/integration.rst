@@ -1,31 +1,128 @@
 Lahore-SCE integration notes
 ============================
 
-Lahore-SCE is one flat hard macro, ``lahore_sce``, of about 205 x 158 um,
-placed four times beside the accelerator's dense NPU. Each copy takes tiles
-from the DMA on its west edge, sends result rows to the abutting
-post-processing on its east edge, and is set up and started through AXI4-Lite
-from the north. Its ports and registers are specified in the interface
-specification (Lahore-SCE interface), and its floorplan and clocking in the
-plan (Lahore-SCE plan).
+Lahore-SCE is one flat hard macro, ``lahore_sce``, placed four times beside
+the accelerator's dense NPU. Each copy takes tiles from the DMA on its west
+edge, sends result rows to the abutting post-processing on its east edge,
+and is set up and started through AXI4-Lite from the north. Its ports and
+registers are specified in the interface specification (Lahore-SCE
+interface), and its floorplan and clocking in the plan (Lahore-SCE plan).
+
+Figures marked "run 008" come from the layout of run 008 (commit 192de51,
+COLUMNS = 4), from its sign-off run or from the views built from it. They
+change with every new layout. Figures without a run are set by the
+specification or the constraints.
+
+Pins
+----
+
+The block is 209.142 x 162.0 um (run 008), and the LEF origin is its
+lower-left corner. Every signal pin is a 0.024 x 0.096 um rectangle at the
+block edge, on M4 along the west and east edges and on M5 along the north
+and south edges. Buses run with bit 0 at the lowest coordinate. The DMA
+should sit to the west, the post-processing abut the east edge (its 375 ps
+output budget assumes abutment), and the clock controller and register
+fabric lie to the north.
+
+.. list-table:: Pins by edge (run 008)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pin centres (um)
+     - Ports, in order
+   * - west
+     - M4
+     - 133
+     - y 52.284 to 109.740
+     - ``load_valid``, ``load_ready``, ``load_last``, ``load_dest[1:0]``,
+       ``load_data[127:0]``, from south to north
+   * - east
+     - M4
+     - 131
+     - y 104.172 to 159.612
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[127:0]``, from
+       south to north
+   * - north
+     - M5
+     - 103
+     - x 38.796 to 117.948
+     - the AXI4-Lite port, ``irq``, ``clk``, ``reg_phase``, ``rst_n`` and
+       ``reg_rst_n``, as in the next table
+   * - south
+     - M5
+     - 18
+     - x 85.692 to 123.468
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, from
+       west to east
+
+.. list-table:: North edge from west to east (run 008)
+   :header-rows: 1
+
+   * - Pin centres, x (um)
+     - Ports
+   * - 38.796 to 50.604
+     - ``axi_awaddr[7:0]``, ``axi_awready``, ``axi_awvalid``
+   * - 51.948 to 100.620
+     - ``axi_wdata[31:0]``, ``axi_wready``, ``axi_wstrb[3:0]``, ``axi_wvalid``
+   * - 101.916
+     - ``axi_bready``
+   * - 103.452 to 105.708
+     - ``reg_rst_n``, ``rst_n``, ``clk`` (at 104.940), ``reg_phase``
+   * - 106.668 to 107.148
+     - ``axi_bresp[1:0]``, ``axi_bvalid``
+   * - 107.388 to 109.452
+     - ``axi_araddr[7:0]``, ``axi_arready``, ``axi_arvalid``
+   * - 109.692 to 117.708
+     - ``axi_rdata[31:0]``, ``axi_rready``, ``axi_rresp[1:0]``, ``axi_rvalid``
+   * - 117.948
+     - ``irq``
 
 Clocks
 ------
 
 ``clk`` is the fabric's 1.067 GHz core clock and enters at the middle of the
-north edge. Inside, it reaches the registers at up to 350 ps of insertion at
-SS. The port budgets count from the mean arrival at our port registers, so
-the DMA, the post-processing and the AXI4-Lite master must be clocked at a
-matching insertion. The Liberty models give the block's clock latency for
-the chip's tree to balance against.
+north edge. Inside, one balanced tree reaches every register, port registers
+included. The register clock ``reg_clk`` is made inside the block by
+dividing ``clk`` by two, and in shift mode the same pin carries the tester's
+``scan_clk``.
 
-The register clock is made inside the block by dividing ``clk`` by two. Its
-phase comes from ``reg_phase``, which the fabric's clock controller must
-drive from a core-clock register so that it is 1 in exactly the core cycles
-in which the fabric's own register clock is high. The block registers it
-twice, so its ``reg_clk`` rises at the same core edges as the fabric's. In
-the example below the fabric's register clock rises at core edges 0, 2 and 4,
-and so does the block's:
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion at SS, limit
+     - Insertion at SS, run 008
+     - Mean arrival SS / FF, run 008
+   * - ``clk``
+     - 937.5 ps
+     - 350 ps
+     - 313.2 ps
+     - 244.3 / 149.7 ps
+   * - ``reg_clk``
+     - 1,875 ps
+     - 420 ps
+     - 362.4 ps
+     - 314.3 / 172.3 ps
+   * - ``scan_clk`` (shift)
+     - 10 ns
+     -
+     -
+     - 243.9 / 147.8 ps
+
+The insertion is the latest arrival at a register (``make insertion``), and
+the mean arrival is sign-off's mean over the registers, which the port
+budgets count from.
+
+The phase of ``reg_clk`` comes from ``reg_phase``, which the fabric's clock
+controller must drive from a core-clock register so that it is 1 in exactly
+the core cycles in which the fabric's own register clock is high. The block
+registers it twice, once in a port register and once in the divider, so its
+``reg_clk`` rises at the same core edges as the fabric's. In the example
+below the fabric's register clock rises at core edges 0, 2 and 4, and so does
+the block's:
 
 .. code-block:: text
 
@@ -33,7 +130,7 @@ and so does the block's:
    clk               ---___---___---___---___---___---___
    fabric reg clock  ------______------______------______
    reg_phase         ------______------______------______
-   port flop         ______------______------______------
+   port register     ______------______------______------
    reg_clk (block)   ------______------______------______
 
 Driving ``reg_phase`` high in the cycles in which the fabric's register clock
@@ -41,24 +138,162 @@ is low inverts the block's ``reg_clk`` against the master's. The block's own
 timing cannot catch this, because it is closed against its own ``reg_clk``,
 and every AXI transfer then lands a core cycle away from where its budget
 assumes. ``reg_phase`` must toggle whenever the register side is to run,
-including while ``reg_rst_n`` is held.
+including while ``reg_rst_n`` is held. It is timed as a core-clock input with
+the load port's budget.
 
 Resets
 ------
 
-Both resets assert asynchronously and are released through synchronizers
-inside the block. At power-up we recommend holding ``rst_n`` and
-``reg_rst_n`` low together for at least eight core cycles with ``clk``
-running and ``reg_phase`` toggling, which covers both minimum lengths given
-in the interface specification (Resets). They may be released in either
-order. Each port stays idle for two edges of its own clock after its reset
-rises, and then accepts transfers.
+Both resets assert asynchronously and are released through a two-stage
+synchronizer on their own clock. The minimum lengths below are those of the
+interface specification (Resets) and count edges of the reset's own clock
+while the pin is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Bound in the constraints
+   * - ``rst_n``
+     - ``clk``
+     - 4 core cycles
+     - 937.5 ps from the pin, no hold check
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 register cycles (8 core cycles) with ``reg_phase`` toggling
+     - 1,875 ps from the pin, no hold check
+
+At power-up we recommend holding ``rst_n`` and ``reg_rst_n`` low together for
+at least eight core cycles with ``clk`` running and ``reg_phase`` toggling,
+which covers both minimum lengths. They may be released in either order.
+Each port stays idle for two edges of its own clock after its reset rises,
+and then accepts transfers. Every ready and valid output falls in the cycle in
+which its reset pin falls, so no transfer completes from the assertion on.
 
 Each reset can also be used alone. A core reset aborts a running tile
 without a last row, keeps the registers, and requires every image to be
 loaded again. A register reset returns the registers to their defaults while
 a running tile goes on with them, so software must rewrite LAYER, BIAS and
 SCALE before the next tile and treat the running tile's rows as lost.
+
+Port timing
+-----------
+
+The constraints give each interface a budget outside the block, counted from
+the clock's mean arrival at the block's registers. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, in and out
+     - Left inside
+   * - ``load_*``, ``reg_phase``, test ports
+     - ``clk``
+     - 470 ps
+     - 439.5 ps
+   * - ``out_*``
+     - ``clk``
+     - 375 ps
+     - 534.5 ps
+   * - ``axi_*``, ``irq``
+     - ``reg_clk``
+     - 845 ps
+     - 1,002 ps
+   * - every port in shift
+     - ``scan_clk``
+     - 4 ns
+     - 5,972 ps
+
+The constraints refer every port delay to the clock pin of the register
+nearest that mean at every corner (``at_mean_arrival`` of the sign-off
+command's SDC helper). The budgets therefore hold for the chip only if the
+neighbours' port registers are clocked at the block's mean arrival, as given
+under Clocks. The chip's tree must balance the DMA and the post-processing to
+the mean arrival of ``clk`` (244.3 ps at SS in run 008), and the AXI4-Lite
+master's register clock to that of ``reg_clk`` (314.3 ps at SS in run 008).
+
+The Liberty models carry the block's side of these paths as arcs on ``clk``.
+They include the block's own clock tree, so the chip's timer needs no
+separate latency for it.
+
+.. list-table:: Model arcs on ``clk``, worst over each group's pins, at 5 fF (run 008)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - clock tree, min and max rise
+     - 26.6, 264.7
+     - 17.2, 186.7
+   * - ``load_valid``, ``load_last``, ``load_dest``
+     - setup / hold
+     - 202.0 / 114.7
+     - 136.2 / 72.2
+   * - ``load_data``
+     - setup / hold
+     - 20.3 / 100.0
+     - -19.5 / 77.0
+   * - ``load_ready``
+     - clock to output
+     - 600.1
+     - 355.6
+   * - ``out_ready``
+     - setup / hold
+     - 165.5 / 96.1
+     - 78.3 / 76.0
+   * - ``out_valid``, ``out_last``, ``out_data``
+     - clock to output
+     - 551.8
+     - 329.8
+   * - ``reg_phase``
+     - setup / hold
+     - -49.2 / 87.2
+     - -46.2 / 69.8
+   * - ``rst_n``
+     - setup
+     - -57.9
+     - -53.0
+
+The register interface has no arcs in the models of run 008. The model
+writer (``write_timing_model``) builds arcs only against clocks that are
+defined on a port, and ``reg_clk`` is generated inside the block, so every
+port on its branch is left without one. These are the AXI4-Lite ports,
+``irq``, ``reg_rst_n``, ``scan_in[7]``, ``scan_out[6]`` and ``scan_out[7]``,
+and the views check lists them. Until the models carry them, the chip must
+time the AXI4-Lite master against the budget above, 845 ps from the mean
+arrival of the fabric's register clock on each side. The block met its side
+of that budget at sign-off (run 008). The scan ports are timed in shift mode
+only, which the models do not describe.
+
+Power
+-----
+
+The supply pins are VDD and VSS. On M9 each has ten vertical straps, 1.6 um
+wide at a 20 um pitch and running from y 2.151 to 159.849 um, with VDD at
+x 8.36 um plus multiples of 20 um and VSS 2 um west of each VDD strap. The
+block's M8 straps, horizontal at the same pitch, are listed as supply pins
+as well. Inside, the grid steps down through M7 straps at 10.8 um, M6 and M5
+straps at 5.4 um (M5 also over the macros, to their M4 supply pins) and M1
+and M2 rails on every row, as the plan describes (Power grid).
+
+The abstract covers M1 to M9 over the whole block, so the chip reaches the
+supply only at the M9 straps, from above through V9. The M8 pins lie under
+the block's own M9 obstruction and are reached through the M9 straps. The
+chip's grid must therefore place its Pad-layer straps or its bump connections
+across the block's M9 straps, and route no M1 to M9 over the block.
+
+The block keeps its static IR drop within 3% per rail, measured from its
+supply pins at the workload power. Run 008 had a worst drop of 8.99 mV
+(1.28% of 0.7 V) at sign-off. Because drops add across the hierarchy, that
+3% is this block's share of the chip's budget, and the chip's grid must hold
+the drop down to the block's M9 straps within the rest.
 
 Loading and starting a tile
 ---------------------------
@@ -83,9 +318,9 @@ until no image is open. An image is open only from its first accepted beat,
 so a start written before the DMA has begun an image does not wait for that
 image. The driver must therefore write START only after the DMA has begun
 every image of the tile, or after the DMA reports completion. The write
-response tells the outcome. OKAY means that the tile will run to DONE unless a core reset
-aborts it, and SLVERR means that the start had no effect (the core was
-running, a start was already held, or the core was in reset).
+response tells the outcome. OKAY means that the tile will run to DONE unless
+a core reset aborts it, and SLVERR means that the start had no effect (the
+core was running, a start was already held, or the core was in reset).
 
 Output rows and tile framing
 ----------------------------
@@ -125,58 +360,144 @@ clears ``irq`` in the next register cycle. PERR from a lookup can rise before
 DONE while the tile runs on, so the driver should judge a tile by STATUS at
 DONE.
 
-Physical integration
---------------------
+Test mode and scan chains
+-------------------------
 
-The pins lie on the sides given in the plan (Floorplan): the load port on
-the west edge between the occupancy macros, the output port on the east edge
-above the south-east weight macro, the clock, resets, ``reg_phase``,
-AXI4-Lite and ``irq`` on the north edge, and the test ports on the south
-edge. The DMA should therefore sit to the west, the post-processing abut the
-east edge (its 375 ps output budget assumes abutment), and the clock
-controller and register fabric lie to the north.
+``test_mode`` and ``scan_en`` must be 0 in functional operation, and
+``test_mode`` is changed only while both resets are asserted. With
+``test_mode`` at 1 the register file runs on ``clk``, clock gates pass, and
+the reset synchronizers are bypassed, so the tester drives the resets
+directly. The interface specification (Test mode) gives what the ports do
+then.
 
-Signals inside the block use M1 to M7. The supply pins are the block's M8
-and M9 straps, and the chip grid connects to them from above. The block keeps
-its own static IR drop within 3% per rail, measured from those pins. Because
-drops add across the hierarchy, that 3% is this block's share of the chip's
-budget, and the chip's grid must hold the drop down to the block's pins
-within the rest.
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and clocks
+``clk`` at up to 100 MHz. Each rising edge moves every chain by one flop,
+from ``scan_in[n]`` towards ``scan_out[n]``. The shift constraints leave the
+tester 4 ns of the 10 ns period on every port, in and out, and time the
+capture paths (``scan_en`` at 0) in the same mode.
 
-For test, ``test_mode`` is held at 1, ``clk`` carries the 100 MHz scan clock,
-and the eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The reset
-synchronizers are bypassed in test mode, so the tester drives the resets
-directly. In functional operation ``test_mode`` and ``scan_en`` must be 0.
+Every flop is an SDFH, which stores its scan input and drives its inverted
+output, so each flop inverts the chain once. A bit shifted in therefore
+appears at ``scan_out`` inverted when the chain has an odd length. The
+flops on the ``reg_clk`` branch (the register file) end chain 6 and fill
+chain 7, so each chain crosses between the two clock branches at most once.
+
+.. list-table:: Chains (run 008)
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - At ``scan_out``
+   * - 0 to 2
+     - 773
+     - inverted
+   * - 3 to 7
+     - 772
+     - as shifted in
+
+The 6,179 scan flops of run 008 all lie on a chain. The chain definitions
+(``lahore_sce_chains.txt``) are traced in the routed database, through any
+buffer that repair added, and give per chain its ports, length and number of
+inversions, and then every flop in order from ``scan_in`` with its cell and
+the inversions before it. A lockup latch where a chain crosses between the
+clock branches holds the bit for half a period and is no stage of the chain.
+Each is listed after its chain's flops with the position of the flop that it
+feeds (run 008 has none). For example, run 008's file begins:
+
+.. code-block:: text
+
+   # shift: test_mode 1, scan_en 1, clock at port clk, one bit per rising edge
+   ...
+   chain 0 scan_in[0] scan_out[0] 773 773
+   0 0 u_array/weight_operand[33]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   0 1 u_array/weight_operand[32]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database:
+``make views`` writes the views into ``build/views`` from the final database.
+The database and the folder are set by ``VIEWS_DB`` and ``VIEWS_DIR``, and
+the GDS is taken from beside the database under the same name unless
+``VIEWS_GDS`` names another.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
-   * - View
-     - Use
-   * - GDS
+   * - File
+     - View
+     - Written by
+     - Time (run 008)
+   * - ``lahore_sce.gds``
      - the layout for chip assembly
-   * - LEF
-     - the abstract with size, pins, routing obstructions and supply pins
-   * - Liberty at SS and FF
-     - the block's timing model for chip timing at 0.63 V, 100 C and at the
-       fast corner
-   * - scan netlist with chain definitions
-     - the eight chains with their length and order, and the polarity that
-       each flop's inverting output gives them
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC for ``func`` and ``shift``
-     - the block's constraints in each mode
-   * - Vt and leakage report
-     - the Vt mix and the leakage at TT and 25 C before and after recovery
+     - a copy of the streamed GDS
+     - under 1 s
+   * - ``lahore_sce.lef``
+     - the abstract with size, pins, supply pins and obstructions on every
+       layer from M1 to M9
+     - ``write_abstract_lef``
+     - 8 s with the next two
+   * - ``lahore_sce.v``
+     - the scan netlist
+     - ``write_verilog``
+     -
+   * - ``lahore_sce_chains.txt``
+     - the chain definitions
+     - a trace of the chains in the database
+     -
+   * - ``lahore_sce_ss.lib``, ``lahore_sce_ff.lib``
+     - the timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in
+       ``func``
+     - ``write_timing_model``, one session a corner
+     - 69 s a corner with the SPEF
+   * - ``lahore_sce_ss.spef``, ``lahore_sce_ff.spef``
+     - the parasitics of the routed block
+     - the flow's extraction
+     -
+   * - ``lahore_sce_func.sdc``, ``lahore_sce_shift.sdc``
+     - the block's constraints in each mode, as delivered
+     - a copy
+     - under 1 s
 
-The eight SRAMs have only abstract, typical-only views, which the flow
-derates by 10%. Every figure that rests on them is an estimate. That covers
-the timing of the paths into and out of the macros at both corners, their
-power (5, 7 and 6 mW a macro) in the IR-drop analysis.
+The Vt mix (``make vt-mix``) and the leakage at TT before and after
+recovery are reports of the flow and are handed off beside the views.
+
+Each timing model is written in a session that holds its corner alone,
+because with both corners loaded the fast model takes the slow corner's
+clock-to-output and hides hold misses at the chip level. The models are
+written from ``func.sdc`` with its ``set_driving_cell`` line dropped, because
+the model writer counts the clock port's driving cell into every arc, and the
+chip's own driver then adds it once more. The parasitics are extracted as in
+the flow. ASAP7 has one set of extraction rules, so the two SPEF files hold
+the same values. The models list VDD and VSS as inputs without arcs.
+
+``make views-check`` holds the views to each other and writes
+``build/reports/views_check.txt``. Every port of the netlist must be in the
+LEF, in both SPEF files and in both models with the same direction, the
+models must carry the clock pin with its clock-tree arcs, setup and hold on
+every input and clock-to-output on every output (ports held by case analysis
+in ``func`` and the hold of the resets aside), and the fast model must be
+faster than the slow one. The chains must cover every scan flop of the
+netlist and match the list that ``make scan-sim`` shifts, in length,
+inversions, order and lockup latches. The GDS must have the LEF's extent and a label inside
+each pin. A missing file or a line that the check cannot read fails it.
+``make views-check-bad`` runs the check on copies of the views with one fault
+each (a pin removed, a direction flipped, an unreadable line, a chain a flop
+short, a fast model with the slow corner's delays and a missing model) and
+fails unless the check names every one.
+
+On run 008's views the check passes everything but the register interface
+arcs described under Port timing, and it caught all six faults of
+``make views-check-bad``.
+
+Estimates from the SRAM views
+-----------------------------
+
+The eight SRAMs (fakeram_256x64, fakeram_256x128 and fakeram7_64x256) have
+only abstract, typical-only views, so every figure that rests on them is an
+estimate. The flow derates their typical timing by 10% at both corners, so
+the timing of every path into and out of a macro is an estimate at SS and
+FF, and so is the block's sign-off slack. Their power in the IR-drop
+analysis is the specification's 5, 7 and 6 mW a macro, not a figure of
+their own, and the block's power takes them from their typical views. They
+have no layout, so their cells in the GDS are empty, as they were in the
+block's own DRC and LVS.

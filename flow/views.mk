@@ -1,0 +1,55 @@
+# Hand-off views
+
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_SDC = $(BUILD)/views_func.sdc
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+
+.PHONY: views views-check views-check-bad
+views: $(VIEWS)
+
+# Layout
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Abstract, scan netlist and chains
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt &: $(VIEWS_DB) flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/views_abstract.log flow/views_abstract.tcl
+
+# Timing constraints for the models
+# write_timing_model counts the clock port's driving cell into every arc, so the
+# models are written from func.sdc with its set_driving_cell line dropped. The
+# chip's own clock driver then comes in once.
+$(VIEWS_SDC): $(CONSTRAINTS)/func.sdc
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
+# Liberty and SPEF, one session a corner
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS_SDC) flow/views_timing.tcl flow/extract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$* \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/views_$*.log flow/views_timing.tcl
+
+# Constraints as delivered
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(CONSTRAINTS)/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Consistency of the views
+# The views are checked where they lie and are not rebuilt here, so a missing
+# one fails the check.
+views-check:
+	@mkdir -p $(REPORTS)
+	python3 tests/views/check_views.py --views $(VIEWS_DIR) --top $(TOP) --scan-list $(SCAN_LIST) \
+	  --constraints $(CONSTRAINTS) --report $(REPORTS)/views_check.txt
+
+# The check against copies of the views with one fault each
+views-check-bad:
+	@mkdir -p $(REPORTS)
+	tests/views/bad_views.sh $(VIEWS_DIR) $(TOP) $(SCAN_LIST) $(CONSTRAINTS) $(BUILD)/views_bad \
+	  > $(REPORTS)/views_check_bad.txt; status=$$?; cat $(REPORTS)/views_check_bad.txt; exit $$status

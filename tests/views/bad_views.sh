@@ -1,0 +1,79 @@
+#!/bin/sh
+# The views check on copies of good views with one fault each
+# usage: bad_views.sh VIEWS TOP SCAN_LIST CONSTRAINTS WORK
+# Each case must fail with its own message. The good views may fail for other
+# reasons, so the message and not the exit status alone is judged.
+views=$1
+top=$2
+scan_list=$3
+constraints=$4
+work=$5
+check=$(dirname "$0")/check_views.py
+status=0
+
+for file in "$views/$top.lef" "$views/${top}_ss.lib" "$scan_list"; do
+  test -s "$file" || { echo "missing: $file"; exit 1; }
+done
+
+# copy CASE: a folder of links to the good views and the scan list
+copy() {
+  rm -rf "$work/$1"
+  mkdir -p "$work/$1"
+  for file in "$views"/*; do
+    ln -s "$(realpath "$file")" "$work/$1/"
+  done
+  ln -s "$(realpath "$scan_list")" "$work/$1/scan_chains.txt"
+}
+
+# expect CASE TEXT: the check fails on the case and names TEXT
+expect() {
+  if python3 "$check" --views "$work/$1" --top "$top" --scan-list "$work/$1/scan_chains.txt" \
+      --constraints "$constraints" > "$work/$1.txt" 2>&1; then
+    echo "$1: the check passed"
+    status=1
+  elif line=$(grep -F -e "$2" "$work/$1.txt" | grep -e '^FAIL' | head -1) && [ -n "$line" ]; then
+    echo "$1: seen to fail: $line"
+  else
+    echo "$1: the check failed without naming $2, see $work/$1.txt"
+    status=1
+  fi
+}
+
+# LEF without one pin
+copy pin_removed
+rm "$work/pin_removed/$top.lef"
+sed '/^  PIN load_last$/,/^  END load_last$/d' "$views/$top.lef" > "$work/pin_removed/$top.lef"
+expect pin_removed "missing from the LEF (1): load_last"
+
+# LEF with one direction flipped
+copy direction_flipped
+rm "$work/direction_flipped/$top.lef"
+sed '/^  PIN out_ready$/,/^  END out_ready$/s/DIRECTION INPUT/DIRECTION OUTPUT/' "$views/$top.lef" \
+  > "$work/direction_flipped/$top.lef"
+expect direction_flipped "another direction than the netlist (1): out_ready"
+
+# LEF with a line that no statement matches
+copy unparsed_line
+rm "$work/unparsed_line/$top.lef"
+sed '/^  PIN irq$/a\    DIRECTION SIDEWAYS SOON ;' "$views/$top.lef" > "$work/unparsed_line/$top.lef"
+expect unparsed_line "cannot parse 'DIRECTION SIDEWAYS SOON ;'"
+
+# Chain list with one chain a flop shorter than the layout
+copy chain_length
+rm "$work/chain_length/scan_chains.txt"
+awk '$1 == 3 && $3 ~ /^scan_out/ {$2 -= 1; $4 -= 1} {print}' "$scan_list" > "$work/chain_length/scan_chains.txt"
+length=$(awk '$1 == 3 && $3 ~ /^scan_out/ {print $2}' "$scan_list")
+expect chain_length "chain 3: length $length and"
+
+# Fast model with the slow corner's delays, as from a session with both corners
+copy corners_mixed
+rm "$work/corners_mixed/${top}_ff.lib"
+cp "$views/${top}_ss.lib" "$work/corners_mixed/${top}_ff.lib"
+expect corners_mixed "ff arcs no faster than ss"
+
+# Liberty of one corner missing
+copy missing_file
+rm "$work/missing_file/${top}_ff.lib"
+expect missing_file "missing or empty: $work/missing_file/${top}_ff.lib"
+
+exit $status
