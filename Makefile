@@ -102,7 +102,7 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/place.log flow/place.tcl
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$(PLACE_SETTINGS))
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS))
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
@@ -110,6 +110,10 @@ $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_func.log flow/cts_repair.tcl
 	MODE=shift openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_shift.log flow/cts_repair.tcl
+	MODE=shift SCAN_ENABLE_DB=$@ openroad -exit -no_init -no_splash -log $(BUILD)/scan_enable_check.log flow/scan_enable_check.tcl \
+	  || { mv $@ $(BUILD)/cts_failed.odb; exit 1; }
+	HOLD_CENSUS_DB=$@ openroad -exit -no_init -no_splash -log $(BUILD)/hold_census.log flow/hold_census.tcl \
+	  || { mv $@ $(BUILD)/cts_failed.odb; exit 1; }
 
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
 
@@ -259,9 +263,9 @@ $(BUILD)/scan_netlist.v: $(SCAN_DB)
 	openroad -exit -no_init -no_splash $(BUILD)/scan_netlist.tcl
 
 $(BUILD)/scan_cells.v: $(BUILD)/scan_netlist.v tests/scan/cell_models.py
-	python3 tests/scan/cell_models.py $< $@ $(SCAN_LIBS) --skip ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_L
+	python3 tests/scan/cell_models.py $< $@ $(SCAN_LIBS) --skip ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_L DLLx1_ASAP7_75t_R
 
-$(BUILD)/scan_sim/Vscan_tb: tests/scan/scan_tb.sv tests/scan/clock_gate.v $(BUILD)/scan_cells.v $(BUILD)/scan_netlist.v
+$(BUILD)/scan_sim/Vscan_tb: tests/scan/scan_tb.sv tests/scan/clock_gate.v tests/scan/lockup_latch.v $(BUILD)/scan_cells.v $(BUILD)/scan_netlist.v
 	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module scan_tb -Mdir $(BUILD)/scan_sim $^ > $(BUILD)/scan_verilator.log 2>&1 || { tail -20 $(BUILD)/scan_verilator.log; exit 1; }
 

@@ -257,7 +257,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         set next [[$inst findITerm QN] getNet]
         break
       }
-      if {[$term isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      if {[$term isInputSignal] && ([regexp {^(BUF|INV|HB)} $master] || ([regexp {^DLL} $master] && $pin eq "D"))} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { set candidate [$output getNet] }
         }

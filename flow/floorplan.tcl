@@ -38,19 +38,22 @@ source $platform/openRoad/make_tracks.tcl
 # Positions are the plan's, given for a 205 x 158 um core and scaled to this one.
 # The features pair stays back to back, the east weights stay on the east edge,
 # and each weight stack keeps the plan's 51 um pitch, so that the channel
-# between its macros stays clear of both halos.
+# between its macros stays clear of both halos. On a core smaller than the
+# plan's, the features pair moves west and down as far as it must to keep
+# 10 um in front of u_feat1's pins and to stay out of the register band.
 # MY turns the pin edge from west to east.
 set scale_x [expr {$core_width / 205.0}]
 set scale_y [expr {$core_height / 158.0}]
-set features_x [expr {36 * $scale_x}]
+set features_x [expr {min(36 * $scale_x, 83 * $scale_x - 18 - 16.72 - 10.5)}]
+set features_y [expr {min(40 * $scale_y, 128 * $scale_y - 84 - $::env(MACRO_HALO))}]
 set weights_east_x [expr {$core_width - 33.25}]
 set weights_low_y [expr {4 * $scale_y}]
 set weights_high_y [expr {$weights_low_y + 51}]
 set macro_plan [list \
   u_occ0  0                        [expr {110 * $scale_y}] MY \
   u_occ1  0                        [expr {6 * $scale_y}]   MY \
-  u_feat0 $features_x              [expr {40 * $scale_y}]  R0 \
-  u_feat1 [expr {$features_x + 18}] [expr {40 * $scale_y}] MY \
+  u_feat0 $features_x              $features_y             R0 \
+  u_feat1 [expr {$features_x + 18}] $features_y            MY \
   u_wgt0  [expr {83 * $scale_x}]   $weights_low_y          MY \
   u_wgt1  [expr {83 * $scale_x}]   $weights_high_y         MY \
   u_wgt2  $weights_east_x          $weights_low_y          R0 \

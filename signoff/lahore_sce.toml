@@ -58,3 +58,9 @@ reason = "every response is OKAY (00) or SLVERR (10), so bit 0 of BRESP and RRES
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words at byte addresses, and the byte offset within a word is ignored"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 on the launching flop's clock where a scan chain passes from the clk branch to the reg_clk branch, so that the hop holds in both modes"
