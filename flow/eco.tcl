@@ -92,11 +92,8 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-  incr moved
+proc add_nets {inst} {
+  global touched
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -104,10 +101,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  lappend changed $inst
+  add_nets $inst
+}
+
+# Neighbours of changed cells
+# A routed pin beside a new cell can lose its access point, and the router
+# then stops (DRT-1231) on a net that was not touched. Every cell in the same
+# row within NEIGHBOUR of a changed cell has its nets routed again too.
+set neighbour [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[$box yMin]" $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $neighbour}]
+  set x1 [expr {[$box xMax] + $neighbour}]
+  for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+    if {![dict exists $bins "$column,[$box yMin]"]} continue
+    foreach other [dict get $bins "$column,[$box yMin]"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || $other eq $inst} continue
+      add_nets $other
+      incr neighbours
+    }
+  }
+}
+set moved [llength $changed]
+
 set channel [open $::env(ECO_TARGET).nets w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
-puts "ECO $mode: $moved cells new, moved or resized, [dict size $touched] nets to route again"
+puts "ECO $mode: $moved cells new, moved or resized, $neighbours beside them, [dict size $touched] nets to route again"
 
 report_mode $mode
 write_db $::env(ECO_TARGET)

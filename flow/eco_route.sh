@@ -17,7 +17,7 @@ attempt() {
 }
 
 attempt 0 listed && exit 0
-grep -o 'DRT-1231.*' "$build/eco_route_listed.log" | sed 's/.* for //; s/[.]$//; s|^PIN/||' | sort -u > "$pins"
+sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$build/eco_route_listed.log" | sort -u > "$pins"
 if [ -s "$pins" ]; then
   echo "ECO route: $(wc -l < "$pins") pins without access, their nets are added"
   attempt 0 access && exit 0

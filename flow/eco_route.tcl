@@ -12,6 +12,7 @@ set_routing
 
 set block [ord::get_db_block]
 set listed [dict create]
+set blocked {}
 set channel [open $::env(ECO_SOURCE).nets]
 foreach name [split [string trim [read $channel]] \n] {
   dict set listed $name 1
@@ -24,8 +25,25 @@ if {[file exists $::env(ECO_EXTRA_PINS)]} {
     if {$inst eq "NULL"} { error "ECO_EXTRA_PINS names $pin, which is not in the design" }
     set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
     dict set listed [$net getName] 1
+    lappend blocked $inst
   }
   close $channel
+}
+
+# Neighbours of a pin without access
+# Every cell in the same row within 2 um of such a pin's cell has its nets
+# routed again too.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach inst $blocked {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set listed [$net getName] 1 }
+    }
+  }
 }
 
 set removed 0
