@@ -101,11 +101,16 @@ $(BUILD)/place.key: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/place.log flow/place.tcl
 
+# Port registers more than PORT_CLOCK_WINDOW (ps, placement estimate at SS)
+# early on the mean clk arrival get a delay buffer on their clock.
+export PORT_CLOCK_WINDOW := 30
+
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS))
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW)
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
+	openroad -exit -no_init -no_splash -log $(BUILD)/port_clock.log flow/port_clock.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_func.log flow/cts_repair.tcl
@@ -161,7 +166,9 @@ $(BUILD)/vt_eco.odb: $(BUILD)/vt_eco.key
 	VT_ECO_SOURCE=$(BUILD)/eco.odb VT_ECO_SWAPS=$(BUILD)/vt_eco_swaps.txt VT_ECO_TARGET=$@ \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/vt_apply.log flow/vt_apply.tcl
 
-# Final views
+# Final views of the closed database
+# The leakage recovery (eco/recovery.mk) works on a copy in $(RECOVERED).
+RECOVERED := $(BUILD)/recovered
 export FINAL_SOURCE ?= $(BUILD)/vt_eco.odb
 
 $(BUILD)/final.key: $(FINAL_SOURCE) FORCE
@@ -184,11 +191,11 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LEF_FILES) --reference-dir $(abspath $(BUILD))
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+$(BUILD)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@if grep -i warn $(BUILD)/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
+	@if grep -i warn $*/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 	  echo "GDS streamed with warnings"; exit 1; fi
 
 .PHONY: route eco vt-eco final gds final-timing
@@ -278,22 +285,27 @@ reset-sim:
 	vvp -n $(BUILD)/reset_sim.vvp
 
 include flow/layout_reports.mk
+include eco/recovery.mk
 include flow/views.mk
 
 # Full sign-off
-# Every stage is rebuilt as needed, then our own layout checks run on the final
-# database, then the sign-off command. A miss of our own checks must stand in
-# signoff/pending under its name.
+# Every stage is rebuilt as needed, then our own layout checks run on the
+# closed database and the sign-off command judges it; then the leakage
+# recovery is applied to it and the recovered database is judged the same way
+# (make signoff-vt). A miss of our own checks must stand in signoff/pending
+# under its name. The closed database is held to the SLVT cap alone: the RVT
+# floor is the recovery's target and is judged on the recovered database.
 OWN_CHECKS := scan-sim reset-sim insertion vt-mix utilization
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-closed
+signoff-closed: $(BUILD)/final.gds
 	@mkdir -p $(REPORTS)
 	@: > $(REPORTS)/own_checks.txt
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(BUILD)/final.odb; then \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb INSERTION_STAGE=final \
+	       LAYOUT_DB=$(BUILD)/final.odb RVT_FLOOR=0; then \
 	    echo "$$check pass" >> $(REPORTS)/own_checks.txt; \
 	  elif grep -q "^$$check " signoff/pending; then \
 	    echo "$$check fail (pending)" >> $(REPORTS)/own_checks.txt; \
@@ -303,4 +315,11 @@ signoff: $(BUILD)/final.gds
 	done; \
 	cat $(REPORTS)/own_checks.txt; \
 	signoff run signoff/lahore_sce.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Both verdicts are given even when the first one fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-vt || status=1; \
 	exit $$status

@@ -432,14 +432,27 @@ area, so its straps are checked first.
 Threshold voltages
 ------------------
 
-Synthesis and timing closure use SLVT on at most 35% of the instances. After
-closure, the leakage recovery stage (``make recovery``) swaps LVT cells to
-their RVT twins on the routed database wherever the setup slack at SS leaves
-room, until RVT reaches at least 30% of the instances with every timing
-target still met. The twins differ only in the implant, so no wire moves.
-Leakage is reported at TT before and after on that database. The clock
-network and the clock generator keep their flavour, because RVT clock
-buffers would add about 100 ps of insertion and break the budgets above.
+Synthesis and timing closure use SLVT on at most 35% of the instances, and
+the closed database is the routed one after the timing ECO. Leakage recovery
+is an ECO on that database, kept out of the closing flow, so that ``make``
+rebuilds the closed database as it was signed off. The ECO (``eco/``) only
+changes masters between Vt twins, which differ only in the implant, so no
+cell moves and no wire changes. It brings RVT to at least 30% of the
+instances and swaps further wherever timing allows. The clock network and the
+clock generator keep their flavour, because RVT clock buffers would add about
+100 ps of insertion and break the budgets above.
+
+The swaps are chosen on the closed database's extracted parasitics. Each
+candidate is modelled as an instance derate on its delay rather than swapped
+in the session, because OpenSTA's slacks after an in-session swap did not
+match those of a fresh session. The swaps are then applied in a fresh session
+and both modes are timed again in fresh sessions. An endpoint's slack may
+fall only while it stays above the recovery margin (20 ps setup, 5 ps hold),
+and an endpoint already under the margin may lose nothing. The recovered
+database has its own sign-off configuration, ``signoff/lahore_sce_vt.toml``,
+whose [frozen] table allows a change of master and nothing else. Leakage is
+reported at TT, 25 C, before and after, with the SRAMs apart as estimates
+from their typical views.
 
 RTL freeze
 ----------

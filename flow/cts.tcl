@@ -24,6 +24,19 @@ set divider_output NULL
 foreach term [[[$mux findITerm B1] getNet] getITerms] {
   if {[$term isOutputSignal]} { set divider_output [$term getInst] }
 }
+
+# The divider's scan lockup latch goes with it but stays on the port net, ahead
+# of the divider, so that it closes before the divider launches.
+set divider_lockup NULL
+foreach term [[[$divider findITerm QN] getNet] getITerms] {
+  if {[$term isInputSignal] && [string match DLL* [[[$term getInst] getMaster] getName]]} {
+    set divider_lockup [$term getInst]
+  }
+}
+if {$divider_lockup eq "NULL"} {
+  error "the divider's scan output has no lockup latch"
+}
+
 # All three are sized up or made LVT, because every reg_clk register waits on
 # their delay.
 set db [ord::get_db]
@@ -31,7 +44,7 @@ $divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
 $divider_output swapMaster [$db findMaster INVx6_ASAP7_75t_L]
 $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
 set offset 0
-foreach inst [list $divider $divider_output $mux] {
+foreach inst [list $divider $divider_output $mux $divider_lockup] {
   $inst setLocation [expr {$pin_x - 6 * $dbu + $offset}] [expr {$pin_y - 3 * $dbu}]
   incr offset [expr {[[$inst getMaster] getWidth] + $dbu / 2}]
 }
@@ -89,7 +102,7 @@ set gate_loads {}
 foreach term [$clock_net getITerms] {
   if {[$term isOutputSignal]} continue
   set inst [$term getInst]
-  if {$inst eq $divider || $inst eq $mux} continue
+  if {$inst eq $divider || $inst eq $mux || $inst eq $divider_lockup} continue
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_loads $term
   } else {
@@ -132,9 +145,9 @@ insert_buffer -net clk -load_pins [get_pins {u_clkgen/divider_q$_DFF_P_/CLK u_cl
   -buffer_name clock_root_side -net_name clock_root_side_net
 
 # Divider scan output
-# The divider sits in a requantizer's scan segment, whose next flop is across
-# the core. A buffer of its own at the divider takes that wire off the reg_clk
-# source.
+# The divider's lockup latch feeds the last stage of its chain, which may lie
+# across the core. A buffer of its own at the divider keeps that load off the
+# reg_clk source.
 set scan_loads {}
 foreach term [[[$divider findITerm QN] getNet] getITerms] {
   if {[$term isInputSignal] && [$term getInst] ne $divider_output} {
@@ -217,6 +230,49 @@ foreach name $tapped {
       [expr {double($current) / $dbu}] [$best getName] [expr {double($nearest) / $dbu}]]
   }
 }
+
+# Registers between tree levels
+# The tree builder leaves a register now and then on a net that also drives
+# clock buffers. There it is clocked a stage early, on the slow edge of a
+# heavily loaded net (77 ps at TT in run 011). Each such register moves to the
+# nearest buffer on its net.
+set strays 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moved 0
+  foreach net [$block getNets] {
+    set buffers {}
+    set registers {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend registers $term
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    foreach term $registers {
+      set inst [$term getInst]
+      set best NULL
+      set nearest 1e12
+      foreach buffer $buffers {
+        set length [separation $inst $buffer]
+        if {$length < $nearest} {
+          set nearest $length
+          set best $buffer
+        }
+      }
+      $term disconnect
+      $term connect [[$best findITerm Y] getNet]
+      incr strays
+      incr moved
+      puts "[$inst getName] from [$net getName] to [[[$best findITerm Y] getNet] getName] ([expr {$nearest / $dbu}] um)"
+    }
+  }
+  if {!$moved} break
+}
+puts "registers moved from inner tree nets to a leaf: $strays"
 
 # SRAMs on the register leaves
 # A leaf qualifies when buffers alone lead back to the port, so no SRAM is

@@ -251,7 +251,7 @@ proc lockup {name launch net} {
 # Every chain starts on a clk flop: scan_in is timed against clk in func, and
 # into a reg_clk flop it missed setup by 47 ps after its hold buffers. The
 # register flops form the tails of the last chains, each after a lockup latch,
-# and the divider ends the last chain without such a tail.
+# and the divider sits at the end of the chain before them.
 set chains $::env(SCAN_CHAINS)
 set core_order [dict get $branch_order clk]
 set register_order [dict get $branch_order reg_clk]
@@ -288,6 +288,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [concat [lrange $core_order $start [expr {$start + $head_length - 1}]] $tail]
   incr start $head_length
 
+  # The divider is clocked at the root, 190 ps ahead of the mean clk arrival at
+  # SS, so as the last stage it would make scan_out a port of an early register.
+  # It goes one stage from the end, behind a lockup latch on its own clock.
+  if {$tail_index == -1} {
+    set members [concat [lrange $members 0 end-[expr {[llength $root_order] + 1}]] $root_order \
+      [lindex $members end-[llength $root_order]]]
+  }
+
   # The nearest earlier stage of the same branch takes the end from a synchronizer.
   if {[in_synchronizer [[lindex $members end] getName]]} {
     set branch [lindex [dict get $clocking [[lindex $members end] getName]] 0]
@@ -317,7 +325,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lassign [centre $inst] to_x to_y
       incr hop_length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     }
-    if {$previous ne "" && [lsort [list $branch $previous_branch]] eq {clk reg_clk}} {
+    if {$previous ne "" && ([lsort [list $branch $previous_branch]] eq {clk reg_clk} || $previous_branch eq "root")} {
       set net [lockup scan_lockup_${chain}_$position $previous $net]
       puts $channel "# $chain lockup scan_lockup_${chain}_$position [$previous getName]"
       incr latches

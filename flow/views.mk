@@ -1,6 +1,7 @@
 # Hand-off views
 
-VIEWS_DB ?= $(BUILD)/final.odb
+# The views are written from the recovered database, as delivered.
+VIEWS_DB ?= $(RECOVERED)/final.odb
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_SDC = $(BUILD)/views_func.sdc

@@ -1,0 +1,97 @@
+# Leakage recovery as an ECO on the closed database
+# LVT and SLVT cells off the clock network move to slower flavours of the same
+# function and size wherever timing allows. Only masters change, so no cell
+# moves and no wire is routed again. An endpoint's setup slack may fall only
+# while it stays at or above RECOVERY_SETUP_MARGIN, and hold only while it
+# stays at or above RECOVERY_HOLD_MARGIN. An endpoint already under its margin
+# may not lose anything.
+# RECOVERED is set in the Makefile.
+
+export RECOVERY_SETUP_MARGIN := 20
+export RECOVERY_HOLD_MARGIN := 5
+export RECOVERY_GUARD := 5
+export RECOVERY_STEP_DERATE := 1.40
+export RECOVERY_ROUNDS := 4
+# the lowest max_transition of the libraries in use, at the SRAM inputs
+export RECOVERY_SLEW_LIMIT := 227
+
+RECOVERY_SETTINGS := $(ROUTE_SETTINGS) RECOVERY_SETUP_MARGIN RECOVERY_HOLD_MARGIN RECOVERY_GUARD \
+  RECOVERY_STEP_DERATE RECOVERY_ROUNDS RECOVERY_SLEW_LIMIT
+
+$(RECOVERED)/recovery.key: $(BUILD)/final.odb FORCE
+	$(call key,$(BUILD)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/vt_apply.tcl eco/timing.tcl eco/recovery.tcl eco/recovery_check.tcl eco/recovery.sh,$(RECOVERY_SETTINGS))
+
+$(RECOVERED)/swapped.odb: $(RECOVERED)/recovery.key
+	eco/recovery.sh
+
+# Final views of the recovered database
+$(RECOVERED)/views.key: $(RECOVERED)/swapped.odb FORCE
+	$(call key,$(RECOVERED)/swapped.odb flow/platform.tcl flow/final.tcl,)
+
+$(RECOVERED)/final.odb: $(RECOVERED)/views.key
+	BUILD=$(RECOVERED) FINAL_SOURCE=$(RECOVERED)/swapped.odb \
+	  openroad -exit -no_init -no_splash -log $(RECOVERED)/final.log flow/final.tcl
+
+# Leakage and Vt mix, before and after
+# The closed database is expected to miss the RVT floor, and only that.
+$(RECOVERED)/reports/leakage_before.txt: $(BUILD)/final.odb eco/leakage.tcl
+	@mkdir -p $(dir $@)
+	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
+	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_before.log eco/leakage.tcl
+
+$(RECOVERED)/reports/leakage_after.txt: $(RECOVERED)/final.odb eco/leakage.tcl
+	@mkdir -p $(dir $@)
+	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
+	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_after.log eco/leakage.tcl
+
+$(RECOVERED)/reports/vt_mix_before.txt: $(BUILD)/final.odb flow/vt_mix.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	BUILD=$(RECOVERED) LAYOUT_DB=$< LAYOUT_REPORT=$@ \
+	  openroad -exit -no_init -no_splash -log $(RECOVERED)/vt_mix_before.log flow/vt_mix.tcl \
+	  || { grep -q "^FAIL RVT share" $@ && ! grep -q "^FAIL SLVT share" $@; }
+
+$(RECOVERED)/reports/vt_mix_after.txt: $(RECOVERED)/final.odb flow/vt_mix.tcl
+	@mkdir -p $(dir $@)
+	BUILD=$(RECOVERED) LAYOUT_DB=$< LAYOUT_REPORT=$@ \
+	  openroad -exit -no_init -no_splash -log $(RECOVERED)/vt_mix_after.log flow/vt_mix.tcl
+
+.PHONY: leakage-recovery leakage-report recovery-check-bad signoff-vt
+leakage-recovery: $(RECOVERED)/final.gds $(RECOVERED)/reports/leakage_before.txt $(RECOVERED)/reports/leakage_after.txt \
+  $(RECOVERED)/reports/vt_mix_before.txt $(RECOVERED)/reports/vt_mix_after.txt
+
+# Record of the recovery, for make leakage-report RUN=NNN
+leakage-report:
+	@test -n "$(RUN)" || { echo "give the run's number, as in make leakage-report RUN=011"; exit 1; }
+	tclsh eco/leakage_report.tcl $(RECOVERED) $(RUN) $$(git describe --always --dirty) runs/leakage.rst
+
+# The recovery check and the record on bad inputs, after make leakage-recovery
+recovery-check-bad:
+	@mkdir -p $(REPORTS)
+	tests/recovery/bad_recovery.sh $(BUILD)/final.odb $(RECOVERED) $(RECOVERED)/bad \
+	  > $(REPORTS)/recovery_check_bad.txt; status=$$?; cat $(REPORTS)/recovery_check_bad.txt; exit $$status
+
+# Sign-off of the recovered database
+# Our own checks run in a make of their own on the recovered folder, with the
+# database taken as built (-o), so that no stage of the closing flow is made
+# there.
+RECOVERED_CHECKS := scan-sim reset-sim insertion vt-mix utilization
+
+signoff-vt: leakage-recovery
+	@: > $(RECOVERED)/reports/own_checks.txt
+	@status=0; \
+	for check in $(RECOVERED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check BUILD=$(RECOVERED) -o $(RECOVERED)/final.odb \
+	       SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(BUILD)/scan_chains.txt INSERTION_STAGE=final; then \
+	    echo "$$check pass" >> $(RECOVERED)/reports/own_checks.txt; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "$$check fail (pending)" >> $(RECOVERED)/reports/own_checks.txt; \
+	  else \
+	    echo "$$check fail" >> $(RECOVERED)/reports/own_checks.txt; status=1; \
+	  fi; \
+	done; \
+	cat $(RECOVERED)/reports/own_checks.txt; \
+	signoff run signoff/lahore_sce_vt.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce_vt -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

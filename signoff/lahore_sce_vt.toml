@@ -1,0 +1,28 @@
+# Lahore-SCE after leakage recovery, on the recovered database
+include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml"]
+
+# another layout folder can be judged with -D build=PATH
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/recovered/final.odb"
+gds = "$build/recovered/final.gds"
+
+# The recovery changes the threshold voltage of cells and nothing else.
+[frozen]
+start = "$build/final.odb"
+keep = ["logic", "placement", "ports", "pins", "outline", "clock_tree"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so no cell moves and no wire changes"
+
+# Standard-cell leakage at TT with the workload's activity, after the SRAMs'
+# 8 x 128.9 uW of their typical views is taken off the total. The closed
+# database of run 008 gave about 71 uW before recovery and 49 uW after.
+# The Vt mix (RVT at least 30%, SLVT at most 35%) is no figure of this
+# command, so make signoff-vt judges it with flow/vt_mix.tcl.
+[[goal]]
+figure = "standard_cell_leakage_mw"
+value = "leakage_power_mw - 8 * 0.1289"
+max = 0.060
