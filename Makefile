@@ -178,22 +178,23 @@ $(BUILD)/final.odb: $(BUILD)/final.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/final.log flow/final.tcl
 
 # GDS
-# The KLayout technology is written with absolute LEF paths, because a .lyt's
-# relative paths count from the DEF's folder. The SRAM abstracts have no
-# layout, so their cells stay empty. Every other warning stops the stage, since
-# a lost via or cell shows only as a warning.
+# The KLayout technology gives the LEF paths relative to the DEF's folder, so
+# each folder with a DEF gets its own. The SRAM abstracts have no layout, so
+# their cells stay empty. Every other warning stops the stage, since a lost via
+# or cell shows only as a warning.
 GDS_FILES = $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt $(RECOVERED)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $*
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LEF_FILES) --reference-dir $(abspath $(BUILD))
+	  --lef-files $(LEF_FILES) --reference-dir $(abspath $*)
 
-$(BUILD)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
+$(BUILD)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 	@if grep -i warn $*/gds.log | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 	  echo "GDS streamed with warnings"; exit 1; fi

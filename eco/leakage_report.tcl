@@ -130,50 +130,47 @@ if {![info exists setup_margin]} {
 set timing_table [table {Scene Check "WNS before (ps)" "WNS after (ps)" "TNS before (ps)" "TNS after (ps)"} $rows]
 set slew_table [table {Scene "Pins over max_transition before" "After"} $slew_rows]
 
-set text [subst {.. Written by make leakage-report (eco/leakage_report.tcl) from the recovered
-   build folder. Edit the script rather than this file.
+# Text
+proc paragraph {text} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 78} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trim "$line $word"]
+    }
+  }
+  return [join [lappend lines $line] \n]
+}
 
-Leakage recovery of run $run
-========================[string repeat = [string length $run]]
-
-The recovery of run $run (commit $commit) moved [thousands $swapped] standard cells of the closed
-database to a slower threshold voltage. The recovered database holds the
-same routed layout, and only the masters of the swapped cells differ. Cells
-of the clock network keep their flavour.
-
-$swap_table
-
-Leakage
--------
-
-Leakage is read from the Liberty views at TT, 0.70 V, 25 C. Standard-cell
-leakage fell by $saving%, from $standard_before uW to $standard_after uW. The SRAM figures come from
-the macros' typical-only views, so they and the totals are estimates. Taps,
-fill and decap cells have no Liberty view and are left out.
-
-$leakage_table
-
-Threshold-voltage mix
----------------------
-
-The shares count standard cells without taps, fill and decap cells. The
-specification asks for RVT on at least 30% of them and SLVT on at most 35%.
-
-$mix_table
-
-Timing
-------
-
-Each mode was timed on extracted parasitics in a fresh session. An endpoint
-may lose setup slack only while it stays at or above $setup_margin ps, and hold slack
-only while it stays at or above $hold_margin ps. An endpoint that was already below
-that in the closed database may lose nothing. No pin may get a new or a
-worse max_transition violation.
-
-$timing_table
-
-$slew_table
-}]
+set text [join [list \
+  ".. Written by make leakage-report (eco/leakage_report.tcl) from the recovered\n   build folder.\
+   Edit the script rather than this file." \
+  "Leakage recovery of run $run\n[string repeat = [string length "Leakage recovery of run $run"]]" \
+  [paragraph "The recovery of run $run (commit $commit) moved [thousands $swapped] standard cells of\
+    the closed database to a slower threshold voltage. The recovered database holds the same routed\
+    layout, and only the masters of the swapped cells differ. Cells of the clock network keep their\
+    flavour."] \
+  $swap_table \
+  "Leakage\n-------" \
+  [paragraph "Leakage is read from the Liberty views at TT, 0.70 V, 25 C. Standard-cell leakage fell\
+    by $saving%, from $standard_before uW to $standard_after uW. The SRAM figures come from the\
+    macros' typical-only views, so they and the totals are estimates. Taps, fill and decap cells\
+    have no Liberty view and are left out."] \
+  $leakage_table \
+  "Threshold-voltage mix\n---------------------" \
+  [paragraph "The shares count standard cells without taps, fill and decap cells. The specification\
+    asks for RVT on at least 30% of them and SLVT on at most 35%."] \
+  $mix_table \
+  "Timing\n------" \
+  [paragraph "Each mode was timed on extracted parasitics in a fresh session. An endpoint may lose\
+    setup slack only while it stays at or above $setup_margin ps, and hold slack only while it stays\
+    at or above $hold_margin ps. An endpoint that was already below that in the closed database may\
+    lose nothing. No pin may get a new or a worse max_transition violation."] \
+  $timing_table \
+  $slew_table] \n\n]
 set channel [open $output w]
-puts -nonewline $channel $text
+puts $channel $text
 close $channel

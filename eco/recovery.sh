@@ -56,6 +56,6 @@ while [ $round -le $RECOVERY_ROUNDS ]; do
   fi
   round=$((round + 1))
 done
-echo "leakage recovery left endpoints under their floor after $RECOVERY_ROUNDS rounds"
+echo "leakage recovery left endpoints under their floor, see $out/reports/recovery_timing_*.txt"
 rm -f $out/swapped.odb
 exit 1

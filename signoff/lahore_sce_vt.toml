@@ -18,11 +18,14 @@ layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"
 reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so no cell moves and no wire changes"
 
 # Standard-cell leakage at TT with the workload's activity, after the SRAMs'
-# 8 x 128.9 uW of their typical views is taken off the total. The closed
-# database of run 008 gave about 71 uW before recovery and 49 uW after.
+# 8 x 128.9 uW of their typical views (an estimate) is taken off the total.
+# In the recovery of run 011 this gave 62.5 uW on the closed database and
+# 36.4 uW on the recovered one. The specification sets no leakage figure, so
+# the bound is the recovered figure with about 4% to spare, and a recovery
+# that swaps fewer cells fails it.
 # The Vt mix (RVT at least 30%, SLVT at most 35%) is no figure of this
 # command, so make signoff-vt judges it with flow/vt_mix.tcl.
 [[goal]]
 figure = "standard_cell_leakage_mw"
 value = "leakage_power_mw - 8 * 0.1289"
-max = 0.060
+max = 0.038
