@@ -260,7 +260,11 @@ register side clears them.
 Port budgets count from the mean clock arrival at the registers, because the
 neighbouring blocks share the clock at a matching insertion. Every port flop
 must therefore sit within 5% of the period of that mean (47 ps for ``clk``,
-94 ps for ``reg_clk``). The setup uncertainty is 28 ps and the hold
+94 ps for ``reg_clk``). Most registers hang below clock gates, whose trees are
+a stage deeper than that of the free registers, so the output port's
+registers came out about 55 ps early at SS (run 011). After the tree is built,
+every port register more than 30 ps early on the placement estimate gets one
+or two BUFx4 on its clock (``flow/port_clock.tcl``). The setup uncertainty is 28 ps and the hold
 uncertainty 8 ps. The time left inside the block follows from the external
 delays:
 
@@ -332,10 +336,20 @@ Scan and clock gating
 
 Full scan uses eight balanced chains of SDFH mux-D flops. Their QN output
 inverts the chain at every flop, and the chain definitions record the
-polarity. Chains are stitched by placement after global placement. The
-register-file flops form their own chain segments, so each chain crosses
-between the ``clk`` and ``reg_clk`` branches at most once, and that link gets
-its own hold repair. The first stage of a reset synchronizer ends no chain.
+polarity. Chains are stitched after global placement, each clock group in a
+Hilbert order over the core. The register-file flops form the tails of the
+last two chains, so each chain crosses between the ``clk`` and ``reg_clk``
+branches at most once, and a DLLx1 lockup latch on the launching flop's clock
+holds that hop in both modes. The divider is clocked at the root, about 190 ps
+ahead of the other flops at SS. It sits one stage from the end of its chain,
+behind a lockup latch of its own, so that no port register is clocked that
+early. The first stage of a reset synchronizer ends no chain.
+
+The scan enable is a designed buffer tree from its south pin: a BUFx12f root,
+a trunk into each of six regions, and BUFx8 leaves of at most 24 pins. The
+shift hold repair leaves alone the nets of func paths with less than 100 ps of
+setup slack, so that no shift or capture hold buffer lands on a func-critical
+path.
 
 In shift mode ``test_mode`` is 1. The test mux gives the register file
 ``clk`` in place of the divider, clock gates pass through their test enable

@@ -99,3 +99,33 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,292
      - 008-vt-eco.rst
+   * - 010
+     - 9a67ca3
+     - routed, ECO stopped
+     - +6.4 (flow, before ECO)
+     - 0
+     - -6.8 shift FF (flow, before ECO)
+     - 0
+     - 0
+     - not measured
+     - 010-two-columns-first-route.rst
+   * - 011
+     - ccb334b
+     - routed, ECO'd, GDS, full sign-off
+     - +11.6
+     - 0
+     - +8.4 (worst scene)
+     - 0
+     - 0
+     - 6,515
+     - 011-scan-tree-and-listed-eco.rst
+   * - 012
+     - 7eb9f9a
+     - routed, ECO'd, GDS, full sign-off
+     - +10.9
+     - 0
+     - +10.6 (worst scene)
+     - 0
+     - 0
+     - 6,525
+     - 012-port-register-clocks.rst
