@@ -25,8 +25,8 @@ foreach term [[[$mux findITerm B1] getNet] getITerms] {
   if {[$term isOutputSignal]} { set divider_output [$term getInst] }
 }
 
-# The divider's scan lockup latch goes with it and shares its clock. On the
-# port net it had a 75 ps clock transition at SS (run 012).
+# The divider's scan lockup latch goes with it but stays on the port net, ahead
+# of the divider, so that it closes before the divider launches.
 set divider_lockup NULL
 foreach term [[[$divider findITerm QN] getNet] getITerms] {
   if {[$term isInputSignal] && [string match DLL* [[[$term getInst] getMaster] getName]]} {
@@ -139,9 +139,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 # Divider and mux at the root
 # Both stayed on the port net, out of the tree, and get a buffer of their own
-# at the pin, shared with the divider's lockup latch.
-insert_buffer -net clk -load_pins [get_pins [list {u_clkgen/divider_q$_DFF_P_/CLK} u_clkgen/u_clock_mux/u_mux/A1 \
-    [$divider_lockup getName]/CLK]] \
+# at the pin.
+insert_buffer -net clk -load_pins [get_pins {u_clkgen/divider_q$_DFF_P_/CLK u_clkgen/u_clock_mux/u_mux/A1}] \
   -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 4}]] \
   -buffer_name clock_root_side -net_name clock_root_side_net
 
@@ -301,15 +300,10 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[[$term getInst] getMaster] getName]]} { incr registers }
   }
   if {$registers} {
-    lappend leaves [list $output {*}[$inst getLocation] $inst]
+    lappend leaves [list $output {*}[$inst getLocation]]
   }
 }
-# Each SRAM gets a BUFx12 of its own beside the leaf buffer and driven from
-# the same net, so that it is clocked with those registers. Hung on the leaf
-# itself, a pin 33 um away took a register on that leaf to 60.7 ps of clock
-# transition at TT (run 012).
 set channel [open $reports/sram_clock.txt w]
-set index 0
 foreach term $sram_pins {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -317,24 +311,15 @@ foreach term $sram_pins {
   set best ""
   set nearest 1e12
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_buffer
+    lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $nearest} {
       set nearest $distance
-      set best $leaf_buffer
+      set best $net
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_buffer_${index}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $term connect $net
-  incr index
-  puts $channel [format "%-20s %-34s beside %-28s %6.1f um" [[$term getInst] getName] [$buffer getName] \
-    [$best getName] [expr {double($nearest) / $dbu}]]
+  $term connect $best
+  puts $channel [format "%-20s %-28s %6.1f um" [[$term getInst] getName] [$best getName] [expr {double($nearest) / $dbu}]]
 }
 close $channel
 

@@ -129,3 +129,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,525
      - 012-port-register-clocks.rst
+   * - 013
+     - 88438c5
+     - routed, ECO'd, GDS, sign-off stopped at clocks
+     - not recorded (flow +20.1)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - 013-sram-clock-buffers.rst
