@@ -62,9 +62,12 @@ leakage-recovery: $(RECOVERED)/final.gds $(RECOVERED)/reports/leakage_before.txt
   $(RECOVERED)/reports/vt_mix_before.txt $(RECOVERED)/reports/vt_mix_after.txt
 
 # Record of the recovery, for make leakage-report RUN=NNN
+# COMMIT names the commit whose scripts built the folder, the checkout's by default.
+COMMIT ?= $(shell git describe --always --dirty)
+
 leakage-report:
 	@test -n "$(RUN)" || { echo "give the run's number, as in make leakage-report RUN=011"; exit 1; }
-	tclsh eco/leakage_report.tcl $(RECOVERED) $(RUN) $$(git describe --always --dirty) runs/leakage.rst
+	tclsh eco/leakage_report.tcl $(RECOVERED) $(RUN) $(COMMIT) runs/leakage.rst
 
 # The recovery check and the record on bad inputs, after make leakage-recovery
 recovery-check-bad:

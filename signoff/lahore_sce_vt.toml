@@ -19,10 +19,10 @@ reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so
 
 # Standard-cell leakage at TT with the workload's activity, after the SRAMs'
 # 8 x 128.9 uW of their typical views (an estimate) is taken off the total.
-# In the recovery of run 011 this gave 62.5 uW on the closed database and
-# 36.4 uW on the recovered one. The specification sets no leakage figure, so
-# the bound is the recovered figure with about 4% to spare, and a recovery
-# that swaps fewer cells fails it.
+# The recovered database of run 012 gives 36.5 uW (run 011: 62.5 uW closed,
+# 36.4 uW recovered). The specification sets no leakage figure, so the bound
+# is the recovered figure with about 4% to spare, and a recovery that swaps
+# fewer cells fails it.
 # The Vt mix (RVT at least 30%, SLVT at most 35%) is no figure of this
 # command, so make signoff-vt judges it with flow/vt_mix.tcl.
 [[goal]]
