@@ -8,23 +8,28 @@ and is set up and started through AXI4-Lite from the north. Its ports and
 registers are specified in the interface specification (Lahore-SCE
 interface), and its floorplan and clocking in the plan (Lahore-SCE plan).
 
-Figures marked "run 008" come from the layout of run 008 (commit 192de51,
-COLUMNS = 4), from its sign-off run or from the views built from it. They
-change with every new layout. Figures without a run are set by the
-specification or the constraints.
+Figures marked "run 012" come from the layout of run 012 (the flow of commit
+7eb9f9a, COLUMNS = 2) after its leakage recovery, that is from the recovered
+database (``build/recovered/final.odb``), from the views built from it or
+from the reports named beside them. They change with every new layout. Figures
+without a run are set by the specification or the constraints. Timing
+figures rest in part on the SRAMs' abstract, typical-only views and are
+estimates, as the last section explains.
 
 Pins
 ----
 
-The block is 209.142 x 162.0 um (run 008), and the LEF origin is its
-lower-left corner. Every signal pin is a 0.024 x 0.096 um rectangle at the
-block edge, on M4 along the west and east edges and on M5 along the north
-and south edges. Buses run with bit 0 at the lowest coordinate. The DMA
-should sit to the west, the post-processing abut the east edge (its 375 ps
-output budget assumes abutment), and the clock controller and register
-fabric lie to the north.
+The block is 199.206 x 154.170 um and its core 194.886 x 149.850 um (run 012,
+the size from the LEF and the core from the floorplan report). The LEF
+origin is the block's lower-left corner. Every signal pin is a
+0.024 x 0.096 um rectangle at the block edge, on M4 along the west and east
+edges and on M5 along the north and south edges. Buses run with bit 0 at the
+lowest coordinate. The DMA should sit to the west, the post-processing abut
+the east edge (its 375 ps output budget assumes abutment), and the clock
+controller and register fabric lie to the north. The pin positions below are
+read from the LEF by ``make views-check``.
 
-.. list-table:: Pins by edge (run 008)
+.. list-table:: Pins by edge (run 012)
    :header-rows: 1
 
    * - Edge
@@ -35,48 +40,47 @@ fabric lie to the north.
    * - west
      - M4
      - 133
-     - y 52.284 to 109.740
+     - y 49.788 to 104.364
      - ``load_valid``, ``load_ready``, ``load_last``, ``load_dest[1:0]``,
        ``load_data[127:0]``, from south to north
    * - east
      - M4
      - 131
-     - y 104.172 to 159.612
+     - y 105.948 to 151.836
      - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[127:0]``, from
        south to north
    * - north
      - M5
      - 103
-     - x 38.796 to 117.948
+     - x 37.020 to 112.332
      - the AXI4-Lite port, ``irq``, ``clk``, ``reg_phase``, ``rst_n`` and
        ``reg_rst_n``, as in the next table
    * - south
      - M5
      - 18
-     - x 85.692 to 123.468
+     - x 80.700 to 118.476
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, from
        west to east
 
-.. list-table:: North edge from west to east (run 008)
+.. list-table:: North edge from west to east (run 012)
    :header-rows: 1
 
    * - Pin centres, x (um)
      - Ports
-   * - 38.796 to 50.604
+   * - 37.020 to 48.252
      - ``axi_awaddr[7:0]``, ``axi_awready``, ``axi_awvalid``
-   * - 51.948 to 100.620
-     - ``axi_wdata[31:0]``, ``axi_wready``, ``axi_wstrb[3:0]``, ``axi_wvalid``
-   * - 101.916
-     - ``axi_bready``
-   * - 103.452 to 105.708
-     - ``reg_rst_n``, ``rst_n``, ``clk`` (at 104.940), ``reg_phase``
-   * - 106.668 to 107.148
+   * - 49.500 to 96.972
+     - ``axi_wdata[31:0]``, ``axi_wready``, ``axi_wstrb[3:0]``, ``axi_wvalid``,
+       ``axi_bready``
+   * - 98.460 to 100.716
+     - ``reg_rst_n``, ``rst_n``, ``clk`` (at 99.996), ``reg_phase``
+   * - 101.724 to 102.156
      - ``axi_bresp[1:0]``, ``axi_bvalid``
-   * - 107.388 to 109.452
+   * - 102.348 to 104.316
      - ``axi_araddr[7:0]``, ``axi_arready``, ``axi_arvalid``
-   * - 109.692 to 117.708
+   * - 104.508 to 112.092
      - ``axi_rdata[31:0]``, ``axi_rready``, ``axi_rresp[1:0]``, ``axi_rvalid``
-   * - 117.948
+   * - 112.332
      - ``irq``
 
 Clocks
@@ -94,27 +98,29 @@ dividing ``clk`` by two, and in shift mode the same pin carries the tester's
    * - Clock
      - Period
      - Insertion at SS, limit
-     - Insertion at SS, run 008
-     - Mean arrival SS / FF, run 008
+     - Insertion at SS, run 012
+     - Mean arrival SS / FF, run 012
    * - ``clk``
      - 937.5 ps
      - 350 ps
-     - 313.2 ps
-     - 244.3 / 149.7 ps
+     - 347.5 ps
+     - 258.8 / 160.5 ps
    * - ``reg_clk``
      - 1,875 ps
      - 420 ps
-     - 362.4 ps
-     - 314.3 / 172.3 ps
+     - 333.9 ps
+     - 297.8 / 161.9 ps
    * - ``scan_clk`` (shift)
      - 10 ns
      -
      -
-     - 243.9 / 147.8 ps
+     - 254.3 / 155.5 ps
 
-The insertion is the latest arrival at a register (``make insertion``), and
-the mean arrival is sign-off's mean over the registers, which the port
-budgets count from.
+The insertion is the latest arrival at a register, as ``make insertion``
+reports it on the recovered database. The mean arrival is the mean over the
+registers that sign-off reports for the recovered database
+(``signoff/lahore_sce_vt.toml``, its clock_arrival figures), and the port
+budgets count from it. Both leave out the SRAMs and the divider.
 
 The phase of ``reg_clk`` comes from ``reg_phase``, which the fabric's clock
 controller must drive from a core-clock register so that it is 1 in exactly
@@ -214,14 +220,15 @@ nearest that mean at every corner (``at_mean_arrival`` of the sign-off
 command's SDC helper). The budgets therefore hold for the chip only if the
 neighbours' port registers are clocked at the block's mean arrival, as given
 under Clocks. The chip's tree must balance the DMA and the post-processing to
-the mean arrival of ``clk`` (244.3 ps at SS in run 008), and the AXI4-Lite
-master's register clock to that of ``reg_clk`` (314.3 ps at SS in run 008).
+the mean arrival of ``clk`` (258.8 ps at SS in run 012), and the AXI4-Lite
+master's register clock to that of ``reg_clk`` (297.8 ps at SS in run 012).
 
-The Liberty models carry the block's side of these paths as arcs on ``clk``.
-They include the block's own clock tree, so the chip's timer needs no
-separate latency for it.
+The Liberty models carry the block's side of these paths as arcs on ``clk``,
+the register interface included. They include the block's own clock tree, so
+the chip's timer needs no separate latency for it. The figures below are the
+worst over each group's pins, with clock to output at 5 fF.
 
-.. list-table:: Model arcs on ``clk``, worst over each group's pins, at 5 fF (run 008)
+.. list-table:: Model arcs on ``clk``, worst over each group's pins (run 012)
    :header-rows: 1
 
    * - Ports
@@ -230,56 +237,131 @@ separate latency for it.
      - FF (ps)
    * - ``clk``
      - clock tree, min and max rise
-     - 26.6, 264.7
-     - 17.2, 186.7
+     - 0.8, 294.8
+     - 0.9, 200.3
    * - ``load_valid``, ``load_last``, ``load_dest``
      - setup / hold
-     - 202.0 / 114.7
-     - 136.2 / 72.2
+     - 107.2 / 115.3
+     - 21.9 / 98.4
    * - ``load_data``
      - setup / hold
-     - 20.3 / 100.0
-     - -19.5 / 77.0
+     - 31.5 / 99.2
+     - -28.9 / 98.4
    * - ``load_ready``
      - clock to output
-     - 600.1
-     - 355.6
+     - 601.9
+     - 368.2
    * - ``out_ready``
      - setup / hold
-     - 165.5 / 96.1
-     - 78.3 / 76.0
+     - 176.3 / 132.8
+     - 65.5 / 95.6
    * - ``out_valid``, ``out_last``, ``out_data``
      - clock to output
-     - 551.8
-     - 329.8
+     - 691.8
+     - 405.5
    * - ``reg_phase``
      - setup / hold
-     - -49.2 / 87.2
-     - -46.2 / 69.8
+     - -60.4 / 97.0
+     - -66.8 / 90.8
    * - ``rst_n``
      - setup
-     - -57.9
-     - -53.0
+     - -64.9
+     - -70.2
+   * - ``axi_awvalid``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wstrb``,
+       ``axi_arvalid``
+     - setup / hold
+     - 343.0 / 136.8
+     - 142.1 / 86.0
+   * - ``axi_araddr``
+     - setup / hold
+     - 530.3 / 20.8
+     - 246.0 / 31.8
+   * - ``axi_wdata``
+     - setup / hold
+     - 173.2 / 166.8
+     - 58.9 / 107.8
+   * - ``axi_bready``, ``axi_rready``
+     - setup / hold
+     - -70.9 / 121.2
+     - -52.4 / 80.8
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
+       ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - clock to output
+     - 685.1
+     - 361.9
+   * - ``irq``
+     - clock to output
+     - 415.1
+     - 218.8
+   * - ``reg_rst_n``
+     - setup
+     - -143.9
+     - -88.4
 
-The register interface has no arcs in the models of run 008. The model
-writer (``write_timing_model``) builds arcs only against clocks that are
-defined on a port, and ``reg_clk`` is generated inside the block, so every
-port on its branch is left without one. These are the AXI4-Lite ports,
-``irq``, ``reg_rst_n``, ``scan_in[7]``, ``scan_out[6]`` and ``scan_out[7]``,
-and the views check lists them. Until the models carry them, the chip must
-time the AXI4-Lite master against the budget above, 845 ps from the mean
-arrival of the fabric's register clock on each side. The block met its side
-of that budget at sign-off (run 008). The scan ports are timed in shift mode
-only, which the models do not describe.
+The least clock-tree arc is that of the lockup latch behind the divider (see
+Test mode and scan chains), whose clock pin lies on the net of the ``clk`` pin
+itself. The ports without arcs are ``test_mode`` and ``scan_en``, which the
+functional constraints hold at 0, the address bits ``axi_awaddr[1:0]`` and
+``axi_araddr[1:0]``, which drive no cell because registers are word-aligned,
+and ``axi_bresp[0]`` and ``axi_rresp[0]``, which are tied to 0. The scan ports
+carry the arcs of their functional paths only. Shift is timed in its own mode,
+which the models do not describe.
+
+Register interface arcs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite ports, ``irq`` and ``reg_rst_n`` are registered on ``reg_clk``,
+yet their arcs are on ``clk`` too. Each arc runs from a rising edge at the
+``clk`` pin through the divider, the clock mux and the ``reg_clk`` tree to the
+port register, so it holds at the ``clk`` edges at which ``reg_clk`` rises.
+These are every second edge, the ones that ``reg_phase`` selects. For example,
+a setup arc of 337.9 ps at SS (run 012) on ``axi_wvalid`` means that the pin
+must be stable that long before the ``clk`` edge at which the fabric's
+register clock rises, with both times taken at the block's pins.
+
+The chip must therefore give the following:
+
+* ``reg_phase`` driven as described under Clocks, so that the block's
+  register edges are those of the fabric's register clock.
+* A multicycle of two core periods on the paths between the AXI4-Lite
+  master's registers and these pins, with the hold check kept at the same
+  edge. Without it the chip's timer checks setup against the next ``clk``
+  edge, 937.5 ps after the launch. That is safe, but half of the register
+  period is then lost to the interface.
+* ``reg_rst_n`` released at a register edge. Its assertion is asynchronous,
+  and its arc is a setup check on the release, which the exceptions below
+  cover when the release comes from a register on the master's clock.
+
+In SDC, with the master's clock called ``fabric_reg_clk`` and one copy of the
+block called ``u_sce0``, the exceptions read:
+
+.. code-block:: tcl
+
+   set sce_in [get_pins {u_sce0/axi_* u_sce0/reg_rst_n} -filter "direction == input"]
+   set sce_out [get_pins {u_sce0/axi_* u_sce0/irq} -filter "direction == output"]
+   set_multicycle_path 2 -setup -end -from [get_clocks fabric_reg_clk] -to $sce_in
+   set_multicycle_path 1 -hold -end -from [get_clocks fabric_reg_clk] -to $sce_in
+   set_multicycle_path 2 -setup -start -through $sce_out -to [get_clocks fabric_reg_clk]
+   set_multicycle_path 1 -hold -start -through $sce_out -to [get_clocks fabric_reg_clk]
+
+These lines were tried once in OpenSTA on a small test netlist around the SS
+model of run 012 (a one-off check, not kept as a test), in which registers on the master's clock drive ``axi_wvalid`` and
+``reg_rst_n`` and capture ``irq`` and ``axi_rdata[0]``. With the exceptions,
+setup is checked over 1,875 ps and hold at the same edge, in both directions.
+Without them, setup is checked over 937.5 ps. The timer warns that
+``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are no endpoints, because they
+have no arcs.
 
 Power
 -----
 
 The supply pins are VDD and VSS. On M9 each has ten vertical straps, 1.6 um
-wide at a 20 um pitch and running from y 2.151 to 159.849 um, with VDD at
+wide at a 20 um pitch and running from y 2.151 to 152.019 um, with VDD at
 x 8.36 um plus multiples of 20 um and VSS 2 um west of each VDD strap. The
-block's M8 straps, horizontal at the same pitch, are listed as supply pins
-as well. Inside, the grid steps down through M7 straps at 10.8 um, M6 and M5
+block's M8 straps are listed as supply pins as well, eight of each net,
+running horizontally from x 2.16 to 197.046 um with VDD at y 8.36 um plus
+multiples of 20 um and VSS 2 um below each VDD strap (run 012, from the
+LEF). Inside, the grid steps down through M7 straps at 10.8 um, M6 and M5
 straps at 5.4 um (M5 also over the macros, to their M4 supply pins) and M1
 and M2 rails on every row, as the plan describes (Power grid).
 
@@ -290,10 +372,12 @@ chip's grid must therefore place its Pad-layer straps or its bump connections
 across the block's M9 straps, and route no M1 to M9 over the block.
 
 The block keeps its static IR drop within 3% per rail, measured from its
-supply pins at the workload power. Run 008 had a worst drop of 8.99 mV
-(1.28% of 0.7 V) at sign-off. Because drops add across the hierarchy, that
-3% is this block's share of the chip's budget, and the chip's grid must hold
-the drop down to the block's M9 straps within the rest.
+supply pins at the workload power. Run 012 had a worst drop of 8.91 mV (1.27%
+of 0.7 V) at sign-off of the recovered database. Because drops add across the
+hierarchy, that 3% is this block's share of the chip's budget, and the chip's
+grid must hold the drop down to the block's M9 straps within the rest. The
+SRAMs count in it with the specification's power, so the figure is an
+estimate.
 
 Loading and starting a tile
 ---------------------------
@@ -378,47 +462,58 @@ capture paths (``scan_en`` at 0) in the same mode.
 
 Every flop is an SDFH, which stores its scan input and drives its inverted
 output, so each flop inverts the chain once. A bit shifted in therefore
-appears at ``scan_out`` inverted when the chain has an odd length. The
-flops on the ``reg_clk`` branch (the register file) end chain 6 and fill
-chain 7, so each chain crosses between the two clock branches at most once.
+appears at ``scan_out`` inverted when the chain has an odd length.
 
-.. list-table:: Chains (run 008)
+The 823 flops of the register file, on ``reg_clk``, form the tails of
+chains 6 and 7, each behind a DLLx1 lockup latch, so each chain crosses
+between the two clock branches at most once.
+
+.. list-table:: Chains (run 012)
    :header-rows: 1
 
    * - Chains
      - Length
      - At ``scan_out``
-   * - 0 to 2
-     - 773
+   * - 0 to 4
+     - 693
      - inverted
-   * - 3 to 7
-     - 772
+   * - 5 to 7
+     - 692
      - as shifted in
 
-The 6,179 scan flops of run 008 all lie on a chain. The chain definitions
+The 5,541 scan flops of run 012 all lie on a chain. The chain definitions
 (``lahore_sce_chains.txt``) are traced in the routed database, through any
 buffer that repair added, and give per chain its ports, length and number of
 inversions, and then every flop in order from ``scan_in`` with its cell and
 the inversions before it. A lockup latch where a chain crosses between the
 clock branches holds the bit for half a period and is no stage of the chain.
 Each is listed after its chain's flops with the position of the flop that it
-feeds (run 008 has none). For example, run 008's file begins:
+feeds. Run 012 has three, ahead of position 280 of chain 6 and position 281
+of chain 7, where the chains enter the register file, and ahead of position
+691 of chain 5, behind the divider flop, which is clocked from the clock root
+outside the balanced tree. For example, run 012's file begins:
 
 .. code-block:: text
 
    # shift: test_mode 1, scan_en 1, clock at port clk, one bit per rising edge
    ...
-   chain 0 scan_in[0] scan_out[0] 773 773
-   0 0 u_array/weight_operand[33]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
-   0 1 u_array/weight_operand[32]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+   chain 0 scan_in[0] scan_out[0] 693 693
+   0 0 u_lane1/node_bits[3]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   0 1 u_lane1/node_bits[5]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+
+and lists the latch of chain 6 as:
+
+.. code-block:: text
+
+   lockup 6 280 scan_lockup_6_280 DLLx1_ASAP7_75t_R
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the final database.
-The database and the folder are set by ``VIEWS_DB`` and ``VIEWS_DIR``, and
-the GDS is taken from beside the database under the same name unless
-``VIEWS_GDS`` names another.
+``make views`` writes the views into ``build/views`` from the recovered
+database (``build/recovered/final.odb``) and its GDS. The database and the
+folder are set by ``VIEWS_DB`` and ``VIEWS_DIR``, and the GDS is taken from
+beside the database under the same name unless ``VIEWS_GDS`` names another.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +521,7 @@ the GDS is taken from beside the database under the same name unless
    * - File
      - View
      - Written by
-     - Time (run 008)
+     - Time (run 012)
    * - ``lahore_sce.gds``
      - the layout for chip assembly
      - a copy of the streamed GDS
@@ -435,7 +530,7 @@ the GDS is taken from beside the database under the same name unless
      - the abstract with size, pins, supply pins and obstructions on every
        layer from M1 to M9
      - ``write_abstract_lef``
-     - 8 s with the next two
+     - 7 s with the next two
    * - ``lahore_sce.v``
      - the scan netlist
      - ``write_verilog``
@@ -447,8 +542,8 @@ the GDS is taken from beside the database under the same name unless
    * - ``lahore_sce_ss.lib``, ``lahore_sce_ff.lib``
      - the timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in
        ``func``
-     - ``write_timing_model``, one session a corner
-     - 69 s a corner with the SPEF
+     - ``write_timing_model``, two sessions a corner
+     - 83 to 92 s a corner with the SPEF
    * - ``lahore_sce_ss.spef``, ``lahore_sce_ff.spef``
      - the parasitics of the routed block
      - the flow's extraction
@@ -461,8 +556,8 @@ the GDS is taken from beside the database under the same name unless
 The Vt mix (``make vt-mix``) and the leakage at TT before and after
 recovery are reports of the flow and are handed off beside the views.
 
-Each timing model is written in a session that holds its corner alone,
-because with both corners loaded the fast model takes the slow corner's
+Each timing model is written in sessions that hold its corner alone, because
+with both corners loaded the fast model takes the slow corner's
 clock-to-output and hides hold misses at the chip level. The models are
 written from ``func.sdc`` with its ``set_driving_cell`` line dropped, because
 the model writer counts the clock port's driving cell into every arc, and the
@@ -470,34 +565,58 @@ chip's own driver then adds it once more. The parasitics are extracted as in
 the flow. ASAP7 has one set of extraction rules, so the two SPEF files hold
 the same values. The models list VDD and VSS as inputs without arcs.
 
+The model writer (``write_timing_model``) builds arcs only against clocks that
+are defined on a port, and ``reg_clk`` is generated on the clock mux output
+inside the block. We therefore write each model in two sessions. The first
+extracts the parasitics, writes the SPEF and writes a model from the
+constraints as they are, which gives ``clk`` its clock-tree arcs. The second
+reads that SPEF and a copy of the constraints in which ``reg_clk`` is also
+defined on the ``clk`` port, with its propagation stopped there. Its registers
+still take ``reg_clk`` from the mux, with the latency of the divider, the mux
+and their own tree, and the writer now relates their arcs to ``clk``. With two
+clocks on ``clk`` the writer leaves out the clock-tree arcs, so they are
+copied from the first model. The second model is kept only if every pin that
+has arcs in the first is the same in both, up to the numbering of table
+templates. A second model written within one session came out different from
+one written in a fresh session, which is why each model has a session of its
+own. The delivered ``func.sdc`` is unchanged, and the working copies of the
+constraints stay in the build folder.
+
 ``make views-check`` holds the views to each other and writes
 ``build/reports/views_check.txt``. Every port of the netlist must be in the
 LEF, in both SPEF files and in both models with the same direction, the
 models must carry the clock pin with its clock-tree arcs, setup and hold on
-every input and clock-to-output on every output (ports held by case analysis
-in ``func`` and the hold of the resets aside), and the fast model must be
-faster than the slow one. The chains must cover every scan flop of the
-netlist and match the list that ``make scan-sim`` shifts, in length,
-inversions, order and lockup latches. The GDS must have the LEF's extent and a label inside
-each pin. A missing file or a line that the check cannot read fails it.
-``make views-check-bad`` runs the check on copies of the views with one fault
-each (a pin removed, a direction flipped, an unreadable line, a chain a flop
-short, a fast model with the slow corner's delays and a missing model) and
-fails unless the check names every one.
+every input and clock-to-output on every output, and the fast model must be
+faster than the slow one. Ports held by case analysis in ``func`` and the
+hold of the resets are left out, and so are the ports that no path can
+reach, which the check finds in the netlist. These are inputs that drive no
+cell and outputs that a tie cell drives through buffers alone. The chains
+must cover every scan flop of the netlist and match the list that
+``make scan-sim`` shifts, in length, inversions, order and lockup latches.
+The GDS must have the LEF's extent and a label inside each pin. A missing
+file or a line that the check cannot read fails it. ``make views-check-bad``
+runs the check on copies of the views with one fault each and fails unless
+the check names every one. The faults are a pin removed, a direction
+flipped, an unreadable line, a chain a flop short, a fast model with the slow
+corner's delays, a slow model without the arcs of ``axi_wvalid``, a netlist
+in which the unused ``axi_araddr[0]`` drives a cell, a netlist without tie
+cells, and a missing model.
 
-On run 008's views the check passes everything but the register interface
-arcs described under Port timing, and it caught all six faults of
-``make views-check-bad``.
+On run 012's views the check passes, and ``make views-check-bad`` caught all
+nine faults.
 
 Estimates from the SRAM views
 -----------------------------
 
 The eight SRAMs (fakeram_256x64, fakeram_256x128 and fakeram7_64x256) have
 only abstract, typical-only views, so every figure that rests on them is an
-estimate. The flow derates their typical timing by 10% at both corners, so
-the timing of every path into and out of a macro is an estimate at SS and
-FF, and so is the block's sign-off slack. Their power in the IR-drop
-analysis is the specification's 5, 7 and 6 mW a macro, not a figure of
-their own, and the block's power takes them from their typical views. They
-have no layout, so their cells in the GDS are empty, as they were in the
-block's own DRC and LVS.
+estimate. The flow derates their typical timing by 10% at both corners, so the
+timing of every path into and out of a macro is an estimate at SS and FF, and
+so is the block's sign-off slack. No port path of the models starts or ends at
+an SRAM (run 012, checked at SS), but the SRAMs' clock pins load the clock
+tree with the capacitance of their typical views, so the model arcs, the
+insertion and the mean arrivals rest on those views too and are estimates.
+Their power in the IR-drop analysis is the specification's 5, 7 and 6 mW a
+macro, not a figure of their own, and the block's power takes them from their
+typical views. They have no layout, so their cells in the GDS are empty, as
+they were in the block's own DRC and LVS.

@@ -30,10 +30,29 @@ $(VIEWS_SDC): $(CONSTRAINTS)/func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
 
-# Liberty and SPEF, one session a corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS_SDC) flow/views_timing.tcl flow/extract.tcl
+# The writer relates arcs only to clocks that are defined on a port, and
+# reg_clk is defined on the clock mux output. For the register-side arcs
+# reg_clk is defined on the clk port as well and stopped there, so that its
+# arcs come out on clk while its registers keep their own latency.
+VIEWS_REGISTER_SDC = $(BUILD)/views_func_register.sdc
+$(VIEWS_REGISTER_SDC): $(VIEWS_SDC)
+	sed 's/^\(create_generated_clock -name reg_clk .*\) \$$reg_clock_pin$$/\1 -add [list $$reg_clock_pin [get_ports clk]]\
+	set_sense -type clock -stop_propagation -clocks [get_clocks reg_clk] [get_ports clk]/' $< > $@
+	@if ! grep -q -x 'set_sense -type clock -stop_propagation -clocks \[get_clocks reg_clk\] \[get_ports clk\]' $@; then \
+	  echo "$@: the reg_clk definition of $< was not found"; rm $@; exit 1; fi
+
+# Liberty and SPEF, two sessions a corner
+# The first extracts, writes the SPEF and a model with the sign-off clocks,
+# the second writes the delivered model from the SPEF with the clock-tree arcs
+# of the first.
+.PRECIOUS: $(BUILD)/views_clock_tree_%.lib
+$(BUILD)/views_clock_tree_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS_SDC) flow/views_timing.tcl flow/extract.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$* \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$* VIEWS_STEP=clock_tree \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/views_clock_tree_$*.log flow/views_timing.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/views_clock_tree_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_REGISTER_SDC)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_REGISTER_SDC) VIEWS_CORNER=$* VIEWS_STEP=register \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/views_$*.log flow/views_timing.tcl
 
 # Constraints as delivered

@@ -71,6 +71,33 @@ rm "$work/corners_mixed/${top}_ff.lib"
 cp "$views/${top}_ss.lib" "$work/corners_mixed/${top}_ff.lib"
 expect corners_mixed "ff arcs no faster than ss"
 
+# Slow model without the arcs of one register-side input, as when reg_clk had no port
+copy register_arcs
+rm "$work/register_arcs/${top}_ss.lib"
+awk '/^ *pin\("axi_wvalid"\) \{$/ {pin = 1}
+     pin && /^ *timing\(\) \{$/ {depth = 1; next}
+     depth {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); next}
+     pin && /^ *\}$/ {pin = 0}
+     {print}' "$views/${top}_ss.lib" > "$work/register_arcs/${top}_ss.lib"
+expect register_arcs "ss Liberty inputs without a setup arc (1): axi_wvalid"
+
+# Netlist in which an input without arcs drives a cell
+copy loaded_input
+rm "$work/loaded_input/$top.v"
+sed '0,/(axi_araddr\[2\])/s//(axi_araddr[0])/' "$views/$top.v" > "$work/loaded_input/$top.v"
+if cmp -s "$views/$top.v" "$work/loaded_input/$top.v"; then
+  echo "loaded_input: no cell input on axi_araddr[2] to move"
+  status=1
+else
+  expect loaded_input "ss Liberty inputs without a setup arc (1): axi_araddr[0]"
+fi
+
+# Netlist without tie cells, so the tied outputs need arcs
+copy tie_removed
+rm "$work/tie_removed/$top.v"
+sed 's/^ TIE\(HI\|LO\)x1_ASAP7_75t_[LRS]* / BUFx2_ASAP7_75t_L /' "$views/$top.v" > "$work/tie_removed/$top.v"
+expect tie_removed "ss Liberty outputs without a clock-to-output arc (2): axi_bresp[0] axi_rresp[0]"
+
 # Liberty of one corner missing
 copy missing_file
 rm "$work/missing_file/${top}_ff.lib"

@@ -140,17 +140,26 @@ class Tokens:
 
     def expression(self):
         depth = 0
+        words = []
         while depth or self.peek() not in (')', ',', ';'):
             word = self.take()
+            words.append(word)
             depth += (word in '{(') - (word in '})')
             if depth < 0:
                 self.fail()
+        return words
+
+
+def net_name(words):
+    return ''.join(words).lstrip('\\')
 
 
 def read_netlist(path, top):
     tokens = Tokens(path)
     ports = {}
     instances = {}
+    connections = {}
+    assigned = set()
     modules = []
     while not tokens.done():
         tokens.take('module')
@@ -173,16 +182,23 @@ def read_netlist(path, top):
                 tokens.width()
                 tokens.names()
             elif word == 'assign':
-                tokens.expression()
+                words = tokens.expression()
+                if '=' in words:
+                    middle = words.index('=')
+                    assigned.update((net_name(words[:middle]), net_name(words[middle + 1:])))
                 tokens.take(';')
             elif re.fullmatch(r'[A-Za-z_]\w*', word):
-                instances[tokens.take().lstrip('\\')] = word
+                instance = tokens.take().lstrip('\\')
+                instances[instance] = word
+                connections[instance] = {}
                 tokens.take('(')
                 while tokens.peek() == '.':
                     tokens.take('.')
-                    tokens.take()
+                    pin = tokens.take()
                     tokens.take('(')
-                    tokens.expression()
+                    words = tokens.expression()
+                    if words:
+                        connections[instance][pin] = net_name(words)
                     tokens.take(')')
                     if tokens.peek() == ',':
                         tokens.take(',')
@@ -194,7 +210,32 @@ def read_netlist(path, top):
         tokens.take('endmodule')
     if modules != [top]:
         raise Unparsed(f'{path}: modules {modules}, expected only {top}')
-    return ports, instances
+    return ports, instances, connections, assigned
+
+
+# Ports that no timing arc can reach
+# An input that drives no cell has no path, and neither has an output that a
+# tie cell drives through buffers alone. Every other port must carry arcs.
+def untimed_ports(ports, instances, connections, assigned):
+    nets = {}
+    for instance, pins in connections.items():
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append((instance, pin))
+
+    def tied(net, seen):
+        for instance, pin in nets.get(net, []):
+            cell = instances[instance]
+            if (cell.startswith('TIEHI') and pin == 'H') or (cell.startswith('TIELO') and pin == 'L'):
+                return True
+            if re.match(r'(BUF|HB)', cell) and pin == 'Y' and instance not in seen:
+                return tied(connections[instance].get('A'), seen | {instance})
+        return False
+
+    unloaded = {name for name, direction in ports.items()
+                if direction == 'input' and name not in nets and name not in assigned}
+    constant = {name for name, direction in ports.items()
+                if direction == 'output' and name not in assigned and tied(name, set())}
+    return unloaded, constant
 
 
 # LEF
@@ -562,7 +603,7 @@ def check_spef(top, files, ports, problems):
 
 
 # Liberty against the netlist and the functional constraints
-def check_liberty(top, files, ports, problems, report):
+def check_liberty(top, files, ports, untimed, problems, report):
     clocks, constants, no_hold = read_sdc_rules(files['sdc_func'])
     if not clocks:
         problems.add(f'{files["sdc_func"]} creates no clock on a port')
@@ -596,7 +637,7 @@ def check_liberty(top, files, ports, problems, report):
         counts = {'setup': 0, 'hold': 0, 'output': 0}
         for name in sorted(set(ports) & set(lib_pins)):
             group = re.sub(r'\[\d+\]$', '', name)
-            if name in clocks or group in constants:
+            if name in clocks or group in constants or name in untimed:
                 continue
             arcs = {kind for (related, kind) in lib_pins[name]['arcs'] if related in clocks}
             if ports[name] == 'input':
@@ -744,15 +785,18 @@ def check(options, problems, report):
             problems.add(f'missing or empty: {path}')
         return
 
-    ports, instances = read_netlist(files['netlist'], top)
+    ports, instances, connections, assigned = read_netlist(files['netlist'], top)
     inputs = {name for name, direction in ports.items() if direction == 'input'}
     outputs = {name for name, direction in ports.items() if direction == 'output'}
     report.append(f'netlist: {len(ports)} port bits ({len(inputs)} in, {len(outputs)} out), {len(instances)} instances')
+    unloaded, constant = untimed_ports(ports, instances, connections, assigned)
+    report.append(f'netlist inputs that drive no cell, without arcs: {compact(unloaded) or "none"}')
+    report.append(f'netlist outputs tied to a constant, without arcs: {compact(constant) or "none"}')
 
     check_constraints(options, files, problems)
     size, pins = check_lef(top, files, ports, problems, report)
     check_spef(top, files, ports, problems)
-    check_liberty(top, files, ports, problems, report)
+    check_liberty(top, files, ports, unloaded | constant, problems, report)
     check_chains(files, ports, instances, scan_list, problems, report)
     check_gds(top, files, size, pins, problems, report)
 
