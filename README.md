@@ -11,7 +11,7 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Floorplan of run 012: SRAM macros by instance (brown), standard-cell rows (blue) and pins (red)](runs/img/012-plan.png)
 
-**Release 1.0** is commit RELEASE. Run 012 (flow of commit 7eb9f9a, GDS rule
+**Release 1.0** is commit ab3cdbd. Run 012 (flow of commit 7eb9f9a, GDS rule
 and recovery scripts of commit 8649d1e, the same scripts as the release) takes
 the RTL to a routed, timing-closed database and to the recovered database of
 the leakage-recovery ECO. `make signoff` judged both, and `signoff run
