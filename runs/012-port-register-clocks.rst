@@ -55,3 +55,20 @@ Fixes, in the next run
   that it used to hang on, driven from the same net.
 - ``flow/cts.tcl``: the divider's lockup latch shares the divider's root-side
   buffer.
+
+Verdicts
+--------
+
+With the pin listed in ``signoff/pending`` (after run 013, whose change was
+reverted), both configurations were judged again on this folder and
+recorded:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lahore_sce (not signed off): 27 passed; open: clocks
+   SIGNOFF OPEN lahore_sce_vt (not signed off): 28 passed; open: clocks
+   signoff run --release, closed:    SIGNOFF FAIL lahore_sce: 28 passed; failed: clocks
+   signoff run --release, recovered: SIGNOFF FAIL lahore_sce_vt: 29 passed; failed: clocks
+
+``make views`` and ``make views-check`` passed on the recovered database.
+This run is release 1.0.
