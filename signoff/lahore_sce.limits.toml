@@ -100,8 +100,9 @@ min = 448
 figure = "bench_tile_neighbors"
 min = 4032
 
-# outline at RTL freeze: 54% starting utilization on a 1.3:1 core of
-# 204.822 x 157.680 um, with a 2.16 um margin to a 209.142 x 162.000 um die
+# outline at RTL freeze, two multiplier columns: 54% starting utilization on
+# a 1.3:1 core of 194.886 x 149.850 um, with a 2.16 um margin to a
+# 199.206 x 154.170 um die (30,711.6 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 33882
+max = 30712
