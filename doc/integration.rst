@@ -215,9 +215,11 @@ BUFx4_ASAP7_75t_R and every output sees 5 fF.
      - 4 ns
      - 5,972 ps
 
-The constraints refer every port delay to the clock pin of the register
-nearest that mean at every corner (``at_mean_arrival`` of the sign-off
-command's SDC helper). The budgets therefore hold for the chip only if the
+The block's own constraints refer every port delay to the clock pin of the
+register nearest that mean at every corner (``at_mean_arrival`` of the
+sign-off command's SDC helper). The delivered constraints give the same
+delays on the clock alone, one file a corner, as described under Delivered
+constraints. The budgets therefore hold for the chip only if the
 neighbours' port registers are clocked at the block's mean arrival, as given
 under Clocks. The chip's tree must balance the DMA and the post-processing to
 the mean arrival of ``clk`` (258.8 ps at SS in run 012), and the AXI4-Lite
@@ -548,10 +550,11 @@ beside the database under the same name unless ``VIEWS_GDS`` names another.
      - the parasitics of the routed block
      - the flow's extraction
      -
-   * - ``lahore_sce_func.sdc``, ``lahore_sce_shift.sdc``
-     - the block's constraints in each mode, as delivered
-     - a copy
-     - under 1 s
+   * - ``lahore_sce_func_ss.sdc``, ``lahore_sce_func_ff.sdc``,
+       ``lahore_sce_shift_ss.sdc``, ``lahore_sce_shift_ff.sdc``
+     - the block's constraints in each mode at each corner, standing alone
+     - ``flow/views_sdc.tcl``, two sessions a file
+     - about 1 min a file
 
 The Vt mix (``make vt-mix``) and the leakage at TT before and after
 recovery are reports of the flow and are handed off beside the views.
@@ -579,8 +582,66 @@ copied from the first model. The second model is kept only if every pin that
 has arcs in the first is the same in both, up to the numbering of table
 templates. A second model written within one session came out different from
 one written in a fresh session, which is why each model has a session of its
-own. The delivered ``func.sdc`` is unchanged, and the working copies of the
+own. The block's ``func.sdc`` is unchanged, and the working copies of the
 constraints stay in the build folder.
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints source the sign-off command's SDC helper and
+give every port delay on the clock pin of a reference register, which a
+chip team's tools cannot reproduce. We therefore deliver one file for each
+mode and corner, in which every port delay is given on the clock alone
+(``-clock clk``, ``-clock reg_clk`` or ``-clock scan_clk``). The clocks, case
+analysis, derates, uncertainty, loads, driving cells and reset exceptions are
+those of the block's constraints, and ``set_propagated_clock [all_clocks]`` is
+added, because the resolved figures hold only with the block's own trees.
+
+Each file is written in two sessions on the recovered database and the
+corner's SPEF. The first reads the block's constraints and takes the arrival
+of the clock at the reference register that the helper picked. The timer
+adds the register's late arrival to a ``-max`` delay and its early arrival to
+a ``-min`` delay, so each budget is moved by exactly these figures, added for
+an input and subtracted for an output. ``reg_clk`` starts at the clock mux
+output, where the timer places it at the arrival of ``clk`` through the
+divider, so only its arrival after that pin is counted. Each file lists the
+figures it uses. For example, the load port's 470 ps becomes a ``-max`` input
+delay of 470 + 278.101 = 748.101 ps at SS, and ``load_ready`` gets a ``-max``
+output delay of 470 - 278.101 = 191.899 ps.
+
+.. list-table:: Reference arrivals, late / early (run 012)
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+     - Mean at SS / FF (ps)
+   * - ``clk``
+     - 278.101 / 239.092
+     - 176.925 / 144.080
+     - 258.795 / 160.530
+   * - ``reg_clk``, after the clock mux output
+     - 150.560 / 124.248
+     - 88.209 / 73.856
+     - 297.800 / 161.886 from ``clk``
+   * - ``scan_clk``
+     - 276.919 / 232.223
+     - 167.084 / 143.130
+     - 254.336 / 155.494
+
+Note that the figures are those of the reference register and not the mean
+itself. The mean lies within 0.3 ps of the midpoint of the register's late
+and early arrival, but a delay moved by the mean alone would be 12 to 25 ps
+off, which is the on-chip variation of the tree.
+
+The second session reads the written file alone and compares the port
+timing with that of the first: the arrival at every port and the required
+time at every output, for each transition, side and clock. A difference over
+0.1 ps, or a figure found in one session only, stops the build before the file
+is copied into the views. The comparison is written to
+``build/reports/views_sdc_MODE_CORNER.txt``. On run 012 every file passed,
+and the largest difference was 0.0009 ps, from the rounding of the delays to
+0.001 ps.
 
 ``make views-check`` holds the views to each other and writes
 ``build/reports/views_check.txt``. Every port of the netlist must be in the
@@ -593,17 +654,24 @@ reach, which the check finds in the netlist. These are inputs that drive no
 cell and outputs that a tie cell drives through buffers alone. The chains
 must cover every scan flop of the netlist and match the list that
 ``make scan-sim`` shifts, in length, inversions, order and lockup latches.
-The GDS must have the LEF's extent and a label inside each pin. A missing
-file or a line that the check cannot read fails it. ``make views-check-bad``
+The GDS must have the LEF's extent and a label inside each pin. Every
+delivered SDC must be free of ``source`` lines, references to ``/opt``, the
+helper's procedures and reference pins. Its ports must all be in the netlist,
+and it must give exactly the port delays of the block's constraints, by
+direction, side and clock, and the same other statements. A missing file or a
+line that the check cannot read fails it. ``make views-check-bad``
 runs the check on copies of the views with one fault each and fails unless
 the check names every one. The faults are a pin removed, a direction
 flipped, an unreadable line, a chain a flop short, a fast model with the slow
 corner's delays, a slow model without the arcs of ``axi_wvalid``, a netlist
 in which the unused ``axi_araddr[0]`` drives a cell, a netlist without tie
-cells, and a missing model.
+cells, an SDC with a ``source`` line, the block's ``func.sdc`` delivered as it
+is, an SDC with a comment that names ``/opt``, an SDC without the ``-max``
+delay of ``load_ready``, an SDC with a port that the netlist does not have, an
+SDC without a derate, and a missing model.
 
 On run 012's views the check passes, and ``make views-check-bad`` caught all
-nine faults.
+fifteen faults.
 
 Estimates from the SRAM views
 -----------------------------

@@ -6,7 +6,8 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_SDC = $(BUILD)/views_func.sdc
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt _ss.lib _ff.lib _ss.spef _ff.spef \
+  _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
 
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
@@ -55,10 +56,25 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/views_clock_tree_%.lib $(VIEWS_DIR)/$(TOP)_%
 	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_REGISTER_SDC) VIEWS_CORNER=$* VIEWS_STEP=register \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/views_$*.log flow/views_timing.tcl
 
-# Constraints as delivered
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(CONSTRAINTS)/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Stand-alone constraints, a file for each mode and corner
+# The first session resolves the port delays against the clk port on the
+# database and its SPEF, and records the port timing of the constraints as
+# they are. The second reads the resolved file and must give the same timing,
+# or the file is not delivered.
+define views_sdc
+	@mkdir -p $(REPORTS)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_STEP=resolve \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/views_resolve_$(1)_$*.log flow/views_sdc.tcl
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_STEP=compare \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/views_compare_$(1)_$*.log flow/views_sdc.tcl
+	cp $(BUILD)/views_resolved_$(1)_$*.sdc $@
+endef
+
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(CONSTRAINTS)/func.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl
+	$(call views_sdc,func)
+
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(CONSTRAINTS)/shift.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl
+	$(call views_sdc,shift)
 
 # Consistency of the views
 # The views are checked where they lie and are not rebuilt here, so a missing

@@ -98,6 +98,44 @@ rm "$work/tie_removed/$top.v"
 sed 's/^ TIE\(HI\|LO\)x1_ASAP7_75t_[LRS]* / BUFx2_ASAP7_75t_L /' "$views/$top.v" > "$work/tie_removed/$top.v"
 expect tie_removed "ss Liberty outputs without a clock-to-output arc (2): axi_bresp[0] axi_rresp[0]"
 
+# Constraints that source another file
+copy sdc_source
+rm "$work/sdc_source/${top}_func_ss.sdc"
+sed '1a\source lahore_sce_ports.tcl' "$views/${top}_func_ss.sdc" > "$work/sdc_source/${top}_func_ss.sdc"
+expect sdc_source "${top}_func_ss.sdc:2: source line"
+
+# Constraints as sign-off reads them, which need its helper
+copy sdc_helper
+rm "$work/sdc_helper/${top}_func_ff.sdc"
+cp "$constraints/func.sdc" "$work/sdc_helper/${top}_func_ff.sdc"
+expect sdc_helper "sign-off helper procedure: 'set register_side [at_mean_arrival reg_clk]'"
+
+# Constraints that name a file of the sign-off installation
+copy sdc_opt
+rm "$work/sdc_opt/${top}_shift_ss.sdc"
+sed '1a\# Port delays as from /opt/signoff/sdc.tcl' "$views/${top}_shift_ss.sdc" > "$work/sdc_opt/${top}_shift_ss.sdc"
+expect sdc_opt "${top}_shift_ss.sdc:2: reference to /opt"
+
+# Constraints without the setup delay of load_ready
+copy sdc_delay_removed
+rm "$work/sdc_delay_removed/${top}_func_ff.sdc"
+sed '/^set_output_delay -clock clk -max .* \[get_ports load_ready\]$/d' "$views/${top}_func_ff.sdc" \
+  > "$work/sdc_delay_removed/${top}_func_ff.sdc"
+expect sdc_delay_removed "${top}_func_ff.sdc: ports without delays that func.sdc sets (1): load_ready"
+
+# Constraints that delay a port the netlist does not have
+copy sdc_unknown_port
+rm "$work/sdc_unknown_port/${top}_func_ss.sdc"
+sed 's/\[get_ports out_ready\]$/[get_ports out_ready_n]/' "$views/${top}_func_ss.sdc" \
+  > "$work/sdc_unknown_port/${top}_func_ss.sdc"
+expect sdc_unknown_port "${top}_func_ss.sdc names ports that the netlist does not have (1): out_ready_n"
+
+# Constraints without the late cell derate
+copy sdc_derate_removed
+rm "$work/sdc_derate_removed/${top}_shift_ff.sdc"
+sed '/^set_timing_derate -late 1.05 -cell_delay$/d' "$views/${top}_shift_ff.sdc" > "$work/sdc_derate_removed/${top}_shift_ff.sdc"
+expect sdc_derate_removed "${top}_shift_ff.sdc: statements other than port delays differ from shift.sdc, first 'set_timing_derate -early 0.95 -net_delay' against 'set_timing_derate -late 1.05 -cell_delay'"
+
 # Liberty of one corner missing
 copy missing_file
 rm "$work/missing_file/${top}_ff.lib"

@@ -536,13 +536,137 @@ def read_gds(path):
 
 
 # Constraints as delivered
-def check_constraints(options, files, problems):
+# Each mode comes as one file a corner, with every port delay on a clock alone
+# and no line that needs the sign-off tools.
+SDC_REFUSED = [
+    (re.compile(r'^\s*source\b'), 'source line'),
+    (re.compile(r'/opt\b'), 'reference to /opt'),
+    (re.compile(r'\b(at_mean_arrival|mean_clock_arrival)\b'), 'sign-off helper procedure'),
+    (re.compile(r'-reference_pin\b'), 'delay on a reference pin'),
+]
+SDC_DELAY = re.compile(r'set_(input|output)_delay (?:-clock (\w+)|\{\*\}\$(\w+)) -(max|min) (-?\d+(?:\.\d*)?) (\S.*)')
+SDC_PORTS = re.compile(r'\[get_ports (\{[^{}]*\}|[^\s\[\]{}]+)\]|\[all_inputs( -no_clocks)?\]|\[all_outputs\]|\$(\w+)')
+
+
+def sdc_statements(path):
+    """Statements of an SDC file with their first line numbers, continued lines joined."""
+    pending, first = '', None
+    for number, line in lines_of(path):
+        first = first or number
+        if line.endswith('\\'):
+            pending += line[:-1] + ' '
+            continue
+        text = (pending + line).strip()
+        pending, start, first = '', first, None
+        if text and not text.startswith('#'):
+            yield start, text
+
+
+def glob_match(pattern, names):
+    expression = re.compile(''.join('.*' if char == '*' else '.' if char == '?' else re.escape(char)
+                                    for char in pattern))
+    return {name for name in names if expression.fullmatch(name)}
+
+
+def read_port_delays(path, ports):
+    """Delays by port as {port: {(direction, side, clock)}}, clock ports, names
+    that match no port, and the statements that are not port delays."""
+    inputs = {name for name, direction in ports.items() if direction == 'input'}
+    outputs = {name for name, direction in ports.items() if direction == 'output'}
+    variables, references, clocks = {}, {}, set()
+    delays = {name: set() for name in ports}
+    unknown, others = set(), []
+
+    def expand(number, text):
+        match = SDC_PORTS.fullmatch(text)
+        if not match:
+            raise Unparsed(f'{path}:{number}: cannot read the ports of {text[:80]!r}')
+        if match[3]:
+            if match[3] not in variables:
+                raise Unparsed(f'{path}:{number}: ${match[3]} is no set of ports')
+            return variables[match[3]]
+        if text.startswith('[all_inputs'):
+            return inputs - clocks if match[2] else set(inputs)
+        if text == '[all_outputs]':
+            return set(outputs)
+        found = set()
+        for pattern in match[1].strip('{}').split():
+            matched = glob_match(pattern, ports)
+            if not matched:
+                unknown.add(pattern)
+            found |= matched
+        return found
+
+    for number, text in sdc_statements(path):
+        match = re.fullmatch(r'set (\w+) \[at_mean_arrival (\w+)\]', text)
+        if match:
+            references[match[1]] = match[2]
+            continue
+        match = re.fullmatch(r'set (\w+) (\[(?:get_ports|all_inputs|all_outputs)\b.*\])', text)
+        if match:
+            variables[match[1]] = expand(number, match[2])
+            others.append(text)
+            continue
+        if text.startswith(('set_input_delay', 'set_output_delay')):
+            match = SDC_DELAY.fullmatch(text)
+            if not match:
+                unparsed(path, number, text)
+            clock = match[2] or references.get(match[3])
+            if clock is None:
+                raise Unparsed(f'{path}:{number}: ${match[3]} names no clock')
+            for name in expand(number, match[6]):
+                delays[name].add((match[1], match[4], clock))
+            continue
+        if text.startswith('create_clock'):
+            match = re.search(r'\[get_ports (\w+)\]$', text)
+            if not match:
+                unparsed(path, number, text)
+            if match[1] in ports:
+                clocks.add(match[1])
+            else:
+                unknown.add(match[1])
+        for names in re.findall(r'\[get_ports (\{[^{}]*\}|[^\s\[\]{}$]+)\]', text):
+            unknown.update(pattern for pattern in names.strip('{}').split() if not glob_match(pattern, ports))
+        if not re.fullmatch(r'source\s.*|set_propagated_clock \[all_clocks\]', text):
+            others.append(text)
+    return delays, clocks, unknown, others
+
+
+def check_constraints(options, files, ports, problems, report):
     for mode in MODES:
         original = pathlib.Path(options.constraints) / f'{mode}.sdc'
         if not original.is_file():
             problems.add(f'missing: {original}')
-        elif original.read_bytes() != files[f'sdc_{mode}'].read_bytes():
-            problems.add(f'{files[f"sdc_{mode}"]} differs from {original}')
+            continue
+        expected, expected_clocks, _, expected_others = read_port_delays(original, ports)
+        for corner in CORNERS:
+            path = files[f'sdc_{mode}_{corner}']
+            for number, line in lines_of(path):
+                for pattern, what in SDC_REFUSED:
+                    if pattern.search(line):
+                        problems.add(f'{path}:{number}: {what}: {line.strip()[:80]!r}')
+            delays, clocks, unknown, others = read_port_delays(path, ports)
+            problems.many(f'{path.name} names ports that the netlist does not have', unknown)
+            problems.many(f'{path.name}: ports without delays that {original.name} sets',
+                          [name for name in ports if expected[name] - delays[name]])
+            problems.many(f'{path.name}: ports with delays that {original.name} does not set',
+                          [name for name in ports if delays[name] - expected[name]])
+            if clocks != expected_clocks:
+                problems.add(f'{path.name} has clocks on {" ".join(sorted(clocks)) or "no port"}, '
+                             f'{original.name} on {" ".join(sorted(expected_clocks)) or "no port"}')
+            if others != expected_others:
+                first = next((index for index, (a, b) in enumerate(zip(others, expected_others)) if a != b),
+                             min(len(others), len(expected_others)))
+                ours = others[first] if first < len(others) else 'nothing'
+                theirs = expected_others[first] if first < len(expected_others) else 'nothing'
+                problems.add(f'{path.name}: statements other than port delays differ from {original.name}, '
+                             f'first {ours[:60]!r} against {theirs[:60]!r}')
+            free = [name for name in ports if not delays[name] and name not in clocks]
+            counts = {kind: sum(1 for name in ports for entry in delays[name] if entry[:2] == kind)
+                      for kind in [('input', 'max'), ('input', 'min'), ('output', 'max'), ('output', 'min')]}
+            report.append(f'{path.name}: input delays {counts[("input", "max")]} max, {counts[("input", "min")]} min, '
+                          f'output delays {counts[("output", "max")]} max, {counts[("output", "min")]} min; '
+                          f'clock ports {" ".join(sorted(clocks))}; no delay: {compact(free) or "none"}')
 
 
 # LEF against the netlist
@@ -604,9 +728,9 @@ def check_spef(top, files, ports, problems):
 
 # Liberty against the netlist and the functional constraints
 def check_liberty(top, files, ports, untimed, problems, report):
-    clocks, constants, no_hold = read_sdc_rules(files['sdc_func'])
+    clocks, constants, no_hold = read_sdc_rules(files['sdc_func_ss'])
     if not clocks:
-        problems.add(f'{files["sdc_func"]} creates no clock on a port')
+        problems.add(f'{files["sdc_func_ss"]} creates no clock on a port')
     models = {}
     for corner, expected in CORNERS.items():
         conditions, lib_pins = read_liberty(files[f'lib_{corner}'], top)
@@ -679,7 +803,7 @@ def check_liberty(top, files, ports, untimed, problems, report):
 # Chains against the netlist and the scan simulation's list
 def check_chains(files, ports, instances, scan_list, problems, report):
     shift, chains = read_chains(files['chains'])
-    _, shift_constants, _ = read_sdc_rules(files['sdc_shift'])
+    _, shift_constants, _ = read_sdc_rules(files['sdc_shift_ss'])
     for name, value in shift.items():
         if name in shift_constants and shift_constants[name] != value:
             problems.add(f'chains shift with {name} {value}, shift.sdc holds it at {shift_constants[name]}')
@@ -776,7 +900,7 @@ def check(options, problems, report):
         'chains': views / f'{top}_chains.txt',
         **{f'lib_{corner}': views / f'{top}_{corner}.lib' for corner in CORNERS},
         **{f'spef_{corner}': views / f'{top}_{corner}.spef' for corner in CORNERS},
-        **{f'sdc_{mode}': views / f'{top}_{mode}.sdc' for mode in MODES},
+        **{f'sdc_{mode}_{corner}': views / f'{top}_{mode}_{corner}.sdc' for mode in MODES for corner in CORNERS},
     }
     scan_list = pathlib.Path(options.scan_list)
     missing = [str(path) for path in [*files.values(), scan_list] if not path.is_file() or path.stat().st_size == 0]
@@ -793,7 +917,7 @@ def check(options, problems, report):
     report.append(f'netlist inputs that drive no cell, without arcs: {compact(unloaded) or "none"}')
     report.append(f'netlist outputs tied to a constant, without arcs: {compact(constant) or "none"}')
 
-    check_constraints(options, files, problems)
+    check_constraints(options, files, ports, problems, report)
     size, pins = check_lef(top, files, ports, problems, report)
     check_spef(top, files, ports, problems)
     check_liberty(top, files, ports, unloaded | constant, problems, report)
