@@ -1,7 +1,8 @@
 # Layout pictures
-#   picture.py DEF PNG          placed cells with the LEF views
-#   picture.py GDS PNG          signal layers M2 to M7 of a GDS
-#   picture.py --plan DEF PNG   macros by instance name, standard cells and pins
+#   picture.py DEF PNG                 placed cells with the LEF views
+#   picture.py GDS PNG                 signal layers M2 to M7 of a GDS
+#   picture.py --plan DEF PNG          macros by instance name, standard cells and pins
+#   picture.py --clock DEF NETS PNG    clock routing by class (flow/clock_nets.tcl) over the plan
 import os
 import sys
 
@@ -71,16 +72,8 @@ def def_macro_origins(def_file):
     return origins
 
 
-def plan(def_file, image_file):
-    source = read_def(def_file)
+def draw_floor(source, def_file, cell, layers):
     top = source.top_cell()
-    names, pins = def_places(def_file)
-    picture = db.Layout()
-    picture.dbu = source.dbu
-    cell = picture.create_cell("plan")
-    layers = {name: picture.layer(number, 0) for number, name in
-              enumerate(["die", "cells", "macros", "names", "pins"], 1)}
-
     cells = db.Region()
     macros = []
     for instance in top.each_inst():
@@ -89,8 +82,6 @@ def plan(def_file, image_file):
         elif not instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
             cells.insert(instance.bbox())
     cell.shapes(layers["cells"]).insert(cells.merged())
-    if len(macros) != len(names):
-        raise SystemExit(f"{len(macros)} macros in the layout, {len(names)} in the DEF")
     generator = db.TextGenerator.default_generator()
     for box in macros:
         cell.shapes(layers["macros"]).insert(box)
@@ -108,24 +99,122 @@ def plan(def_file, image_file):
         cell.shapes(layers["names"]).insert(text)
     die = top.bbox()
     cell.shapes(layers["die"]).insert(db.Region(die) - db.Region(die.enlarged(-200, -200)))
-    mark = int(0.75 / source.dbu)
-    for x, y in pins:
-        cell.shapes(layers["pins"]).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+    return macros
+
+
+def show(picture, layers, colours, frames=None):
     view = new_view()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(picture)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    colours = {"die": 0x404040, "cells": 0xa8c8e8, "macros": 0xd0a060, "names": 0x202020, "pins": 0xd02020}
     for name, layer in layers.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{picture.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = colours[name]
-        properties.frame_color = colours[name]
+        properties.frame_color = (frames or {}).get(name, colours[name])
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
+    return view
+
+
+def plan(def_file, image_file):
+    source = read_def(def_file)
+    names, pins = def_places(def_file)
+    picture = db.Layout()
+    picture.dbu = source.dbu
+    cell = picture.create_cell("plan")
+    layers = {name: picture.layer(number, 0) for number, name in
+              enumerate(["die", "cells", "macros", "names", "pins"], 1)}
+    macros = draw_floor(source, def_file, cell, layers)
+    if len(macros) != len(names):
+        raise SystemExit(f"{len(macros)} macros in the layout, {len(names)} in the DEF")
+    mark = int(0.75 / source.dbu)
+    for x, y in pins:
+        cell.shapes(layers["pins"]).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+    colours = {"die": 0x404040, "cells": 0xa8c8e8, "macros": 0xd0a060, "names": 0x202020, "pins": 0xd02020}
+    view = show(picture, layers, colours)
     view.zoom_fit()
     view.save_image(image_file, 800, 630)
+
+
+# Clock view
+# The clock wires of each class are widened so that they show at about
+# 0.17 um per pixel, the upper tree most. Signal wires and vias are left out.
+CLOCK_CLASSES = {
+    "upper": ("upper tree", 0xd42020, 0.4),
+    "gated": ("gated trees", 0x1c5fd8, 0.3),
+    "leaf": ("leaves", 0x10a040, 0.12),
+}
+
+
+def read_clock_nets(nets_file):
+    classes = {}
+    with open(nets_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0] == "#":
+                continue
+            if len(words) != 2 or words[0] not in CLOCK_CLASSES:
+                raise SystemExit(f"{nets_file}: line not read: {line.strip()}")
+            # the DEF reader drops the escapes from net names
+            classes[words[1].replace("\\", "")] = words[0]
+    for name in CLOCK_CLASSES:
+        if name not in classes.values():
+            raise SystemExit(f"{nets_file} lists no {name} net")
+    return classes
+
+
+def clock(def_file, nets_file, image_file):
+    classes = read_clock_nets(nets_file)
+    source = read_def(def_file)
+    top = source.top_cell()
+    picture = db.Layout()
+    picture.dbu = source.dbu
+    cell = picture.create_cell("clock")
+    names = ["die", "cells", "macros", "names", "leaf", "gated", "upper"]
+    layers = {name: picture.layer(number, 0) for number, name in enumerate(names, 1)}
+    draw_floor(source, def_file, cell, layers)
+
+    # Clock wires by class
+    # The DEF reader puts each wire's net name in property 1.
+    wires = {name: db.Region() for name in CLOCK_CLASSES}
+    drawn = set()
+    for layer in source.layer_indexes():
+        for shape in top.shapes(layer).each():
+            net = shape.property(1) if shape.prop_id else None
+            if net in classes:
+                wires[classes[net]].insert(shape.polygon)
+                drawn.add(net)
+    missing = sorted(set(classes) - drawn)
+    if missing:
+        raise SystemExit(f"{len(missing)} clock nets have no wires in {def_file}, first {missing[0]}")
+    for name, (_, _, half_width) in CLOCK_CLASSES.items():
+        grow = int(half_width / source.dbu)
+        cell.shapes(layers[name]).insert(wires[name].merged().sized(grow))
+
+    # Legend
+    die = top.bbox()
+    generator = db.TextGenerator.default_generator()
+    height = int(3.5 / source.dbu)
+    x = die.left
+    y = die.bottom - 2 * height
+    for name, (label, _, _) in CLOCK_CLASSES.items():
+        count = list(classes.values()).count(name)
+        cell.shapes(layers[name]).insert(db.Box(x, y, x + 2 * height, y + height))
+        text = generator.text(f"{label} ({count} nets)", source.dbu, 3.5)
+        text.move(x + 3 * height - text.bbox().left, y - text.bbox().bottom)
+        cell.shapes(layers["names"]).insert(text)
+        x = text.bbox().right + 3 * height
+
+    colours = {"die": 0x404040, "cells": 0xeef1f4, "macros": 0xf6ecd8, "names": 0x505050,
+               "leaf": CLOCK_CLASSES["leaf"][1], "gated": CLOCK_CLASSES["gated"][1],
+               "upper": CLOCK_CLASSES["upper"][1]}
+    view = show(picture, layers, colours, {"macros": 0xb08850})
+    frame = cell.dbbox().enlarged(2.0, 2.0)
+    width = 1200
+    view.save_image_with_options(image_file, width, round(width * frame.height() / frame.width()),
+                                 0, 1, 0, frame, False)
 
 
 def layers(file_name, image_file):
@@ -153,5 +242,7 @@ def layers(file_name, image_file):
 
 if sys.argv[1] == "--plan":
     plan(sys.argv[2], sys.argv[3])
+elif sys.argv[1] == "--clock":
+    clock(sys.argv[2], sys.argv[3], sys.argv[4])
 else:
     layers(sys.argv[1], sys.argv[2])
