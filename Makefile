@@ -105,11 +105,27 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 # early on the mean clk arrival get a delay buffer on their clock.
 export PORT_CLOCK_WINDOW := 30
 
+# Clock nets whose slowest sink exceeds CLOCK_SLEW_BOUND (ps, placement
+# estimate at TT) are split. The estimate read up to 1.28 times low against
+# the routed transition on run 012's slow leaves, so 38 ps keeps the routed
+# pins near 50 ps (doc/plan.rst, clock tree). After global routing the bound
+# is CLOCK_SLEW_BOUND_ROUTED on the global-route estimate, which never read
+# more than 1.02 times low.
+export CLOCK_SLEW_BOUND := 38
+export CLOCK_SLEW_BOUND_ROUTED := 49
+
+# A clock gate whose latest register arrives after CLOCK_GATE_LATE (ps,
+# placement estimate at SS) moves onto the trunk's second level. The estimate
+# read about 1.09 times the routed insertion of run 012, so 360 keeps 330 ps
+# routed.
+export CLOCK_GATE_LATE := 360
+
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW)
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE)
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
+	CLOCK_SPLIT_STAGE=clock_tree openroad -exit -no_init -no_splash -log $(BUILD)/clock_split.log flow/clock_split.tcl
 	openroad -exit -no_init -no_splash -log $(BUILD)/port_clock.log flow/port_clock.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
@@ -123,10 +139,11 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
 
 $(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
-	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/report.tcl,$(ROUTE_SETTINGS))
+	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/clock_split.tcl flow/report.tcl,$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/global_route.log flow/global_route.tcl
+	CLOCK_SPLIT_STAGE=global_route openroad -exit -no_init -no_splash -log $(BUILD)/clock_split_global_route.log flow/clock_split.tcl
 
 # Detailed routing
 # The router's result depends on its thread count, which is pinned here.
@@ -221,6 +238,26 @@ INSERTION_STAGE ?= global_route
 insertion: $(BUILD)/$(INSERTION_STAGE).odb
 	INSERTION_DB=$< openroad -exit -no_init -no_splash -log $(BUILD)/insertion.log flow/insertion_delay.tcl
 
+# Hold buffers of the final database by session and mode, run on every call
+# The log goes beside the report, so a build folder can be read without writing to it.
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(REPORTS)
+	HOLD_REPORT=$(REPORTS)/hold_report.txt \
+	  openroad -exit -no_init -no_splash -log $(REPORTS)/hold_report.log flow/hold_report.tcl
+
+# Clock tree report of one stage, run on every call
+# STAGE=cts or global_route reads the tree on estimated wires.
+STAGE ?= final
+CLOCK_REPORT_DB ?= $(BUILD)/$(STAGE).odb
+
+.PHONY: clock-report
+clock-report:
+	@test -f $(CLOCK_REPORT_DB) || { echo "$(CLOCK_REPORT_DB) does not exist"; exit 1; }
+	@mkdir -p $(REPORTS)
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT=$(REPORTS)/clock_$(STAGE).txt \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/clock_$(STAGE).log flow/clock_report.tcl
+
 # Floorplan and scan rules
 $(REPORTS)/check_floorplan_%.txt: $(BUILD)/%.odb $(BUILD)/floorplan.odb flow/check_floorplan.tcl signoff/lahore_sce.limits.toml
 	CHECK_DB=$< CHECK_REPORT=$@ openroad -exit -no_init -no_splash -log $(BUILD)/check_floorplan_$*.log flow/check_floorplan.tcl
@@ -247,13 +284,18 @@ picture: $(BUILD)/place.odb
 	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
 
-.PHONY: picture-final picture-plan
+.PHONY: picture-final picture-plan picture-clock
 picture-final: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/picture.py $< $(REPORTS)/final.png
 
 # Macros by instance name, the standard-cell area and the pins of the final DEF
 picture-plan: $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/picture.py --plan $(BUILD)/final.def $(REPORTS)/plan.png
+
+# Clock nets of the final database by class, drawn over the macros and cells
+picture-clock: $(BUILD)/final.odb
+	CLOCK_NETS_DB=$< CLOCK_NETS=$(BUILD)/clock_nets.txt openroad -exit -no_init -no_splash -log $(BUILD)/clock_nets.log flow/clock_nets.tcl
+	$(PYTHON_EXE) flow/picture.py --clock $(BUILD)/final.def $(BUILD)/clock_nets.txt $(REPORTS)/clock.png
 
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(BUILD)/place.odb

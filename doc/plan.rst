@@ -280,6 +280,86 @@ every port in shift                                    ``scan_clk``  4 ns (40%) 
 The block is hardened as one level, so a flat timing check across a
 hierarchy does not apply. Sign-off already times it flat.
 
+Clock tree
+----------
+
+The tree starts at a BUFx16f beside the ``clk`` pin, which drives one wire to
+the trunk, a BUFx16f at the centre of the registers. The trunk feeds the tree
+builder's tree of the free registers and a second BUFx16f, the gate tap, whose
+own tree reaches the clock gates. Each gate stands at the centre of its sinks
+and drives the first level of its own tree. Gates far from the centre hang
+on the trunk's second level instead. The divider and the test mux sit at the
+pin on a buffer of their own, and ``reg_clk`` gets its own tree from the mux
+output. The leaves are BUFx12 with at most 12 sinks within 30 um.
+
+The budget holds on routed, extracted parasitics at every clock pin, the
+clock gates' and the SRAMs' included. Sign-off itself judges the register
+and latch pins at 60 ps.
+
+=================================  =============  ============================================
+Figure                             Budget         Limit it keeps a margin to
+=================================  =============  ============================================
+clock-pin transition at TT         50 ps          60 ps (sign-off, ASAP7)
+clock-pin transition at SS         65 ps          the libraries' 320 ps
+``clk`` insertion at SS            330 ps         350 ps (Clocks)
+``reg_clk`` insertion at SS        400 ps         420 ps (Clocks)
+port registers from the mean, SS   40 ps          46.9 ps (5% of the period, sign-off)
+=================================  =============  ============================================
+
+The SS figure follows from TT, since the slowest leaves of run 012 read 1.12
+to 1.4 times their TT transition at SS.
+
+Run 012 missed 60 ps at TT on one register pin, and its clock gates, which
+sign-off does not count, reached 133.6 ps. Its extracted tree showed where
+the time goes:
+
+* 58% of the clock wire lay on M2 and M3, at 30.5 and 32.0 ohm/um. These are
+  the leaf nets, which the global router takes to the signal layers whatever
+  the clock layers are. M4 and M5 gave 18 to 19 ohm/um and M6 11.9 ohm/um.
+* Vias were 48% of the clock nets' resistance (24,147 vias). All clock wire
+  together came to 49.5 ohm/um against the 19.3 ohm/um that the flow's
+  estimate assumes (M5). The capacitance agreed (0.164 against 0.172 fF/um).
+* The clock gates hung on second-level nets where one BUFx12 drove 4 to 12
+  gates over 46 to 107 um. The SRAM ``u_wgt1`` (25 fF of clock pin) shared a
+  leaf with 13 registers, 34 um from the buffer, and read 83.8 ps. That leaf
+  set the register miss.
+* Of the 347.5 ps of ``clk`` insertion, 41.9 ps was the port driving 86 um of
+  wire to the trunk, and 37.3 ps the wire of one 155 um leaf net in the
+  loader's gated tree.
+
+Because the leaves are short and loaded by their pins, the placement
+estimate still matched the routed transition on average, at 1.02 times (sd
+0.09) over 556 register leaves. On the leaves over 30 ps it read up to 1.28
+times low. The global-route estimate was pessimistic, with the routed
+figure at 0.92 of it (sd 0.05) and never above 1.02 times on those leaves.
+The flow therefore aims at 38 ps on the placement estimate and at most
+49 ps on the global-route estimate for 50 ps routed.
+
+The tree is held to that budget in four ways:
+
+* Every clock net whose slowest clock pin is over 38 ps on the placement
+  estimate at TT gets a copy of its driver, fed from the same net, for one
+  of two groups of its sinks by location (``flow/clock_split.tcl``). Both
+  buffers move to the centre of their own sinks. A copy adds no stage, so the
+  insertion delay falls as the wires shorten. An SRAM on a register leaf ends
+  up on a copy placed at its clock pin. Clock gates and the two taps are not
+  copied.
+* The root buffer at the pin takes the long wire off the port and off the
+  divider's lockup latch.
+* The nets above the leaves are routed at double width and spacing on M4
+  to M7, which halves their resistance. The rule is set at global routing,
+  after the repair that follows the tree, because that repair stops on nets
+  that carry a rule (ODB-0445).
+* In test mode the mux passes ``clk`` and bypasses the divider, so ``reg_clk``
+  reached its registers about 74 ps early at SS and capture paths between
+  the two trees took hold buffers. BUFx2 delay buffers ahead of the mux's
+  ``clk`` input are added one at a time while they bring the test-mode
+  arrival closer to the functional one. Four of them leave 2.5 ps.
+
+The leaf clusters were left at 12 sinks within 30 um. Of run 012's 556
+register leaves only 17 were over 30 ps routed, and the split takes those
+apart where they are.
+
 Resets
 ------
 

@@ -161,7 +161,9 @@ insert_buffer -net [[[$divider findITerm QN] getNet] getName] -load_pins $scan_l
 
 # Tree roots into their drivers
 # The tree builder puts a root buffer at the centre of every tree. The taps and
-# the gates take its place and its loads, a stage less on every path.
+# the gates take its place and its loads, a stage less on every path. A gate
+# moves there too, to the centre of its own sinks, so that its tree starts
+# where the tree builder planned it.
 proc absorb_root {inst output} {
   set net [[$inst findITerm $output] getNet]
   set loads {}
@@ -177,9 +179,7 @@ proc absorb_root {inst output} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   [$inst findITerm $output] connect $buffered
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    $inst setLocation {*}$location
-  }
+  $inst setLocation {*}$location
 }
 absorb_root $trunk Y
 absorb_root $gate_tap Y
@@ -190,6 +190,15 @@ foreach inst [$block getInsts] {
 # Gate tap on the trunk
 [$gate_tap findITerm A] disconnect
 [$gate_tap findITerm A] connect [[$trunk findITerm Y] getNet]
+
+# Root buffer at the pin
+# The trunk now stands at the centre of the registers, about 86 um from the
+# pin. A BUFx16f at the pin drives that wire, so that the port and the
+# divider's lockup latch see a short net.
+insert_buffer -net clk -load_pins [get_pins clock_trunk/A] -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list [expr {double($pin_x) / $dbu + 3}] [expr {double($pin_y) / $dbu - 4}]] \
+  -buffer_name clock_root -net_name clock_root_net
+[[$trunk findITerm A] getNet] setSigType CLOCK
 
 # Far gates on the trunk's second level
 # Gates far from the centre reach their own tree's buffers over long wires. A

@@ -69,7 +69,6 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

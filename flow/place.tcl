@@ -27,7 +27,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
