@@ -335,15 +335,31 @@ figure at 0.92 of it (sd 0.05) and never above 1.02 times on those leaves.
 The flow therefore aims at 38 ps on the placement estimate and at most
 49 ps on the global-route estimate for 50 ps routed.
 
-The tree is held to that budget in four ways:
+The tree is held to that budget as follows (``flow/cts.tcl`` and
+``flow/clock_split.tcl``):
 
+* Each leaf buffer moves to the centre of its clock pins. The tree builder
+  had left some at a branch point up to 40 um from their registers, and such
+  a leaf wire was routed on M2 and M3 (a ``u_array/feature_clock`` leaf read
+  65 ps at TT on the global routes where the placement estimate gave 37 ps).
+  The long wire is then the leaf buffer's input, routed higher at double
+  width.
+* A clock gate whose latest register arrives after 360 ps on the placement
+  estimate at SS moves onto the net of the trunk's second-level buffer
+  nearest to it, two stages nearer the root than the gate tap's tree. The
+  estimate read about 1.09 times the routed insertion of run 012, so 360 ps
+  stands for 330 ps routed. In run 012 this was the loader's gate, the latest
+  of all at 381 ps, whose registers include port registers.
 * Every clock net whose slowest clock pin is over 38 ps on the placement
   estimate at TT gets a copy of its driver, fed from the same net, for one
-  of two groups of its sinks by location (``flow/clock_split.tcl``). Both
-  buffers move to the centre of their own sinks. A copy adds no stage, so the
-  insertion delay falls as the wires shorten. An SRAM on a register leaf ends
-  up on a copy placed at its clock pin. Clock gates and the two taps are not
-  copied.
+  of two groups of its sinks by location. Both buffers move to the centre of
+  their own sinks. A copy adds no stage, so the insertion delay falls as the
+  wires shorten. An SRAM on a register leaf ends up on a copy placed at its
+  clock pin. Clock gates, the trunk and the gate tap are not copied, since
+  copies of the taps hung long wires on the nets above them and made the
+  insertion longer. After global routing the same split runs once more at
+  49 ps on the global-route estimate, and the copies are routed
+  incrementally.
 * The root buffer at the pin takes the long wire off the port and off the
   divider's lockup latch.
 * The nets above the leaves are routed at double width and spacing on M4
