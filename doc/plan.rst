@@ -342,8 +342,8 @@ The tree is held to that budget as follows (``flow/cts.tcl`` and
   had left some at a branch point up to 40 um from their registers, and such
   a leaf wire was routed on M2 and M3 (a ``u_array/feature_clock`` leaf read
   65 ps at TT on the global routes where the placement estimate gave 37 ps).
-  The long wire is then the leaf buffer's input, routed higher at double
-  width.
+  The long wire is then the leaf buffer's input, which the router keeps on
+  M4 and above.
 * A clock gate whose latest register arrives after 360 ps on the placement
   estimate at SS moves onto the net of the trunk's second-level buffer
   nearest to it, two stages nearer the root than the gate tap's tree. The
@@ -362,15 +362,18 @@ The tree is held to that budget as follows (``flow/cts.tcl`` and
   incrementally.
 * The root buffer at the pin takes the long wire off the port and off the
   divider's lockup latch.
-* The nets above the leaves are routed at double width and spacing on M4
-  to M7, which halves their resistance. The rule is set at global routing,
-  after the repair that follows the tree, because that repair stops on nets
-  that carry a rule (ODB-0445).
 * In test mode the mux passes ``clk`` and bypasses the divider, so ``reg_clk``
   reached its registers about 74 ps early at SS and capture paths between
   the two trees took hold buffers. BUFx2 delay buffers ahead of the mux's
   ``clk`` input are added one at a time while they bring the test-mode
   arrival closer to the functional one. Four of them leave 2.5 ps.
+
+A non-default rule of double width and spacing on the nets above the leaves
+(M4 to M7), set at global routing so that the repair after the tree would not
+stop on it (ODB-0445), was tried in run 016 and left out. The detailed router
+could not clear the RECTONLY faults that the wide wires made on M4 and M5
+(270 after 15 iterations, where run 012 reached 0 after 4), and the budget
+holds on the global-route estimate without it.
 
 The leaf clusters were left at 12 sinks within 30 um. Of run 012's 556
 register leaves only 17 were over 30 ps routed, and the split takes those

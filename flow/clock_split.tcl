@@ -186,7 +186,7 @@ proc centre {terms} {
 # (a u_array/feature_clock leaf read 65 ps at TT on the global routes where
 # the placement estimate gave 37). Each leaf buffer moves to the centre of its
 # clock pins, with its dummy loads beside it, so that the long wire is its
-# input, which is routed above M3 at double width.
+# input, which the router keeps on M4 and above.
 proc tree_registers {net} {
   set pins {}
   foreach term [sinks_of $net] {

@@ -9,28 +9,6 @@ set_parasitics
 set_cell_limits
 set_routing
 
-# Clock wires
-# The nets above the leaves are routed at double width and spacing, which
-# halves their resistance. The rule is set only now, because timing repair
-# after the tree stops on nets that carry one (ODB-0445). The leaf nets keep
-# the default rule, since the router takes them to M2 and M3 whatever the
-# clock layers are.
-create_ndr -name clock_double -spacing {M4:M7 *2} -width {M4:M7 *2}
-set block [ord::get_db_block]
-set double 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [$net getName] ne "clk"} continue
-  set drives_tree 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} { set drives_tree 1 }
-  }
-  if {$drives_tree} {
-    assign_ndr -ndr clock_double -net [$net getName]
-    incr double
-  }
-}
-puts "clock nets at double width and spacing: $double"
-
 set reports $build/reports/global_route
 file mkdir $reports
 pin_access
