@@ -7,7 +7,10 @@
 # may not lose anything.
 # RECOVERED is set in the Makefile.
 
-export RECOVERY_SETUP_MARGIN := 20
+# Run 016's recovery at 20 ps left standard-cell leakage at 38.16 uW against
+# the goal of 38 uW in sign-off, so the setup margin is 10 ps, still 10 ps
+# above sign-off's bar.
+export RECOVERY_SETUP_MARGIN := 10
 export RECOVERY_HOLD_MARGIN := 5
 export RECOVERY_GUARD := 5
 export RECOVERY_STEP_DERATE := 1.40
