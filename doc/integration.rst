@@ -8,10 +8,13 @@ and is set up and started through AXI4-Lite from the north. Its ports and
 registers are specified in the interface specification (Lahore-SCE
 interface), and its floorplan and clocking in the plan (Lahore-SCE plan).
 
-Figures marked "run 012" come from the layout of run 012 (the flow of commit
-7eb9f9a, COLUMNS = 2) after its leakage recovery, that is from the recovered
-database (``build/recovered/final.odb``), from the views built from it or
-from the reports named beside them. They change with every new layout. Figures
+Figures marked "run 016" come from the layout of run 016 (release 1.1, the
+flow of commits a188f09 to 770e781, COLUMNS = 2) after its leakage recovery,
+that is from the recovered database (``build/recovered/final.odb``), from the
+views built from it or from the reports named beside them. They change with
+every new layout. Figures still marked "run 012" were measured on the layout
+of release 1.0 and have not been taken again on run 016, which has the same
+RTL, outline, pins and macro placement but a new clock tree. Figures
 without a run are set by the specification or the constraints. Timing
 figures rest in part on the SRAMs' abstract, typical-only views and are
 estimates, as the last section explains.
@@ -19,7 +22,7 @@ estimates, as the last section explains.
 Pins
 ----
 
-The block is 199.206 x 154.170 um and its core 194.886 x 149.850 um (run 012,
+The block is 199.206 x 154.170 um and its core 194.886 x 149.850 um (run 016,
 the size from the LEF and the core from the floorplan report). The LEF
 origin is the block's lower-left corner. Every signal pin is a
 0.024 x 0.096 um rectangle at the block edge, on M4 along the west and east
@@ -29,7 +32,7 @@ the east edge (its 375 ps output budget assumes abutment), and the clock
 controller and register fabric lie to the north. The pin positions below are
 read from the LEF by ``make views-check``.
 
-.. list-table:: Pins by edge (run 012)
+.. list-table:: Pins by edge (run 016)
    :header-rows: 1
 
    * - Edge
@@ -62,7 +65,7 @@ read from the LEF by ``make views-check``.
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, from
        west to east
 
-.. list-table:: North edge from west to east (run 012)
+.. list-table:: North edge from west to east (run 016)
    :header-rows: 1
 
    * - Pin centres, x (um)
@@ -88,9 +91,12 @@ Clocks
 
 ``clk`` is the fabric's 1.067 GHz core clock and enters at the middle of the
 north edge. Inside, one balanced tree reaches every register, port registers
-included. The register clock ``reg_clk`` is made inside the block by
-dividing ``clk`` by two, and in shift mode the same pin carries the tester's
-``scan_clk``.
+included. It starts at a root buffer beside the pin (``clock_root``), which
+drives the trunk. Four of the eight SRAMs (``u_feat1``, ``u_occ0``, ``u_wgt0``
+and ``u_wgt1``) have a leaf buffer of their own, and the other four share a
+leaf with 9 to 12 registers (run 016). The register clock ``reg_clk`` is made
+inside the block by dividing ``clk`` by two, and in shift mode the same pin
+carries the tester's ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +104,23 @@ dividing ``clk`` by two, and in shift mode the same pin carries the tester's
    * - Clock
      - Period
      - Insertion at SS, limit
-     - Insertion at SS, run 012
-     - Mean arrival SS / FF, run 012
+     - Insertion at SS, run 016
+     - Mean arrival SS / FF, run 016
    * - ``clk``
      - 937.5 ps
      - 350 ps
-     - 347.5 ps
-     - 258.8 / 160.5 ps
+     - 337.6 ps
+     - 257.7 / 164.1 ps
    * - ``reg_clk``
      - 1,875 ps
      - 420 ps
-     - 333.9 ps
-     - 297.8 / 161.9 ps
+     - 324.5 ps
+     - 287.0 / 159.3 ps
    * - ``scan_clk`` (shift)
      - 10 ns
      -
      -
-     - 254.3 / 155.5 ps
+     - 262.5 / 164.2 ps
 
 The insertion is the latest arrival at a register, as ``make insertion``
 reports it on the recovered database. The mean arrival is the mean over the
@@ -222,13 +228,15 @@ delays on the clock alone, one file a corner, as described under Delivered
 constraints. The budgets therefore hold for the chip only if the
 neighbours' port registers are clocked at the block's mean arrival, as given
 under Clocks. The chip's tree must balance the DMA and the post-processing to
-the mean arrival of ``clk`` (258.8 ps at SS in run 012), and the AXI4-Lite
-master's register clock to that of ``reg_clk`` (297.8 ps at SS in run 012).
+the mean arrival of ``clk`` (257.7 ps at SS in run 016), and the AXI4-Lite
+master's register clock to that of ``reg_clk`` (287.0 ps at SS in run 016).
 
 The Liberty models carry the block's side of these paths as arcs on ``clk``,
 the register interface included. They include the block's own clock tree, so
 the chip's timer needs no separate latency for it. The figures below are the
-worst over each group's pins, with clock to output at 5 fF.
+worst over each group's pins, with clock to output at 5 fF. They are those of
+run 012 and have not yet been read from the models of run 016, whose new
+clock tree will move them.
 
 .. list-table:: Model arcs on ``clk``, worst over each group's pins (run 012)
    :header-rows: 1
@@ -362,7 +370,7 @@ wide at a 20 um pitch and running from y 2.151 to 152.019 um, with VDD at
 x 8.36 um plus multiples of 20 um and VSS 2 um west of each VDD strap. The
 block's M8 straps are listed as supply pins as well, eight of each net,
 running horizontally from x 2.16 to 197.046 um with VDD at y 8.36 um plus
-multiples of 20 um and VSS 2 um below each VDD strap (run 012, from the
+multiples of 20 um and VSS 2 um below each VDD strap (run 016, from the
 LEF). Inside, the grid steps down through M7 straps at 10.8 um, M6 and M5
 straps at 5.4 um (M5 also over the macros, to their M4 supply pins) and M1
 and M2 rails on every row, as the plan describes (Power grid).
@@ -374,7 +382,7 @@ chip's grid must therefore place its Pad-layer straps or its bump connections
 across the block's M9 straps, and route no M1 to M9 over the block.
 
 The block keeps its static IR drop within 3% per rail, measured from its
-supply pins at the workload power. Run 012 had a worst drop of 8.91 mV (1.27%
+supply pins at the workload power. Run 016 had a worst drop of 8.91 mV (1.27%
 of 0.7 V) at sign-off of the recovered database. Because drops add across the
 hierarchy, that 3% is this block's share of the chip's budget, and the chip's
 grid must hold the drop down to the block's M9 straps within the rest. The
@@ -470,7 +478,7 @@ The 823 flops of the register file, on ``reg_clk``, form the tails of
 chains 6 and 7, each behind a DLLx1 lockup latch, so each chain crosses
 between the two clock branches at most once.
 
-.. list-table:: Chains (run 012)
+.. list-table:: Chains (run 016)
    :header-rows: 1
 
    * - Chains
@@ -483,17 +491,17 @@ between the two clock branches at most once.
      - 692
      - as shifted in
 
-The 5,541 scan flops of run 012 all lie on a chain. The chain definitions
+The 5,541 scan flops of run 016 all lie on a chain. The chain definitions
 (``lahore_sce_chains.txt``) are traced in the routed database, through any
 buffer that repair added, and give per chain its ports, length and number of
 inversions, and then every flop in order from ``scan_in`` with its cell and
 the inversions before it. A lockup latch where a chain crosses between the
 clock branches holds the bit for half a period and is no stage of the chain.
 Each is listed after its chain's flops with the position of the flop that it
-feeds. Run 012 has three, ahead of position 280 of chain 6 and position 281
+feeds. Run 016 has three, ahead of position 280 of chain 6 and position 281
 of chain 7, where the chains enter the register file, and ahead of position
 691 of chain 5, behind the divider flop, which is clocked from the clock root
-outside the balanced tree. For example, run 012's file begins:
+outside the balanced tree. For example, run 016's file begins:
 
 .. code-block:: text
 
@@ -606,10 +614,10 @@ an input and subtracted for an output. ``reg_clk`` starts at the clock mux
 output, where the timer places it at the arrival of ``clk`` through the
 divider, so only its arrival after that pin is counted. Each file lists the
 figures it uses. For example, the load port's 470 ps becomes a ``-max`` input
-delay of 470 + 278.101 = 748.101 ps at SS, and ``load_ready`` gets a ``-max``
-output delay of 470 - 278.101 = 191.899 ps.
+delay of 470 + 278.640 = 748.640 ps at SS, and ``load_ready`` gets a ``-max``
+output delay of 470 - 278.640 = 191.360 ps.
 
-.. list-table:: Reference arrivals, late / early (run 012)
+.. list-table:: Reference arrivals, late / early (run 016)
    :header-rows: 1
 
    * - Clock
@@ -617,21 +625,21 @@ output delay of 470 - 278.101 = 191.899 ps.
      - FF (ps)
      - Mean at SS / FF (ps)
    * - ``clk``
-     - 278.101 / 239.092
-     - 176.925 / 144.080
-     - 258.795 / 160.530
+     - 278.640 / 236.802
+     - 176.689 / 151.611
+     - 257.728 / 164.148
    * - ``reg_clk``, after the clock mux output
-     - 150.560 / 124.248
-     - 88.209 / 73.856
-     - 297.800 / 161.886 from ``clk``
+     - 147.075 / 123.612
+     - 85.337 / 72.312
+     - 286.991 / 159.280 from ``clk``
    * - ``scan_clk``
-     - 276.919 / 232.223
-     - 167.084 / 143.130
-     - 254.336 / 155.494
+     - 285.033 / 239.935
+     - 176.746 / 151.572
+     - 262.487 / 164.160
 
 Note that the figures are those of the reference register and not the mean
 itself. The mean lies within 0.3 ps of the midpoint of the register's late
-and early arrival, but a delay moved by the mean alone would be 12 to 25 ps
+and early arrival, but a delay moved by the mean alone would be 12 to 24 ps
 off, which is the on-chip variation of the tree.
 
 The second session reads the written file alone and compares the port
@@ -639,7 +647,7 @@ timing with that of the first: the arrival at every port and the required
 time at every output, for each transition, side and clock. A difference over
 0.1 ps, or a figure found in one session only, stops the build before the file
 is copied into the views. The comparison is written to
-``build/reports/views_sdc_MODE_CORNER.txt``. On run 012 every file passed,
+``build/reports/views_sdc_MODE_CORNER.txt``. On run 016 every file passed,
 and the largest difference was 0.0009 ps, from the rounding of the delays to
 0.001 ps.
 
@@ -670,7 +678,7 @@ is, an SDC with a comment that names ``/opt``, an SDC without the ``-max``
 delay of ``load_ready``, an SDC with a port that the netlist does not have, an
 SDC without a derate, and a missing model.
 
-On run 012's views the check passes, and ``make views-check-bad`` caught all
+On run 016's views the check passes, and ``make views-check-bad`` caught all
 fifteen faults.
 
 Estimates from the SRAM views

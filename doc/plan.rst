@@ -354,8 +354,9 @@ The tree is held to that budget as follows (``flow/cts.tcl`` and
   estimate at TT gets a copy of its driver, fed from the same net, for one
   of two groups of its sinks by location. Both buffers move to the centre of
   their own sinks. A copy adds no stage, so the insertion delay falls as the
-  wires shorten. An SRAM on a register leaf ends up on a copy placed at its
-  clock pin. Clock gates, the trunk and the gate tap are not copied, since
+  wires shorten. An SRAM whose register leaf is over the bound ends up on a
+  copy placed at its clock pin, as four of the eight did in run 016. Clock
+  gates, the trunk and the gate tap are not copied, since
   copies of the taps hung long wires on the nets above them and made the
   insertion longer. After global routing the same split runs once more at
   49 ps on the global-route estimate, and the copies are routed

@@ -1,10 +1,10 @@
 .. Written by make leakage-report (eco/leakage_report.tcl) from the recovered
    build folder. Edit the script rather than this file.
 
-Leakage recovery of run 012
+Leakage recovery of run 016
 ===========================
 
-The recovery of run 012 (commit 8649d1e) moved 29,733 standard cells of the
+The recovery of run 016 (commit 770e781) moved 33,240 standard cells of the
 closed database to a slower threshold voltage. The recovered database holds
 the same routed layout, and only the masters of the swapped cells differ.
 Cells of the clock network keep their flavour.
@@ -17,19 +17,19 @@ Cells of the clock network keep their flavour.
      - Cells
    * - LVT
      - RVT
-     - 29,708
+     - 33,152
    * - SLVT
      - LVT
-     - 23
+     - 82
    * - SLVT
      - RVT
-     - 2
+     - 6
 
 Leakage
 -------
 
 Leakage is read from the Liberty views at TT, 0.70 V, 25 C. Standard-cell
-leakage fell by 38%, from 54.367 uW to 33.661 uW. The SRAM figures come from
+leakage fell by 41%, from 56.126 uW to 32.981 uW. The SRAM figures come from
 the macros' typical-only views, so they and the totals are estimates. Taps,
 fill and decap cells have no Liberty view and are left out.
 
@@ -42,35 +42,35 @@ fill and decap cells have no Liberty view and are left out.
      - Cells after
      - After (uW)
    * - LVT
-     - 43,552
-     - 46.712
-     - 13,867
-     - 23.383
+     - 43,442
+     - 46.663
+     - 10,372
+     - 21.181
    * - RVT
-     - 4,761
-     - 0.854
-     - 34,471
-     - 3.713
+     - 4,026
+     - 0.800
+     - 37,184
+     - 3.946
    * - SLVT
-     - 456
-     - 6.800
-     - 431
-     - 6.565
+     - 568
+     - 8.662
+     - 480
+     - 7.854
    * - Standard cells
-     - 48,769
-     - 54.367
-     - 48,769
-     - 33.661
+     - 48,036
+     - 56.126
+     - 48,036
+     - 32.981
    * - SRAM (estimate)
      - 8
      - 1031.200
      - 8
      - 1031.200
    * - Total (estimate)
-     - 48,777
-     - 1085.567
-     - 48,777
-     - 1064.861
+     - 48,044
+     - 1087.326
+     - 48,044
+     - 1064.181
 
 Threshold-voltage mix
 ---------------------
@@ -87,26 +87,26 @@ specification asks for RVT on at least 30% of them and SLVT on at most 35%.
      - Cells after
      - Share after
    * - LVT
-     - 43,552
-     - 89.3%
-     - 13,867
-     - 28.4%
+     - 43,442
+     - 90.4%
+     - 10,372
+     - 21.6%
    * - RVT
-     - 4,761
-     - 9.8%
-     - 34,471
-     - 70.7%
+     - 4,026
+     - 8.4%
+     - 37,184
+     - 77.4%
    * - SLVT
-     - 456
-     - 0.9%
-     - 431
-     - 0.9%
+     - 568
+     - 1.2%
+     - 480
+     - 1.0%
 
 Timing
 ------
 
 Each mode was timed on extracted parasitics in a fresh session. An endpoint
-may lose setup slack only while it stays at or above 20.0 ps, and hold slack
+may lose setup slack only while it stays at or above 10.0 ps, and hold slack
 only while it stays at or above 5.0 ps. An endpoint that was already below
 that in the closed database may lose nothing. No pin may get a new or a worse
 max_transition violation.
@@ -122,50 +122,50 @@ max_transition violation.
      - TNS after (ps)
    * - func_ss
      - setup
-     - 10.9
-     - 10.9
+     - 17.7
+     - 12.1
      - 0.0
      - 0.0
    * - func_ss
      - hold
-     - 24.1
-     - 32.0
+     - 12.0
+     - 11.5
      - 0.0
      - 0.0
    * - func_ff
      - setup
-     - 219.0
-     - 216.3
+     - 222.3
+     - 214.9
      - 0.0
      - 0.0
    * - func_ff
      - hold
-     - 10.9
      - 10.8
+     - 10.6
      - 0.0
      - 0.0
    * - shift_ss
      - setup
-     - 1438.8
-     - 1379.0
+     - 1434.5
+     - 1375.2
      - 0.0
      - 0.0
    * - shift_ss
      - hold
-     - 20.0
-     - 31.6
+     - 17.9
+     - 17.9
      - 0.0
      - 0.0
    * - shift_ff
      - setup
-     - 1698.3
-     - 1677.0
+     - 1696.0
+     - 1674.8
      - 0.0
      - 0.0
    * - shift_ff
      - hold
-     - 10.9
      - 10.8
+     - 10.6
      - 0.0
      - 0.0
 

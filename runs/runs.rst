@@ -139,3 +139,33 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - not recorded
      - 013-sram-clock-buffers.rst
+   * - 014
+     - 7bb3ff5
+     - stopped in detailed routing (rebuild of release 1.0)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not measured
+     - 014-clean-build-of-release-1.0.rst
+   * - 015
+     - a188f09 (trials)
+     - global route
+     - 0.0 (flow, global route)
+     - 0
+     - +5.5 FF (flow)
+     - 0
+     - not routed
+     - not measured
+     - 015-clock-tree-trials.rst
+   * - 016
+     - a188f09 to 770e781
+     - routed, ECO'd, GDS, full sign-off of both configurations
+     - +17.7
+     - 0
+     - +10.3 (worst scene)
+     - 0
+     - 0
+     - 6,478
+     - 016-clock-tree-budget.rst
