@@ -11,7 +11,7 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Routed layout of run 016 with its clock nets: the upper tree in red, the gated trees in blue, the leaves in green, over the SRAM macros](runs/img/016-clock.png)
 
-**Release 1.1** is commit {REL11}. Run 016 built it with `make signoff` in
+**Release 1.1** is commit 9f8a598. Run 016 built it with `make signoff` in
 an empty folder of a clean checkout (commits a188f09 to 770e781, see the run
 record) and judged both the closed database and the recovered database of
 the leakage-recovery ECO. Release 1.1 changes the clock tree and the leakage
