@@ -184,8 +184,10 @@ $(BUILD)/vt_eco.odb: $(BUILD)/vt_eco.key
 	  openroad -exit -no_init -no_splash -log $(BUILD)/vt_apply.log flow/vt_apply.tcl
 
 # Final views of the closed database
-# The leakage recovery (eco/recovery.mk) works on a copy in $(RECOVERED).
-RECOVERED := $(BUILD)/recovered
+# The functional ECO (eco/functional.mk) works on it in $(ECO), and the
+# leakage recovery (eco/recovery.mk) on the ECO's result in $(RECOVERED).
+ECO := $(BUILD)/eco
+RECOVERED := $(ECO)/recovered
 export FINAL_SOURCE ?= $(BUILD)/vt_eco.odb
 
 $(BUILD)/final.key: $(FINAL_SOURCE) FORCE
@@ -204,12 +206,12 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(BUILD)/klayout.lyt $(RECOVERED)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt $(ECO)/klayout.lyt $(RECOVERED)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $*
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LEF_FILES) --reference-dir $(abspath $*)
 
-$(BUILD)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
+$(BUILD)/final.gds $(ECO)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
@@ -273,6 +275,7 @@ FORCE:
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
+	$(MAKE) eco-sources
 	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
@@ -328,35 +331,46 @@ reset-sim:
 	vvp -n $(BUILD)/reset_sim.vvp
 
 include flow/layout_reports.mk
+include eco/functional.mk
 include eco/recovery.mk
 include flow/views.mk
 
 # Full sign-off
-# Every stage is rebuilt as needed, then our own layout checks run on the
-# closed database and the sign-off command judges it; then the leakage
-# recovery is applied to it and the recovered database is judged the same way
-# (make signoff-vt). A miss of our own checks must stand in signoff/pending
-# under its name. The closed database is held to the SLVT cap alone: the RVT
-# floor is the recovery's target and is judged on the recovered database.
+# Every stage is rebuilt as needed: the closed database of release 1.1, the
+# functional ECO on it, and the leakage recovery on the ECO's result. Our own
+# layout checks run on the ECO's database and the sign-off command judges it;
+# then the recovered database is judged the same way (make signoff-vt). A miss
+# of our own checks must stand in signoff/pending under its name. The ECO's
+# database is held to the SLVT cap alone: the RVT floor is the recovery's
+# target and is judged on the recovered database. Each check runs in a make of
+# its own on the ECO folder, with the database taken as built (-o).
 OWN_CHECKS := scan-sim reset-sim insertion vt-mix utilization
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-closed
-signoff-closed: $(BUILD)/final.gds
-	@mkdir -p $(REPORTS)
-	@: > $(REPORTS)/own_checks.txt
+signoff-closed: $(ECO)/final.gds
+	@mkdir -p $(ECO)/reports
+	@: > $(ECO)/reports/own_checks.txt
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/final.odb INSERTION_STAGE=final \
-	       LAYOUT_DB=$(BUILD)/final.odb RVT_FLOOR=0; then \
-	    echo "$$check pass" >> $(REPORTS)/own_checks.txt; \
+	  if $(MAKE) --no-print-directory $$check BUILD=$(ECO) -o $(ECO)/final.odb SCAN_DB=$(ECO)/final.odb \
+	       SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final RTL_FILES="$(ECO_RTL_FILES)" \
+	       LAYOUT_DB=$(ECO)/final.odb RVT_FLOOR=0; then \
+	    echo "$$check pass" >> $(ECO)/reports/own_checks.txt; \
 	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "$$check fail (pending)" >> $(REPORTS)/own_checks.txt; \
+	    echo "$$check fail (pending)" >> $(ECO)/reports/own_checks.txt; \
 	  else \
-	    echo "$$check fail" >> $(REPORTS)/own_checks.txt; status=1; \
+	    echo "$$check fail" >> $(ECO)/reports/own_checks.txt; status=1; \
 	  fi; \
 	done; \
-	cat $(REPORTS)/own_checks.txt; \
+	for check in gate-enable-check gate-enable-check-bad; do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "$$check pass" >> $(ECO)/reports/own_checks.txt; \
+	  else \
+	    echo "$$check fail" >> $(ECO)/reports/own_checks.txt; status=1; \
+	  fi; \
+	done; \
+	cat $(ECO)/reports/own_checks.txt; \
 	signoff run signoff/lahore_sce.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 

@@ -6,8 +6,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show. Rows R1 to R8 are that review. Rows S1 to S5 come from a
 second reading of the fixed plan, D1 records a design decision that refines
-R3, and D2 a fault of test mode. Every fix is now part of the plan
-(Lahore-SCE plan) or the interface specification (Lahore-SCE interface).
+R3, D2 a fault of test mode, E1 a finding after release 1.1, and E2 to E5
+the review of its fix. Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+(Lahore-SCE interface).
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,67 @@ R3, and D2 a fault of test mode. Every fix is now part of the plan
        the start handshake or STATUS by it.
      - ``+test=axi +test_mode=1`` drives ``reg_phase`` at random in every
        cycle of test mode, through its register accesses and its tiles
+   * - E1
+     - A write to BIAS[0] with ``axi_awvalid`` and ``axi_wvalid`` arriving
+       late in their 845 ps budget. In release 1.1 both pins and
+       ``axi_awaddr[7:5]`` reach the enable of ``u_regs/u_bias_gate`` (and
+       ``u_scale_gate``) through the write decode with no register. The
+       gate is clocked at its tap, ahead of the registers behind it, so its
+       enable has less time than any register and the write depends on the
+       chip's AXI wiring. The loader was built to keep ``load_valid`` off its
+       gates, and the write channel was the one place left.
+     - medium
+     - Fixed in release 1.2 by a functional ECO. The write address, data and
+       strobes and the handshake are registered, and the decode and both
+       gate enables read the registers one register cycle later. BVALID
+       comes one cycle later, and no second write is taken before the first
+       one's response.
+     - ``make gate-enable-check`` on the new netlists, which fails on
+       release 1.1's synthesized netlist. In the bench, a monitor in every
+       run times each write response and fails on a second write before the
+       first one's response; ``+test=axi +test_mode=1`` adds back-to-back
+       writes, setup writes next to START, a W1C around the DONE edge and
+       reads at T, T+1 and T+2; ``+test=reg_reset +seed=4`` drops writes by
+       a reset between T and T+1
+   * - E2
+     - A START write with ``reg_rst_n`` falling after edge T+1. The start
+       request is already out, so the core takes the start and the tile
+       runs, while the reset leaves the write without a response. The
+       specification said only that a reset between T and T+1 drops the
+       write.
+     - medium
+     - No RTL change, since release 1.1 behaved alike one edge earlier. The
+       interface specification (Access timing) now states both outcomes.
+     - a reset between T and T+1 in ``+test=reg_reset +seed=4``; a reset
+       after T+1 is not tested
+   * - E3
+     - The ECO stitches its ``reg_clk`` registers into chains 0 to 5
+       between ``clk`` stages, with no lockup latch. The ``clk`` to
+       ``reg_clk`` hop is short of hold in func and the way back in shift.
+     - medium
+     - The ECO's hold repair buffers both hops at FF in both modes. Putting
+       all 43 registers into the two register-file tails would have left
+       the chains 21 and 22 stages apart.
+     - sign-off hold in both modes; ``make scan-sim`` on the ECO's and the
+       recovered netlists
+   * - E4
+     - START near the release of a core reset, a setup write during a core
+       reset, and ``irq`` after an IRQ_ENABLE write were given against the
+       handshake edge, which no longer is the edge at which the write acts.
+     - low
+     - The interface specification now gives each against edge T+1.
+     - ``+test=core_reset +seed=3`` and ``+test=min_reset +seed=5`` judge
+       the START window at T+1; the bench checks that ``irq`` has not moved
+       at T+1
+   * - E5
+     - The edges at which STATUS.DONE rises and STATUS.BUSY falls after the
+       ``out_last`` row, and the edge of ``axi_bvalid`` for a START write,
+       are not given, so a bench cannot predict a setup write or a W1C in
+       that window, nor time a START response.
+     - low
+     - None in this release. The gap is older than the ECO, and the bench
+       observes DONE through ``irq``.
+     - not tested
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

@@ -338,7 +338,7 @@ has taken or refused the start.
 .. list-table::
    :header-rows: 1
 
-   * - Core state at the CTRL write
+   * - Core state at edge T+1 of the CTRL write (Access timing)
      - Response
      - Outcome
    * - idle, no image open
@@ -357,9 +357,9 @@ has taken or refused the start.
 An OKAY always means that the tile will run to STATUS.DONE unless a core
 reset aborts it later. The register file sees the core's reset through a
 core register, so it sees the core leave reset one core edge after the
-synchronizer releases it. A START taken at that edge is still answered
-SLVERR, and one taken at any later edge is answered as the core's state
-gives.
+synchronizer releases it. A START write applied at that edge (edge T+1
+under Access timing) is still answered SLVERR, and one applied at any later
+edge is answered as the core's state gives.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -523,8 +523,10 @@ Responses
      - OKAY
    * - write to a read-only register (HWCFG, NODES, VOXELS, HITS, CYCLES)
      - OKAY, no effect
-   * - write to LAYER, BIAS or SCALE while STATUS.BUSY is 1
+   * - write to LAYER, BIAS or SCALE applied while STATUS.BUSY is 1
      - SLVERR, no effect
+   * - write to LAYER, BIAS or SCALE applied while the core is in reset
+     - OKAY, since STATUS.BUSY is 0 in reset
    * - CTRL with START set
      - as in Starting
    * - CTRL with START clear
@@ -532,19 +534,60 @@ Responses
    * - read or write of an undefined address
      - SLVERR, read data 0
 
-The slave takes a write when both ``axi_awvalid`` and ``axi_wvalid`` are 1,
-raising ``axi_awready`` and ``axi_wready`` together, and holds one write
-response and one read response at a time. A read and a write taken at the
-same edge are ordered read first: the read returns the value from before the
-write. A read of STATUS taken at the edge at which a W1C write clears a bit
-likewise returns the bit still set.
+Access timing
+~~~~~~~~~~~~~
+
+The slave takes a write when both ``axi_awvalid`` and ``axi_wvalid`` are 1.
+It raises ``axi_awready`` and ``axi_wready`` together for one cycle, at the
+first edge at which it samples both valid signals at 1 with no write
+outstanding, so the handshake completes at the next edge. It holds one write
+and one read at a time.
+In the table, edge T is the ``reg_clk`` edge at which the write handshake
+completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Write
+   * - T
+     - ``axi_awaddr``, ``axi_wdata`` and ``axi_wstrb`` are captured
+   * - T+1
+     - the write is applied: registers take their new bytes, W1C bits clear,
+       a setup write is checked against STATUS.BUSY, and a START write is
+       checked against the core reset and raises its request
+   * - T+1
+     - ``axi_bvalid`` rises, except for a CTRL write that sets START (see
+       Starting)
+
+The ready signals stay low from edge T until the write response has been
+accepted and any start request has been answered, so a second write is never
+taken before the first one's response. With ``axi_bready`` held at 1, a write
+can be taken at every fourth edge.
+
+A read taken at edge T or T+1 returns the value from before the write, and a
+read taken at T+2 or later returns the new value. A read issued after
+``axi_bvalid`` has been seen returns the new value. A read of STATUS taken at
+edge T+1 of a W1C write likewise returns the bit still set. An event that
+sets a STATUS bit at edge T+1 wins over a W1C of that bit.
+
+A register reset asserted after edge T and before edge T+1 drops the write:
+no register changes and no response is given. The registers take their reset
+values as for any register reset. A START write is then dropped too, and no
+tile runs. From edge T+1 on, the start request is out, so a register reset
+asserted after T+1 no longer cancels it: the core takes the start as usual
+and the write gets no response.
+
+A core reset clears STATUS.BUSY at its first core edge, so a setup write
+whose edge T+1 comes after that edge is applied and answered OKAY.
 
 Interrupt
 ~~~~~~~~~
 
-``irq`` is a registered output on ``reg_clk``. It rises in the register
-cycle after a STATUS bit and its enable are both 1, and falls in the
-register cycle after the write that clears the bit or the enable.
+``irq`` is a registered output on ``reg_clk``. It follows STATUS and
+IRQ_ENABLE as they stood one register edge earlier, so it rises one edge
+after a STATUS bit and its enable are both 1. A write that clears the bit or
+the enable is applied at edge T+1, and ``irq`` falls at edge T+2.
 
 Test mode
 ---------

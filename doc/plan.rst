@@ -445,6 +445,15 @@ ahead of the other flops at SS. It sits one stage from the end of its chain,
 behind a lockup latch of its own, so that no port register is clocked that
 early. The first stage of a reset synchronizer ends no chain.
 
+The functional ECO of release 1.2 adds 43 ``reg_clk`` registers, five or six
+to each chain so that the chains stay balanced (Functional ECO). In chains 6
+and 7 they join the register-file tails. In chains 0 to 5 each group sits
+between two ``clk`` stages, so those chains cross the branches twice more.
+These hops have no lockup latch. The ECO's hold repair buffers them instead,
+at FF in both modes, since the ``clk`` to ``reg_clk`` hop is short of hold in
+func and the way back in shift, and each has setup to spare in the other
+mode.
+
 The scan enable is a designed buffer tree from its south pin: a BUFx12f root,
 a trunk into each of six regions, and BUFx8 leaves of at most 24 pins. The
 shift hold repair leaves alone the nets of func paths with less than 100 ps of
@@ -612,7 +621,26 @@ changes made since the freeze.
        registers paired with the wrong RTL register or with none. Packed
        arrays keep the same names in both.
 
-With these changes synthesis counts 43,195 cells at COLUMNS = 2, of which
+   * - Release 1.2: the register file captures ``axi_awaddr[7:2]``,
+       ``axi_wdata`` and ``axi_wstrb`` in plain registers at every
+       ``reg_clk`` edge and registers the write handshake
+       (``write_fire_q``). The decode, both clock-gate enables, the register
+       updates, the start request, the STATUS clear and the write response
+       read these registers, one register cycle after the handshake. The
+       ready signals also wait for ``write_fire_q``, so no second write is
+       taken before the first one's response. ``axi_bvalid`` comes one
+       register cycle later than in release 1.1. The change is
+       ``eco/rtl.patch`` on the frozen RTL (Functional ECO below).
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_awaddr[7:5]`` reached the
+       enables of ``u_regs/u_bias_gate`` and ``u_regs/u_scale_gate``
+       through the write decode with no register between pin and gate. A
+       clock gate is clocked at its tap, ahead of its registers, so its
+       enable got less of the 845 ps input budget than any register, and
+       the register file's writes depended on the chip's AXI wiring. The
+       flow's gate-enable check (``make gate-enable-check``) finds every
+       such pin, and it found these alone on release 1.1's netlist.
+
+With the changes up to release 1.1 synthesis counts 43,195 cells at COLUMNS = 2, of which
 the loader takes 3,323 (2,639 before). The bench covers 100% of the lines
 (1,041 of 1,041) and 100% of the branches (420 of 420) with no exclusion.
 
@@ -628,3 +656,57 @@ differential simulation of the two versions over 6 million cycles in
 functional mode and 4 million in test mode, with random AXI traffic and
 resets, found no difference at any port. They differ only when the register
 clock pauses, which the interface does not allow.
+
+Functional ECO
+--------------
+
+Release 1.2 changes the register file after sign-off, so it is made as an
+ECO on the routed layout of release 1.1 rather than as a new implementation.
+The frozen RTL and bench stay in ``rtl/`` and ``tb/``, and ``make`` still
+rebuilds release 1.1's closed database from them. ``eco/rtl.patch`` and
+``eco/bench.patch`` are applied to a copy (``make eco-sources``), which is
+synthesized with release 1.1's settings. ``eco/functional.tcl`` then edits
+the closed database, and the result is routed, repaired, recovered and
+signed off like the closed database before it.
+
+The RTL's shape was chosen so that the edit is a set of new registers and
+moved pins. Each capture register has no enable and no reset, so its D pin
+is the port's input buffer and its output, through an inverter after the
+SDFH's QN, takes every load that the buffer had. The decode read the
+handshake only as the conjunction ``write_fire``. Its gate already existed
+(an AND3 of both valid signals and the ready output), so it becomes the D
+input of ``write_fire_q``, and every other decode pin that read a valid
+signal, the ready output or the ready register reads ``write_fire_q`` in the
+same sense. The substitution leaves ``reg_rst`` in some of those terms, which
+changes nothing because the reset wins in every register that the decode
+feeds. The ready register's next state takes one AND2 with the inverted
+``write_fire_q``. Registering the valid signals and addressing the decode
+from them instead would have needed a new decode, and a register on the
+clock-gate enables alone would have moved the gated registers a cycle away
+from their data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Rule
+   * - new registers
+     - every register of ``lahore_regs`` in the new netlist that the base
+       lacks, named as synthesis names it, so that ``equiv`` pairs them
+   * - placement
+     - each new cell starts at the centre of the loads that it takes over
+       and is legalized with every base cell locked
+   * - clocks
+     - each new register joins the nearest free ``reg_clk`` leaf of the
+       register file, never one behind a clock gate
+   * - scan
+     - the new registers form eight groups by position, one per chain, each
+       stitched between the two consecutive stages of its chain that lie
+       nearest, so every chain grows by five or six stages
+   * - repair
+     - hold and slew only, with buffers on the ECO's own nets; every base
+       net and cell is ``dont_touch`` during the repair
+   * - routing
+     - only the new and changed nets and the repair's nets are routed again
+

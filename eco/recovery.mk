@@ -1,4 +1,4 @@
-# Leakage recovery as an ECO on the closed database
+# Leakage recovery as an ECO on the functional ECO's database
 # LVT and SLVT cells off the clock network move to slower flavours of the same
 # function and size wherever timing allows. Only masters change, so no cell
 # moves and no wire is routed again. An endpoint's setup slack may fall only
@@ -21,12 +21,12 @@ export RECOVERY_SLEW_LIMIT := 227
 RECOVERY_SETTINGS := $(ROUTE_SETTINGS) RECOVERY_SETUP_MARGIN RECOVERY_HOLD_MARGIN RECOVERY_GUARD \
   RECOVERY_STEP_DERATE RECOVERY_ROUNDS RECOVERY_SLEW_LIMIT
 
-$(RECOVERED)/recovery.key: $(BUILD)/final.odb FORCE
-	$(call key,$(BUILD)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
+$(RECOVERED)/recovery.key: $(ECO)/final.odb FORCE
+	$(call key,$(ECO)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
 	  flow/extract.tcl flow/vt_apply.tcl eco/timing.tcl eco/recovery.tcl eco/recovery_check.tcl eco/recovery.sh,$(RECOVERY_SETTINGS))
 
 $(RECOVERED)/swapped.odb: $(RECOVERED)/recovery.key
-	eco/recovery.sh
+	BUILD=$(ECO) eco/recovery.sh
 
 # Final views of the recovered database
 $(RECOVERED)/views.key: $(RECOVERED)/swapped.odb FORCE
@@ -38,7 +38,7 @@ $(RECOVERED)/final.odb: $(RECOVERED)/views.key
 
 # Leakage and Vt mix, before and after
 # The closed database is expected to miss the RVT floor, and only that.
-$(RECOVERED)/reports/leakage_before.txt: $(BUILD)/final.odb eco/leakage.tcl
+$(RECOVERED)/reports/leakage_before.txt: $(ECO)/final.odb eco/leakage.tcl
 	@mkdir -p $(dir $@)
 	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
 	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_before.log eco/leakage.tcl
@@ -48,7 +48,7 @@ $(RECOVERED)/reports/leakage_after.txt: $(RECOVERED)/final.odb eco/leakage.tcl
 	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
 	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_after.log eco/leakage.tcl
 
-$(RECOVERED)/reports/vt_mix_before.txt: $(BUILD)/final.odb flow/vt_mix.tcl
+$(RECOVERED)/reports/vt_mix_before.txt: $(ECO)/final.odb flow/vt_mix.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	BUILD=$(RECOVERED) LAYOUT_DB=$< LAYOUT_REPORT=$@ \
@@ -75,7 +75,7 @@ leakage-report:
 # The recovery check and the record on bad inputs, after make leakage-recovery
 recovery-check-bad:
 	@mkdir -p $(REPORTS)
-	tests/recovery/bad_recovery.sh $(BUILD)/final.odb $(RECOVERED) $(RECOVERED)/bad \
+	tests/recovery/bad_recovery.sh $(ECO)/final.odb $(RECOVERED) $(RECOVERED)/bad \
 	  > $(REPORTS)/recovery_check_bad.txt; status=$$?; cat $(REPORTS)/recovery_check_bad.txt; exit $$status
 
 # Sign-off of the recovered database
@@ -89,7 +89,8 @@ signoff-vt: leakage-recovery
 	@status=0; \
 	for check in $(RECOVERED_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check BUILD=$(RECOVERED) -o $(RECOVERED)/final.odb \
-	       SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(BUILD)/scan_chains.txt INSERTION_STAGE=final; then \
+	       SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final \
+	       RTL_FILES="$(ECO_RTL_FILES)"; then \
 	    echo "$$check pass" >> $(RECOVERED)/reports/own_checks.txt; \
 	  elif grep -q "^$$check " signoff/pending; then \
 	    echo "$$check fail (pending)" >> $(RECOVERED)/reports/own_checks.txt; \

@@ -3,6 +3,7 @@
 #   picture.py GDS PNG                 signal layers M2 to M7 of a GDS
 #   picture.py --plan DEF PNG          macros by instance name, standard cells and pins
 #   picture.py --clock DEF NETS PNG    clock routing by class (flow/clock_nets.tcl) over the plan
+#   picture.py --eco DEF CELLS NETS PNG   an ECO's new cells and routed nets over the plan
 import os
 import sys
 
@@ -102,6 +103,16 @@ def draw_floor(source, def_file, cell, layers):
     return macros
 
 
+def floor_picture(source, def_file, name, extra_layers):
+    picture = db.Layout()
+    picture.dbu = source.dbu
+    cell = picture.create_cell(name)
+    names = ["die", "cells", "macros", "names"] + extra_layers
+    layers = {layer: picture.layer(number, 0) for number, layer in enumerate(names, 1)}
+    draw_floor(source, def_file, cell, layers)
+    return picture, cell, layers
+
+
 def show(picture, layers, colours, frames=None):
     view = new_view()
     index = view.create_layout(True)
@@ -169,12 +180,7 @@ def clock(def_file, nets_file, image_file):
     classes = read_clock_nets(nets_file)
     source = read_def(def_file)
     top = source.top_cell()
-    picture = db.Layout()
-    picture.dbu = source.dbu
-    cell = picture.create_cell("clock")
-    names = ["die", "cells", "macros", "names", "leaf", "gated", "upper"]
-    layers = {name: picture.layer(number, 0) for number, name in enumerate(names, 1)}
-    draw_floor(source, def_file, cell, layers)
+    picture, cell, layers = floor_picture(source, def_file, "clock", ["leaf", "gated", "upper"])
 
     # Clock wires by class
     # The DEF reader puts each wire's net name in property 1.
@@ -217,6 +223,72 @@ def clock(def_file, nets_file, image_file):
                                  0, 1, 0, frame, False)
 
 
+# ECO view
+# The ECO's nets are drawn widened in red over the plan, and each new cell as
+# a mark of 1.5 um at its origin, since the cells are too small to show.
+def read_names(list_file):
+    with open(list_file) as stream:
+        # the DEF reader drops the escapes from names
+        return {line.strip().replace("\\", "") for line in stream if line.strip()}
+
+
+def def_origins(def_file, names):
+    origins = {}
+    section = None
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = words[0]
+            elif words[0] == "END":
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and "(" in words:
+                name = words[1].replace("\\", "")
+                if name in names:
+                    at = words.index("(")
+                    origins[name] = (int(words[at + 1]), int(words[at + 2]))
+    return origins
+
+
+def eco(def_file, cells_file, nets_file, image_file):
+    cells = read_names(cells_file)
+    nets = read_names(nets_file)
+    source = read_def(def_file)
+    top = source.top_cell()
+    picture, cell, layers = floor_picture(source, def_file, "eco", ["wires", "new"])
+
+    wires = db.Region()
+    drawn = set()
+    for layer in source.layer_indexes():
+        for shape in top.shapes(layer).each():
+            net = shape.property(1) if shape.prop_id else None
+            if net in nets:
+                wires.insert(shape.polygon)
+                drawn.add(net)
+    missing = sorted(nets - drawn)
+    if missing:
+        raise SystemExit(f"{len(missing)} ECO nets have no wires in {def_file}, first {missing[0]}")
+    cell.shapes(layers["wires"]).insert(wires.merged().sized(int(0.2 / source.dbu)))
+
+    origins = def_origins(def_file, cells)
+    missing = sorted(cells - set(origins))
+    if missing:
+        raise SystemExit(f"{len(missing)} ECO cells are not in {def_file}, first {missing[0]}")
+    mark = int(0.75 / source.dbu)
+    for x, y in origins.values():
+        cell.shapes(layers["new"]).insert(db.Box(x - mark, y - mark, x + 2 * mark, y + 2 * mark))
+
+    colours = {"die": 0x404040, "cells": 0xeef1f4, "macros": 0xf6ecd8, "names": 0x505050,
+               "wires": 0xd42020, "new": 0x202080}
+    view = show(picture, layers, colours, {"macros": 0xb08850})
+    frame = cell.dbbox().enlarged(2.0, 2.0)
+    width = 1200
+    view.save_image_with_options(image_file, width, round(width * frame.height() / frame.width()),
+                                 0, 1, 0, frame, False)
+
+
 def layers(file_name, image_file):
     view = new_view()
     if file_name.endswith(".gds"):
@@ -244,5 +316,7 @@ if sys.argv[1] == "--plan":
     plan(sys.argv[2], sys.argv[3])
 elif sys.argv[1] == "--clock":
     clock(sys.argv[2], sys.argv[3], sys.argv[4])
+elif sys.argv[1] == "--eco":
+    eco(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
 else:
     layers(sys.argv[1], sys.argv[2])

@@ -89,3 +89,13 @@ views-check-bad:
 	@mkdir -p $(REPORTS)
 	tests/views/bad_views.sh $(VIEWS_DIR) $(TOP) $(SCAN_LIST) $(CONSTRAINTS) $(BUILD)/views_bad \
 	  > $(REPORTS)/views_check_bad.txt; status=$$?; cat $(REPORTS)/views_check_bad.txt; exit $$status
+
+# Model arc table of the integration guide
+# The models are read where they lie and are not rebuilt here, like the
+# consistency check. The run label goes into the table title.
+MODEL_ARCS ?= doc/model_arcs.rst
+
+.PHONY: model-arcs
+model-arcs:
+	$(if $(strip $(RUN)),,$(error model-arcs needs the run label, for example make model-arcs RUN="run 017"))
+	python3 flow/model_arcs.py $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib "$(RUN)" $(MODEL_ARCS)

@@ -1,5 +1,4 @@
-# Lahore-SCE settings shared by the sign-off of the closed and the recovered database
-design = "design.json"
+# Lahore-SCE settings shared by the sign-off of the ECO's and the recovered database
 patience = 4
 
 # modes

@@ -1,18 +1,19 @@
-# Lahore-SCE after leakage recovery, on the recovered database
+# Lahore-SCE after leakage recovery, on the recovered database of the functional ECO
 include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml"]
+design = "$build/eco/design.json"
 
 # another layout folder can be judged with -D build=PATH
 [vars]
 build = "build"
 
 [files]
-synth = "$build/synth.v"
-odb = "$build/recovered/final.odb"
-gds = "$build/recovered/final.gds"
+synth = "$build/eco/synth.v"
+odb = "$build/eco/recovered/final.odb"
+gds = "$build/eco/recovered/final.gds"
 
 # The recovery changes the threshold voltage of cells and nothing else.
 [frozen]
-start = "$build/final.odb"
+start = "$build/eco/final.odb"
 keep = ["logic", "placement", "ports", "pins", "outline", "clock_tree"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so no cell moves and no wire changes"
