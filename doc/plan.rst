@@ -705,8 +705,11 @@ from their data.
        stitched between the two consecutive stages of its chain that lie
        nearest, so every chain grows by five or six stages
    * - repair
-     - hold and slew only, with buffers on the ECO's own nets; every base
-       net and cell is ``dont_touch`` during the repair
+     - hold and slew only, with buffers on the ECO's own nets; every other
+       net, and every base cell that loads none of the ECO's nets, is
+       ``dont_touch`` during the repair
    * - routing
-     - only the new and changed nets and the repair's nets are routed again
+     - only the new and changed nets and the repair's nets are routed again,
+       by the closing flow's ECO routing (``flow/eco_route.sh``), which adds
+       the nets of a pin without access only if the router stops on one
 

@@ -169,3 +169,23 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,478
      - 016-clock-tree-budget.rst
+   * - 017
+     - b060eaa
+     - release 1.1 rebuilt from empty through the leakage recovery
+     - +17.7 (equal to run 016)
+     - 0
+     - +10.3 (equal to run 016)
+     - 0
+     - 0
+     - 6,478
+     - 017-release-1.1-rebuilt.rst
+   * - 018
+     - 39f2593
+     - functional ECO on a copy of run 016's closed database, recovery, full sign-off of both configurations
+     - +17.7
+     - 0
+     - +10.3 (worst scene)
+     - 0
+     - 0
+     - 6,505
+     - 018-functional-eco-trial.rst
