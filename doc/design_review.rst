@@ -251,10 +251,11 @@ counts per edge, and the AXI and output port budgets.
 Status of the covering tests
 ----------------------------
 
-The bench runs and the four-state reset simulation were run on the current
-RTL, at COLUMNS = 2. The layout checks have not been run on it yet, so their
-results below come from the COLUMNS = 4 layout of run 008, and for the
-floorplan check from an earlier placement.
+Every test below was run in run 019 on release 1.2, at COLUMNS = 2: the
+bench and the four-state reset simulation on its RTL (the frozen RTL with
+``eco/rtl.patch``), and the layout checks on the ECO's and the recovered
+database. The floorplan check ran after run 019 on its placement of release
+1.1, which the ECO kept.
 
 .. list-table::
    :header-rows: 1
@@ -264,29 +265,33 @@ floorplan check from an earlier placement.
      - Rows
      - Result
    * - the twelve bench runs of ``design.json``
-     - R1 to R3, R6, R7, S1, S3, S4, D1, D2
-     - pass
+     - R1 to R3, R6, R7, S1, S3, S4, D1, D2, E1 to E4
+     - pass on the RTL, the synthesized and the final netlist
    * - assertion on the 18-cycle latency
      - R7
      - never fails in those runs
    * - ``tile_rate`` goal of ``+test=workload``
      - R7
-     - 1.001 (67,503 cycles for 4,214 neighbours), against at most 1.06
+     - 1.0012 (67,505 cycles for 4,214 neighbours), against at most 1.06
    * - four-state reset simulation
      - R2
      - pass
    * - insertion-delay script
      - R4
-     - 313.2 ps for ``clk`` and 362.4 ps for ``reg_clk`` (run 008)
+     - 337.7 ps for ``clk`` and 324.9 ps for ``reg_clk``
    * - scan shift simulation
-     - R4
-     - pass (run 008)
+     - R4, E3
+     - pass, all eight chains of 698
    * - sign-off hold at FF, setup and hold in shift mode
-     - R4, S2
-     - pass (run 008)
+     - R4, S2, E3
+     - pass
    * - floorplan check and region utilization
      - R5
      - pass
    * - output setup and hold, port skew
      - R8, S5
-     - pass (run 008)
+     - pass
+   * - ``make gate-enable-check`` and ``gate-enable-check-bad``
+     - E1
+     - pass on the ECO's synthesis and final netlist, fails on release
+       1.1's netlist

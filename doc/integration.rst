@@ -8,14 +8,14 @@ and is set up and started through AXI4-Lite from the north. Its ports and
 registers are specified in the interface specification (Lahore-SCE
 interface), and its floorplan and clocking in the plan (Lahore-SCE plan).
 
-Figures marked "run 016" come from the layout of run 016 (release 1.1, the
-flow of commits a188f09 to 770e781, COLUMNS = 2) after its leakage recovery,
-that is from the recovered database (``build/recovered/final.odb``), from the
-views built from it or from the reports named beside them. They change with
-every new layout. Figures still marked "run 012" were measured on the layout
-of release 1.0 and have not been taken again on run 016, which has the same
-RTL, outline, pins and macro placement but a new clock tree. Figures
-without a run are set by the specification or the constraints. Timing
+Figures marked "run 019" come from the layout of run 019 (release 1.2,
+COLUMNS = 2) after its leakage recovery, that is from the recovered database
+(``build/eco/recovered/final.odb``), from the views built from it or from the
+reports named beside them. They change with every new layout. Figures marked
+"run 016" were measured on release 1.1, whose outline, pins, macros and
+clock tree above the leaves the functional ECO of release 1.2 kept, and hold
+for release 1.2 too. Figures without a run are set by the specification or
+the constraints. Timing
 figures rest in part on the SRAMs' abstract, typical-only views and are
 estimates, as the last section explains.
 
@@ -104,23 +104,23 @@ carries the tester's ``scan_clk``.
    * - Clock
      - Period
      - Insertion at SS, limit
-     - Insertion at SS, run 016
-     - Mean arrival SS / FF, run 016
+     - Insertion at SS, run 019
+     - Mean arrival SS / FF, run 019
    * - ``clk``
      - 937.5 ps
      - 350 ps
-     - 337.6 ps
-     - 257.7 / 164.1 ps
+     - 337.7 ps
+     - 257.8 / 164.2 ps
    * - ``reg_clk``
      - 1,875 ps
      - 420 ps
-     - 324.5 ps
-     - 287.0 / 159.3 ps
+     - 324.9 ps
+     - 285.0 / 158.1 ps
    * - ``scan_clk`` (shift)
      - 10 ns
      -
      -
-     - 262.5 / 164.2 ps
+     - 262.5 / 164.0 ps
 
 The insertion is the latest arrival at a register, as ``make insertion``
 reports it on the recovered database. The mean arrival is the mean over the
@@ -228,94 +228,27 @@ delays on the clock alone, one file a corner, as described under Delivered
 constraints. The budgets therefore hold for the chip only if the
 neighbours' port registers are clocked at the block's mean arrival, as given
 under Clocks. The chip's tree must balance the DMA and the post-processing to
-the mean arrival of ``clk`` (257.7 ps at SS in run 016), and the AXI4-Lite
-master's register clock to that of ``reg_clk`` (287.0 ps at SS in run 016).
+the mean arrival of ``clk`` (257.8 ps at SS in run 019), and the AXI4-Lite
+master's register clock to that of ``reg_clk`` (285.0 ps at SS in run 019).
 
 The Liberty models carry the block's side of these paths as arcs on ``clk``,
 the register interface included. They include the block's own clock tree, so
-the chip's timer needs no separate latency for it. The figures below are the
-worst over each group's pins, with clock to output at 5 fF. They are those of
-run 012 and have not yet been read from the models of run 016, whose new
-clock tree will move them.
+the chip's timer needs no separate latency for it. The table below is
+written from the models of run 019 by ``make model-arcs`` and gives the
+worst over each group's pins, with clock to output at 5 fF.
 
-.. list-table:: Model arcs on ``clk``, worst over each group's pins (run 012)
-   :header-rows: 1
-
-   * - Ports
-     - Arc
-     - SS (ps)
-     - FF (ps)
-   * - ``clk``
-     - clock tree, min and max rise
-     - 0.8, 294.8
-     - 0.9, 200.3
-   * - ``load_valid``, ``load_last``, ``load_dest``
-     - setup / hold
-     - 107.2 / 115.3
-     - 21.9 / 98.4
-   * - ``load_data``
-     - setup / hold
-     - 31.5 / 99.2
-     - -28.9 / 98.4
-   * - ``load_ready``
-     - clock to output
-     - 601.9
-     - 368.2
-   * - ``out_ready``
-     - setup / hold
-     - 176.3 / 132.8
-     - 65.5 / 95.6
-   * - ``out_valid``, ``out_last``, ``out_data``
-     - clock to output
-     - 691.8
-     - 405.5
-   * - ``reg_phase``
-     - setup / hold
-     - -60.4 / 97.0
-     - -66.8 / 90.8
-   * - ``rst_n``
-     - setup
-     - -64.9
-     - -70.2
-   * - ``axi_awvalid``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wstrb``,
-       ``axi_arvalid``
-     - setup / hold
-     - 343.0 / 136.8
-     - 142.1 / 86.0
-   * - ``axi_araddr``
-     - setup / hold
-     - 530.3 / 20.8
-     - 246.0 / 31.8
-   * - ``axi_wdata``
-     - setup / hold
-     - 173.2 / 166.8
-     - 58.9 / 107.8
-   * - ``axi_bready``, ``axi_rready``
-     - setup / hold
-     - -70.9 / 121.2
-     - -52.4 / 80.8
-   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
-       ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
-     - clock to output
-     - 685.1
-     - 361.9
-   * - ``irq``
-     - clock to output
-     - 415.1
-     - 218.8
-   * - ``reg_rst_n``
-     - setup
-     - -143.9
-     - -88.4
+.. include:: model_arcs.rst
 
 The least clock-tree arc is that of the lockup latch behind the divider (see
 Test mode and scan chains), whose clock pin lies on the net of the ``clk`` pin
 itself. The ports without arcs are ``test_mode`` and ``scan_en``, which the
 functional constraints hold at 0, the address bits ``axi_awaddr[1:0]`` and
 ``axi_araddr[1:0]``, which drive no cell because registers are word-aligned,
-and ``axi_bresp[0]`` and ``axi_rresp[0]``, which are tied to 0. The scan ports
-carry the arcs of their functional paths only. Shift is timed in its own mode,
-which the models do not describe.
+and ``axi_bresp[0]`` and ``axi_rresp[0]``, which are tied to 0. The scan
+inputs carry setup and hold arcs to the SI pins of the first stages, because
+the cells' SI checks do not depend on the scan enable, and the scan outputs
+carry clock-to-output arcs. The table leaves both out. Shift is timed in its
+own mode, which the models do not describe.
 
 Register interface arcs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,9 +258,12 @@ yet their arcs are on ``clk`` too. Each arc runs from a rising edge at the
 ``clk`` pin through the divider, the clock mux and the ``reg_clk`` tree to the
 port register, so it holds at the ``clk`` edges at which ``reg_clk`` rises.
 These are every second edge, the ones that ``reg_phase`` selects. For example,
-a setup arc of 337.9 ps at SS (run 012) on ``axi_wvalid`` means that the pin
+a setup arc of 497.0 ps at SS (run 019) on ``axi_araddr[2]`` means that the pin
 must be stable that long before the ``clk`` edge at which the fabric's
-register clock rises, with both times taken at the block's pins.
+register clock rises, with both times taken at the block's pins. Since
+release 1.2 every write-channel pin ends at a register, so their setup arcs
+are negative (-61.3 ps at most at SS) and their hold arcs are the larger
+ones.
 
 The chip must therefore give the following:
 
@@ -355,8 +291,9 @@ block called ``u_sce0``, the exceptions read:
    set_multicycle_path 1 -hold -start -through $sce_out -to [get_clocks fabric_reg_clk]
 
 These lines were tried once in OpenSTA on a small test netlist around the SS
-model of run 012 (a one-off check, not kept as a test), in which registers on the master's clock drive ``axi_wvalid`` and
-``reg_rst_n`` and capture ``irq`` and ``axi_rdata[0]``. With the exceptions,
+model of release 1.0 (a one-off check, not kept as a test and not repeated
+on release 1.2's models), in which registers on the master's clock drive
+``axi_wvalid`` and ``reg_rst_n`` and capture ``irq`` and ``axi_rdata[0]``. With the exceptions,
 setup is checked over 1,875 ps and hold at the same edge, in both directions.
 Without them, setup is checked over 937.5 ps. The timer warns that
 ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are no endpoints, because they
@@ -382,7 +319,7 @@ chip's grid must therefore place its Pad-layer straps or its bump connections
 across the block's M9 straps, and route no M1 to M9 over the block.
 
 The block keeps its static IR drop within 3% per rail, measured from its
-supply pins at the workload power. Run 016 had a worst drop of 8.91 mV (1.27%
+supply pins at the workload power. Run 019 had a worst drop of 8.91 mV (1.27%
 of 0.7 V) at sign-off of the recovered database. Because drops add across the
 hierarchy, that 3% is this block's share of the chip's budget, and the chip's
 grid must hold the drop down to the block's M9 straps within the rest. The
@@ -474,40 +411,40 @@ Every flop is an SDFH, which stores its scan input and drives its inverted
 output, so each flop inverts the chain once. A bit shifted in therefore
 appears at ``scan_out`` inverted when the chain has an odd length.
 
-The 823 flops of the register file, on ``reg_clk``, form the tails of
-chains 6 and 7, each behind a DLLx1 lockup latch, so each chain crosses
-between the two clock branches at most once.
+The 823 flops of release 1.1's register file, on ``reg_clk``, form the
+tails of chains 6 and 7, each behind a DLLx1 lockup latch. The 43 registers
+that the functional ECO of release 1.2 added sit in all eight chains, five or
+six each. In chains 0 to 5 they lie between two ``clk`` stages, with hold
+buffers and no lockup latch on the two hops (Lahore-SCE plan, Scan and clock
+gating).
 
-.. list-table:: Chains (run 016)
+.. list-table:: Chains (run 019)
    :header-rows: 1
 
    * - Chains
      - Length
      - At ``scan_out``
-   * - 0 to 4
-     - 693
-     - inverted
-   * - 5 to 7
-     - 692
+   * - 0 to 7
+     - 698
      - as shifted in
 
-The 5,541 scan flops of run 016 all lie on a chain. The chain definitions
+The 5,584 scan flops of run 019 all lie on a chain. The chain definitions
 (``lahore_sce_chains.txt``) are traced in the routed database, through any
 buffer that repair added, and give per chain its ports, length and number of
 inversions, and then every flop in order from ``scan_in`` with its cell and
 the inversions before it. A lockup latch where a chain crosses between the
 clock branches holds the bit for half a period and is no stage of the chain.
 Each is listed after its chain's flops with the position of the flop that it
-feeds. Run 016 has three, ahead of position 280 of chain 6 and position 281
+feeds. Run 019 has three, ahead of position 280 of chain 6 and position 281
 of chain 7, where the chains enter the register file, and ahead of position
-691 of chain 5, behind the divider flop, which is clocked from the clock root
-outside the balanced tree. For example, run 016's file begins:
+697 of chain 5, behind the divider flop, which is clocked from the clock root
+outside the balanced tree. For example, run 019's file begins:
 
 .. code-block:: text
 
    # shift: test_mode 1, scan_en 1, clock at port clk, one bit per rising edge
    ...
-   chain 0 scan_in[0] scan_out[0] 693 693
+   chain 0 scan_in[0] scan_out[0] 698 698
    0 0 u_lane1/node_bits[3]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
    0 1 u_lane1/node_bits[5]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
@@ -521,7 +458,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the recovered
-database (``build/recovered/final.odb``) and its GDS. The database and the
+database (``build/eco/recovered/final.odb``) and its GDS. The database and the
 folder are set by ``VIEWS_DB`` and ``VIEWS_DIR``, and the GDS is taken from
 beside the database under the same name unless ``VIEWS_GDS`` names another.
 
@@ -531,38 +468,30 @@ beside the database under the same name unless ``VIEWS_GDS`` names another.
    * - File
      - View
      - Written by
-     - Time (run 012)
    * - ``lahore_sce.gds``
      - the layout for chip assembly
      - a copy of the streamed GDS
-     - under 1 s
    * - ``lahore_sce.lef``
      - the abstract with size, pins, supply pins and obstructions on every
        layer from M1 to M9
      - ``write_abstract_lef``
-     - 7 s with the next two
    * - ``lahore_sce.v``
      - the scan netlist
      - ``write_verilog``
-     -
    * - ``lahore_sce_chains.txt``
      - the chain definitions
      - a trace of the chains in the database
-     -
    * - ``lahore_sce_ss.lib``, ``lahore_sce_ff.lib``
      - the timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in
        ``func``
      - ``write_timing_model``, two sessions a corner
-     - 83 to 92 s a corner with the SPEF
    * - ``lahore_sce_ss.spef``, ``lahore_sce_ff.spef``
      - the parasitics of the routed block
      - the flow's extraction
-     -
    * - ``lahore_sce_func_ss.sdc``, ``lahore_sce_func_ff.sdc``,
        ``lahore_sce_shift_ss.sdc``, ``lahore_sce_shift_ff.sdc``
      - the block's constraints in each mode at each corner, standing alone
      - ``flow/views_sdc.tcl``, two sessions a file
-     - about 1 min a file
 
 The Vt mix (``make vt-mix``) and the leakage at TT before and after
 recovery are reports of the flow and are handed off beside the views.
@@ -614,10 +543,10 @@ an input and subtracted for an output. ``reg_clk`` starts at the clock mux
 output, where the timer places it at the arrival of ``clk`` through the
 divider, so only its arrival after that pin is counted. Each file lists the
 figures it uses. For example, the load port's 470 ps becomes a ``-max`` input
-delay of 470 + 278.640 = 748.640 ps at SS, and ``load_ready`` gets a ``-max``
-output delay of 470 - 278.640 = 191.360 ps.
+delay of 470 + 278.718 = 748.718 ps at SS, and ``load_ready`` gets a ``-max``
+output delay of 470 - 278.718 = 191.282 ps.
 
-.. list-table:: Reference arrivals, late / early (run 016)
+.. list-table:: Reference arrivals, late / early (run 019)
    :header-rows: 1
 
    * - Clock
@@ -625,17 +554,17 @@ output delay of 470 - 278.640 = 191.360 ps.
      - FF (ps)
      - Mean at SS / FF (ps)
    * - ``clk``
-     - 278.640 / 236.802
-     - 176.689 / 151.611
-     - 257.728 / 164.148
+     - 278.718 / 236.876
+     - 176.718 / 151.636
+     - 257.797 / 164.178
    * - ``reg_clk``, after the clock mux output
-     - 147.075 / 123.612
-     - 85.337 / 72.312
-     - 286.991 / 159.280 from ``clk``
+     - 144.793 / 121.703
+     - 84.023 / 71.286
+     - 284.976 / 158.132 from ``clk``
    * - ``scan_clk``
-     - 285.033 / 239.935
-     - 176.746 / 151.572
-     - 262.487 / 164.160
+     - 285.043 / 239.881
+     - 176.549 / 151.491
+     - 262.460 / 164.019
 
 Note that the figures are those of the reference register and not the mean
 itself. The mean lies within 0.3 ps of the midpoint of the register's late
@@ -647,7 +576,7 @@ timing with that of the first: the arrival at every port and the required
 time at every output, for each transition, side and clock. A difference over
 0.1 ps, or a figure found in one session only, stops the build before the file
 is copied into the views. The comparison is written to
-``build/reports/views_sdc_MODE_CORNER.txt``. On run 016 every file passed,
+``build/reports/views_sdc_MODE_CORNER.txt``. On run 019 every file passed,
 and the largest difference was 0.0009 ps, from the rounding of the delays to
 0.001 ps.
 
@@ -678,7 +607,7 @@ is, an SDC with a comment that names ``/opt``, an SDC without the ``-max``
 delay of ``load_ready``, an SDC with a port that the netlist does not have, an
 SDC without a derate, and a missing model.
 
-On run 016's views the check passes, and ``make views-check-bad`` caught all
+On run 019's views the check passes, and ``make views-check-bad`` caught all
 fifteen faults.
 
 Estimates from the SRAM views
@@ -689,7 +618,7 @@ only abstract, typical-only views, so every figure that rests on them is an
 estimate. The flow derates their typical timing by 10% at both corners, so the
 timing of every path into and out of a macro is an estimate at SS and FF, and
 so is the block's sign-off slack. No port path of the models starts or ends at
-an SRAM (run 012, checked at SS), but the SRAMs' clock pins load the clock
+an SRAM (checked once at SS on release 1.0's models, not since), but the SRAMs' clock pins load the clock
 tree with the capacitance of their typical views, so the model arcs, the
 insertion and the mean arrivals rest on those views too and are estimates.
 Their power in the IR-drop analysis is the specification's 5, 7 and 6 mW a

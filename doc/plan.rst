@@ -713,3 +713,11 @@ from their data.
        by the closing flow's ECO routing (``flow/eco_route.sh``), which adds
        the nets of a pin without access only if the router stops on one
 
+In run 019 the edit added 87 cells and moved 100 pins, and the repair added
+125 hold buffers, so the ECO added 212 cells (0.44% of the block) and moved,
+removed or resized none. Release 1.2's synthesis counts 43,028 cells, which
+the layout does not use except as the reference of ``equiv``. The closed
+timing, insertion and leakage stayed within 1% of release 1.1's, and the
+worst clock pins are now the new capture registers on the leaf nearest the
+AXI pins (45.4 ps at TT against the budget of 50 ps).
+

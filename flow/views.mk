@@ -5,6 +5,8 @@ VIEWS_DB ?= $(RECOVERED)/final.odb
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_SDC = $(BUILD)/views_func.sdc
+# The chain list that the ECO wrote, against which the views are checked
+VIEWS_SCAN_LIST ?= $(ECO)/scan_chains.txt
 
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt _ss.lib _ff.lib _ss.spef _ff.spef \
   _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
@@ -81,13 +83,13 @@ $(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(CONSTRAINTS)/shift.sdc $(VIEWS_DB) $(VIEWS_DI
 # one fails the check.
 views-check:
 	@mkdir -p $(REPORTS)
-	python3 tests/views/check_views.py --views $(VIEWS_DIR) --top $(TOP) --scan-list $(SCAN_LIST) \
+	python3 tests/views/check_views.py --views $(VIEWS_DIR) --top $(TOP) --scan-list $(VIEWS_SCAN_LIST) \
 	  --constraints $(CONSTRAINTS) --report $(REPORTS)/views_check.txt
 
 # The check against copies of the views with one fault each
 views-check-bad:
 	@mkdir -p $(REPORTS)
-	tests/views/bad_views.sh $(VIEWS_DIR) $(TOP) $(SCAN_LIST) $(CONSTRAINTS) $(BUILD)/views_bad \
+	tests/views/bad_views.sh $(VIEWS_DIR) $(TOP) $(VIEWS_SCAN_LIST) $(CONSTRAINTS) $(BUILD)/views_bad \
 	  > $(REPORTS)/views_check_bad.txt; status=$$?; cat $(REPORTS)/views_check_bad.txt; exit $$status
 
 # Model arc table of the integration guide

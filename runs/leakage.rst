@@ -1,10 +1,10 @@
 .. Written by make leakage-report (eco/leakage_report.tcl) from the recovered
    build folder. Edit the script rather than this file.
 
-Leakage recovery of run 016
+Leakage recovery of run 019
 ===========================
 
-The recovery of run 016 (commit 770e781) moved 33,240 standard cells of the
+The recovery of run 019 (commit 39f2593) moved 33,225 standard cells of the
 closed database to a slower threshold voltage. The recovered database holds
 the same routed layout, and only the masters of the swapped cells differ.
 Cells of the clock network keep their flavour.
@@ -17,7 +17,7 @@ Cells of the clock network keep their flavour.
      - Cells
    * - LVT
      - RVT
-     - 33,152
+     - 33,137
    * - SLVT
      - LVT
      - 82
@@ -29,7 +29,7 @@ Leakage
 -------
 
 Leakage is read from the Liberty views at TT, 0.70 V, 25 C. Standard-cell
-leakage fell by 41%, from 56.126 uW to 32.981 uW. The SRAM figures come from
+leakage fell by 41%, from 56.260 uW to 33.136 uW. The SRAM figures come from
 the macros' typical-only views, so they and the totals are estimates. Taps,
 fill and decap cells have no Liberty view and are left out.
 
@@ -42,35 +42,35 @@ fill and decap cells have no Liberty view and are left out.
      - Cells after
      - After (uW)
    * - LVT
-     - 43,442
-     - 46.663
-     - 10,372
-     - 21.181
+     - 43,529
+     - 46.790
+     - 10,474
+     - 21.330
    * - RVT
-     - 4,026
-     - 0.800
-     - 37,184
-     - 3.946
+     - 4,151
+     - 0.809
+     - 37,294
+     - 3.952
    * - SLVT
      - 568
      - 8.662
      - 480
      - 7.854
    * - Standard cells
-     - 48,036
-     - 56.126
-     - 48,036
-     - 32.981
+     - 48,248
+     - 56.260
+     - 48,248
+     - 33.136
    * - SRAM (estimate)
      - 8
      - 1031.200
      - 8
      - 1031.200
    * - Total (estimate)
-     - 48,044
-     - 1087.326
-     - 48,044
-     - 1064.181
+     - 48,256
+     - 1087.460
+     - 48,256
+     - 1064.336
 
 Threshold-voltage mix
 ---------------------
@@ -87,15 +87,15 @@ specification asks for RVT on at least 30% of them and SLVT on at most 35%.
      - Cells after
      - Share after
    * - LVT
-     - 43,442
-     - 90.4%
-     - 10,372
-     - 21.6%
+     - 43,529
+     - 90.2%
+     - 10,474
+     - 21.7%
    * - RVT
-     - 4,026
-     - 8.4%
-     - 37,184
-     - 77.4%
+     - 4,151
+     - 8.6%
+     - 37,294
+     - 77.3%
    * - SLVT
      - 568
      - 1.2%
@@ -128,43 +128,43 @@ max_transition violation.
      - 0.0
    * - func_ss
      - hold
-     - 12.0
-     - 11.5
+     - 20.3
+     - 20.3
      - 0.0
      - 0.0
    * - func_ff
      - setup
-     - 222.3
-     - 214.9
+     - 219.8
+     - 212.3
      - 0.0
      - 0.0
    * - func_ff
      - hold
-     - 10.8
-     - 10.6
+     - 9.2
+     - 9.2
      - 0.0
      - 0.0
    * - shift_ss
      - setup
-     - 1434.5
-     - 1375.2
+     - 1430.0
+     - 1370.7
      - 0.0
      - 0.0
    * - shift_ss
      - hold
-     - 17.9
+     - 10.2
      - 17.9
      - 0.0
      - 0.0
    * - shift_ff
      - setup
-     - 1696.0
-     - 1674.8
+     - 1694.4
+     - 1673.2
      - 0.0
      - 0.0
    * - shift_ff
      - hold
-     - 10.8
+     - 10.1
      - 10.6
      - 0.0
      - 0.0

@@ -189,3 +189,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,505
      - 018-functional-eco-trial.rst
+   * - 019
+     - 39f2593
+     - release 1.2: release 1.1 rebuilt, functional ECO, recovery, GDS, full sign-off of both configurations
+     - +17.7
+     - 0
+     - +10.3 (worst scene)
+     - 0
+     - 0
+     - 6,505
+     - 019-release-1.2.rst
