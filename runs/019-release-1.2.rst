@@ -85,6 +85,7 @@ Figure                                         Run 016              Run 019
 func SS setup WNS, closed / recovered          +17.7 / +12.1 ps     +17.7 / +12.1 ps
 func FF hold WNS, closed / recovered           +10.3 / +10.2 ps     +10.3 / +10.2 ps
 shift SS setup / FF hold, closed               +1,434.5 / +10.3 ps  +1,430.0 / +10.3 ps
+shift SS setup / FF hold, recovered            +1,375.2 / +10.2 ps  +1,370.7 / +10.2 ps
 clock-pin transition, sign-off (TT)            37.311 ps            47.34 ps
 every clock pin TT / SS                        36.9 / 51.5 ps       45.4 / 53.9 ps
 ``clk`` insertion at SS, max / mean            337.6 / 279.0 ps     337.7 / 279.1 ps
