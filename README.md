@@ -11,7 +11,7 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Routed layout of release 1.2 (run 019): the functional ECO's new cells (dark marks) and the nets it routed again (red) over the macros and the standard-cell area](runs/img/019-eco.png)
 
-**Release 1.2** is the commit that adds run 019's record. Run 019 built it with `make signoff`
+**Release 1.2** is commit e16bec0. Run 019 built it with `make signoff`
 in an empty folder of a clean clone of commit 39f2593: the closed database of
 release 1.1, rebuilt from its frozen RTL and scripts, then the functional ECO
 on it, then the leakage recovery on the ECO's result. Release 1.2 registers
