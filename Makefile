@@ -71,7 +71,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 	@mkdir -p $(REPORTS)
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
-FLOORPLAN_SETTINGS := TOP MACROS THREADS UTILIZATION ASPECT CORE_MARGIN MACRO_HALO PLACE_VT PLACE_DONT_USE
+FLOORPLAN_SETTINGS := TOP MACROS THREADS UTILIZATION ASPECT CORE_MARGIN MACRO_HALO PLACE_VT PLACE_DONT_USE CORE_SIZE
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
 	$(call key,$(BUILD)/synth.v $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
@@ -121,7 +121,7 @@ export CLOCK_SLEW_BOUND_ROUTED := 49
 export CLOCK_GATE_LATE := 360
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE)
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY)
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
@@ -136,7 +136,7 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 	HOLD_CENSUS_DB=$@ openroad -exit -no_init -no_splash -log $(BUILD)/hold_census.log flow/hold_census.tcl \
 	  || { mv $@ $(BUILD)/cts_failed.odb; exit 1; }
 
-ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER
+ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER CLOCK_NDR
 
 $(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
 	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/clock_split.tcl flow/report.tcl,$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED)
@@ -187,7 +187,8 @@ $(BUILD)/vt_eco.odb: $(BUILD)/vt_eco.key
 # The functional ECO (eco/functional.mk) works on it in $(ECO), and the
 # leakage recovery (eco/recovery.mk) on the ECO's result in $(RECOVERED).
 ECO := $(BUILD)/eco
-RECOVERED := $(ECO)/recovered
+RECOVERY_BASE ?= $(ECO)
+RECOVERED := $(RECOVERY_BASE)/recovered
 export FINAL_SOURCE ?= $(BUILD)/vt_eco.odb
 
 $(BUILD)/final.key: $(FINAL_SOURCE) FORCE
@@ -252,6 +253,8 @@ hold-report:
 # STAGE=cts or global_route reads the tree on estimated wires.
 STAGE ?= final
 CLOCK_REPORT_DB ?= $(BUILD)/$(STAGE).odb
+export CLOCK_PIN_BUDGET_TT ?= 50
+export CLOCK_PIN_BUDGET_SS ?= 65
 
 .PHONY: clock-report
 clock-report:
@@ -279,6 +282,10 @@ ci:
 	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
+	$(MAKE) g1200-sources
+	signoff run signoff/lahore_sce_1200.toml --only lock,design -j 8
+	$(MAKE) g1200-ci-flow
+	signoff run signoff/lahore_sce_1200.toml --early $(G1200)/global_place.odb -j 8
 
 # Layout picture of the placed database
 .PHONY: picture
@@ -334,6 +341,7 @@ include flow/layout_reports.mk
 include eco/functional.mk
 include eco/recovery.mk
 include flow/views.mk
+include flow/grade.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed: the closed database of release 1.1, the
@@ -344,39 +352,50 @@ include flow/views.mk
 # database is held to the SLVT cap alone: the RVT floor is the recovery's
 # target and is judged on the recovered database. Each check runs in a make of
 # its own on the ECO folder, with the database taken as built (-o).
-OWN_CHECKS := scan-sim reset-sim insertion vt-mix utilization
+OWN_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
 SIGNOFF_CORES ?= 8
+
+# Own checks into the report $(1): the checks $(2), each run by the make $(3)
+define own_checks
+	for check in $(2); do \
+	  if $(3) $$check; then \
+	    echo "$$check pass" >> $(1); \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "$$check fail (pending)" >> $(1); \
+	  else \
+	    echo "$$check fail" >> $(1); \
+	  fi; \
+	done
+endef
+
+# A sign-off run, then the verdict of the own checks in the report $(1)
+define own_verdict
+	@cat $(1)
+	@status=0; \
+	signoff run $(2) -D build=$(BUILD) --out $(BUILD)/signoff/$(basename $(notdir $(2))) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	if grep -q ' fail$$' $(1); then echo "own checks failed, see $(1)"; status=1; fi; \
+	exit $$status
+endef
 
 .PHONY: signoff signoff-closed
 signoff-closed: $(ECO)/final.gds
 	@mkdir -p $(ECO)/reports
 	@: > $(ECO)/reports/own_checks.txt
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check BUILD=$(ECO) -o $(ECO)/final.odb SCAN_DB=$(ECO)/final.odb \
-	       SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final RTL_FILES="$(ECO_RTL_FILES)" \
-	       LAYOUT_DB=$(ECO)/final.odb RVT_FLOOR=0; then \
-	    echo "$$check pass" >> $(ECO)/reports/own_checks.txt; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "$$check fail (pending)" >> $(ECO)/reports/own_checks.txt; \
-	  else \
-	    echo "$$check fail" >> $(ECO)/reports/own_checks.txt; status=1; \
-	  fi; \
-	done; \
-	for check in gate-enable-check gate-enable-check-bad; do \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    echo "$$check pass" >> $(ECO)/reports/own_checks.txt; \
-	  else \
-	    echo "$$check fail" >> $(ECO)/reports/own_checks.txt; status=1; \
-	  fi; \
-	done; \
-	cat $(ECO)/reports/own_checks.txt; \
-	signoff run signoff/lahore_sce.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	@$(call own_checks,$(ECO)/reports/own_checks.txt,$(OWN_CHECKS),$(MAKE) --no-print-directory BUILD=$(ECO) \
+	  -o $(ECO)/final.odb SCAN_DB=$(ECO)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final \
+	  RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_DB=$(ECO)/final.odb RVT_FLOOR=0)
+	@$(call own_checks,$(ECO)/reports/own_checks.txt,gate-enable-check gate-enable-check-bad,$(MAKE) --no-print-directory)
+	$(call own_verdict,$(ECO)/reports/own_checks.txt,signoff/lahore_sce.toml)
 
-# Both verdicts are given even when the first one fails.
+# Every verdict is given even when an earlier one fails. The grade's layout is
+# built beside release 1.2's, and judged once release 1.2's database, which
+# its drop-in check reads, is there.
 signoff:
+	@mkdir -p $(G1200)
 	@status=0; \
+	$(MAKE) --no-print-directory g1200-layout > $(G1200)/layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
+	wait $$layout || { status=1; tail -20 $(G1200)/layout.log; }; \
+	$(MAKE) --no-print-directory signoff-g1200 || status=1; \
 	exit $$status

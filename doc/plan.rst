@@ -380,6 +380,169 @@ The leaf clusters were left at 12 sinks within 30 um. Of run 012's 556
 register leaves only 17 were over 30 ps routed, and the split takes those
 apart where they are.
 
+Speed grade
+-----------
+
+The 1.2 GHz grade is release 1.2's block at 833.3 ps, with ``reg_clk`` at
+1,666.6 ps and the same RTL, function, cycle count, outline and pins. Its
+constraints keep the uncertainty, the derates and the ports' absolute
+external delays, so a ``clk`` path and a path between the two clocks (one
+core cycle apart) lose 104.2 ps and a ``reg_clk`` path 208.4 ps. The clock
+tree keeps the budgets of the previous section, which do not scale with the
+period, but the port-register window (5% of the period) shrinks to 41.7 ps,
+only 1.7 ps over the tree's 40 ps.
+
+The figures below were measured on run 019's closed database (the ECO's,
+before leakage recovery, 90% LVT) with its sign-off parasitics and the
+flow's libraries, setup at SS (0.63 V, 100 C) and hold at FF. With the
+grade's constraints every ``clk`` path shows run 019's slack less exactly
+104.2 ps (worst -86.5 against +17.7 ps). Figures that pass through an SRAM
+rest on its typical view and are estimates.
+
+=============================  ========  ========
+Per cycle at SS (ps)           937.5 ps  833.3 ps
+=============================  ========  ========
+period                         937.5     833.3
+setup uncertainty              28        28
+clock skew allowance           50        50
+flop setup (SDFHx1)            25        25
+clock to output (SDFHx1, LVT)  77        77
+left for logic                 757.5     653.3
+=============================  ========  ========
+
+The skew allowance covers the up to 51 ps that run 019's worst paths show
+between registers on different branches of the tree, and two classes that
+see much more are treated below. The setup is the largest that those paths
+show for SDFHx1, and its clock to output is taken at 40 ps input transition
+and 2.88 fF. At the load port the DMA's 470 ps leaves 833.3 - 470 = 363.3 ps
+before the next edge, and the setup uncertainty takes 28 ps of that, as in
+the table of the Clocks section:
+
+=====================================================  ============  ==============  ===========
+Ports                                                  Clock         External delay  Left inside
+=====================================================  ============  ==============  ===========
+``load_*``, ``reg_phase``, test ports (func)           ``clk``       470 ps          335.3 ps
+``out_*``                                              ``clk``       375 ps          430.3 ps
+``axi_*``, ``irq``                                     ``reg_clk``   845 ps          793.6 ps
+=====================================================  ============  ==============  ===========
+
+The table gives each class's worst setup slack in ps. "SLVT gain" estimates
+what SLVT twins of the cells on run 019's worst path would save, at 0.815 of
+the LVT delay and 0.625 of the RVT delay. For the trial every cell with less
+than 30 ps of slack at 833.3 ps, the clock network apart, got its SLVT twin
+in run 019's database (7,502 cells, a change of master only), and sizing was
+then tried with the flow's setup repair limited to sizing and pin swaps.
+Between the SRAMs and the operand registers, where the 16 multipliers start,
+lie only a 4-to-1 multiplexer on ``weight_macro`` or a 2-to-1 one on
+``feature_macro`` and the choice against the stash.
+
+==================================  =======  ========  =========  ==========  ========================
+Class                               Run 019  833.3 ps  SLVT gain  SLVT trial  Closed by
+==================================  =======  ========  =========  ==========  ========================
+operand fan-out, weight SRAMs       454.3    350.1                            nothing (estimate)
+operand fan-out, feature SRAMs      404.9    300.7                            nothing (estimate)
+multiply                            25.5     -78.7     97.5       -1.3        SLVT and sizing (+2.5)
+column sum                          34.4     -69.8     150.3      79.6        SLVT
+accumulate                          18.8     -85.4     80.5       -36.8       RTL change (sizing -1.2)
+accumulator clock-gate enables      57.5     -46.7     53.0       -10.5       SLVT and sizing (+28.3)
+requantizer carry-save product      211.9    107.7                            nothing
+requantizer carry propagation       245.0    140.8                            nothing
+loader child count                  17.7     -86.5     179.3      91.3        SLVT
+walker                              57.6     -46.6     141.9      107.0       SLVT
+lane slot to the issue unit         98.7     -5.5      129.0      97.6        SLVT
+``load_*`` into the loader          55.6     -48.6     66.0       18.4        SLVT
+``load_ready``                      44.1     -60.1     56.0       1.7         SLVT and a reset buffer
+``out_ready`` into the run control  27.0     -77.2     89.9       21.5        SLVT
+``out_*``                           109.5    5.3                  108.6       SLVT on the reset net
+``axi_*`` into the register file    358.4    150.0                            nothing
+register file on ``reg_clk``        1,328.5  1,120.1                          nothing
+``clk`` to ``reg_clk``              272.7    168.5                            nothing
+==================================  =======  ========  =========  ==========  ========================
+
+At 833.3 ps a few more paths pass with little margin, from the core reset
+into the loader's clock gate (16.2 ps) and the issue unit (22.6 ps), to
+``scan_out`` in func (20.6 ps) and from the loader's tile size into the
+lanes (27.1 ps). Every other class keeps at least 79.6 ps (the drain into
+the requantizers).
+
+At SS an SLVT cell takes 0.81 to 0.83 of its LVT twin's delay (NAND2, INV,
+XOR2, FA, MAJ, AO22, OA211, AND4 and BUF at 40 ps and 2.88 fF, every arc
+averaged), so we use 0.815. SDFHx1's clock to output goes from 77.3 to
+61.0 ps, and RVT takes 1.30 times the LVT delay. The failing classes' fan-in
+cones hold 11,437 cells, of which 6,660 have negative slack at 833.3 ps.
+That is about two thirds of the multiply's 5,304 cells and of the
+accumulate's 3,676, half of the loader's 765, 30% of the column sums' 1,249
+and 6 to 71 cells in each other class. The trial brings SLVT to 8,070 of
+48,248 cells (16.7%), well within the 35% cap of 16,886. After the leakage
+recovery RVT must still make up 30% (14,475 cells). In the trial 27,276
+cells keep more than 200 ps of slack, enough for 650 ps of cells to go RVT,
+so the floor looks reachable (estimate).
+
+The accumulate cannot close by sizing and Vt. Its worst path reads the held
+sum through a 16-to-1 multiplexer (two banks of eight channels) selected by
+``sum_bank`` and ``sum_step``, about 240 ps before the 32-bit add starts.
+Seven of its 18 cells are already SLVT, so the others can give back 80.5 ps
+of the 85.4 ps it lacks, and with sizing it stops at -1.2 ps, where the
+closing flow repairs to a 20 ps margin. Each token's bank, step and clear
+are known a stage earlier (``product_bank``, ``product_step``,
+``product_clear``), so the RTL change moves the multiplexer and the clear
+into the column-sum cycle, into one 32-bit register per column beside
+``column_sum``, and leaves the add alone in the accumulate cycle. The output
+group is the sequencer's inner loop, so an accumulator is written at most
+once every eight cycles and is never read a cycle early while it is being
+written, which an assertion should hold. Every accumulator takes the same
+value in the same cycle as before, at the cost of 64 registers, and we
+expect about 130 ps of slack at 833.3 ps without SLVT (estimate from
+run 019's path).
+
+Most of the multiply's shortfall is skew. Its operand registers hang below
+``u_weight_gate`` and ``u_feature_gate`` and see the clock at 332 ps at SS,
+the product registers on the free tree at 182 ps, which after CRPR is 137 ps
+against the multiply. Within the 50 ps allowance it would gain about 87 ps
+(estimate), more than from SLVT, and hanging both gates on the trunk's
+second level, as the tree does for late gates, takes two stages off their
+branch. ``load_ready`` and ``out_valid`` are ANDed with the internal core
+reset, whose net leaves the synchronizer with 18.7 fF at 160 ps transition,
+and a buffer of their own on it should give ``load_ready`` more than the
+trial's 1.7 ps (not tried).
+
+The descent stays at three cycles a level and closes as it is. Its popcount
+cycle is where the RVT floor bites, since its 13 cells going RVT would add
+about 158 ps, so the recovery can take only part of the loop:
+
+=====  =============================================  ==========================================
+Cycle  Work                                           At 833.3 ps, SS
+=====  =============================================  ==========================================
+1      occupancy SRAM read into a register            240 ps clock to output with the derate,
+                                                      497.2 ps slack (estimate)
+2      masked popcount of the node bits below the     99 ps clock to output, 528 ps of logic in
+       octant bit, and the bit test, into a register  13 LVT cells, 157.0 ps slack
+3      add of the child count and the popcount,       76 ps clock to output, 447 ps of logic in
+       which is the SRAM's next address               12 cells, 181.3 ps slack, 176.3 ps against
+                                                      55 ps of derated setup (estimate)
+=====  =============================================  ==========================================
+
+Hold does not depend on the period, but SLVT speeds up both the launching
+flop and the path. At FF an SLVT cell takes about 0.86 of the LVT delay
+(SDFHx1's clock to output goes from 33.5 to 28.5 ps at 20 ps and 1.44 fF),
+so short paths out of swapped registers lose 4 to 12 ps:
+
+================================================  =======  ==========
+Worst hold at FF (ps)                             Run 019  SLVT trial
+================================================  =======  ==========
+``clk`` to ``reg_clk``, run control to registers  9.2      9.2
+loader into the feature SRAMs' write data         10.8     -1.2
+scan hops in the array                            11.2     6.0
+endpoints under the repair's 12 ps margin         35       233
+================================================  =======  ==========
+
+The hold repair after the swaps covers these with buffers, which keep RVT.
+The flow's libraries put run 019's worst hold at 9.2 ps where sign-off reads
+10.3 ps, and both agree on setup. Every figure here is run 019's netlist,
+synthesized and placed for 937.5 ps. The grade's own synthesis and placement
+were not timed, buffering and cloning were left out of the sizing trial, and
+the trial's hold was not repaired.
+
 Resets
 ------
 

@@ -1,8 +1,6 @@
 # Functional ECO on the closed database (release 1.2)
-# The frozen RTL and bench stay in rtl/ and tb/, so that make rebuilds the
-# closed database of release 1.1 in $(BUILD). The change is eco/rtl.patch and
-# eco/bench.patch, applied to a copy in $(ECO)/src, and the layout change is a
-# script on the closed database.
+# The frozen rtl/ and tb/ rebuild release 1.1's closed database, and the
+# patches go to a copy in $(ECO)/src.
 ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
@@ -12,12 +10,18 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 $(ECO)/sources.key: FORCE
 	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(ECO_PATCHES),)
 
+# A copy of rtl/ and tb/ in $(1) with the patches $(2), and its design
+# description with the options $(3)
+define patch_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	python3 eco/design_json.py design.json $(1) $@ $(3)
+endef
+
 $(ECO)/design.json: $(ECO)/sources.key
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 eco/design_json.py design.json $(ECO_SOURCES) $@
+	$(call patch_sources,$(ECO_SOURCES),$(ECO_PATCHES),)
 
 .PHONY: eco-sources eco-synth functional-eco
 eco-sources: $(ECO)/design.json
@@ -71,14 +75,15 @@ functional-eco: $(ECO)/final.gds
 # No input port may reach a clock gate's enable, on the new synthesis and on
 # the ECO's netlist. GATE_CHECK_NETLIST names another netlist.
 GATE_CHECK_NETLIST ?= $(ECO)/synth.v $(ECO)/final.v
+GATE_CHECK_REPORTS ?= $(ECO)/reports
 
 .PHONY: gate-enable-check gate-enable-check-bad
 gate-enable-check:
-	@mkdir -p $(ECO)/reports
+	@mkdir -p $(GATE_CHECK_REPORTS)
 	@status=0; \
 	for netlist in $(GATE_CHECK_NETLIST); do \
 	  test -f $$netlist || { echo "$$netlist does not exist"; exit 1; }; \
-	  report=$(ECO)/reports/gate_enable_$$(basename $$netlist .v).txt; \
+	  report=$(GATE_CHECK_REPORTS)/gate_enable_$$(basename $$netlist .v).txt; \
 	  GATE_CHECK_NETLIST=$$netlist GATE_CHECK_REPORT=$$report \
 	    openroad -exit -no_init -no_splash -log $$report.log flow/gate_enable_check.tcl > /dev/null || status=1; \
 	  cat $$report; \

@@ -1,12 +1,4 @@
 # Functional ECO on the closed database: the AXI4-Lite write channel registered
-# The new register file (eco/rtl.patch) captures the write address, data and
-# strobes at the handshake and applies the write one reg_clk cycle later. On
-# the layout that is a capture flop behind each port's input buffer, whose
-# output takes over every load of that buffer, and one flop for the handshake,
-# whose output takes over every pin of the decode that read the handshake
-# signals. Base cells stay where they are; only new cells are placed, in free
-# sites near the register file. Scan stitching and the clock connections
-# follow the base flow's rules (flow/scan.tcl, flow/cts.tcl).
 source flow/platform.tcl
 source flow/mode.tcl
 read_db $::env(ECO_BASE)

@@ -1,8 +1,4 @@
 # Hold and slew repair of the functional ECO, one mode a session
-# Only the nets that the ECO added or changed may take buffers: every other
-# net, and every base cell that loads none of them, is set dont_touch for the
-# repair, so no base cell is resized or moved. Setup is reported and not repaired, since every new path
-# starts or ends at a register on reg_clk or in a scan hop.
 source flow/platform.tcl
 source flow/mode.tcl
 set mode $::env(MODE)
@@ -39,6 +35,9 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
+# Only the ECO's nets may take buffers, so no base cell is resized or moved.
+# Setup is reported and not repaired, since every new path starts or ends
+# at a register on reg_clk or in a scan hop.
 set connections [dict create]
 set held_nets {}
 foreach net [$block getNets] {

@@ -21,12 +21,12 @@ export RECOVERY_SLEW_LIMIT := 227
 RECOVERY_SETTINGS := $(ROUTE_SETTINGS) RECOVERY_SETUP_MARGIN RECOVERY_HOLD_MARGIN RECOVERY_GUARD \
   RECOVERY_STEP_DERATE RECOVERY_ROUNDS RECOVERY_SLEW_LIMIT
 
-$(RECOVERED)/recovery.key: $(ECO)/final.odb FORCE
-	$(call key,$(ECO)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
+$(RECOVERED)/recovery.key: $(RECOVERY_BASE)/final.odb FORCE
+	$(call key,$(RECOVERY_BASE)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
 	  flow/extract.tcl flow/vt_apply.tcl eco/timing.tcl eco/recovery.tcl eco/recovery_check.tcl eco/recovery.sh,$(RECOVERY_SETTINGS))
 
 $(RECOVERED)/swapped.odb: $(RECOVERED)/recovery.key
-	BUILD=$(ECO) eco/recovery.sh
+	BUILD=$(RECOVERY_BASE) eco/recovery.sh
 
 # Final views of the recovered database
 $(RECOVERED)/views.key: $(RECOVERED)/swapped.odb FORCE
@@ -38,7 +38,7 @@ $(RECOVERED)/final.odb: $(RECOVERED)/views.key
 
 # Leakage and Vt mix, before and after
 # The closed database is expected to miss the RVT floor, and only that.
-$(RECOVERED)/reports/leakage_before.txt: $(ECO)/final.odb eco/leakage.tcl
+$(RECOVERED)/reports/leakage_before.txt: $(RECOVERY_BASE)/final.odb eco/leakage.tcl
 	@mkdir -p $(dir $@)
 	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
 	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_before.log eco/leakage.tcl
@@ -48,7 +48,7 @@ $(RECOVERED)/reports/leakage_after.txt: $(RECOVERED)/final.odb eco/leakage.tcl
 	BUILD=$(RECOVERED) LEAKAGE_DB=$< LEAKAGE_REPORT=$@ \
 	  openroad -exit -no_init -no_splash -log $(RECOVERED)/leakage_after.log eco/leakage.tcl
 
-$(RECOVERED)/reports/vt_mix_before.txt: $(ECO)/final.odb flow/vt_mix.tcl
+$(RECOVERED)/reports/vt_mix_before.txt: $(RECOVERY_BASE)/final.odb flow/vt_mix.tcl
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	BUILD=$(RECOVERED) LAYOUT_DB=$< LAYOUT_REPORT=$@ \
@@ -75,30 +75,18 @@ leakage-report:
 # The recovery check and the record on bad inputs, after make leakage-recovery
 recovery-check-bad:
 	@mkdir -p $(REPORTS)
-	tests/recovery/bad_recovery.sh $(ECO)/final.odb $(RECOVERED) $(RECOVERED)/bad \
+	tests/recovery/bad_recovery.sh $(RECOVERY_BASE)/final.odb $(RECOVERED) $(RECOVERED)/bad \
 	  > $(REPORTS)/recovery_check_bad.txt; status=$$?; cat $(REPORTS)/recovery_check_bad.txt; exit $$status
 
 # Sign-off of the recovered database
 # Our own checks run in a make of their own on the recovered folder, with the
 # database taken as built (-o), so that no stage of the closing flow is made
 # there.
-RECOVERED_CHECKS := scan-sim reset-sim insertion vt-mix utilization
+RECOVERED_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
 
 signoff-vt: leakage-recovery
 	@: > $(RECOVERED)/reports/own_checks.txt
-	@status=0; \
-	for check in $(RECOVERED_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check BUILD=$(RECOVERED) -o $(RECOVERED)/final.odb \
-	       SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final \
-	       RTL_FILES="$(ECO_RTL_FILES)"; then \
-	    echo "$$check pass" >> $(RECOVERED)/reports/own_checks.txt; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "$$check fail (pending)" >> $(RECOVERED)/reports/own_checks.txt; \
-	  else \
-	    echo "$$check fail" >> $(RECOVERED)/reports/own_checks.txt; status=1; \
-	  fi; \
-	done; \
-	cat $(RECOVERED)/reports/own_checks.txt; \
-	signoff run signoff/lahore_sce_vt.toml -D build=$(BUILD) --out $(BUILD)/signoff/lahore_sce_vt -j $(SIGNOFF_CORES) \
-	  $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	@$(call own_checks,$(RECOVERED)/reports/own_checks.txt,$(RECOVERED_CHECKS),$(MAKE) --no-print-directory \
+	  BUILD=$(RECOVERED) -o $(RECOVERED)/final.odb SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt \
+	  INSERTION_STAGE=final RTL_FILES="$(ECO_RTL_FILES)")
+	$(call own_verdict,$(RECOVERED)/reports/own_checks.txt,signoff/lahore_sce_vt.toml)

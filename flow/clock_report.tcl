@@ -178,6 +178,7 @@ foreach corner {tt ss} {
   lassign [lindex $values 0] worst worst_pin
   lappend lines [format "%-6s %9.1f %8d %8d  %s" [string toupper $corner] $worst $over_50 $over_60 [get_full_name $worst_pin]]
   dict set ranked $corner [lrange $values 0 19]
+  dict set worst_transition $corner $worst
 }
 foreach corner {tt ss} {
   lappend lines "" "20 worst clock pins at [string toupper $corner]"
@@ -382,7 +383,21 @@ if {[llength $test] != [llength $registers]} {
 lappend lines "" [format "Test mode at SS: reg_clk registers %d, mean arrival %.1f ps in func, %.1f ps with test_mode 1 (%+.1f ps)" \
   [llength $registers] [mean $functional] [mean $test] [expr {[mean $test] - [mean $functional]}]]
 
+# Budgets
+set failed 0
+lappend lines ""
+foreach corner {tt ss} {
+  set budget $::env(CLOCK_PIN_BUDGET_[string toupper $corner])
+  set worst [dict get $worst_transition $corner]
+  set verdict [expr {$worst <= $budget ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failed }
+  lappend lines [format "%-4s clock-pin transition at %s %.1f ps, budget %.1f ps" $verdict [string toupper $corner] $worst $budget]
+}
+
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+if {$failed} {
+  error "clock-pin transition over its budget, see $report_file"
+}

@@ -241,6 +241,9 @@ if {$stage eq "clock_tree"} {
   # 300 ps for the mean), and it carries port registers, which must stay near
   # the mean.
   set late_limit $::env(CLOCK_GATE_LATE)
+  # Gates named in CLOCK_GATES_EARLY move whatever their arrival, for registers
+  # that launch into the free tree with time to spare on their own inputs.
+  set early_gates [expr {[info exists ::env(CLOCK_GATES_EARLY)] ? $::env(CLOCK_GATES_EARLY) : {}}]
   set second_level {}
   foreach term [sinks_of [[[$block findInst clock_trunk] findITerm Y] getNet]] {
     if {[string match clkbuf* [[$term getInst] getName]]} { lappend second_level [$term getInst] }
@@ -251,7 +254,7 @@ if {$stage eq "clock_tree"} {
     foreach pin [tree_registers [[$inst findITerm GCLK] getNet]] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    if {$latest <= $late_limit} continue
+    if {$latest <= $late_limit && [$inst getName] ni $early_gates} continue
     lassign [$inst getLocation] gate_x gate_y
     set best NULL
     set nearest 1e18

@@ -1,9 +1,9 @@
 # Digests of one stage's database: its DEF and its Verilog netlist
-# Databases written in different sessions differ in bytes that carry no design
-# data, so two builds are compared by what the database holds.
 read_db $::env(DIGEST_DB)
 set folder $::env(DIGEST_DIR)
 file mkdir $folder
+# Databases of two sessions differ in bytes that carry no design data, so
+# builds are compared by their DEF and netlist.
 write_def $folder/stage.def
 write_verilog $folder/stage.v
 set def [lindex [exec sha256sum $folder/stage.def] 0]

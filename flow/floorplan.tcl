@@ -28,6 +28,10 @@ set row_height 0.27
 set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
 set core_width [expr {$site_width * round(sqrt($core_area * $::env(ASPECT)) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+# A speed grade keeps the released outline, so its core is given.
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

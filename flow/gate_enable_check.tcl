@@ -1,11 +1,4 @@
 # Input ports that reach a clock gate's enable through logic alone
-# A clock gate is clocked at its tap, ahead of the registers that it feeds, so
-# an enable that an input port reaches without a register between them gets
-# less of the port's budget than any register. The trace runs backwards from
-# every ICG enable pin through combinational cells, in func mode with its case
-# analysis held, and stops at registers, latches and macros. The reset pins
-# reach the enables only through the reset synchronizers' flops, which end the
-# trace. Test enables (the ICG SE pins) are not traced.
 
 source flow/platform.tcl
 
@@ -24,6 +17,8 @@ if {[llength $gates] == 0} {
   error "no clock gate found in $::env(GATE_CHECK_NETLIST)"
 }
 
+# A gate is clocked ahead of its registers, so an enable that a port reaches
+# through logic alone gets less of the port's budget than any register.
 # OpenSTA's fan-in trace stops at register clock pins and input ports, and
 # passes no arc that the case analysis disables.
 set reached 0

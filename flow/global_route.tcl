@@ -9,6 +9,28 @@ set_parasitics
 set_cell_limits
 set_routing
 
+# Clock wires
+# CLOCK_NDR=spacing gives the nets above the leaves double spacing on M4 to
+# M7, at the default width, which lowers their coupling without the wide
+# shapes that left RECTONLY faults in run 016.
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "spacing"} {
+  create_ndr -name clock_spacing -spacing {M4:M7 *2}
+  set block [ord::get_db_block]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ne "clk"} continue
+    set drives_tree 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} { set drives_tree 1 }
+    }
+    if {$drives_tree} {
+      assign_ndr -ndr clock_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "clock nets at double spacing: $spaced"
+}
+
 set reports $build/reports/global_route
 file mkdir $reports
 pin_access

@@ -84,13 +84,14 @@ $(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(CONSTRAINTS)/shift.sdc $(VIEWS_DB) $(VIEWS_DI
 views-check:
 	@mkdir -p $(REPORTS)
 	python3 tests/views/check_views.py --views $(VIEWS_DIR) --top $(TOP) --scan-list $(VIEWS_SCAN_LIST) \
-	  --constraints $(CONSTRAINTS) --report $(REPORTS)/views_check.txt
+	  --constraints $(CONSTRAINTS) --report $(REPORTS)/views_check.txt \
+	  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF))
 
 # The check against copies of the views with one fault each
 views-check-bad:
 	@mkdir -p $(REPORTS)
 	tests/views/bad_views.sh $(VIEWS_DIR) $(TOP) $(VIEWS_SCAN_LIST) $(CONSTRAINTS) $(BUILD)/views_bad \
-	  > $(REPORTS)/views_check_bad.txt; status=$$?; cat $(REPORTS)/views_check_bad.txt; exit $$status
+	  $(VIEWS_REFERENCE_LEF) > $(REPORTS)/views_check_bad.txt; status=$$?; cat $(REPORTS)/views_check_bad.txt; exit $$status
 
 # Model arc table of the integration guide
 # The models are read where they lie and are not rebuilt here, like the

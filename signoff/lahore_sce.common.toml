@@ -1,14 +1,5 @@
-# Lahore-SCE settings shared by the sign-off of the ECO's and the recovered database
+# Lahore-SCE settings shared by every sign-off configuration
 patience = 4
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # SRAM models with a plain write
 [[macro]]

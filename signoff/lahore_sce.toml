@@ -1,5 +1,5 @@
 # Lahore-SCE sign-off configuration, on the functional ECO's database
-include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml"]
+include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml", "signoff/lahore_sce.modes.toml"]
 
 # The RTL and bench of release 1.2 are rtl/ and tb/ with eco/rtl.patch and
 # eco/bench.patch applied, in a copy that make eco-sources writes.

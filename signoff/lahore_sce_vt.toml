@@ -1,5 +1,5 @@
 # Lahore-SCE after leakage recovery, on the recovered database of the functional ECO
-include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml"]
+include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml", "signoff/lahore_sce.modes.toml"]
 design = "$build/eco/design.json"
 
 # another layout folder can be judged with -D build=PATH

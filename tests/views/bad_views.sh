@@ -1,6 +1,6 @@
 #!/bin/sh
 # The views check on copies of good views with one fault each
-# usage: bad_views.sh VIEWS TOP SCAN_LIST CONSTRAINTS WORK
+# usage: bad_views.sh VIEWS TOP SCAN_LIST CONSTRAINTS WORK [REFERENCE_LEF]
 # Each case must fail with its own message. The good views may fail for other
 # reasons, so the message and not the exit status alone is judged.
 views=$1
@@ -8,10 +8,11 @@ top=$2
 scan_list=$3
 constraints=$4
 work=$5
+reference=$6
 check=$(dirname "$0")/check_views.py
 status=0
 
-for file in "$views/$top.lef" "$views/${top}_ss.lib" "$scan_list"; do
+for file in "$views/$top.lef" "$views/${top}_ss.lib" "$scan_list" ${reference:+"$reference"}; do
   test -s "$file" || { echo "missing: $file"; exit 1; }
 done
 
@@ -25,10 +26,10 @@ copy() {
   ln -s "$(realpath "$scan_list")" "$work/$1/scan_chains.txt"
 }
 
-# expect CASE TEXT: the check fails on the case and names TEXT
+# expect CASE TEXT [REFERENCE]: the check fails on the case and names TEXT
 expect() {
   if python3 "$check" --views "$work/$1" --top "$top" --scan-list "$work/$1/scan_chains.txt" \
-      --constraints "$constraints" > "$work/$1.txt" 2>&1; then
+      --constraints "$constraints" ${3:+--reference-lef "$3"} > "$work/$1.txt" 2>&1; then
     echo "$1: the check passed"
     status=1
   elif line=$(grep -F -e "$2" "$work/$1.txt" | grep -e '^FAIL' | head -1) && [ -n "$line" ]; then
@@ -140,5 +141,48 @@ expect sdc_derate_removed "${top}_shift_ff.sdc: statements other than port delay
 copy missing_file
 rm "$work/missing_file/${top}_ff.lib"
 expect missing_file "missing or empty: $work/missing_file/${top}_ff.lib"
+
+# Against a released LEF
+# The good views may fail for other reasons here too, so the self case passes
+# when no FAIL line names the reference and the comparison was reported.
+if [ -n "$reference" ]; then
+  copy reference_self
+  cp "$views/$top.lef" "$work/reference_self/reference.lef"
+  python3 "$check" --views "$work/reference_self" --top "$top" --scan-list "$work/reference_self/scan_chains.txt" \
+    --constraints "$constraints" --reference-lef "$work/reference_self/reference.lef" > "$work/reference_self.txt" 2>&1
+  if line=$(grep -e '^FAIL' "$work/reference_self.txt" | grep -F -e 'reference' | head -1) && [ -n "$line" ]; then
+    echo "reference_self: the check named a reference fault: $line"
+    status=1
+  elif ! grep -q -e '^reference LEF ' "$work/reference_self.txt"; then
+    echo "reference_self: the check reported no comparison with the reference, see $work/reference_self.txt"
+    status=1
+  else
+    echo "reference_self: no reference fault, as it must"
+  fi
+
+  # One signal pin moved along its edge
+  copy reference_shifted
+  awk '/^  PIN irq$/ {pin = 1}
+       pin && $1 == "RECT" {printf "        RECT  %.3f %s %.3f %s ;\n", $2 + 0.1, $3, $4 + 0.1, $5; next}
+       /^  END irq$/ {pin = 0}
+       {print}' "$reference" > "$work/reference_shifted/reference.lef"
+  if cmp -s "$reference" "$work/reference_shifted/reference.lef"; then
+    echo "reference_shifted: no shape of irq to move"
+    status=1
+  else
+    expect reference_shifted "shapes differ from the reference (1): irq" "$work/reference_shifted/reference.lef"
+  fi
+
+  # Outline one micron wider
+  copy reference_size
+  awk '$1 == "SIZE" {printf "  SIZE %.3f BY %s ;\n", $2 + 1, $4; next} {print}' "$reference" \
+    > "$work/reference_size/reference.lef"
+  expect reference_size "size differs from the reference" "$work/reference_size/reference.lef"
+
+  # One pin fewer
+  copy reference_pin_removed
+  sed '/^  PIN load_last$/,/^  END load_last$/d' "$reference" > "$work/reference_pin_removed/reference.lef"
+  expect reference_pin_removed "not in the reference (1): load_last" "$work/reference_pin_removed/reference.lef"
+fi
 
 exit $status

@@ -716,6 +716,64 @@ def check_lef(top, files, ports, problems, report):
     return size, pins
 
 
+# LEF against the released grade
+# Every grade must be a drop-in for the released one, so the outline and the
+# signal pins must agree within the tolerance. Supply straps may move, so they
+# are reported and only the supply names and layers must agree.
+def same_shapes(ours, theirs):
+    return len(ours) == len(theirs) and all(
+        a[0] == b[0] and all(abs(x - y) < TOLERANCE for x, y in zip(a[1:], b[1:]))
+        for a, b in zip(sorted(ours), sorted(theirs)))
+
+
+def check_reference(top, path, size, pins, problems, report):
+    path = pathlib.Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        problems.add(f'missing or empty: reference LEF {path}')
+        return
+    try:
+        reference_size, reference_pins, _ = read_lef(path, top)
+    except Unparsed as error:
+        problems.add(f'the reference LEF cannot be read: {error}')
+        return
+
+    if any(abs(ours - theirs) >= TOLERANCE for ours, theirs in zip(size, reference_size)):
+        problems.add(f'the LEF size differs from the reference: {size[0]} x {size[1]} um against '
+                     f'{reference_size[0]} x {reference_size[1]} um in the reference')
+
+    def supply(pin):
+        return pin['use'] in ('power', 'ground')
+
+    common = sorted(set(pins) & set(reference_pins))
+    problems.many('LEF pins missing against the reference', set(reference_pins) - set(pins))
+    problems.many('LEF pins not in the reference', set(pins) - set(reference_pins))
+    problems.many('LEF pins whose use differs from the reference',
+                  [name for name in common if pins[name]['use'] != reference_pins[name]['use']])
+    problems.many('LEF pins whose direction differs from the reference',
+                  [name for name in common if pins[name]['direction'] != reference_pins[name]['direction']])
+    signals = [name for name in common if not supply(pins[name]) and not supply(reference_pins[name])]
+    moved = {name for name in signals if not same_shapes(pins[name]['rects'], reference_pins[name]['rects'])}
+    problems.many('LEF pins whose shapes differ from the reference', moved)
+
+    supplies = [name for name in common if supply(pins[name]) and supply(reference_pins[name])]
+    layers = {name: (sorted({rect[0] for rect in pins[name]['rects']}),
+                     sorted({rect[0] for rect in reference_pins[name]['rects']})) for name in supplies}
+    problems.many('supply pins whose layers differ from the reference',
+                  [name for name in supplies if layers[name][0] != layers[name][1]])
+
+    matched = [name for name in signals if name not in moved and pins[name]['use'] == reference_pins[name]['use']
+               and pins[name]['direction'] == reference_pins[name]['direction']]
+    reference_signals = [name for name, pin in reference_pins.items() if not supply(pin)]
+    report.append(f'reference LEF {path}: {reference_size[0]} x {reference_size[1]} um; '
+                  f'{len(matched)} of {len(reference_signals)} signal pins match in name, use, direction and shapes; '
+                  f'supply pins {" ".join(supplies) or "none"} compared by name and layers')
+    for name in supplies:
+        ours, theirs = pins[name]['rects'], reference_pins[name]['rects']
+        report.append(f'reference LEF supply {name}: layers {" ".join(layers[name][0])} against '
+                      f'{" ".join(layers[name][1])}, {len(ours)} shapes against {len(theirs)}, '
+                      f'straps {"the same" if same_shapes(ours, theirs) else "differ"}')
+
+
 # SPEF against the netlist
 def check_spef(top, files, ports, problems):
     for corner in CORNERS:
@@ -919,6 +977,8 @@ def check(options, problems, report):
 
     check_constraints(options, files, ports, problems, report)
     size, pins = check_lef(top, files, ports, problems, report)
+    if options.reference_lef:
+        check_reference(top, options.reference_lef, size, pins, problems, report)
     check_spef(top, files, ports, problems)
     check_liberty(top, files, ports, unloaded | constant, problems, report)
     check_chains(files, ports, instances, scan_list, problems, report)
@@ -932,6 +992,7 @@ def main():
     parser.add_argument('--scan-list', required=True, help='the chain list that make scan-sim reads')
     parser.add_argument('--constraints', required=True)
     parser.add_argument('--report')
+    parser.add_argument('--reference-lef', help='the LEF of the released grade, which this one must match')
     options = parser.parse_args()
 
     problems = Problems()

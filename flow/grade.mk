@@ -1,0 +1,83 @@
+# 1.2 GHz speed grade
+G1200 := $(BUILD)/g1200
+G1200_SOURCES := $(G1200)/src
+G1200_RTL_FILES = $(addprefix $(G1200_SOURCES)/,$(RTL_FILES))
+G1200_PATCHES := eco/rtl.patch eco/bench.patch
+G1200_CORE := 194.886 149.850
+
+# The array's operand registers launch the multiply into product registers on
+# the free tree, and their own inputs have over 300 ps to spare, so their
+# gates hang on the trunk's second level.
+G1200_EARLY_GATES := u_array/u_feature_gate/u_icg u_array/u_weight_gate/u_icg
+
+G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200) CONSTRAINTS=constraints/g1200 CLOCK_PERIOD=833.3 \
+  CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(G1200_RTL_FILES)" CLOCK_GATES_EARLY="$(G1200_EARLY_GATES)" \
+  FINAL_SOURCE=$(G1200)/vt_eco.odb
+
+# Patched sources and the design description that names them
+$(G1200)/sources.key: FORCE
+	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(G1200_PATCHES),)
+
+$(G1200)/design.json: $(G1200)/sources.key
+	$(call patch_sources,$(G1200_SOURCES),$(G1200_PATCHES),--period-ns 0.8333 --sdc constraints/g1200/func.sdc)
+
+.PHONY: g1200-sources
+g1200-sources: $(G1200)/design.json
+
+# Any target of the closing flow on the grade, as in make g1200-place
+g1200-%: $(G1200)/design.json FORCE
+	$(G1200_MAKE) $*
+
+# Leakage recovery on the grade's closed database, in $(G1200)/recovered
+.PHONY: g1200-recovery g1200-layout signoff-g1200 signoff-g1200-closed signoff-g1200-vt
+g1200-recovery: $(G1200)/design.json
+	$(G1200_MAKE) RECOVERY_BASE=$(G1200) leakage-recovery
+
+g1200-layout: $(G1200)/design.json
+	$(G1200_MAKE) final.gds
+	$(G1200_MAKE) RECOVERY_BASE=$(G1200) leakage-recovery
+
+# Sign-off of the grade, closed and recovered
+# The drop-in check compares the grade with release 1.2's database, so that is
+# built first.
+G1200_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
+
+signoff-g1200-closed: $(ECO)/final.odb $(G1200)/design.json
+	$(G1200_MAKE) final.gds
+	@mkdir -p $(G1200)/reports
+	@: > $(G1200)/reports/own_checks.txt
+	@$(call own_checks,$(G1200)/reports/own_checks.txt,$(G1200_CHECKS),$(G1200_MAKE) -o $(G1200)/final.odb \
+	  SCAN_DB=$(G1200)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(G1200)/final.odb RVT_FLOOR=0)
+	@$(call own_checks,$(G1200)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
+	  CONSTRAINTS=constraints/g1200 GATE_CHECK_NETLIST="$(G1200)/synth.v $(G1200)/final.v" GATE_CHECK_REPORTS=$(G1200)/reports)
+	$(call own_verdict,$(G1200)/reports/own_checks.txt,signoff/lahore_sce_1200.toml)
+
+signoff-g1200-vt: g1200-recovery
+	@: > $(G1200)/recovered/reports/own_checks.txt
+	@$(call own_checks,$(G1200)/recovered/reports/own_checks.txt,$(G1200_CHECKS),$(G1200_MAKE) BUILD=$(G1200)/recovered \
+	  -o $(G1200)/recovered/final.odb SCAN_DB=$(G1200)/recovered/final.odb SCAN_LIST=$(G1200)/scan_chains.txt \
+	  INSERTION_STAGE=final)
+	$(call own_verdict,$(G1200)/recovered/reports/own_checks.txt,signoff/lahore_sce_1200_vt.toml)
+
+# Both verdicts are given even when the first one fails.
+signoff-g1200:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-g1200-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-g1200-vt || status=1; \
+	exit $$status
+
+# Hand-off views of the grade, from its recovered database
+# Its LEF is checked against release 1.2's, which make views writes.
+G1200_VIEWS = $(G1200_MAKE) RECOVERY_BASE=$(G1200) VIEWS_SCAN_LIST=$(G1200)/scan_chains.txt \
+  VIEWS_REFERENCE_LEF=$(abspath $(BUILD)/views/$(TOP).lef)
+
+.PHONY: g1200-views g1200-views-check g1200-views-check-bad g1200-model-arcs
+g1200-views: $(G1200)/design.json
+	$(G1200_VIEWS) views
+
+g1200-views-check g1200-views-check-bad: g1200-%:
+	@test -f $(BUILD)/views/$(TOP).lef || { echo "release 1.2's LEF $(BUILD)/views/$(TOP).lef does not exist, run make views"; exit 1; }
+	$(G1200_VIEWS) $*
+
+g1200-model-arcs:
+	$(G1200_VIEWS) model-arcs MODEL_ARCS=doc/model_arcs_1200.rst
