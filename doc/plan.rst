@@ -406,15 +406,15 @@ period                         937.5     833.3
 setup uncertainty              28        28
 clock skew allowance           50        50
 flop setup (SDFHx1)            25        25
-clock to output (SDFHx1, LVT)  77        77
-left for logic                 757.5     653.3
+clock to output (SDFHx1, LVT)  81        81
+left for logic                 753.5     649.3
 =============================  ========  ========
 
 The skew allowance covers the up to 51 ps that run 019's worst paths show
 between registers on different branches of the tree, and two classes that
 see much more are treated below. The setup is the largest that those paths
-show for SDFHx1, and its clock to output is taken at 40 ps input transition
-and 2.88 fF. At the load port the DMA's 470 ps leaves 833.3 - 470 = 363.3 ps
+show for SDFHx1, and its clock to output is taken at the tree's 65 ps clock
+transition at SS and 2.88 fF (77.5 ps at 40 ps). At the load port the DMA's 470 ps leaves 833.3 - 470 = 363.3 ps
 before the next edge, and the setup uncertainty takes 28 ps of that, as in
 the table of the Clocks section:
 
@@ -475,8 +475,8 @@ accumulate's 3,676, half of the loader's 765, 30% of the column sums' 1,249
 and 6 to 71 cells in each other class. The trial brings SLVT to 8,070 of
 48,248 cells (16.7%), well within the 35% cap of 16,886. After the leakage
 recovery RVT must still make up 30% (14,475 cells). In the trial 27,276
-cells keep more than 200 ps of slack, enough for 650 ps of cells to go RVT,
-so the floor looks reachable (estimate).
+cells keep more than 200 ps of slack, enough for 630 ps of cells to go RVT
+above the recovery's 10 ps margin, so the floor looks reachable (estimate).
 
 The accumulate cannot close by sizing and Vt. Its worst path reads the held
 sum through a 16-to-1 multiplexer (two banks of eight channels) selected by

@@ -38,7 +38,7 @@ eco-synth: $(ECO)/synth.v
 
 # The edit: new registers, moved pins, placement, clocks and scan
 $(ECO)/edit.key: $(BUILD)/final.odb $(ECO)/synth.v FORCE
-	$(call key,$(BUILD)/final.odb $(BUILD)/scan_chains.txt $(ECO)/synth.v flow/platform.tcl flow/mode.tcl eco/functional.tcl,$(ROUTE_SETTINGS))
+	$(call key,$(BUILD)/final.odb $(BUILD)/scan_chains.txt $(ECO)/synth.v flow/platform.tcl flow/mode.tcl flow/eco_procs.tcl eco/functional.tcl,$(ROUTE_SETTINGS))
 
 $(ECO)/edit.odb: $(ECO)/edit.key
 	BUILD=$(ECO) ECO_BASE=$(BUILD)/final.odb ECO_SYNTH=$(ECO)/synth.v ECO_TARGET=$@ \

@@ -1,6 +1,7 @@
 # Functional ECO on the closed database: the AXI4-Lite write channel registered
 source flow/platform.tcl
 source flow/mode.tcl
+source flow/eco_procs.tcl
 read_db $::env(ECO_BASE)
 
 set block [ord::get_db_block]
@@ -294,20 +295,7 @@ repoint [$ready_register findITerm D] $ready_gated
 place_at $ready_gate [centre [list $ready_register]]
 
 # Legal sites for the new cells
-# Every base cell is locked, so only the new cells move.
-set locked {}
-foreach cell [$block getInsts] {
-  if {$cell in $added} continue
-  if {[$cell getPlacementStatus] eq "PLACED"} {
-    $cell setPlacementStatus LOCKED
-    lappend locked $cell
-  }
-}
-detailed_placement
-foreach cell $locked {
-  $cell setPlacementStatus PLACED
-}
-check_placement -verbose
+place_added $block $added
 
 # Clocks
 # Each new register takes the free reg_clk leaf of the register file whose

@@ -226,6 +226,10 @@ foreach clock {clk reg_clk} {
 # Clock path of the latest registers
 # The launch side of the register's worst path, with the clock expanded,
 # gives every stage from the port.
+set plain_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set plain_insts [string map {\\ {}} [$inst getName]] $inst
+}
 foreach clock {clk reg_clk} {
   set pin [dict get $latest $clock]
   set name [get_full_name $pin]
@@ -253,15 +257,25 @@ foreach clock {clk reg_clk} {
     } else {
       error "clock path of $name: line not read: $line"
     }
-    set stage_pin [sta::find_pin $stage]
-    if {$stage_pin eq ""} {
+    # Tree buffers are named after their nets, with '/' and brackets that the
+    # timer's name lookup takes for hierarchy, so the pin is found in the
+    # database by its name without escapes.
+    set term NULL
+    set slash [string last / $stage]
+    if {$slash > 0 && [dict exists $plain_insts [string range $stage 0 $slash-1]]} {
+      set inst [dict get $plain_insts [string range $stage 0 $slash-1]]
+      set term [$inst findITerm [string range $stage $slash+1 end]]
+    }
+    set port NULL
+    if {$term eq "NULL"} {
+      set port [$block findBTerm $stage]
+    }
+    if {$term eq "NULL" && $port eq "NULL"} {
       error "clock path of $name: no pin $stage"
     }
 
     # Distance from the last stage's output to this cell's input
-    set term [sta::sta_to_db_pin $stage_pin]
     if {$term eq "NULL"} {
-      set port [sta::sta_to_db_port [$stage_pin port]]
       set box [$port getBBox]
       set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       set entry $here

@@ -10,9 +10,43 @@ G1200_CORE := 194.886 149.850
 # gates hang on the trunk's second level.
 G1200_EARLY_GATES := u_array/u_feature_gate/u_icg u_array/u_weight_gate/u_icg
 
+# Double spacing on the upper clock nets took 15.6 ps off the clk insertion
+# and routed clean (run 022).
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200) CONSTRAINTS=constraints/g1200 CLOCK_PERIOD=833.3 \
   CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(G1200_RTL_FILES)" CLOCK_GATES_EARLY="$(G1200_EARLY_GATES)" \
-  FINAL_SOURCE=$(G1200)/vt_eco.odb
+  CLOCK_NDR=spacing FINAL_SOURCE=$(G1200)/port_hold.odb
+
+# Hold at the input ports, one corner a session
+# The repair sessions load both corners, where a port's delay refers to the
+# register nearest the mean arrival at both, so they see a port's hold path
+# up to 14 ps later than sign-off does at FF (run 021). Each endpoint that an
+# input port reaches with less than PORT_HOLD_MARGIN (ps) of hold at either
+# corner gets a hold buffer, and its nets are routed again.
+export PORT_HOLD_MARGIN := 5
+export PORT_HOLD_CELL := BUFx2_ASAP7_75t_R
+
+$(BUILD)/port_hold.key: $(BUILD)/vt_eco.odb FORCE
+	$(call key,$(BUILD)/vt_eco.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_hold.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
+	  ROUTE_THREADS PORT_HOLD_MARGIN PORT_HOLD_CELL)
+
+$(BUILD)/port_hold.odb: $(BUILD)/port_hold.key
+	SPEF_DB=$(BUILD)/vt_eco.odb SPEF_FILE=$(BUILD)/vt_eco.odb.spef \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/port_hold_spef.log flow/spef.tcl
+	@: > $(BUILD)/port_hold_pins.txt
+	for mode in func shift; do for corner in ss ff; do \
+	  PORT_HOLD_STEP=find MODE=$$mode CORNER=$$corner PORT_HOLD_SOURCE=$(BUILD)/vt_eco.odb PORT_HOLD_PINS=$(BUILD)/port_hold_pins.txt \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/port_hold_$${mode}_$$corner.log flow/port_hold.tcl || exit 1; \
+	done; done
+	@cat $(BUILD)/port_hold_pins.txt
+	if [ -s $(BUILD)/port_hold_pins.txt ]; then \
+	  PORT_HOLD_STEP=edit PORT_HOLD_SOURCE=$(BUILD)/vt_eco.odb PORT_HOLD_PINS=$(BUILD)/port_hold_pins.txt \
+	    PORT_HOLD_TARGET=$(BUILD)/port_hold_edit.odb \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/port_hold_edit.log flow/port_hold.tcl && \
+	  flow/eco_route.sh $(BUILD)/port_hold_edit.odb $@; \
+	else \
+	  cp $(BUILD)/vt_eco.odb $@; \
+	fi
 
 # Patched sources and the design description that names them
 $(G1200)/sources.key: FORCE
@@ -34,7 +68,7 @@ g1200-recovery: $(G1200)/design.json
 	$(G1200_MAKE) RECOVERY_BASE=$(G1200) leakage-recovery
 
 g1200-layout: $(G1200)/design.json
-	$(G1200_MAKE) final.gds
+	$(G1200_MAKE) gds
 	$(G1200_MAKE) RECOVERY_BASE=$(G1200) leakage-recovery
 
 # Sign-off of the grade, closed and recovered
@@ -43,7 +77,7 @@ g1200-layout: $(G1200)/design.json
 G1200_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
 
 signoff-g1200-closed: $(ECO)/final.odb $(G1200)/design.json
-	$(G1200_MAKE) final.gds
+	$(G1200_MAKE) gds
 	@mkdir -p $(G1200)/reports
 	@: > $(G1200)/reports/own_checks.txt
 	@$(call own_checks,$(G1200)/reports/own_checks.txt,$(G1200_CHECKS),$(G1200_MAKE) -o $(G1200)/final.odb \

@@ -72,10 +72,10 @@ define views_sdc
 	cp $(BUILD)/views_resolved_$(1)_$*.sdc $@
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(CONSTRAINTS)/func.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(CONSTRAINTS)/func.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl flow/eco_procs.tcl
 	$(call views_sdc,func)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(CONSTRAINTS)/shift.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(CONSTRAINTS)/shift.sdc $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views_sdc.tcl flow/eco_procs.tcl
 	$(call views_sdc,shift)
 
 # Consistency of the views

@@ -11,16 +11,8 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # Liberty of this corner
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt $::env(PLACE_VT) {
-  foreach group {AO_%_#_nldm_211120.lib.gz INVBUF_%_#_nldm_220122.lib.gz OA_%_#_nldm_211120.lib.gz
-                 SIMPLE_%_#_nldm_211120.lib.gz SEQ_%_#_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt # $tag] $group]
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
+source flow/eco_procs.tcl
+read_corner_libs $corner
 
 # Layout and parasitics
 read_db $::env(VIEWS_DB)
