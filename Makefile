@@ -284,6 +284,7 @@ ci:
 	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
 	$(MAKE) g1200-sources
 	signoff run signoff/lahore_sce_1200.toml --only lock,design -j 8
+	signoff run signoff/lahore_sce_1200_vt.toml --only lock,design -j 8
 	$(MAKE) g1200-ci-flow
 	signoff run signoff/lahore_sce_1200.toml --early $(G1200)/global_place.odb -j 8
 

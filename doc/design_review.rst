@@ -6,8 +6,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show. Rows R1 to R8 are that review. Rows S1 to S5 come from a
 second reading of the fixed plan, D1 records a design decision that refines
-R3, D2 a fault of test mode, E1 a finding after release 1.1, and E2 to E5
-the review of its fix. Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+R3, D2 a fault of test mode, E1 a finding after release 1.1, E2 to E5
+the review of its fix, and G1 to G8 the review of the 1.2 GHz grade's
+budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -241,6 +242,71 @@ the review of its fix. Every fix is now part of the plan (Lahore-SCE plan) or th
      - None in this release. The gap is older than the ECO, and the bench
        observes DONE through ``irq``.
      - not tested
+   * - G1
+     - The accumulate misses by 85.4 ps at 833.3 ps and stops at -1.2 ps
+       with SLVT and sizing, so the grade needs an RTL change, which breaks
+       the premise of the same RTL and leaves its equivalence unproved.
+     - high
+     - No RTL change. In the grade's layout the accumulators are clocked
+       about 60 ps after ``column_sum`` and the accumulate closed at
+       +20.6 ps after the timing ECO. The grade's RTL is release 1.2's.
+     - run 021; ``bench`` at 833.3 ps, ``equiv`` and ``rtl`` in sign-off
+   * - G2
+     - The port-register window is 41.7 ps, 1.7 ps over the tree's 40 ps,
+       with no measured figure, and the flow buffers early port registers
+       only.
+     - high
+     - Measured: the ``clk`` port registers sit at most 37.7 ps off the
+       mean at SS (run 021).
+     - sign-off ``clocks`` (port skew)
+   * - G3
+     - The multiply closes at +2.5 ps with SLVT, under the repair margin,
+       and the proposed gate move is not followed through, although it also
+       moves the operand gates' enables.
+     - medium
+     - The move is made (``G1200_EARLY_GATES``). The multiply met at every
+       stage and the timing ECO, and the enables and the SRAM fan-out keep
+       their time.
+     - runs 021 and 022, sign-off ``slack``
+   * - G4
+     - ``load_ready`` closes at 1.7 ps and ``load_*`` at 18.4 ps in the SLVT
+       trial, and the reset buffer that would help was not tried.
+     - medium
+     - None needed. In the grade's layout the repair closed both with
+       the flow's margins, and sign-off times them.
+     - sign-off ``slack``
+   * - G5
+     - The ``reg_clk`` to ``clk`` direction is not listed, though the
+       ``reg_clk`` leaves arrive later than the free ``clk`` sinks.
+     - medium
+     - Measured on run 021's global routes: +58.0 ps of setup (to
+       ``scan_out[6]`` in func) and +4.8 ps of hold at FF, and sign-off
+       times both directions in both modes.
+     - sign-off ``slack``
+   * - G6
+     - IR drop is not covered, with 54 mW of SRAM power at the grade's clock
+       and 1.125 times the switching power.
+     - medium
+     - Measured by sign-off with the limits' SRAM power: 1.44% on the worst
+       rail (run 021, an estimate).
+     - sign-off ``ir``
+   * - G7
+     - Hold is given at FF only, the trial's hold misses were not repaired,
+       and the shift repair holds back nets with less than 100 ps of func
+       setup, which at 833.3 ps covers the array.
+     - low
+     - The flow repairs hold at SS and FF in both modes, and the timing ECO
+       repairs shift hold on the routed layout. Input-port hold paths get a
+       stage of their own (``flow/port_hold.tcl``, run 021).
+     - sign-off ``slack``, hold at SS, TT and FF in both modes
+   * - G8
+     - 200 ps of slack covers 600 ps of RVT cells at a 20 ps margin, not
+       650, and the clock to output is taken at 40 ps of clock transition
+       where the tree allows 65.
+     - low
+     - Both corrected in the plan (630 ps above the recovery's 10 ps margin;
+       81 ps at 65 ps).
+     - the plan
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

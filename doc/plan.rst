@@ -543,6 +543,42 @@ synthesized and placed for 937.5 ps. The grade's own synthesis and placement
 were not timed, buffering and cloning were left out of the sizing trial, and
 the trial's hold was not repaired.
 
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The grade's own layout (runs 020 to 022) closed without the accumulate
+change, so its RTL is release 1.2's, unchanged, and the bench runs on it at
+833.3 ps. In that layout the accumulators hang below the bank and step write
+gates, whose clock arrives about 60 ps after that of ``column_sum``, which
+gives the accumulate time that run 019's numbers do not show. After the
+timing ECO it kept +20.6 ps (run 021). The change described above stays
+the fix should a later layout need it.
+
+What the grade needed instead was in the tree and in the flow:
+
+* The two operand gates hang on the trunk's second level, as a late gate
+  does (``G1200_EARLY_GATES`` in ``flow/grade.mk``). Their registers went
+  from 354 to 384 ps at SS to 241 to 282 ps, beside the product registers at
+  243 to 263 ps, and the multiply's miss after the tree went from -161.1 to
+  -90.0 ps before repair. The operand registers' inputs keep 271 ps.
+* The nets above the leaves get double spacing on M4 to M7
+  (``CLOCK_NDR=spacing``), which took the ``clk`` insertion from 332.1 to
+  316.5 ps, within the tree's own 330 ps, and routed clean (run 022).
+* The repair sessions load both corners, and a port delay then refers to the
+  register nearest the mean arrival at both. At FF that register lay 13.8 ps
+  later than the one nearest the FF mean, which sign-off takes with one
+  corner loaded, so the flow saw scan-in hold paths 13.8 ps better than
+  sign-off did and left three of them 0.8 to 2.5 ps short (run 021). A last
+  stage (``flow/port_hold.tcl``) times the input ports' hold paths one mode
+  and corner a session and puts a BUFx2 in front of each endpoint under
+  5 ps.
+
+The closed grade used far less SLVT than the budgets allowed for, 2.0% of
+its cells (run 021), because the repair sized and buffered before it swapped
+and the skew was gone. Its port registers sit at most 37.7 ps from the
+``clk`` mean at SS (41.7 allowed), and the worst static drop was 1.44% with
+the SRAM power scaled to the clock (run 021, an estimate).
+
 Resets
 ------
 
@@ -747,7 +783,8 @@ The RTL was frozen at commit ``e168404``. At the freeze the bench covered
 100% of its lines and 99.5% of its branches (408 of 410) with no exclusion.
 Any later RTL change needs a reason from a report, a review row or a failing
 test, and is listed in ``runs/runs.rst`` with that reason. These are the
-changes made since the freeze.
+changes made since the freeze. The 1.2 GHz grade uses release 1.2's RTL without
+change (Speed grade).
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,8 @@ Release 1.2's RTL (``rtl/`` with ``eco/rtl.patch``) through the closing flow
 at 833.3 ps, with the grade's constraints (``constraints/g1200``), scan,
 clock gates, OCV and uncertainty in from the start, on release 1.2's core of
 194.886 x 149.850 um. It ran ``make g1200-global_route`` in the folder of
-run 019 (``build/g1200``), on four threads. Detailed routing was started
+run 019 (``build/g1200``), on four threads, from the working tree that was
+committed as 388ee18 (which adds settings that this run left unset). Detailed routing was started
 and stopped once the cause of the miss was clear.
 
 .. code-block:: text

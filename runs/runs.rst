@@ -199,3 +199,33 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,505
      - 019-release-1.2.rst
+   * - 020
+     - 388ee18
+     - 1.2 GHz grade: global route (detailed routing stopped)
+     - -28.0
+     - -174
+     - 21.5 / 5.0
+     - 0
+     - not routed
+     - 6,613 (global route, flow)
+     - 020-grade-trial.rst
+   * - 021
+     - 388ee18
+     - 1.2 GHz grade with the operand gates on the trunk: GDS, sign-off of the closed database; the port-hold stage (667f021) on its result
+     - +13.0
+     - 0
+     - -0.8 / -2.5, then +6.8 (worst scene)
+     - 0
+     - 0
+     - 6,561
+     - 021-operand-gates.rst
+   * - 022
+     - 667f021
+     - 1.2 GHz grade, run 021's tree with double spacing on the upper clock nets: GDS, port hold, sign-off of both databases
+     - +10.8
+     - 0
+     - +5.4 (worst scene)
+     - 0
+     - 0
+     - see record
+     - 022-clock-spacing.rst
