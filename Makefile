@@ -389,14 +389,21 @@ signoff-closed: $(ECO)/final.gds
 	$(call own_verdict,$(ECO)/reports/own_checks.txt,signoff/lahore_sce.toml)
 
 # Every verdict is given even when an earlier one fails. The grade's layout is
-# built beside release 1.2's, and judged once release 1.2's database, which
-# its drop-in check reads, is there.
+# built beside release 1.2's, and judged beside release 1.2's sign-off once
+# release 1.2's database, which its drop-in check reads, is there.
 signoff:
 	@mkdir -p $(G1200)
+	@rm -f $(G1200)/release_built $(G1200)/release_failed $(G1200)/signoff.log
 	@status=0; \
-	$(MAKE) --no-print-directory g1200-layout > $(G1200)/layout.log 2>&1 & layout=$$!; \
+	{ $(MAKE) --no-print-directory g1200-layout > $(G1200)/layout.log 2>&1 || { tail -20 $(G1200)/layout.log; exit 1; }; \
+	  while [ ! -e $(G1200)/release_built ]; do \
+	    [ -e $(G1200)/release_failed ] && { echo "release 1.2's database was not built"; exit 1; }; sleep 20; \
+	  done; \
+	  $(MAKE) --no-print-directory signoff-g1200 > $(G1200)/signoff.log 2>&1; } & grade=$$!; \
+	if $(MAKE) --no-print-directory $(ECO)/final.gds; then touch $(G1200)/release_built; \
+	else touch $(G1200)/release_failed; status=1; fi; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
-	wait $$layout || { status=1; tail -20 $(G1200)/layout.log; }; \
-	$(MAKE) --no-print-directory signoff-g1200 || status=1; \
+	wait $$grade || status=1; \
+	cat $(G1200)/signoff.log; \
 	exit $$status

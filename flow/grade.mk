@@ -10,11 +10,12 @@ G1200_CORE := 194.886 149.850
 # gates hang on the trunk's second level.
 G1200_EARLY_GATES := u_array/u_feature_gate/u_icg u_array/u_weight_gate/u_icg
 
-# Double spacing on the upper clock nets took 15.6 ps off the clk insertion
-# and routed clean (run 022).
+# Double spacing on the upper clock nets (CLOCK_NDR=spacing) took 15.6 ps off
+# the clk insertion but left four pins over the 320 ps slew limit at SS
+# (run 022), so the grade routes without it.
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200) CONSTRAINTS=constraints/g1200 CLOCK_PERIOD=833.3 \
   CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(G1200_RTL_FILES)" CLOCK_GATES_EARLY="$(G1200_EARLY_GATES)" \
-  CLOCK_NDR=spacing FINAL_SOURCE=$(G1200)/port_hold.odb
+  FINAL_SOURCE=$(G1200)/port_hold.odb
 
 # Hold at the input ports, one corner a session
 # The repair sessions load both corners, where a port's delay refers to the
@@ -72,11 +73,13 @@ g1200-layout: $(G1200)/design.json
 	$(G1200_MAKE) RECOVERY_BASE=$(G1200) leakage-recovery
 
 # Sign-off of the grade, closed and recovered
-# The drop-in check compares the grade with release 1.2's database, so that is
-# built first.
+# The drop-in check compares the grade with release 1.2's database, which must
+# have been built. It is not a prerequisite here, so that release 1.2's stages
+# are never made from this target while make signoff builds them beside it.
 G1200_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
 
-signoff-g1200-closed: $(ECO)/final.odb $(G1200)/design.json
+signoff-g1200-closed: $(G1200)/design.json
+	@test -f $(ECO)/final.odb || { echo "release 1.2's database $(ECO)/final.odb does not exist"; exit 1; }
 	$(G1200_MAKE) gds
 	@mkdir -p $(G1200)/reports
 	@: > $(G1200)/reports/own_checks.txt
