@@ -323,6 +323,10 @@ bench and the four-state reset simulation on its RTL (the frozen RTL with
 database. The floorplan check ran after run 019 on its placement of release
 1.1, which the ECO kept.
 
+Rows G1 to G8 rest on the grade's sign-off in run 023, where every check
+that they name passed on the closed and the recovered database, and on
+runs 021 and 022 where they name them.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35

@@ -14,8 +14,9 @@ COLUMNS = 2) after its leakage recovery, that is from the recovered database
 reports named beside them. They change with every new layout. Figures marked
 "run 016" were measured on release 1.1, whose outline, pins, macros and
 clock tree above the leaves the functional ECO of release 1.2 kept, and hold
-for release 1.2 too. Figures without a run are set by the specification or
-the constraints. Timing
+for release 1.2 too. Figures marked "run 023" come from the 1.2 GHz grade's
+layout (The 1.2 GHz grade). Figures without a run are set by the
+specification or the constraints. Timing
 figures rest in part on the SRAMs' abstract, typical-only views and are
 estimates, as the last section explains.
 
@@ -609,6 +610,90 @@ SDC without a derate, and a missing model.
 
 On run 019's views the check passes, and ``make views-check-bad`` caught all
 fifteen faults.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is a second hard macro of the same design for the
+LPDDR5X-9600 command clock, ``clk`` at 833.3 ps and ``reg_clk`` at
+1,666.6 ps. It is built from release 1.2's RTL without change and behaves
+the same cycle for cycle, so everything above holds for it except the
+figures that come from a layout. Its outline, pins, pin order and ports are
+release 1.2's, which sign-off's ``frozen`` check compares against release
+1.2's database, and its LEF has the same size and the same pin shapes,
+which ``make g1200-views-check`` compares against release 1.2's LEF. The
+chip can take either macro in the same slot.
+
+The neighbours' delays keep their absolute values, so the grade's
+constraints give the same external delays as release 1.2's and leave less
+inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, in and out
+     - Left inside
+   * - ``load_*``, ``reg_phase``, test ports
+     - ``clk``
+     - 470 ps
+     - 335.3 ps
+   * - ``out_*``
+     - ``clk``
+     - 375 ps
+     - 430.3 ps
+   * - ``axi_*``, ``irq``
+     - ``reg_clk``
+     - 845 ps
+     - 793.6 ps
+   * - every port in shift
+     - ``scan_clk``
+     - 4 ns
+     - 5,972 ps
+
+The register-interface exceptions of Register interface arcs apply as they
+are, with setup then checked over 1,666.6 ps. The grade's views are written
+into ``build/g1200/views`` by ``make g1200-views`` from its recovered
+database, with the same files and names as release 1.2's, so a chip team
+must keep the two sets apart by folder.
+
+Its clocks, at SS on the grade's closed database (run 023, sign-off's
+figures and ``make insertion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion at SS, limit
+     - Insertion at SS, run 023
+     - Mean arrival SS / FF, run 023
+   * - ``clk``
+     - 833.3 ps
+     - 350 ps
+     - 332.1 ps
+     - 262.5 / 170.2 ps
+   * - ``reg_clk``
+     - 1,666.6 ps
+     - 420 ps
+     - 322.4 ps
+     - 281.9 / 156.6 ps
+
+The chip's tree must therefore balance the DMA and the post-processing to
+262.5 ps at SS and the AXI4-Lite master's register clock to 281.9 ps, which
+differ from release 1.2's by a few picoseconds. The port registers sit at
+most 37.7 ps from the ``clk`` mean at SS. The grade's chains are eight of 698
+flops with three lockup latches, built by the base flow, and its scan
+definitions are in its own ``lahore_sce_chains.txt``.
+
+The grade draws 95.6 mW at TT on the workload (run 023, closed database),
+against 84.9 mW for release 1.2, and its worst static drop is 10.1 mV
+(1.44% of 0.7 V) on VDD with the SRAM power scaled to the clock, both
+estimates. Its model arcs, written from its own views by ``make
+g1200-model-arcs``:
+
+.. include:: model_arcs_1200.rst
 
 Estimates from the SRAM views
 -----------------------------

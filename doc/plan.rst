@@ -561,9 +561,11 @@ What the grade needed instead was in the tree and in the flow:
   from 354 to 384 ps at SS to 241 to 282 ps, beside the product registers at
   243 to 263 ps, and the multiply's miss after the tree went from -161.1 to
   -90.0 ps before repair. The operand registers' inputs keep 271 ps.
-* The nets above the leaves get double spacing on M4 to M7
-  (``CLOCK_NDR=spacing``), which took the ``clk`` insertion from 332.1 to
-  316.5 ps, within the tree's own 330 ps, and routed clean (run 022).
+* Double spacing on M4 to M7 for the nets above the leaves
+  (``CLOCK_NDR=spacing``) took the ``clk`` insertion from 332.1 to 316.5 ps
+  and routed clean, but left four signal pins over the 320 ps slew limit at
+  SS (run 022), so the grade routes without it and misses the tree's own
+  330 ps by about 2 ps, within the 350 ps limit.
 * The repair sessions load both corners, and a port delay then refers to the
   register nearest the mean arrival at both. At FF that register lay 13.8 ps
   later than the one nearest the FF mean, which sign-off takes with one
@@ -575,7 +577,20 @@ What the grade needed instead was in the tree and in the flow:
 
 The closed grade used far less SLVT than the budgets allowed for, 2.0% of
 its cells (run 021), because the repair sized and buffered before it swapped
-and the skew was gone. Its port registers sit at most 37.7 ps from the
+and the skew was gone.
+
+The leakage recovery runs on the grade's closed database with release 1.2's
+script and margins (``eco/recovery.mk``). A swap may take an endpoint's
+setup slack down to 10 ps and its hold slack down to 5 ps, and no lower
+than the closed database had. Sign-off's bar is 0 for both. The 10 ps
+cover the difference between the recovery's timing and sign-off's, which
+for setup was 0.02 ps in run 021, and the difference at the ports, where the
+recovery's sessions hold both corners (see above). A swap only slows a
+cell, so hold gets better except through the clock network, which is not
+swapped, and the 5 ps hold floor only keeps a swap from being taken back in
+the next round. On run 022's closed database the recovery reached 71.0% RVT
+and 1.6% SLVT with every endpoint above its floor, and sign-off's ``slack``
+passed on the result. Its port registers sit at most 37.7 ps from the
 ``clk`` mean at SS (41.7 allowed), and the worst static drop was 1.44% with
 the SRAM power scaled to the clock (run 021, an estimate).
 

@@ -118,3 +118,9 @@ g1200-views-check g1200-views-check-bad: g1200-%:
 
 g1200-model-arcs:
 	$(G1200_VIEWS) model-arcs MODEL_ARCS=doc/model_arcs_1200.rst
+
+# Record of the grade's leakage recovery, for make g1200-leakage-report RUN=NNN
+.PHONY: g1200-leakage-report
+g1200-leakage-report:
+	@test -n "$(RUN)" || { echo "give the run's number, as in make g1200-leakage-report RUN=023"; exit 1; }
+	tclsh eco/leakage_report.tcl $(G1200)/recovered $(RUN) $(COMMIT) runs/leakage_1200.rst

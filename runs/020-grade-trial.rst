@@ -43,15 +43,15 @@ after it. The operand registers' own inputs, from the SRAMs, had 356 ps
 (weights) and 378 ps (features) to spare. Their slack by register class on
 the repaired tree (placement estimate at SS):
 
-=========================  =========  ============  ===========  ================
-Registers                  Count      Inputs (ps)   Outputs (ps)  Clock (ps)
-=========================  =========  ============  ===========  ================
-feature operands           64         +378.4        -20.4        353.7 to 382.5
-weight operands            128        +356.3        -14.2        372.2 to 384.1
-products                   256        -20.4         +4.5         234.8 to 253.8
-column sums                38         +4.5          +182.2       234.5 to 289.1
-accumulators               1,024      +24.4         +44.1        328.9 to 340.8
-=========================  =========  ============  ===========  ================
+================  =====  ===========  ============  ==============
+Registers         Count  Inputs (ps)  Outputs (ps)  Clock (ps)
+================  =====  ===========  ============  ==============
+feature operands  64     +378.4       -20.4         353.7 to 382.5
+weight operands   128    +356.3       -14.2         372.2 to 384.1
+products          256    -20.4        +4.5          234.8 to 253.8
+column sums       38     +4.5         +182.2        234.5 to 289.1
+accumulators      1,024  +24.4        +44.1         328.9 to 340.8
+================  =====  ===========  ============  ==============
 
 The fix is at the clock. The two operand gates move onto the trunk's second
 level, as a gate that arrives late already does, which takes two stages off

@@ -20,6 +20,9 @@ recovered database.
    port hold       3 buffers (scan_in to u_issue/list[1].stored_q[14], feature_stash[1],
                    u_lane1/node_bits[8], 1.8 to 4.7 ps at FF)
    signoff --only slack: setup +10.8 ps, hold +5.4 ps
+   signoff, closed: FAIL electrical
+     fail slew/func/SS: 4 pins over; worst u_wgt1/_23_/B 0.339 ns (at most 0.32),
+     load_slew905/A 0.335 ns (at most 0.32)
 
 =============================================  ===================  ===================
 Figure (``make clock-report``, extracted)      Run 021              Run 022
@@ -32,8 +35,19 @@ signal wire                                    378,449 um           379,539 um
 =============================================  ===================  ===================
 
 The spacing lowers the coupling of the trunk and second-level nets, which
-carry the long wires, so the insertion fell by 15.6 ps and ``clk`` now meets
-the tree's own budget of 330 ps, which release 1.2 misses by 7.7 ps. The
-leaf nets keep the default rule, so the clock-pin transition did not move.
-It costs detailed routing twice the time and no fault. The grade keeps the
-rule (``flow/grade.mk``).
+carry the long wires, so the insertion fell by 15.6 ps and ``clk`` met the
+tree's own budget of 330 ps, which release 1.2 misses by 7.7 ps. The leaf
+nets keep the default rule, so the clock-pin transition did not move. The
+rule doubled the detailed routing time and routed without a fault.
+
+Sign-off of the closed database then found four signal pins over the
+libraries' 320 ps transition at SS, in the loader and at the weight SRAM
+``u_wgt1``'s wrapper (0.328 to 0.339 ns), where run 021, the same placement
+and tree routed without the rule, had none. The flow's own check saw the
+same four pins after the timing ECO, which does not repair slew in func.
+Every other check passed, ``slack`` included. We did not trace which of
+those nets the rule had pushed onto longer routes. The grade therefore
+routes without the rule, and its ``clk`` insertion stays at about 332 ps,
+within the 350 ps limit and 2 ps over the tree's own budget. The rule stays
+in ``flow/global_route.tcl`` for a later attempt with a slew repair after
+routing.

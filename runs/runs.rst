@@ -221,7 +221,7 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 021-operand-gates.rst
    * - 022
      - 667f021
-     - 1.2 GHz grade, run 021's tree with double spacing on the upper clock nets: GDS, port hold, sign-off of both databases
+     - 1.2 GHz grade, run 021's tree with double spacing on the upper clock nets: GDS, port hold, sign-off of the closed database (electrical fails: 4 pins over the slew limit)
      - +10.8
      - 0
      - +5.4 (worst scene)
@@ -229,3 +229,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - see record
      - 022-clock-spacing.rst
+   * - 023
+     - 5a3df93
+     - release 2.0: release 1.2 rebuilt (equal to run 019) and the 1.2 GHz grade, GDS, recovery, full sign-off of all four configurations
+     - +13.0 (grade)
+     - 0
+     - +6.8 (grade, worst scene)
+     - 0
+     - 0
+     - 6,562 (grade)
+     - 023-release-2.0.rst

@@ -1,15 +1,37 @@
 # Lahore-SCE
 
 Lahore-SCE is the submanifold sparse 3-D convolution engine of an automotive
-lidar perception accelerator, built as one flat ASAP7 hard macro at 937.5 ps
-(1.067 GHz). For each occupied voxel of a 32-voxel tile it looks up the 26
-neighbours in an octree of occupancy bytes, multiplies every occupied
+lidar perception accelerator, built as one flat ASAP7 hard macro in two
+speed grades on one outline: 937.5 ps (1.067 GHz) and 833.3 ps (1.2 GHz).
+For each occupied voxel of a 32-voxel tile it looks up the 26 neighbours in
+an octree of occupancy bytes, multiplies every occupied
 neighbour's 16 INT8 input channels by that offset's 16 x 16 weights, sums
 exactly, and requantizes the 16 sums into one INT8 output row. Two descent
 lanes feed one sequencer that drives a multiplier array of 8 inputs by 2
 output channels, with eight SRAM macros for occupancy, features and weights.
 
-![Routed layout of release 1.2 (run 019): the functional ECO's new cells (dark marks) and the nets it routed again (red) over the macros and the standard-cell area](runs/img/019-eco.png)
+![Routed clock nets of the 1.2 GHz grade (run 023) by class, over the macros and the standard-cell area](runs/img/023-g1200-clock.png)
+
+**Release 2.0** is the commit of run 023's record. Run 023 built it with `make signoff
+SIGNOFF_FLAGS=--record` in an empty folder of a clean clone of commit
+5a3df93, in one uninterrupted run of 2 h 22 min: release 1.2's two
+databases, rebuilt from their frozen RTL, patches and scripts, and the
+1.2 GHz grade, a second implementation of release 1.2's RTL at 833.3 ps on
+release 1.2's outline and pins. Release 1.2's stages equal run 019's at
+every stage, the ECO and the recovery included (DEF and netlist digests,
+`runs/023-release-2.0.rst`).
+
+Both grades are **signed off**. All four verdicts are SIGNOFF PASS, 28
+passed each and recorded with `--record` in `runs/signoff.csv`:
+`signoff/lahore_sce.toml` and `signoff/lahore_sce_vt.toml` on release 1.2's
+ECO'd and recovered databases, and `signoff/lahore_sce_1200.toml` and
+`signoff/lahore_sce_1200_vt.toml` on the grade's closed and recovered ones,
+with the lock not applicable in the clean clone. `signoff run --release`
+passes on all four from the project's checkout, where the lock is compared
+(30 passed each).
+`signoff/pending` is empty, and our own checks pass on all four databases
+(scan-sim, reset-sim, insertion, clock-report, vt-mix, utilization, and the
+gate-enable check on both grades' netlists).
 
 **Release 1.2** is commit e16bec0. Run 019 built it with `make signoff`
 in an empty folder of a clean clone of commit 39f2593: the closed database of
@@ -22,13 +44,9 @@ register cycle later (`doc/interface.rst`, Access timing). The change is
 script on the routed layout (`doc/plan.rst`, Functional ECO). No base cell
 moved, and the outline, pins and macros are those of release 1.0.
 
-The block is **signed off**. Both verdicts are SIGNOFF PASS, recorded with
-`--record` in `runs/signoff.csv`: `signoff/lahore_sce.toml` on the ECO's
-database, with `frozen`, `equiv` and `rtl` (28 passed), and
-`signoff/lahore_sce_vt.toml` on the recovered database (28 passed), with
-the lock not applicable in the clean clone. `signoff run --release` passes
-on both from the project's checkout, where the lock is compared (30 passed
-each). `signoff/pending` is empty.
+Run 019 gave SIGNOFF PASS on `signoff/lahore_sce.toml` (the ECO's
+database, with `frozen`, `equiv` and `rtl`) and
+`signoff/lahore_sce_vt.toml` (the recovered database), 28 passed each.
 
 **Release 1.1** is commit 9f8a598 (run 016). Its closed database is what
 `make final` builds in `build/` from this checkout, whose `rtl/`, `tb/`,
@@ -42,7 +60,10 @@ The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
 the flow holds it are in `doc/plan.rst` (Clock tree).
 
-## Targets and results
+## The 1.067 GHz grade (release 1.2)
+
+The figures are run 019's, which run 023 rebuilt with the same digests and
+the same sign-off figures.
 
 | target | specification | result (run 019) |
 |---|---|---|
@@ -76,28 +97,76 @@ Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates. `runs/signoff.csv` holds the recorded figures of
 both configurations.
 
+## The 1.2 GHz grade
+
+The grade runs the same RTL, bench and function at 833.3 ps. It has its own
+constraints (`constraints/g1200`, the same external delays at the faster
+clock), its own sign-off configurations (`signoff/lahore_sce_1200.toml` on
+the closed database, `signoff/lahore_sce_1200_vt.toml` on the recovered one,
+both on the locked `signoff/lahore_sce_1200.limits.toml`) and its own folder,
+`build/g1200`, which `flow/grade.mk` fills with the closing flow's stages.
+Three settings differ from release 1.2's flow: the array's two operand
+gates hang on the clock trunk's second level, a last stage buffers
+input-port hold paths as sign-off times them, one corner at a time, and the
+core is release 1.2's (`doc/plan.rst`, Speed grade). The RTL is unchanged.
+
+| target | specification | result (run 023) |
+|---|---|---|
+| core clock | 833.3 ps, setup at SS, 0.63 V, 100 C | func SS setup WNS +13.0 ps on the closed database, +12.9 ps recovered (sign-off, extracted) |
+| hold | at SS and FF | WNS +6.8 ps closed (shift, FF), +8.6 ps recovered, in both modes |
+| register clock | 1,666.6 ps, divided, synchronous | timed with `clk` in func, no exception; its 84 port registers at most 66.3 ps off their mean at SS (limit 83.3) |
+| scan shift mode | 100 MHz | setup +1,431.7 ps at SS (+1,281.8 ps recovered), hold as above |
+| uncertainty, derates | 28 / 8 ps, 5% OCV | in both of the grade's SDCs; sign-off `sdc` passes |
+| port budgets | load 470 ps (363 ps inside), output 375 ps, AXI and irq 845 ps | in the SDCs from the mean clock arrival; port registers at most 37.7 ps off the mean of `clk` at SS (limit 41.7, budget 40); no input port reaches a clock-gate enable (gate-enable check on the grade's netlists) |
+| insertion delay | at most 350 ps, 420 ps divided | 332.1 ps `clk`, 322.4 ps `reg_clk` at SS, extracted (`make insertion`); the tree's own budget of 330 ps for `clk` is missed by 2.1 ps |
+| clock-pin transition | 50 ps at TT and 65 ps at SS (the tree's budget), 60 ps at TT (sign-off) | 42.6 ps at TT and 54.9 ps at SS over all 5,636 clock pins, gates and SRAMs included (`make clock-report`); 42.737 ps at sign-off's 5,591 |
+| pin transition | Liberty's 320 ps | 0 pins over at every corner, worst 313.7 ps at SS |
+| full scan | eight chains | 5,584 flops in eight chains of 698, 3 lockup latches where a chain passes from `clk` to `reg_clk`; `make scan-sim` shifts all eight on the closed and the recovered netlist |
+| clock gating | as release 1.2 | 37 ICGx8DC cells |
+| SLVT share | at most 35% of instances while closing | 2.0% closed, 1.6% recovered (`make vt-mix`) |
+| RVT share | at least 30% after recovery | 9.9% closed, 71.7% recovered |
+| leakage recovery | TT, 25 C, before and after, same database | standard cells 59.3 to 37.9 uW; SRAMs 1,031 uW, estimate (`runs/leakage_1200.rst`) |
+| drop-in | die at most 30,712 um2; outline, pins, pin order and ports of release 1.2 | die 199.206 x 154.170 um (30,712 um2); `frozen` outline, pins, pin_order and ports against release 1.2's database: 0 changes; the LEF matches release 1.2's in size and in all 385 signal pins (`make g1200-views-check`) |
+| routing layers | signals M1 to M7, power M8 and M9 | signals up to M7, supply pins on M8 and M9; 0 router violations |
+| static IR drop | within 3% per rail, SRAM power scaled with the clock | 1.44% VDD, 1.37% VSS (estimate) |
+| DRC, LVS | the flow's KLayout deck, metal traced to every pin | both pass |
+| power | workload at the core clock | 95.6 mW at TT closed, 95.4 mW recovered (estimate) |
+| size | same RTL and memories, COLUMNS = 2 | 43,028 synthesized, 48,717 placed, cell area 6,561.7 um2 |
+| throughput | tile_rate at most 1.06, tile_time_us recorded | 1.0012 (67,505 cycles); 56.25 us a tile at 833.3 ps, against 63.29 us at 937.5 ps |
+| function | release 1.2's, cycle for cycle | the locked bench's 12 runs pass at 0.8333 ns on the RTL, the synthesized and the final netlist; coverage 100% of lines and branches; mutants pass; `equiv` and `rtl` pass |
+| hand-off views | GDS, LEF, Liberty SS and FF, scan netlist, SPEF, stand-alone SDC | `make g1200-views` on the recovered database; `make g1200-views-check` passes, and `make g1200-views-check-bad` catches all 18 faults |
+
+Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
+views and are estimates.
+
 ## Open items
 
-- **Insertion budget.** `clk` reaches its latest register in 337.7 ps at SS,
-  under the limit of 350 ps but over the tree's own budget of 330 ps
-  (`doc/plan.rst`, Clock tree). The latest registers sit under the
-  `u_array/feature_clock` gate, which the flow's late-gate rule left under
-  the gate tap.
+- **Insertion budget.** `clk` reaches its latest register in 337.7 ps at SS
+  in release 1.2 and in 332.1 ps in the 1.2 GHz grade, under the
+  limit of 350 ps but over the tree's own budget of 330 ps (`doc/plan.rst`,
+  Clock tree). Double spacing on the grade's upper clock nets took it to
+  316.5 ps but left four signal pins over the 320 ps slew limit at SS, so
+  the grade routes without it (run 022). The double-width rule was left out
+  earlier, because the router could not clear its RECTONLY faults (run 016).
 - **Hand-off views.** The register interface's arcs are related to `clk`,
   so the chip must add the two-cycle exceptions given in
-  `doc/integration.rst`. The Liberty models rest on the SRAMs' typical-only
-  views.
-- The double-width rule on the upper clock nets was left out, because the
-  detailed router could not clear its RECTONLY faults on M4 and M5 (run 016).
+  `doc/integration.rst`. The Liberty models of both grades rest on the SRAMs'
+  typical-only views.
+- **Port timing in the flow.** The flow's repair sessions load both corners,
+  so a port delay refers to another register than in sign-off, which loads
+  one. At FF the difference was 13.8 ps on the grade (run 021). The grade's
+  last stage buffers input-port hold paths as sign-off times them. Release
+  1.2's flow is unchanged and has no such stage.
 - **Interface gaps.** The interface specification does not give the edges
   at which STATUS.DONE rises and STATUS.BUSY falls after the last row, nor
   the edge of `axi_bvalid` for a START write (`doc/design_review.rst`, E5).
   A register reset after edge T+1 of a START write is specified but not
   tested (E2).
-- The functional ECO put 27 of its registers on one `reg_clk` leaf (38
-  sinks), whose pins are now the block's worst clock pins (45.4 ps at TT,
-  budget 50). Its scan groups in chains 0 to 4 cross to `clk` stages 86 to
-  109 um away and are held by hold buffers, not lockup latches.
+- Release 1.2's functional ECO put 27 of its registers on one `reg_clk` leaf
+  (38 sinks), whose pins are its worst clock pins (45.4 ps at TT, budget
+  50), and its scan groups in chains 0 to 4 cross to `clk` stages 86 to
+  109 um away, held by hold buffers, not lockup latches. The grade, built
+  from its RTL, has the base flow's chains with 3 lockup latches.
 
 ## Layout of the repository
 
@@ -108,10 +177,10 @@ both configurations.
 | `tb/` | the self-checking testbench and the SRAM simulation models, as frozen at release 1.1; release 1.2's bench adds `eco/bench.patch` |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | test tiles and expected rows (`cases/`, generated by `model/make_cases.py`), the scan model, and the checks of the views and the recovery against bad inputs |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/g1200/` holds the 1.2 GHz grade's |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/grade.mk` runs them for the 1.2 GHz grade |
 | `eco/` | the functional ECO of release 1.2 (the RTL and bench patches, the edit of the closed database and its repair) and the leakage recovery on its result |
-| `signoff/` | sign-off configurations of the ECO's and the recovered database, the locked limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.2's ECO'd and recovered databases and of the 1.2 GHz grade's closed and recovered ones, the locked limits of both grades and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, the leakage report, and `signoff.csv`, the figures of the recorded sign-off runs |
 
 ## Tools
@@ -126,7 +195,7 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; then the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
 | `make cts`, `make global_route`, `make route` | clock tree, port-register clock balance and repair in both modes, global routing and repair, fill and detailed routing |
 | `make eco`, `make vt-eco` | the timing ECO on extracted parasitics (shift, then func) with only the changed nets routed again, and a setup ECO by Vt swaps alone |
@@ -134,7 +203,10 @@ as signed off.
 | `make eco-sources`, `make eco-synth` | release 1.2's RTL and bench (`build/eco/src`, `build/eco/design.json`) and its synthesis with release 1.1's settings |
 | `make functional-eco` | the functional ECO on the closed database: the edit, routing of the changed nets, hold and slew repair by mode, routing again, final database and GDS in `build/eco` |
 | `make leakage-recovery` | the leakage recovery ECO on the ECO's database (Vt swaps only), its GDS, and leakage and Vt mix before and after |
-| `make signoff` | everything above as needed; our own checks and `signoff run` on the ECO's database (`signoff/lahore_sce.toml`), then on the recovered one (`signoff/lahore_sce_vt.toml`) |
+| `make signoff` | everything above as needed, and the 1.2 GHz grade beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), and on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`) |
+| `make g1200-STAGE` | any stage or report of the closing flow on the 1.2 GHz grade in `build/g1200`, as in `make g1200-place`, `make g1200-final` or `make g1200-clock-report` |
+| `make g1200-recovery`, `make signoff-g1200` | the grade's leakage recovery, and our own checks and `signoff run` on its closed and recovered databases (release 1.2's ECO'd database must exist, since the drop-in check compares against it) |
+| `make g1200-views`, `make g1200-views-check`, `make g1200-views-check-bad`, `make g1200-model-arcs RUN=...` | the grade's hand-off views in `build/g1200/views`, checked as release 1.2's and with their LEF against release 1.2's (run `make views` first), and its model-arc table (`doc/model_arcs_1200.rst`) |
 | `make gate-enable-check`, `make gate-enable-check-bad` | no input port may reach a clock gate's enable in func mode, on the ECO's synthesis and final netlist; the same check on release 1.1's netlist, which it must fail |
 | `make picture-eco`, `make eco-size` | the ECO's cells and routed nets over the plan (the picture above); cells, nets and wire before and after the ECO |
 | `make digests` | digests of the DEF and netlist of every stage's database, to compare two builds |
@@ -145,6 +217,7 @@ as signed off.
 | `make clock-report STAGE=cts`, `global_route` or `final` | clock-pin transition at TT and SS at every clock pin, insertion, tree cells, clock power and the test-mode arrival of `reg_clk` |
 | `make hold-report` | hold buffers of the final database by the session that added them, and by mode (func, shift, capture) |
 | `make leakage-report RUN=NNN` | writes `runs/leakage.rst` from the recovered folder |
+| `make g1200-leakage-report RUN=NNN` | writes `runs/leakage_1200.rst` from the grade's recovered folder |
 | `python3 model/make_cases.py` | writes `tests/cases/` again (the files are generated, do not edit them) |
 
 Each stage saves a database under `build/` and reruns only when the content of
