@@ -12,7 +12,7 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Routed clock nets of the 1.2 GHz grade (run 023) by class, over the macros and the standard-cell area](runs/img/023-g1200-clock.png)
 
-**Release 2.0** is the commit of run 023's record. Run 023 built it with `make signoff
+**Release 2.0** is commit 997fe2e. Run 023 built it with `make signoff
 SIGNOFF_FLAGS=--record` in an empty folder of a clean clone of commit
 5a3df93, in one uninterrupted run of 2 h 22 min: release 1.2's two
 databases, rebuilt from their frozen RTL, patches and scripts, and the
