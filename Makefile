@@ -87,11 +87,16 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY SCAN_CHAINS SLVT_CAP
 
+# A build with spare cells places them by GLOBAL_PLACE_SCRIPT, which sources
+# the files of GLOBAL_PLACE_FILES as well.
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
+GLOBAL_PLACE_FILES ?=
+
 $(BUILD)/global_place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$(BUILD)/pdn.odb $(REPORTS)/hierarchy.tsv $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/global_place.tcl flow/scan.tcl flow/check_constraints.tcl,$(PLACE_SETTINGS))
+	$(call key,$(BUILD)/pdn.odb $(REPORTS)/hierarchy.tsv $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl $(GLOBAL_PLACE_SCRIPT) $(GLOBAL_PLACE_FILES) flow/scan.tcl flow/check_constraints.tcl,$(PLACE_SETTINGS))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.key
-	openroad -exit -no_init -no_splash -log $(BUILD)/global_place.log flow/global_place.tcl
+	openroad -exit -no_init -no_splash -log $(BUILD)/global_place.log $(GLOBAL_PLACE_SCRIPT)
 	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/check_func.log flow/check_constraints.tcl
 	MODE=shift openroad -exit -no_init -no_splash -log $(BUILD)/check_shift.log flow/check_constraints.tcl
 
@@ -343,6 +348,7 @@ include eco/functional.mk
 include eco/recovery.mk
 include flow/views.mk
 include flow/grade.mk
+include flow/release13.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed: the closed database of release 1.1, the

@@ -687,6 +687,69 @@ banks, the operand registers, each lane, the requantizers, the loader, and the
 register file's bias and scale groups. Each gate's enable is ORed with its
 domain's reset.
 
+Spare cells
+-----------
+
+Release 1.3's base carries spare cells, so that a late fix can be made in
+metal alone. They are placed by ``flow/spares.tcl`` after global placement and
+before scan stitching, in clusters spread over the standard-cell area. A fix
+then takes the spares of the nearest clusters and changes only wires and vias.
+
+The core is cut into a grid of 5 x 4 cells of 39.0 x 37.5 um. Every grid cell
+that holds standard-cell area (the core outside the macros and their 2 um
+halos) gets a cluster at its free point nearest the middle. Where a free point
+still lies more than 27 um from every cluster, the farthest such point gets a
+cluster of its own. On release 1.3's floorplan that added two, beside the
+feature stores. With 22 clusters every point of the standard-cell area lies
+within 26.9 um of a cluster, which leaves 3 um under the 30 um bar for
+legalization.
+
+Each cluster holds 25 cells. The four clusters nearest the register file's
+flops hold two more flops, on ``reg_clk``.
+
+================================  =====  ==============================================
+Cell (LVT)                        Count  Use
+================================  =====  ==============================================
+DFFHQNx1, scanned as SDFHx1       2      state of a fix, on ``clk``
+DFFHQNx1, scanned as SDFHx1       2      register-file fields, on ``reg_clk``, in the
+                                         four clusters nearest the register file
+INVx2                             3      polarity, the select of a mux, a flop's QN
+BUFx2, BUFx4                      2, 1   hold delay, drive for a long new net
+NAND2x1, NOR2x1                   2, 2   enables and decodes
+NAND3x1, AND3x1, NOR3x1           1 each three-input decodes
+AND2x2, OR2x2                     1 each non-inverting enables
+XOR2x1, XNOR2x1                   1 each parity, controlled inversion
+AOI21x1, OAI21x1                  1 each set and clear terms
+AO22x1, AOI22x1                   1 each 2:1 mux, true and inverting
+TIELOx1, TIEHIx1                  1 each the cluster's constant sources
+================================  =====  ==============================================
+
+The kit has no mux cell, so AO22 with an inverter on the select is the mux,
+and AOI22 stores a flop's next state inverted, which the flop's QN output
+undoes. That is the usual register-file field: one AOI22 per bit and one
+inverter for the write enable. In all there are 558 spares, about 1.1% of the
+instances, so the cells and the area they take stay within the 54% starting
+utilization of the floorplan.
+
+The spares are LVT, as are the flops and most logic of the closed database.
+No Vt can be swapped in metal, so a fix must meet timing with them as they
+are. Gates and tie cells are dont_touch, so that no repair sizes, buffers or
+removes them and the leakage recovery leaves them LVT. The flops are not,
+since the tree builder stops on a dont_touch sink. They are scanned and
+stitched with every other flop, so the chains stay balanced, and the tree
+clocks them as free sinks where they stand. The recovery may move an unused
+flop to RVT, which it can afford with no path through it.
+
+An unused spare has every input on its cluster's TIELO net and its output
+open, except a flop's QN, which drives the next scan stage. A metal-only fix
+moves spare inputs from the tie net onto its own nets and moves existing
+pins onto spare outputs. A taken flop keeps its SI, SE and CLK, so it stays
+in its chain and on its leaf, and no wire joins the tree's trunk. Only the
+changed nets are routed again. No cell is added, removed, moved or resized,
+and the fill stays, so the base layers of the masks are unchanged. The fix's
+hold margin comes from the spares it takes and their wires, and a spare
+buffer or an inverter pair serves as a delay where it falls short.
+
 Floorplan
 ---------
 

@@ -1,6 +1,7 @@
 # Record of the leakage recovery, as reStructuredText
-# tclsh eco/leakage_report.tcl RECOVERED RUN COMMIT OUTPUT
-lassign $argv recovered run commit output
+# tclsh eco/leakage_report.tcl RECOVERED RUN COMMIT OUTPUT [TARGET]
+lassign $argv recovered run commit output target
+if {$target eq ""} { set target leakage-report }
 set reports $recovered/reports
 
 proc lines_of {file} {
@@ -146,7 +147,7 @@ proc paragraph {text} {
 }
 
 set text [join [list \
-  ".. Written by make leakage-report (eco/leakage_report.tcl) from the recovered\n   build folder.\
+  ".. Written by make $target (eco/leakage_report.tcl) from the recovered\n   build folder.\
    Edit the script rather than this file." \
   "Leakage recovery of run $run\n[string repeat = [string length "Leakage recovery of run $run"]]" \
   [paragraph "The recovery of run $run (commit $commit) moved [thousands $swapped] standard cells of\

@@ -266,9 +266,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     set net $next
   }
+  # Spare flops on reg_clk count with the register file.
   set crossings 0
   for {set i 1} {$i < [llength $members]} {incr i} {
-    if {[under [lindex $members $i] $registers] != [under [lindex $members $i-1] $registers]} { incr crossings }
+    set here [expr {[under [lindex $members $i] $registers] || [string match spare_*_reg_clk_* [lindex $members $i]]}]
+    set before [expr {[under [lindex $members $i-1] $registers] || [string match spare_*_reg_clk_* [lindex $members $i-1]]}]
+    if {$here != $before} { incr crossings }
   }
   set last_sync [expr {[llength $members] && [under [lindex $members end] $synchronizers]}]
   rule "chain $chain" [expr {$reached && $crossings <= 1 && !$last_sync}] \

@@ -123,4 +123,4 @@ g1200-model-arcs:
 .PHONY: g1200-leakage-report
 g1200-leakage-report:
 	@test -n "$(RUN)" || { echo "give the run's number, as in make g1200-leakage-report RUN=023"; exit 1; }
-	tclsh eco/leakage_report.tcl $(G1200)/recovered $(RUN) $(COMMIT) runs/leakage_1200.rst
+	tclsh eco/leakage_report.tcl $(G1200)/recovered $(RUN) $(COMMIT) runs/leakage_1200.rst g1200-leakage-report

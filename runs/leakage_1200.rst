@@ -1,4 +1,4 @@
-.. Written by make leakage-report (eco/leakage_report.tcl) from the recovered
+.. Written by make g1200-leakage-report (eco/leakage_report.tcl) from the recovered
    build folder. Edit the script rather than this file.
 
 Leakage recovery of run 023
