@@ -378,9 +378,23 @@ before the first node with a bad word that the walk enters. Their neighbor
 lookups still see every word, and a lookup that reads the bad word ends as a
 miss. HITS counts the voxel itself as one of its occupied neighbors.
 
-Registers (LAYER.PERR_INJECT) can flip parity bit 48 of every occupancy word
-written while they are set, so that software and testbenches can exercise
-this path.
+Software and testbenches can exercise this path with LAYER.PERR_INJECT and
+LAYER.PERR_LANE. Every occupancy word of a beat accepted while PERR_INJECT
+is 1 is written with parity bit 48 + PERR_LANE inverted. PERR_LANE values 0
+to 5 select bits 48 to 53, and values 6 and 7 invert no bit, so the words are
+stored with good parity. With PERR_LANE at 0 bit 48 is inverted, as in
+release 1.2.
+
+The two fields are sampled at different times. PERR_INJECT is taken with
+each beat at the core edge at which the load port accepts it. PERR_LANE is
+taken at the write of each occupancy word into the store, by the loader's
+word register one core edge before the store writes the word. With the
+loader free these are the third to the sixth core edge after the beat was
+accepted, and later when beats wait in the port buffer. PERR_LANE should
+therefore be changed only while no load is in flight. For example, a beat
+accepted with PERR_INJECT at 1 and PERR_LANE at 2 is stored with bit 50
+inverted in its four words, but if a LAYER write sets PERR_LANE to 4 before
+its last word is taken, the later words get bit 52 instead.
 
 Output port
 -----------
@@ -462,7 +476,15 @@ Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
      - 16 PERR_INJECT
      - RW
      - 0
-     - Flip parity bit 48 of occupancy words as written
+     - Invert parity bit 48 + PERR_LANE of the occupancy words of beats
+       accepted while it is 1 (Parity errors)
+   * -
+     -
+     - 19:17 PERR_LANE
+     - RW
+     - 0
+     - Parity bit that PERR_INJECT inverts, 0 to 5 for bits 48 to 53, none
+       for 6 and 7. Sampled at the write of each occupancy word
    * - 0x10
      - HWCFG
      - 3:0 COLUMNS
@@ -557,8 +579,19 @@ completes.
        a setup write is checked against STATUS.BUSY, and a START write is
        checked against the core reset and raises its request
    * - T+1
-     - ``axi_bvalid`` rises, except for a CTRL write that sets START (see
-       Starting)
+     - ``axi_bvalid`` rises, except for a CTRL write that sets START while
+       the core is out of reset
+   * - T+2
+     - ``axi_bvalid`` rises for a CTRL write that sets START while the core
+       is out of reset, after the core has taken or refused the start
+
+A START write is therefore answered one register edge later than other
+writes, with OKAY or SLVERR as Starting gives. The core takes or refuses the
+start at the core edge between T+1 and T+2, so the answer is ready at T+2
+even when a core reset asserts after T+1. A START write that finds the core
+in reset at T+1 is answered SLVERR at T+1 like any other write. In test mode
+the start is taken at T+2 and ``axi_bvalid`` rises at T+3, two edges later
+than for other writes.
 
 The ready signals stay low from edge T until the write response has been
 accepted and any start request has been answered, so a second write is never
@@ -580,6 +613,42 @@ and the write gets no response.
 
 A core reset clears STATUS.BUSY at its first core edge, so a setup write
 whose edge T+1 comes after that edge is applied and answered OKAY.
+
+Completion timing
+~~~~~~~~~~~~~~~~~
+
+STATUS follows the end of a tile within two ``reg_clk`` edges. Let E0 be the
+core edge at which the output port transfers the row with ``out_last``, and
+R1 and R2 the first and second ``reg_clk`` edges after E0. In functional
+operation R1 is edge E0+1 if ``reg_clk`` does not rise at E0 and edge E0+2
+if it does, and R2 is edge R1+2. In test mode every core edge is a register
+edge, so R1 is E0+1 and R2 is E0+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - STATUS as the register port sees it
+   * - the last ``reg_clk`` edge up to E0
+     - a read taken at the edge returns BUSY 1, and a LAYER, BIAS or SCALE
+       write applied at the edge (its edge T+1) is refused with SLVERR
+   * - R1
+     - a read taken at the edge returns BUSY 0 and DONE as it was before,
+       a setup write applied at the edge is accepted, and DONE is set at
+       the edge
+   * - R2
+     - a read taken at the edge or later returns DONE 1 until a W1C clears
+       it, and ``irq`` rises at the edge if IRQ_ENABLE.DONE is 1 and DONE
+       was clear
+
+A W1C of DONE applied at R1 loses against the new DONE, and one applied at
+R2 or later clears it. The closing row of a walk stopped by a parity error
+carries ``out_last`` and is timed the same way.
+
+Example: ``reg_clk`` rises at the even core edges and the last row is
+transferred at core edge 100 or 101. A read taken at edge 100 returns BUSY 1,
+a read taken at edge 102 returns BUSY 0 and the old DONE, and a read taken
+at edge 104 returns DONE 1.
 
 Interrupt
 ~~~~~~~~~

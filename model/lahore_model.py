@@ -107,8 +107,13 @@ def word_count(word):
     return (word >> 32) & 0xFFFF
 
 
-def store_words(beats, inject_beat=None):
-    """Occupancy store words as the loader writes them, with bit 48 flipped on the beat sent under PERR_INJECT."""
+def parity_flip(perr_lane):
+    """The parity bit that PERR_INJECT flips for a PERR_LANE value. Lanes 6 and 7 flip none."""
+    return 1 << (48 + perr_lane) if perr_lane < 6 else 0
+
+
+def store_words(beats, inject_beat=None, perr_lane=0):
+    """Occupancy store words as the loader writes them, with bit 48 + PERR_LANE flipped on the beat sent under PERR_INJECT."""
     words = []
     count = 1
     for index, beat in enumerate(beats[:OCC_BEATS]):
@@ -117,7 +122,7 @@ def store_words(beats, inject_beat=None):
             word = nodes | (count << 32)
             word |= word_parity(word) << 48
             if index == inject_beat:
-                word ^= 1 << 48
+                word ^= parity_flip(perr_lane)
             words.append(word)
             count += popcount(nodes)
     return words
@@ -319,10 +324,10 @@ class Tile:
         return 32 * self.hits // columns
 
 
-def run_tile(occ_beats, weight_beats, feature_beats, registers, inject_beat=None):
+def run_tile(occ_beats, weight_beats, feature_beats, registers, inject_beat=None, perr_lane=0):
     """Rows, HITS and STATUS.PERR of one tile. The last row in rows carries out_last."""
     tile = Tile()
-    words = store_words(occ_beats, inject_beat)
+    words = store_words(occ_beats, inject_beat, perr_lane)
     tile.nodes, tile.voxels = loader_counts(occ_beats)
     weights = unpack_weights(weight_beats)
 

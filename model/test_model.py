@@ -43,6 +43,35 @@ def test_count_and_parity_words():
     assert not any(model.parity_ok(word) for word in flipped)
 
 
+@pytest.mark.parametrize("perr_lane", range(8))
+def test_parity_lanes(perr_lane):
+    beat = 0x80010FFF | (0x07 << 32)
+    words = model.store_words([beat])
+    flipped = model.store_words([beat], inject_beat=0, perr_lane=perr_lane)
+    flip = 1 << (48 + perr_lane) if perr_lane < 6 else 0
+    assert [a ^ b for a, b in zip(words, flipped)] == [flip] * 4
+    assert all(model.parity_ok(word) == (perr_lane >= 6) for word in flipped)
+    if perr_lane == 0:
+        assert flipped == model.store_words([beat], inject_beat=0)
+
+
+def test_parity_lane_outcomes():
+    rng = random.Random(2)
+    voxels = sorted({tuple(rng.randrange(32) for _ in range(3)) for _ in range(200)}, key=lambda v: model.morton(*v))
+    beats = model.image_beats(model.build_image(voxels))
+    features = [model.pack_row([1] * 16)] * len(voxels)
+    weights = model.pack_weights([[[1] * 16 for _ in range(16)] for _ in range(27)])
+    registers = model.Registers()
+    clean = model.run_tile(beats, weights, features, registers)
+    lane0 = model.run_tile(beats, weights, features, registers, inject_beat=2)
+    for perr_lane in range(8):
+        tile = model.run_tile(beats, weights, features, registers, inject_beat=2, perr_lane=perr_lane)
+        expected = lane0 if perr_lane < 6 else clean
+        assert (tile.rows, tile.hits, tile.perr, tile.stopped) == (expected.rows, expected.hits, expected.perr,
+                                                                   expected.stopped)
+    assert lane0.stopped and not clean.perr
+
+
 def test_two_voxel_words():
     words = model.store_words(two_voxel_beats())
     assert words[:3] == [0x001F000101010101, 0x0000000500000003, 0x0010000700000000]
