@@ -141,7 +141,7 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 	HOLD_CENSUS_DB=$@ openroad -exit -no_init -no_splash -log $(BUILD)/hold_census.log flow/hold_census.tcl \
 	  || { mv $@ $(BUILD)/cts_failed.odb; exit 1; }
 
-ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER CLOCK_NDR
+ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER CLOCK_NDR $(if $(ECO_ACCESS_ROWS),ECO_ACCESS_ROWS)
 
 $(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
 	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/clock_split.tcl flow/report.tcl,$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED)
@@ -292,6 +292,11 @@ ci:
 	signoff run signoff/lahore_sce_1200_vt.toml --only lock,design -j 8
 	$(MAKE) g1200-ci-flow
 	signoff run signoff/lahore_sce_1200.toml --early $(G1200)/global_place.odb -j 8
+	$(MAKE) r13-sources
+	signoff run signoff/lahore_sce_13.toml --only lock,design -j 8
+	signoff run signoff/lahore_sce_13_vt.toml --only lock,design -j 8
+	$(MAKE) r13-ci-flow
+	signoff run signoff/lahore_sce_13.toml --early $(R13)/global_place.odb -j 8
 
 # Layout picture of the placed database
 .PHONY: picture
@@ -394,22 +399,29 @@ signoff-closed: $(ECO)/final.gds
 	@$(call own_checks,$(ECO)/reports/own_checks.txt,gate-enable-check gate-enable-check-bad,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(ECO)/reports/own_checks.txt,signoff/lahore_sce.toml)
 
-# Every verdict is given even when an earlier one fails. The grade's layout is
-# built beside release 1.2's, and judged beside release 1.2's sign-off once
-# release 1.2's database, which its drop-in check reads, is there.
-signoff:
-	@mkdir -p $(G1200)
-	@rm -f $(G1200)/release_built $(G1200)/release_failed $(G1200)/signoff.log
-	@status=0; \
-	{ $(MAKE) --no-print-directory g1200-layout > $(G1200)/layout.log 2>&1 || { tail -20 $(G1200)/layout.log; exit 1; }; \
-	  while [ ! -e $(G1200)/release_built ]; do \
-	    [ -e $(G1200)/release_failed ] && { echo "release 1.2's database was not built"; exit 1; }; sleep 20; \
+# Every verdict is given even when an earlier one fails. The grade's layout
+# and release 1.3's are built beside release 1.2's, and each is judged once
+# release 1.2's database, which their drop-in checks read, is there.
+# (layout, sign-off, folder): one such job in the background
+define beside_release
+	{ $(MAKE) --no-print-directory $(1) > $(3)/layout.log 2>&1 || { tail -20 $(3)/layout.log; exit 1; }; \
+	  while [ ! -e $(BUILD)/release_built ]; do \
+	    [ -e $(BUILD)/release_failed ] && { echo "release 1.2's database was not built"; exit 1; }; sleep 20; \
 	  done; \
-	  $(MAKE) --no-print-directory signoff-g1200 > $(G1200)/signoff.log 2>&1; } & grade=$$!; \
-	if $(MAKE) --no-print-directory $(ECO)/final.gds; then touch $(G1200)/release_built; \
-	else touch $(G1200)/release_failed; status=1; fi; \
+	  $(MAKE) --no-print-directory $(2) > $(3)/signoff.log 2>&1; }
+endef
+
+signoff:
+	@mkdir -p $(G1200) $(R13)
+	@rm -f $(BUILD)/release_built $(BUILD)/release_failed $(G1200)/signoff.log $(R13)/signoff.log
+	@status=0; \
+	$(call beside_release,g1200-layout,signoff-g1200,$(G1200)) & grade=$$!; \
+	$(call beside_release,r13-layout metal-layout,signoff-r13,$(R13)) & release13=$$!; \
+	if $(MAKE) --no-print-directory $(ECO)/final.gds; then touch $(BUILD)/release_built; \
+	else touch $(BUILD)/release_failed; status=1; fi; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
 	wait $$grade || status=1; \
-	cat $(G1200)/signoff.log; \
+	wait $$release13 || status=1; \
+	cat $(G1200)/signoff.log $(R13)/signoff.log; \
 	exit $$status

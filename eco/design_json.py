@@ -10,8 +10,6 @@ parser.add_argument("target")
 # a speed grade names its own clock period and constraints
 parser.add_argument("--period-ns", type=float)
 parser.add_argument("--sdc", nargs="+")
-# a later release's bench adds runs, one plusargs string a line
-parser.add_argument("--runs")
 args = parser.parse_args()
 
 design = json.load(open(args.source))
@@ -23,9 +21,6 @@ if args.period_ns is not None:
         clock["target_ns"] = args.period_ns
 if args.sdc is not None:
     design["flow"]["sdc"] = args.sdc
-if args.runs is not None:
-    with open(args.runs) as runs:
-        design["bench"]["plusargs"] += [line.strip() for line in runs if line.strip()]
 with open(args.target, "w") as output:
     json.dump(design, output, indent=2)
     output.write("\n")

@@ -32,13 +32,17 @@ if {[file exists $::env(ECO_EXTRA_PINS)]} {
 
 # Neighbours of a pin without access
 # Every cell in the same row within 2 um of such a pin's cell has its nets
-# routed again too.
+# routed again too. The second pin without access was a row below the first
+# at the same x in runs 019 and 023, so with ECO_ACCESS_ROWS at N the N rows
+# above and below count as well.
 set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set rows [expr {[info exists ::env(ECO_ACCESS_ROWS)] && $::env(ECO_ACCESS_ROWS) ne "" ? $::env(ECO_ACCESS_ROWS) : 0}]
 foreach inst $blocked {
   set box [$inst getBBox]
+  set band [expr {$rows * [$box dy]}]
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
-    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    if {abs([$other_box yMin] - [$box yMin]) > $band || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
     foreach term [$other getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set listed [$net getName] 1 }

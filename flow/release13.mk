@@ -8,7 +8,7 @@ R13_PATCHES := eco/rtl.patch eco/bench.patch
 # insertion (run 022), so the base routes with it.
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(R13_RTL_FILES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
-  FINAL_SOURCE=$(R13)/slew_repair.odb
+  ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb
 
 # Slew at SS on the extracted wires after the port-hold stage
 # Pins within SLEW_REPAIR_MARGIN (ps) of the libraries' 320 ps limit get a
@@ -71,17 +71,17 @@ signoff-r13-closed: $(R13)/design.json
 	$(R13_MAKE) gds
 	@mkdir -p $(R13)/reports
 	@: > $(R13)/reports/own_checks.txt
-	@$(call own_checks,$(R13)/reports/own_checks.txt,$(R13_CHECKS),$(R13_MAKE) -o $(R13)/final.odb \
-	  SCAN_DB=$(R13)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(R13)/final.odb RVT_FLOOR=0)
+	@$(call own_checks,$(R13)/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(R13_MAKE) -o $(R13)/final.odb \
+	  SCAN_DB=$(R13)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(R13)/final.odb RVT_FLOOR=0 SPARE_DB=$(R13)/final.odb)
 	@$(call own_checks,$(R13)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  GATE_CHECK_NETLIST="$(R13)/synth.v $(R13)/final.v" GATE_CHECK_REPORTS=$(R13)/reports)
 	$(call own_verdict,$(R13)/reports/own_checks.txt,signoff/lahore_sce_13.toml)
 
 signoff-r13-vt: r13-recovery
 	@: > $(R13)/recovered/reports/own_checks.txt
-	@$(call own_checks,$(R13)/recovered/reports/own_checks.txt,$(R13_CHECKS),$(R13_MAKE) BUILD=$(R13)/recovered \
+	@$(call own_checks,$(R13)/recovered/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(R13_MAKE) BUILD=$(R13)/recovered \
 	  -o $(R13)/recovered/final.odb SCAN_DB=$(R13)/recovered/final.odb SCAN_LIST=$(R13)/scan_chains.txt \
-	  INSERTION_STAGE=final)
+	  INSERTION_STAGE=final SPARE_DB=$(R13)/recovered/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt)
 	$(call own_verdict,$(R13)/recovered/reports/own_checks.txt,signoff/lahore_sce_13_vt.toml)
 
 # Release 1.3's RTL and bench for the metal-only ECO
@@ -91,10 +91,10 @@ METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
 METAL_PATCHES := $(R13_PATCHES) eco/rtl_1.3.patch eco/bench_1.3.patch
 
 $(METAL)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(METAL_PATCHES) eco/bench_1.3.runs,)
+	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(METAL_PATCHES),)
 
 $(METAL)/design.json: $(METAL)/sources.key
-	$(call patch_sources,$(METAL_SOURCES),$(METAL_PATCHES),--runs eco/bench_1.3.runs)
+	$(call patch_sources,$(METAL_SOURCES),$(METAL_PATCHES),)
 
 $(METAL)/synth.key: $(METAL)/design.json FORCE
 	$(call key,$(METAL_RTL_FILES) flow/synth.tcl flow/abc.sh,$(SYNTH_SETTINGS))
@@ -106,3 +106,71 @@ $(METAL)/synth.v: $(METAL)/synth.key
 .PHONY: metal-sources metal-synth
 metal-sources: $(METAL)/design.json
 metal-synth: $(METAL)/synth.v
+
+# Sign-off of the metal-only ECO
+# The ECO keeps every chain as the base stitched it, so its list serves.
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) -o $(METAL)/final.odb
+
+.PHONY: metal-layout signoff-metal signoff-r13
+metal-layout: $(METAL)/synth.v
+	$(MAKE) --no-print-directory metal-eco
+	$(METAL_MAKE) gds
+
+signoff-metal: metal-layout
+	@: > $(METAL)/reports/own_checks.txt
+	@$(call own_checks,$(METAL)/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(METAL_MAKE) \
+	  SCAN_DB=$(METAL)/final.odb SCAN_LIST=$(R13)/scan_chains.txt INSERTION_STAGE=final RTL_FILES="$(METAL_RTL_FILES)" \
+	  LAYOUT_DB=$(METAL)/final.odb SPARE_DB=$(METAL)/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt)
+	@$(call own_checks,$(METAL)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
+	  GATE_CHECK_NETLIST="$(METAL)/synth.v $(METAL)/final.v" GATE_CHECK_REPORTS=$(METAL)/reports)
+	$(call own_verdict,$(METAL)/reports/own_checks.txt,signoff/lahore_sce_metal.toml)
+
+# All three verdicts are given even when an earlier one fails.
+signoff-r13:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-r13-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-r13-vt || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	exit $$status
+
+# Occupancy words as stored
+# The sign-off bench may not look inside the block, and at the ports it
+# cannot tell lanes 0 to 5 apart, so a wrapper of the bench reads the
+# occupancy macros' contents in the PERR_LANE and parity tests. STORE_SOURCES
+# names another patched copy, as store-sim-bad does.
+STORE_SOURCES ?= $(METAL_SOURCES)
+STORE_SIM = $(STORE_SOURCES)/../store_sim
+
+.PHONY: store-sim store-sim-bad
+store-sim: $(METAL)/design.json
+	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module lahore_sce_store_tb \
+	  -Mdir $(STORE_SIM) -I$(STORE_SOURCES)/tb $(STORE_SOURCES)/tb/lahore_sce_tb_pkg.sv tests/reset/kit_cells.v \
+	  tests/scan/clock_gate.v $(addprefix $(STORE_SOURCES)/,$(RTL_FILES)) $(wildcard $(STORE_SOURCES)/tb/macros/*.v) \
+	  $(STORE_SOURCES)/tb/lahore_sce_tb.sv $(STORE_SOURCES)/tb/lahore_sce_store_tb.sv \
+	  > $(STORE_SIM).log 2>&1 || { tail -20 $(STORE_SIM).log; exit 1; }
+	@status=0; for test in perr_lane parity; do \
+	  $(STORE_SIM)/Vlahore_sce_store_tb +test=$$test > $(STORE_SIM)_$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(STORE_SIM)_$$test.log; then echo "store-sim $$test: pass"; \
+	  else grep -m 5 MISMATCH $(STORE_SIM)_$$test.log; echo "store-sim $$test: fail"; status=1; fi; \
+	done; exit $$status
+
+# Release 1.2's RTL under release 1.3's bench, which the check must fail
+store-sim-bad: $(METAL)/design.json
+	rm -rf $(METAL)/store_bad
+	mkdir -p $(METAL)/store_bad/src
+	cp -r rtl tb $(METAL)/store_bad/src
+	for patch in $(R13_PATCHES) eco/bench_1.3.patch; do patch -s -p1 -d $(METAL)/store_bad/src < $$patch || exit 1; done
+	@if $(MAKE) --no-print-directory store-sim STORE_SOURCES=$(METAL)/store_bad/src; then \
+	  echo "store-sim passed release 1.2's RTL"; exit 1; \
+	else \
+	  echo "store-sim fails release 1.2's RTL, as it must"; \
+	fi
+
+# Mutant 94 of lahore_control (~rst stuck at 1 in start_taken's next state),
+# proved equivalent at the ports on release 1.2's and release 1.3's RTL. The
+# task 'visible' sets the same point stuck at 0, which the proof must catch.
+.PHONY: start-taken-proof
+start-taken-proof: $(ECO)/design.json $(METAL)/design.json
+	@test "$(BUILD)" = build || { echo "tests/start_taken/start_taken.sby reads the sources under build/"; exit 1; }
+	sby -f --prefix $(BUILD)/start_taken/start_taken tests/start_taken/start_taken.sby
