@@ -297,6 +297,9 @@ ci:
 	signoff run signoff/lahore_sce_13_vt.toml --only lock,design -j 8
 	$(MAKE) r13-ci-flow
 	signoff run signoff/lahore_sce_13.toml --early $(R13)/global_place.odb -j 8
+	$(MAKE) metal-sources
+	signoff run signoff/lahore_sce_metal.toml --only lock,design,bench -j 8
+	$(MAKE) store-sim
 
 # Layout picture of the placed database
 .PHONY: picture

@@ -6,7 +6,9 @@ R13_PATCHES := eco/rtl.patch eco/bench.patch
 
 # Double spacing on the upper clock nets took 15.6 ps off the grade's clk
 # insertion (run 022), so the base routes with it.
+R13_EARLY_GATES ?=
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(R13_RTL_FILES)" \
+  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
   ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb
 
