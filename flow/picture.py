@@ -4,7 +4,9 @@
 #   picture.py --plan DEF PNG          macros by instance name, standard cells and pins
 #   picture.py --clock DEF NETS PNG    clock routing by class (flow/clock_nets.tcl) over the plan
 #   picture.py --eco DEF CELLS NETS PNG   an ECO's new cells and routed nets over the plan
+#   picture.py --spares DEF SPARES PNG [NETS]   spares by kind and state (flow/spare_report.tcl) and routed nets
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -289,6 +291,119 @@ def eco(def_file, cells_file, nets_file, image_file):
                                  0, 1, 0, frame, False)
 
 
+# Spares view
+# Each spare is drawn as its cell grown by 0.4 um, coloured by kind, and red
+# once taken. A cluster's name stands above its cells. Routed nets, such as a
+# metal ECO's, can be drawn over them.
+SPARE_GROUPS = [
+    ("flops", "flops", 0x1c5fd8, r"(reg_)?clk"),
+    ("ties", "tie cells", 0x707070, r"tie(lo|hi)"),
+    ("buffers", "inverters and buffers", 0x10a040, r"(inv|buf)x"),
+    ("simple", "NAND, NOR, AND, OR", 0xe09020, r"(nand|nor|and|or)\d"),
+    ("parity", "XOR, XNOR", 0x9040c0, r"xn?or2"),
+    ("complex", "AO, AOI, OAI", 0x20a0b0, r"(ao|oa)i?\d"),
+]
+
+
+def read_spares(spares_file):
+    spares = {}
+    with open(spares_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0] == "#":
+                continue
+            if len(words) != 4 or words[3] not in ("free", "taken"):
+                raise SystemExit(f"{spares_file}: line not read: {line.strip()}")
+            name, cluster, kind, state = words
+            group = next((g[0] for g in SPARE_GROUPS if re.match(g[3], kind)), None)
+            if group is None:
+                raise SystemExit(f"{spares_file}: kind {kind} of {name} has no colour")
+            # the DEF reader drops the escapes from names
+            spares[name.replace("\\", "")] = (cluster, group, state)
+    if not spares:
+        raise SystemExit(f"{spares_file} lists no spare cell")
+    return spares
+
+
+def spares(def_file, spares_file, image_file, nets_file=None):
+    listed = read_spares(spares_file)
+    nets = read_names(nets_file) if nets_file else set()
+    if nets_file and not nets:
+        raise SystemExit(f"{nets_file} lists no net")
+    source = read_def(def_file)
+    top = source.top_cell()
+    groups = [group[0] for group in SPARE_GROUPS]
+    picture, cell, layers = floor_picture(source, def_file, "spares", groups + ["taken", "wires", "labels"])
+
+    # Spare cells by the instance name that the DEF reader keeps in property 1
+    grow = int(0.4 / source.dbu)
+    boxes = {}
+    for instance in top.each_inst():
+        name = instance.property(1) if instance.prop_id else None
+        if name in listed:
+            boxes[name] = instance.bbox()
+    missing = sorted(set(listed) - set(boxes))
+    if missing:
+        raise SystemExit(f"{len(missing)} listed spares are not in {def_file}, first {missing[0]}")
+    counts = {name: 0 for name in groups + ["taken"]}
+    clusters = {}
+    for name, box in boxes.items():
+        cluster, group, state = listed[name]
+        layer = "taken" if state == "taken" else group
+        cell.shapes(layers[layer]).insert(box.enlarged(grow, grow))
+        counts[layer] += 1
+        clusters[cluster] = clusters.get(cluster, db.Box()) + box
+
+    generator = db.TextGenerator.default_generator()
+    for cluster, box in clusters.items():
+        text = generator.text(cluster, source.dbu, 3.0)
+        text.move(box.center().x - text.bbox().center().x, box.top + int(1.0 / source.dbu) - text.bbox().bottom)
+        cell.shapes(layers["labels"]).insert(text)
+
+    if nets:
+        wires = db.Region()
+        drawn = set()
+        for layer in source.layer_indexes():
+            for shape in top.shapes(layer).each():
+                net = shape.property(1) if shape.prop_id else None
+                if net in nets:
+                    wires.insert(shape.polygon)
+                    drawn.add(net)
+        missing = sorted(nets - drawn)
+        if missing:
+            raise SystemExit(f"{len(missing)} nets have no wires in {def_file}, first {missing[0]}")
+        cell.shapes(layers["wires"]).insert(wires.merged().sized(int(0.2 / source.dbu)))
+
+    # Legend
+    die = top.bbox()
+    height = int(3.5 / source.dbu)
+    x = die.left
+    y = die.bottom - 2 * height
+    entries = [(group[0], group[1]) for group in SPARE_GROUPS] + [("taken", "taken")]
+    if nets:
+        entries.append(("wires", "routed nets"))
+    for layer, label in entries:
+        count = f"{len(nets)} nets" if layer == "wires" else counts[layer]
+        text = generator.text(f"{label} ({count})", source.dbu, 3.5)
+        # entries wrap at the die's width
+        if x > die.left and x + 3 * height + text.bbox().width() > die.right:
+            x = die.left
+            y -= 2 * height
+        cell.shapes(layers[layer]).insert(db.Box(x, y, x + 2 * height, y + height))
+        text.move(x + 3 * height - text.bbox().left, y - text.bbox().bottom)
+        cell.shapes(layers["names"]).insert(text)
+        x = text.bbox().right + 3 * height
+
+    colours = {"die": 0x404040, "cells": 0xeef1f4, "macros": 0xf6ecd8, "names": 0x505050,
+               "wires": 0xff60c0, "taken": 0xd42020, "labels": 0x202020}
+    colours.update({group[0]: group[2] for group in SPARE_GROUPS})
+    view = show(picture, layers, colours, {"macros": 0xb08850})
+    frame = cell.dbbox().enlarged(2.0, 2.0)
+    width = 1200
+    view.save_image_with_options(image_file, width, round(width * frame.height() / frame.width()),
+                                 0, 1, 0, frame, False)
+
+
 def layers(file_name, image_file):
     view = new_view()
     if file_name.endswith(".gds"):
@@ -318,5 +433,7 @@ elif sys.argv[1] == "--clock":
     clock(sys.argv[2], sys.argv[3], sys.argv[4])
 elif sys.argv[1] == "--eco":
     eco(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
+elif sys.argv[1] == "--spares":
+    spares(*sys.argv[2:6])
 else:
     layers(sys.argv[1], sys.argv[2])

@@ -4,6 +4,8 @@ R13_SOURCES := $(R13)/src
 R13_RTL_FILES = $(addprefix $(R13_SOURCES)/,$(RTL_FILES))
 R13_PATCHES := eco/rtl.patch eco/bench.patch
 
+include flow/spares.mk
+
 # Double spacing on the upper clock nets took 15.6 ps off the grade's clk
 # insertion (run 022), so the base routes with it.
 R13_EARLY_GATES ?=
