@@ -212,8 +212,9 @@ budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahor
      - medium
      - No RTL change, since release 1.1 behaved alike one edge earlier. The
        interface specification (Access timing) now states both outcomes.
-     - a reset between T and T+1 in ``+test=reg_reset +seed=4``; a reset
-       after T+1 is not tested
+     - a reset between T and T+1 in ``+test=reg_reset +seed=4``; from
+       release 1.3 a reset 0.2 to 3.5 core cycles after T+1 of a START in
+       the same run (``start_reset``)
    * - E3
      - The ECO stitches its ``reg_clk`` registers into chains 0 to 5
        between ``clk`` stages, with no lockup latch. The ``clk`` to
@@ -221,9 +222,12 @@ budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahor
      - medium
      - The ECO's hold repair buffers both hops at FF in both modes. Putting
        all 43 registers into the two register-file tails would have left
-       the chains 21 and 22 stages apart.
+       the chains 21 and 22 stages apart. Release 1.3 implements the RTL
+       afresh, so its register-file flops form the chains' tails and each
+       chain changes branch once, through a lockup latch.
      - sign-off hold in both modes; ``make scan-sim`` on the ECO's and the
-       recovered netlists
+       recovered netlists; the floorplan check's chain rule on release
+       1.3's placement
    * - E4
      - START near the release of a core reset, a setup write during a core
        reset, and ``irq`` after an IRQ_ENABLE write were given against the
@@ -239,9 +243,11 @@ budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahor
        are not given, so a bench cannot predict a setup write or a W1C in
        that window, nor time a START response.
      - low
-     - None in this release. The gap is older than the ECO, and the bench
-       observes DONE through ``irq``.
-     - not tested
+     - Release 1.3's interface specification gives both (Completion
+       timing, and T+2 in Access timing). The RTL was not changed.
+     - release 1.3's bench: ``completion`` in ``+test=repeat`` and in
+       ``+test=axi +test_mode=1`` (a read, a BIAS write and a W1C at R0,
+       R1 and R2), START responses timed in every run
    * - G1
      - The accumulate misses by 85.4 ps at 833.3 ps and stops at -1.2 ps
        with SLVT and sizing, so the grade needs an RTL change, which breaks

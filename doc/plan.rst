@@ -707,22 +707,22 @@ legalization.
 Each cluster holds 25 cells. The four clusters nearest the register file's
 flops hold two more flops, on ``reg_clk``.
 
-================================  =====  ==============================================
-Cell (LVT)                        Count  Use
-================================  =====  ==============================================
-DFFHQNx1, scanned as SDFHx1       2      state of a fix, on ``clk``
-DFFHQNx1, scanned as SDFHx1       2      register-file fields, on ``reg_clk``, in the
-                                         four clusters nearest the register file
-INVx2                             3      polarity, the select of a mux, a flop's QN
-BUFx2, BUFx4                      2, 1   hold delay, drive for a long new net
-NAND2x1, NOR2x1                   2, 2   enables and decodes
-NAND3x1, AND3x1, NOR3x1           1 each three-input decodes
-AND2x2, OR2x2                     1 each non-inverting enables
-XOR2x1, XNOR2x1                   1 each parity, controlled inversion
-AOI21x1, OAI21x1                  1 each set and clear terms
-AO22x1, AOI22x1                   1 each 2:1 mux, true and inverting
-TIELOx1, TIEHIx1                  1 each the cluster's constant sources
-================================  =====  ==============================================
+=============================  =======  ============================================
+Cell (LVT)                     Count    Use
+=============================  =======  ============================================
+DFFHQNx1, scanned as SDFHx1    2        state of a fix, on ``clk``
+DFFHQNx1, scanned as SDFHx1    2        register-file fields, on ``reg_clk``, in the
+                                        four clusters nearest the register file
+INVx2                          3        polarity, the select of a mux, a flop's QN
+BUFx2, BUFx4                   2, 1     hold delay, drive for a long new net
+NAND2x1, NOR2x1                2, 2     enables and decodes
+NAND3x1, AND3x1, NOR3x1        1 each   three-input decodes
+AND2x2, OR2x2                  1 each   non-inverting enables
+XOR2x1, XNOR2x1                1 each   parity, controlled inversion
+AOI21x1, OAI21x1               1 each   set and clear terms
+AO22x1, AOI22x1                1 each   2:1 mux, true and inverting
+TIELOx1, TIEHIx1               1 each   the cluster's constant sources
+=============================  =======  ============================================
 
 The kit has no mux cell, so AO22 with an inverter on the select is the mux,
 and AOI22 stores a flop's next state inverted, which the flop's QN output
@@ -749,6 +749,63 @@ changed nets are routed again. No cell is added, removed, moved or resized,
 and the fill stays, so the base layers of the masks are unchanged. The fix's
 hold margin comes from the spares it takes and their wires, and a spare
 buffer or an inverter pair serves as a delay where it falls short.
+
+Metal-only ECO
+--------------
+
+Release 1.3 adds LAYER.PERR_LANE (Lahore-SCE interface, Registers) to
+release 1.2's RTL, and makes the change on the recovered base with spare
+cells and metal alone. Its stage, ``eco/metal.tcl`` with ``eco/metal.mk``,
+is the pattern for any later fix of this kind.
+
+A fix starts as an RTL patch and a bench patch on the released sources
+(``eco/rtl_1.3.patch``, ``eco/bench_1.3.patch``). The new RTL's synthesis
+(``make metal-synth``) places nothing. It is the reference against which
+``equiv`` proves the edited layout, and ``rtl`` then compares the layout
+with the new RTL itself.
+
+The edit script reads the recovered base, whose Vt mix is final. It finds
+each net it needs by tracing from registers, whose names synthesis keeps,
+and stops with an error wherever the logic is not as it expects, so that a
+rebuilt base is never edited blindly. For PERR_LANE these are the write
+enable and reset terms of ``perr_inject``'s next state, the LAYER read
+select and the read-data load of the register file, and the XOR of parity
+bit 48 at the loader's write stage. Each gate of the fix then takes the
+nearest free spare of its kind. The script lifts dont_touch from the tie
+nets and the taken gates for the edit and sets it again afterwards, moves
+spare inputs off the tie nets and moves existing pins onto spare outputs.
+The nets it touched are routed again by the flow's ECO routing
+(``flow/eco_route.sh``) after an incremental global route. Every site is
+already taken, by a cell or by fill, so the fill step adds nothing, and the
+record compares every cell with the base.
+
+=================  ============================================  ==================================
+Part of the fix    Spares                                        Paths
+=================  ============================================  ==================================
+PERR_LANE[2:0]     three ``reg_clk`` flops, each with an AO22    write data and enable to the
+                   or AOI22 as the hold mux, a NOR2 or AND2 for  flops, one ``reg_clk`` period
+                   the reset and an INV, with a NOR2 and an INV
+                   for the write enable
+read-back          INV and NAND2 for the select and the load,    flops to ``axi_rdata[19:17]``,
+                   a NOR2 and an OR2 per bit into the next       one ``reg_clk`` period
+                   state of ``axi_rdata[19:17]``
+parity select      three INV for the lane's complement, NOR3     flops to
+                   and NAND3 or AND3 for each lane's decode, an  ``occ_write_data[53:48]``, one
+                   XOR2 or XNOR2 into bits 49 to 53, and bit     core period
+                   48's XOR moved onto lane 0's term
+=================  ============================================  ==================================
+
+No hold buffer can be added and no Vt swapped in metal, so the budget of the
+fix is that of the flow's ECO stages with the spares as they are: at least
+10 ps of setup at SS and 5 ps of hold at FF on every endpoint the new logic
+reaches, in both modes, timed one corner a session on extracted wires. The
+lane register launches on ``reg_clk`` into the loader's ``clk`` registers,
+the same crossing that ``perr_inject`` takes, and its spares lie 60 to
+130 um from the loader, so the decode and the wire take about a third of
+the core period. Hold at the loader's write stage rests on the decode's
+three gates, which give more than the 5 ps even where the inject term's
+path is short. ``make metal-report`` gives the slack of every touched
+endpoint before and after, and fails under either margin.
 
 Floorplan
 ---------

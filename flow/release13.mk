@@ -7,8 +7,11 @@ R13_PATCHES := eco/rtl.patch eco/bench.patch
 include flow/spares.mk
 
 # Double spacing on the upper clock nets took 15.6 ps off the grade's clk
-# insertion (run 022), so the base routes with it.
-R13_EARLY_GATES ?=
+# insertion (run 022), so the base routes with it. Without the grade's early
+# operand gates the feature and weight operand registers ended 344 ps late on
+# clk, and two of them 50.2 ps off the port registers' mean (run 024), so the
+# base takes them too.
+R13_EARLY_GATES ?= $(G1200_EARLY_GATES)
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(R13_RTL_FILES)" \
   CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
@@ -79,6 +82,7 @@ signoff-r13-closed: $(R13)/design.json
 	  SCAN_DB=$(R13)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(R13)/final.odb RVT_FLOOR=0 SPARE_DB=$(R13)/final.odb)
 	@$(call own_checks,$(R13)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  GATE_CHECK_NETLIST="$(R13)/synth.v $(R13)/final.v" GATE_CHECK_REPORTS=$(R13)/reports)
+	@$(call own_checks,$(R13)/reports/own_checks.txt,spare-report-bad,$(MAKE) --no-print-directory SPARE_DB=$(R13)/final.odb)
 	$(call own_verdict,$(R13)/reports/own_checks.txt,signoff/lahore_sce_13.toml)
 
 signoff-r13-vt: r13-recovery
@@ -111,6 +115,8 @@ $(METAL)/synth.v: $(METAL)/synth.key
 metal-sources: $(METAL)/design.json
 metal-synth: $(METAL)/synth.v
 
+include eco/metal.mk
+
 # Sign-off of the metal-only ECO
 # The ECO keeps every chain as the base stitched it, so its list serves.
 METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) -o $(METAL)/final.odb
@@ -127,6 +133,7 @@ signoff-metal: metal-layout
 	  LAYOUT_DB=$(METAL)/final.odb SPARE_DB=$(METAL)/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt)
 	@$(call own_checks,$(METAL)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  GATE_CHECK_NETLIST="$(METAL)/synth.v $(METAL)/final.v" GATE_CHECK_REPORTS=$(METAL)/reports)
+	@$(call own_checks,$(METAL)/reports/own_checks.txt,metal-report store-sim store-sim-bad start-taken-proof,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(METAL)/reports/own_checks.txt,signoff/lahore_sce_metal.toml)
 
 # All three verdicts are given even when an earlier one fails.
