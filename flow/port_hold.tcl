@@ -62,6 +62,13 @@ set touched [dict create]
 set index 0
 foreach name $pins {
   set pin [get_pins $name]
+
+  # An asynchronous reset pin is held by its removal check, which sign-off
+  # judges as it stands, and insert_buffer leaves such a net alone.
+  if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] in {RESETN SETN}} {
+    puts "port hold: $name is an asynchronous pin, left to its removal check"
+    continue
+  }
   set setup [get_property $pin slack_max]
   if {$setup < 2 * $margin} {
     error "$name needs a hold buffer but has $setup ps of setup"
