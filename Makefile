@@ -212,12 +212,15 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(BUILD)/klayout.lyt $(ECO)/klayout.lyt $(RECOVERED)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+# Release 1.3's metal ECO (flow/release13.mk) streams its own.
+METAL_FOLDER = $(BUILD)/r13/metal
+
+$(BUILD)/klayout.lyt $(ECO)/klayout.lyt $(RECOVERED)/klayout.lyt $(METAL_FOLDER)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $*
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LEF_FILES) --reference-dir $(abspath $*)
 
-$(BUILD)/final.gds $(ECO)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
+$(BUILD)/final.gds $(ECO)/final.gds $(RECOVERED)/final.gds $(METAL_FOLDER)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }

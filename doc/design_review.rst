@@ -7,8 +7,10 @@ cases through it and recomputed its budgets, and reported only faults that
 they could show. Rows R1 to R8 are that review. Rows S1 to S5 come from a
 second reading of the fixed plan, D1 records a design decision that refines
 R3, D2 a fault of test mode, E1 a finding after release 1.1, E2 to E5
-the review of its fix, and G1 to G8 the review of the 1.2 GHz grade's
-budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+the review of its fix, G1 to G8 the review of the 1.2 GHz grade's
+budgets (Lahore-SCE plan, Speed grade), and M1 to M5 the review of release
+1.3's spare cells and of its metal-only ECO's budgets (Lahore-SCE plan,
+Spare cells and Metal-only ECO). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -313,6 +315,57 @@ budgets (Lahore-SCE plan, Speed grade). Every fix is now part of the plan (Lahor
      - Both corrected in the plan (630 ps above the recovery's 10 ps margin;
        81 ps at 65 ps).
      - the plan
+   * - M1
+     - The parity-select XORs lengthen the loader's write-stage paths into
+       ``occ_write_data[53:48]``, and the recovery may already have spent
+       their slack down to its 10 ps floor, which metal cannot buy back.
+       With the XORs 60 to 140 um from their drivers the paths could lose
+       100 to 180 ps.
+     - high
+     - No change to the recovery for this. The recovered base kept 471 to
+       562 ps at those endpoints (run 024), and the fix's spares lie 13 to
+       51 um from the pins they join. ``make metal-report`` times every
+       endpoint that the new logic reaches, these included, before and
+       after.
+     - ``make metal-report``; ``slack`` on the metal ECO
+   * - M2
+     - Each lane bit's net runs about 150 um from the register file to the
+       loader's decode on an SDFHx1 QN, whose output slew at SS could
+       exceed the 320 ps limit, and the plan's budget of a third of the
+       period is low by half.
+     - medium
+     - The fix drives each lane bit from an INVx2 beside its flop, not from
+       the flop. Sign-off judges slew on the metal ECO. The plan's budget
+       sentence is corrected to the report's figures.
+     - ``electrical`` on the metal ECO; ``make metal-report``
+   * - M3
+     - A cluster holds one NOR3, NAND3 and AND3 and two XOR-type cells,
+       while the parity select needs six decodes and five XORs at one
+       place, so taking the nearest spare of each kind scatters the fix
+       over up to six clusters and lengthens the lane nets.
+     - medium
+     - Taken as it is for PERR_LANE: the fix drew its 38 spares from six
+       clusters, the decode and XORs from the three beside the loader
+       (x0y0, x0y1, x1y0), with every endpoint above its margins. A later
+       fix of this size should choose spares cluster by cluster.
+     - ``make metal-report``
+   * - M4
+     - The plan lets the recovery move unused spare flops to RVT, which
+       would slow a later fix through them.
+     - low
+     - Not seen: the spare report lists all 52 spare flops as
+       SDFHx1_ASAP7_75t_L on the recovered base (run 025), since the
+       recovery keeps every register at its flavour with the clock
+       network. The plan is corrected.
+     - ``make spare-report`` on the recovered base
+   * - M5
+     - The reach of 26.9 um is a straight-line distance. Along the routing
+       grid a corner of a grid cell lies up to 38 um from its cluster,
+       over the 30 um bar if the bar is read as wire length.
+     - low
+     - The bar is read as a straight-line distance, as the specification
+       gives no other, and the plan and the spare report say so.
+     - ``make spare-report``
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

@@ -15,7 +15,8 @@ reports named beside them. They change with every new layout. Figures marked
 "run 016" were measured on release 1.1, whose outline, pins, macros and
 clock tree above the leaves the functional ECO of release 1.2 kept, and hold
 for release 1.2 too. Figures marked "run 023" come from the 1.2 GHz grade's
-layout (The 1.2 GHz grade). Figures without a run are set by the
+layout (The 1.2 GHz grade), and figures marked "run 025" from release 1.3's
+base (Release 1.3). Figures without a run are set by the
 specification or the constraints. Timing
 figures rest in part on the SRAMs' abstract, typical-only views and are
 estimates, as the last section explains.
@@ -694,6 +695,80 @@ estimates. Its model arcs, written from its own views by ``make
 g1200-model-arcs``:
 
 .. include:: model_arcs_1200.rst
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's RTL implemented again with spare cells, and a
+metal-only ECO on that layout that adds LAYER.PERR_LANE. Its outline, pins,
+pin order and ports are release 1.2's, which sign-off's ``frozen`` check
+compares against release 1.2's database, so the chip can take it in release
+1.2's slot. Its views are written by ``make metal-views`` into
+``build/r13/metal/views`` with the same files and names as release 1.2's.
+
+Parity injection by lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The occupancy store checks the parity of each of the six bytes 0 to 5 of a
+word (bits 48 to 53) as it reads the word. Before release 1.3,
+LAYER.PERR_INJECT inverted bit 48 only, so an in-field test reached the
+checker of byte 0 alone. With LAYER.PERR_LANE software selects the bit. A
+test of all six checkers writes LAYER with PERR_INJECT at 1 and PERR_LANE
+at 0, loads a tile, starts it and expects STATUS.PERR, then repeats with
+PERR_LANE at 1 to 5. PERR_LANE at 6 or 7 stores good parity, so the same
+tile must then run clean, which tests the injection path itself. PERR_LANE
+is sampled when each occupancy word is written into the store, so it must
+not change while a load is in flight (Lahore-SCE interface, Parity errors).
+With PERR_LANE at 0 the block behaves as release 1.2, cycle for cycle.
+
+Spare cells
+~~~~~~~~~~~
+
+The standard-cell area holds 22 clusters of spare cells, 558 cells in all
+(1.12% of the standard cells, 1.05% of their area, run 025). Every point of
+the standard-cell area lies within 26.9 um of a cluster centre, in a straight
+line. Each cluster has 25 cells: two scan flops on ``clk``, three INVx2, two
+BUFx2, a BUFx4, two NAND2x1 and two NOR2x1, and one each of NAND3x1, AND3x1,
+NOR3x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AO22x1, AOI22x1,
+TIELOx1 and TIEHIx1, all LVT. The four clusters beside the register file
+(x1y2, x1y3, x2y2 and x2y3) hold two more scan flops each, on ``reg_clk``.
+Cells are named ``spare_CLUSTER_KIND_N``, the flops ``spare_CLUSTER_clk_N``
+and ``spare_CLUSTER_reg_clk_N``.
+
+.. list-table:: Cluster centres (run 025, ``make spare-report``)
+   :header-rows: 1
+
+   * - Clusters
+     - Centres, x, y (um)
+   * - x0y0 to x0y3
+     - (21.8, 21.5), (21.3, 59.2), (21.2, 95.4), (21.7, 133.2)
+   * - x1y0 to x1y3
+     - (61.2, 21.2), (73.3, 59.3), (74.2, 95.3), (61.0, 133.2)
+   * - x2y0 to x2y3
+     - (117.3, 21.2), (117.2, 58.1), (99.1, 107.5), (99.1, 133.5)
+   * - x3y0 to x3y3
+     - (139.2, 21.2), (138.9, 59.3), (139.2, 95.4), (139.2, 133.3)
+   * - x4y0 to x4y3
+     - (160.8, 21.2), (161.0, 59.0), (177.1, 107.3), (177.3, 133.4)
+   * - a0, a1
+     - (195.0, 2.9), (89.1, 3.1)
+
+A free spare has every input on its cluster's ``spare_CLUSTER_low`` net and
+its output open, except that a flop's QN drives the next stage of its scan
+chain. Gates, tie cells and tie nets are dont_touch. A later metal-only ECO
+may take any free spare. It must leave a taken flop's SI, SE and CLK as they
+are, so that the flop stays in its chain and on its clock leaf, and it must
+leave the tie cells and every cell's place and master alone. The PERR_LANE
+ECO took 38 spares in six clusters, listed by role in its record
+(``make metal-report``, ``build/r13/metal/reports/metal_edit.txt``).
+``make spare-report`` on a database lists every spare as free or taken.
+
+Its views come from the metal ECO's database and pass ``make
+metal-views-check``, whose LEF comparison finds release 1.2's size and pin
+shapes. Its model arcs, written from those views by ``make
+metal-model-arcs``:
+
+.. include:: model_arcs_13.rst
 
 Estimates from the SRAM views
 -----------------------------

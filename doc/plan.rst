@@ -698,8 +698,8 @@ then takes the spares of the nearest clusters and changes only wires and vias.
 The core is cut into a grid of 5 x 4 cells of 39.0 x 37.5 um. Every grid cell
 that holds standard-cell area (the core outside the macros and their 2 um
 halos) gets a cluster at its free point nearest the middle. Where a free point
-still lies more than 27 um from every cluster, the farthest such point gets a
-cluster of its own. On release 1.3's floorplan that added two, beside the
+still lies more than 27 um from every cluster in a straight line, the
+farthest such point gets a cluster of its own. On release 1.3's floorplan that added two, beside the
 feature stores. With 22 clusters every point of the standard-cell area lies
 within 26.9 um of a cluster, which leaves 3 um under the 30 um bar for
 legalization.
@@ -737,8 +737,8 @@ are. Gates and tie cells are dont_touch, so that no repair sizes, buffers or
 removes them and the leakage recovery leaves them LVT. The flops are not,
 since the tree builder stops on a dont_touch sink. They are scanned and
 stitched with every other flop, so the chains stay balanced, and the tree
-clocks them as free sinks where they stand. The recovery may move an unused
-flop to RVT, which it can afford with no path through it.
+clocks them as free sinks where they stand. The recovery keeps every
+register at its flavour, so the spare flops stay LVT as well.
 
 An unused spare has every input on its cluster's TIELO net and its output
 open, except a flop's QN, which drives the next scan stage. A metal-only fix
@@ -800,12 +800,14 @@ fix is that of the flow's ECO stages with the spares as they are: at least
 10 ps of setup at SS and 5 ps of hold at FF on every endpoint the new logic
 reaches, in both modes, timed one corner a session on extracted wires. The
 lane register launches on ``reg_clk`` into the loader's ``clk`` registers,
-the same crossing that ``perr_inject`` takes, and its spares lie 60 to
-130 um from the loader, so the decode and the wire take about a third of
-the core period. Hold at the loader's write stage rests on the decode's
-three gates, which give more than the 5 ps even where the inject term's
-path is short. ``make metal-report`` gives the slack of every touched
-endpoint before and after, and fails under either margin.
+the same crossing that ``perr_inject`` takes. The lane flops stand in the
+register file's clusters, so each lane bit crosses about 150 um of the core
+to the decode beside the loader, and an INVx2 beside its flop drives that
+wire rather than the flop's QN. In run 025 the parity-select paths kept at
+least 277.8 ps of setup at SS, the read-back 227.7 ps, and every touched
+endpoint at least 39.1 ps of hold at FF. ``make metal-report`` gives the
+slack of every touched endpoint before and after, and fails under either
+margin.
 
 Floorplan
 ---------

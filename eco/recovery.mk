@@ -19,7 +19,7 @@ export RECOVERY_ROUNDS := 4
 export RECOVERY_SLEW_LIMIT := 227
 
 RECOVERY_SETTINGS := $(ROUTE_SETTINGS) RECOVERY_SETUP_MARGIN RECOVERY_HOLD_MARGIN RECOVERY_GUARD \
-  RECOVERY_STEP_DERATE RECOVERY_ROUNDS RECOVERY_SLEW_LIMIT
+  RECOVERY_STEP_DERATE RECOVERY_ROUNDS RECOVERY_SLEW_LIMIT $(if $(RECOVERY_INPUT_LIMIT),RECOVERY_INPUT_LIMIT)
 
 $(RECOVERED)/recovery.key: $(RECOVERY_BASE)/final.odb FORCE
 	$(call key,$(RECOVERY_BASE)/final.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \

@@ -62,6 +62,22 @@ dict for {key value} $baseline {
   }
   foreach name $neighbours { dict set kept $name 1 }
 }
+# Input-port paths
+# This session times both corners, so an input port's delay refers to
+# another register than in sign-off, which times one: on release 1.3's base
+# 38.7 ps earlier at SS (run 025). With RECOVERY_INPUT_LIMIT set, each setup
+# path from an input port under that slack (ps) keeps the cells on its nets.
+set inputs 0
+if {[info exists ::env(RECOVERY_INPUT_LIMIT)] && $::env(RECOVERY_INPUT_LIMIT) ne ""} {
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -from [all_inputs] -path_delay max -scenes ${mode}_$corner -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $::env(RECOVERY_INPUT_LIMIT)] {
+      foreach name [path_neighbours [[$end path] pins]] { dict set kept $name 1 }
+      incr inputs
+    }
+  }
+  puts "input-port paths under $::env(RECOVERY_INPUT_LIMIT) ps: $inputs"
+}
 if {$::env(RECOVERY_KEEP) ne "" && [file exists $::env(RECOVERY_KEEP)]} {
   set channel [open $::env(RECOVERY_KEEP)]
   while {[gets $channel line] >= 0} { dict set kept [lindex $line 0] 1 }

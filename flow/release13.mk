@@ -12,10 +12,17 @@ include flow/spares.mk
 # clk, and two of them 50.2 ps off the port registers' mean (run 024), so the
 # base takes them too.
 R13_EARLY_GATES ?= $(G1200_EARLY_GATES)
+
+# The recovery's sessions time input ports against a register 38.7 ps
+# earlier at SS than sign-off's (run 025), and may take a path down to their
+# 10 ps floor. A path from an input port has at most 420 ps of logic, which
+# RVT at the recovery's 1.4 step derate slows by 168 ps, so input-port paths
+# under 200 ps keep their cells.
+R13_INPUT_LIMIT := 200
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(R13_RTL_FILES)" \
   CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
-  ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb
+  ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
 
 # Slew at SS on the extracted wires after the port-hold stage
 # Pins within SLEW_REPAIR_MARGIN (ps) of the libraries' 320 ps limit get a
@@ -122,9 +129,7 @@ include eco/metal.mk
 METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) -o $(METAL)/final.odb
 
 .PHONY: metal-layout signoff-metal signoff-r13
-metal-layout: $(METAL)/synth.v
-	$(MAKE) --no-print-directory metal-eco
-	$(METAL_MAKE) gds
+metal-layout: $(METAL)/synth.v $(METAL)/final.gds
 
 signoff-metal: metal-layout
 	@: > $(METAL)/reports/own_checks.txt
@@ -185,3 +190,25 @@ store-sim-bad: $(METAL)/design.json
 start-taken-proof: $(ECO)/design.json $(METAL)/design.json
 	@test "$(BUILD)" = build || { echo "tests/start_taken/start_taken.sby reads the sources under build/"; exit 1; }
 	sby -f --prefix $(BUILD)/start_taken/start_taken tests/start_taken/start_taken.sby
+
+# Record of the base's leakage recovery, for make r13-leakage-report RUN=NNN
+.PHONY: r13-leakage-report
+r13-leakage-report:
+	@test -n "$(RUN)" || { echo "give the run's number, as in make r13-leakage-report RUN=025"; exit 1; }
+	tclsh eco/leakage_report.tcl $(R13)/recovered $(RUN) $(COMMIT) runs/leakage_13.rst r13-leakage-report
+
+# Hand-off views of release 1.3, from the metal ECO's database
+# Its LEF is checked against release 1.2's, which make views writes.
+METAL_VIEWS = $(METAL_MAKE) VIEWS_DB=$(METAL)/final.odb VIEWS_SCAN_LIST=$(R13)/scan_chains.txt \
+  VIEWS_REFERENCE_LEF=$(abspath $(BUILD)/views/$(TOP).lef)
+
+.PHONY: metal-views metal-views-check metal-views-check-bad metal-model-arcs
+metal-views: $(METAL)/design.json
+	$(METAL_VIEWS) views
+
+metal-views-check metal-views-check-bad: metal-%:
+	@test -f $(BUILD)/views/$(TOP).lef || { echo "release 1.2's LEF $(BUILD)/views/$(TOP).lef does not exist, run make views"; exit 1; }
+	$(METAL_VIEWS) $*
+
+metal-model-arcs:
+	$(METAL_VIEWS) model-arcs MODEL_ARCS=doc/model_arcs_13.rst

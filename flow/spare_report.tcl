@@ -428,7 +428,7 @@ foreach cluster [lsort -dictionary [dict keys $site_of]] {
     [llength $members] [expr {[llength $members] - $taken}] $taken $spread [um [dict get $served $cluster]] $farthest]
 }
 lassign $reach_point x y owner
-lappend lines "" [format "Reach: largest distance %.1f um, at (%.1f, %.1f) from cluster %s, over %d points of the standard-cell area on a 1 um grid (limit 30 um)" \
+lappend lines "" [format "Reach: largest straight-line distance %.1f um, at (%.1f, %.1f) from cluster %s, over %d points of the standard-cell area on a 1 um grid (limit 30 um)" \
   $reach [um $x] [um $y] $owner $points]
 lappend lines [format "Share: %d of %d standard cells (%.2f%%, limits 1 to 2%%), %.1f of %.1f um2 of cell area (%.2f%%)" \
   $spare_cells $cells $cell_share [expr {$spare_area / $dbu / $dbu}] [expr {$area / $dbu / $dbu}] $area_share]

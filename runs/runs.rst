@@ -239,3 +239,23 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,562 (grade)
      - 023-release-2.0.rst
+   * - 024
+     - 158635c
+     - release 1.3's base, first build with spare cells and double spacing on the upper clock nets: GDS, recovery, sign-off of both (clocks fail: port skew 50.2 ps at SS); the metal ECO on its recovered base, judged with --only
+     - +17.7
+     - 0
+     - +5.8 (worst scene)
+     - 0
+     - 0
+     - 6,634.5
+     - 024-release-1.3-base-trial.rst
+   * - 025
+     - 9cd7862
+     - release 1.3's base with the early operand gates: GDS, sign-off of the closed database; recovery, again with input-port paths kept; the metal ECO on it
+     - +11.7
+     - 0
+     - +0.9 (shift SS, reset removal)
+     - 0
+     - 0
+     - 6,662.8
+     - 025-release-1.3.rst

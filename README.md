@@ -56,6 +56,16 @@ timing ECO and the recovery included. **Release 1.0** is commit ab3cdbd
 (run 012), SIGNOFF OPEN on one clock pin at 60.683 ps of transition at TT
 against 60 ps.
 
+**Release 1.3** is in work and has no release commit yet. It is release
+1.2's RTL implemented afresh with 558 spare cells in 22 clusters, and a
+metal-only ECO on that layout that adds LAYER.PERR_LANE, so that an in-field
+test can reach every parity checker of the occupancy store. Run 025 built
+its base in a working folder, not in one run from a clean clone, and gave
+SIGNOFF PASS on the closed base (`signoff/lahore_sce_13.toml`). The
+recovered base and the metal ECO are described below with their state. The
+one uninterrupted `make signoff` from an empty folder of a clean clone that
+makes it a release has not been run.
+
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
 the flow holds it are in `doc/plan.rst` (Clock tree).
@@ -139,34 +149,93 @@ core is release 1.2's (`doc/plan.rst`, Speed grade). The RTL is unchanged.
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
+## Release 1.3 (in work)
+
+Release 1.3 is release 1.2's RTL implemented afresh in `build/r13` by
+`flow/release13.mk`, with 558 spare cells placed after global placement
+(`doc/plan.rst`, Spare cells), and a metal-only ECO on the recovered base
+that adds LAYER.PERR_LANE (`doc/plan.rst`, Metal-only ECO). Its RTL and
+bench are release 1.2's with `eco/rtl_1.3.patch` and `eco/bench_1.3.patch`.
+The base takes the grade's two early operand gates, double spacing on the
+upper clock nets, the input-port hold stage, a slew repair on extracted
+wires, and a recovery that leaves input-port paths alone. Its chains pass
+from one clock branch to another only through lockup latches, and its
+register-file flops hang on the leaves that the tree itself built.
+
+![Spare cells of release 1.3 by kind, the 38 taken by the metal ECO in red, and the ECO's 63 routed nets (run 025)](runs/img/025-metal-eco.png)
+
+The figures are run 025's, from a working folder (`runs/025-release-1.3.rst`).
+`runs/signoff.csv` holds the figures of the closed base, the recovered base
+and the metal ECO.
+
+| target | specification | result (run 025) |
+|---|---|---|
+| core clock | 937.5 ps, setup at SS | func SS setup WNS +11.7 ps closed, +11.7 ps recovered (sign-off, extracted) |
+| hold | at SS and FF | +0.9 ps closed (removal at the register reset synchronizer from `reg_rst_n`, shift, SS), +8.6 ps recovered |
+| port budgets | as release 1.2 | port registers at most 30.6 ps off the mean of `clk` at SS (limit 46.9) |
+| insertion delay | at most 350 ps, 420 ps divided; the tree's own 330 ps for `clk` | 309.9 ps `clk`, 336.4 ps `reg_clk` at SS (`make insertion`); the tree's own budget is met |
+| clock-pin transition | 50 ps at TT and 65 ps at SS (the tree's budget), 60 ps at TT (sign-off) | 41.6 ps at TT and 51.8 ps at SS over all clock pins (`make clock-report`); 41.669 ps at sign-off's 5,643 |
+| pin transition | Liberty's 320 ps | 0 pins over, worst 288.2 ps at SS after the slew repair sized up two drivers |
+| full scan | eight chains | 5,636 flops (52 of them spares) in eight chains of 704 or 705, 3 lockup latches; `make scan-sim` shifts all eight on both databases |
+| spare cells | scan flops on `clk` and `reg_clk`, NAND2, NOR2, XOR2 or XNOR2, AOI or OAI, a mux, INV, buffers, ties; a cluster within 30 um of every point; about 1 to 2% of the instances | 22 clusters of 25 cells (27 in the four beside the register file), 558 in all, 1.12% of the standard cells and 1.05% of their area; every point of the standard-cell area within 26.9 um in a straight line (`make spare-report`) |
+| SLVT share | at most 35% while closing | 0.6% closed and recovered (`make vt-mix`) |
+| RVT share | at least 30% after recovery | 10.6% closed, 76.4% recovered |
+| leakage recovery | TT, 25 C, before and after, same database | standard cells 52.9 to 30.9 uW; sign-off's goal figure 34.1 uW (at most 38 uW) |
+| drop-in | outline, pins, pin order and ports of release 1.2 | `frozen` passes against release 1.2's database |
+| static IR drop | within 3% per rail | 1.28% VDD, 1.11% VSS (estimate) |
+| power | workload at the core clock | 85.1 mW at TT closed, 84.9 mW recovered (estimate) |
+| size | as release 1.2 | 43,028 synthesized, 49,737 standard cells placed with the spares, cell area 6,662.8 um2; 3,168 hold buffers (release 1.2: 2,126) |
+| function | release 1.2's, cycle for cycle | the bench's 12 runs, coverage, mutants, `equiv` and `rtl` pass on both databases |
+| metal-only ECO | LAYER.PERR_LANE in spares and metal alone, every timing target met | 38 spares in six clusters, 67 nets routed again, +2,112 um of wire, no cell added, removed, moved, resized or swapped (`frozen` base_layers passes); touched paths at least +227.7 ps setup at SS and +39.1 ps hold at FF (`make metal-report`) |
+| function of release 1.3 | PERR_LANE 0 to 5 inverts parity bit 48 + PERR_LANE, 6 and 7 none, 0 as release 1.2 | release 1.3's bench (12 runs) with coverage 100% of 1,052 lines and 422 branches and mutants pass; `equiv` against the new RTL's synthesis and `rtl` pass on the ECO's netlist; `make store-sim` checks the stored bit and fails on release 1.2's RTL; mutant 94 proved equivalent (`make start-taken-proof`) |
+| hand-off views | as release 1.2 | `make metal-views`; `make metal-views-check` passes with the LEF equal to release 1.2's (385 of 385 signal pins), `make metal-views-check-bad` catches all 18 faults |
+
+Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
+views and are estimates.
+
 ## Open items
 
+- **Release 1.3 is not a release yet.** Its base and metal ECO were built
+  and judged in a working folder (run 025), in steps: the base from run
+  024's placement in a separate worktree, and the recovery and the metal
+  ECO again after their fixes. The one uninterrupted `make signoff
+  SIGNOFF_FLAGS=--record` from an empty folder of a clean clone, which must
+  also give release 1.2's and release 2.0's digests unchanged, has not been
+  run, nor `signoff run --release` on release 1.3's configurations, nor its
+  hand-off views (`make metal-views`, `make metal-views-check`).
+- **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
+  register reset synchronizer's RESETN with +0.9 ps of removal in shift at
+  SS, the closed base's worst hold figure. The port-hold stage buffers data
+  pins only, since `insert_buffer` leaves that net alone. The recovered base,
+  on which the metal ECO is built, has +8.6 ps.
 - **Insertion budget.** `clk` reaches its latest register in 337.7 ps at SS
-  in release 1.2 and in 332.1 ps in the 1.2 GHz grade, under the
-  limit of 350 ps but over the tree's own budget of 330 ps (`doc/plan.rst`,
-  Clock tree). Double spacing on the grade's upper clock nets took it to
-  316.5 ps but left four signal pins over the 320 ps slew limit at SS, so
-  the grade routes without it (run 022). The double-width rule was left out
-  earlier, because the router could not clear its RECTONLY faults (run 016).
+  in release 1.2 and in 332.1 ps in the 1.2 GHz grade, under the limit of
+  350 ps but over the tree's own budget of 330 ps (`doc/plan.rst`, Clock
+  tree). Release 1.3's base meets it at 309.9 ps, with the early operand
+  gates and double spacing on the upper clock nets together (runs 024 and
+  025). Release 1.2 and the grade are unchanged.
 - **Hand-off views.** The register interface's arcs are related to `clk`,
   so the chip must add the two-cycle exceptions given in
   `doc/integration.rst`. The Liberty models of both grades rest on the SRAMs'
   typical-only views.
-- **Port timing in the flow.** The flow's repair sessions load both corners,
-  so a port delay refers to another register than in sign-off, which loads
-  one. At FF the difference was 13.8 ps on the grade (run 021). The grade's
-  last stage buffers input-port hold paths as sign-off times them. Release
-  1.2's flow is unchanged and has no such stage.
-- **Interface gaps.** The interface specification does not give the edges
-  at which STATUS.DONE rises and STATUS.BUSY falls after the last row, nor
-  the edge of `axi_bvalid` for a START write (`doc/design_review.rst`, E5).
-  A register reset after edge T+1 of a START write is specified but not
-  tested (E2).
+- **Port timing in the flow.** The flow's repair and recovery sessions load
+  both corners, so a port delay refers to another register than in
+  sign-off, which loads one: 13.8 ps at FF on the grade (run 021), 38.7 ps
+  at SS on release 1.3's base (run 025). The grade and release 1.3 buffer
+  input-port hold paths as sign-off times them, and release 1.3's recovery
+  leaves input-port paths under 200 ps alone. Release 1.2's flow is
+  unchanged.
+- **Interface gaps.** Release 1.3's interface specification gives the edges
+  of STATUS.DONE and STATUS.BUSY after the last row and of `axi_bvalid` for
+  a START write, and its bench tests them and a register reset after edge
+  T+1 of a START (`doc/design_review.rst`, E2 and E5). Release 1.2's bench
+  is unchanged.
 - Release 1.2's functional ECO put 27 of its registers on one `reg_clk` leaf
   (38 sinks), whose pins are its worst clock pins (45.4 ps at TT, budget
   50), and its scan groups in chains 0 to 4 cross to `clk` stages 86 to
-  109 um away, held by hold buffers, not lockup latches. The grade, built
-  from its RTL, has the base flow's chains with 3 lockup latches.
+  109 um away, held by hold buffers, not lockup latches. The grade and
+  release 1.3, built afresh from its RTL, have the base flow's chains with
+  3 lockup latches.
 
 ## Layout of the repository
 
@@ -176,17 +245,18 @@ views and are estimates.
 | `rtl/` | SystemVerilog, one module per file; `lahore_sce.sv` is the top. This is the frozen RTL of release 1.1; release 1.2's is this with `eco/rtl.patch` applied |
 | `tb/` | the self-checking testbench and the SRAM simulation models, as frozen at release 1.1; release 1.2's bench adds `eco/bench.patch` |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | test tiles and expected rows (`cases/`, generated by `model/make_cases.py`), the scan model, and the checks of the views and the recovery against bad inputs |
+| `tests/` | test tiles and expected rows (`cases/`, generated by `model/make_cases.py`), the scan model, the checks of the views and the recovery against bad inputs, and the proof that mutant 94 is equivalent (`start_taken/`) |
 | `constraints/` | SDC for the `func` and `shift` modes; `constraints/g1200/` holds the 1.2 GHz grade's |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/grade.mk` runs them for the 1.2 GHz grade |
-| `eco/` | the functional ECO of release 1.2 (the RTL and bench patches, the edit of the closed database and its repair) and the leakage recovery on its result |
-| `signoff/` | sign-off configurations of release 1.2's ECO'd and recovered databases and of the 1.2 GHz grade's closed and recovered ones, the locked limits of both grades and the list of open items |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/grade.mk` runs them for the 1.2 GHz grade, `flow/release13.mk` for release 1.3's base with its spare cells (`flow/spares.tcl`, `flow/spare_report.tcl`) |
+| `eco/` | the functional ECO of release 1.2 (the RTL and bench patches, the edit of the closed database and its repair), the leakage recovery, and release 1.3's RTL and bench patches and metal-only ECO (`eco/metal.tcl`, `eco/metal.mk`) |
+| `signoff/` | sign-off configurations of release 1.2's ECO'd and recovered databases, of the 1.2 GHz grade's closed and recovered ones, and of release 1.3's closed base, recovered base and metal ECO; the locked limits of both grades and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, the leakage report, and `signoff.csv`, the figures of the recorded sign-off runs |
 
 ## Tools
 
 The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, GNU make, the ASAP7 platform of
+KLayout, SymbiYosys (`sby`, for `make start-taken-proof`), Python 3 with
+pytest, GNU make, the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and the sign-off
 command `signoff`, which judges every result. Only its `SIGNOFF PASS` counts
 as signed off.
@@ -195,7 +265,7 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; then the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; then the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it; then the same for release 1.3's base, and release 1.3's `lock`, `design` and `bench` and `make store-sim` on its new RTL |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
 | `make cts`, `make global_route`, `make route` | clock tree, port-register clock balance and repair in both modes, global routing and repair, fill and detailed routing |
 | `make eco`, `make vt-eco` | the timing ECO on extracted parasitics (shift, then func) with only the changed nets routed again, and a setup ECO by Vt swaps alone |
@@ -203,10 +273,15 @@ as signed off.
 | `make eco-sources`, `make eco-synth` | release 1.2's RTL and bench (`build/eco/src`, `build/eco/design.json`) and its synthesis with release 1.1's settings |
 | `make functional-eco` | the functional ECO on the closed database: the edit, routing of the changed nets, hold and slew repair by mode, routing again, final database and GDS in `build/eco` |
 | `make leakage-recovery` | the leakage recovery ECO on the ECO's database (Vt swaps only), its GDS, and leakage and Vt mix before and after |
-| `make signoff` | everything above as needed, and the 1.2 GHz grade beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), and on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`) |
+| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), and on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`) |
 | `make g1200-STAGE` | any stage or report of the closing flow on the 1.2 GHz grade in `build/g1200`, as in `make g1200-place`, `make g1200-final` or `make g1200-clock-report` |
 | `make g1200-recovery`, `make signoff-g1200` | the grade's leakage recovery, and our own checks and `signoff run` on its closed and recovered databases (release 1.2's ECO'd database must exist, since the drop-in check compares against it) |
 | `make g1200-views`, `make g1200-views-check`, `make g1200-views-check-bad`, `make g1200-model-arcs RUN=...` | the grade's hand-off views in `build/g1200/views`, checked as release 1.2's and with their LEF against release 1.2's (run `make views` first), and its model-arc table (`doc/model_arcs_1200.rst`) |
+| `make r13-STAGE`, `make r13-layout`, `make signoff-r13` | any stage of the closing flow on release 1.3's base in `build/r13`, its GDS and leakage recovery, and our own checks and `signoff run` on the closed base, the recovered base and the metal ECO |
+| `make metal-sources`, `make metal-synth`, `make metal-eco`, `make metal-report` | release 1.3's RTL and bench (`build/r13/metal/src`), their synthesis, the metal-only ECO on the recovered base (edit, routing of the touched nets, final database), and its record: spares taken, nets, wire by layer and the slack of every touched endpoint |
+| `make spare-report`, `make spare-report-bad`, `make picture-spares` | spare cells by kind and cluster, their reach and share (`SPARE_DB` names the database); the check on ten bad inputs; the spares over the plan |
+| `make store-sim`, `make store-sim-bad`, `make start-taken-proof` | the stored occupancy words under PERR_LANE through a wrapper of the bench, and the same on release 1.2's RTL, which must fail; the proof that mutant 94 is equivalent at the ports (sby) |
+| `make metal-views`, `make metal-views-check`, `make metal-views-check-bad` | release 1.3's hand-off views in `build/r13/metal/views`, checked as release 1.2's and with their LEF against release 1.2's |
 | `make gate-enable-check`, `make gate-enable-check-bad` | no input port may reach a clock gate's enable in func mode, on the ECO's synthesis and final netlist; the same check on release 1.1's netlist, which it must fail |
 | `make picture-eco`, `make eco-size` | the ECO's cells and routed nets over the plan (the picture above); cells, nets and wire before and after the ECO |
 | `make digests` | digests of the DEF and netlist of every stage's database, to compare two builds |
@@ -217,7 +292,7 @@ as signed off.
 | `make clock-report STAGE=cts`, `global_route` or `final` | clock-pin transition at TT and SS at every clock pin, insertion, tree cells, clock power and the test-mode arrival of `reg_clk` |
 | `make hold-report` | hold buffers of the final database by the session that added them, and by mode (func, shift, capture) |
 | `make leakage-report RUN=NNN` | writes `runs/leakage.rst` from the recovered folder |
-| `make g1200-leakage-report RUN=NNN` | writes `runs/leakage_1200.rst` from the grade's recovered folder |
+| `make g1200-leakage-report RUN=NNN`, `make r13-leakage-report RUN=NNN` | write `runs/leakage_1200.rst` and `runs/leakage_13.rst` from the grade's and release 1.3's recovered folders |
 | `python3 model/make_cases.py` | writes `tests/cases/` again (the files are generated, do not edit them) |
 
 Each stage saves a database under `build/` and reruns only when the content of
