@@ -71,6 +71,11 @@ recovery stayed. The metal ECO's GDS now has a rule of its own in the
 Results
 -------
 
+.. code-block:: text
+
+   SIGNOFF PASS lahore_sce_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     setup_slack_ns=0.011714 hold_slack_ns=0.006513 synth_cells=42927 wire_length_um=3.8714e+05
+
 The metal ECO's own checks (scan-sim through the taken flops, reset-sim,
 insertion, clock-report, vt-mix, utilization, spare-report, gate-enable,
 metal-report, store-sim and store-sim-bad, start-taken-proof) pass. The
@@ -82,7 +87,7 @@ metal-views-check-bad`` catches all 18 faults.
 Figure                                            Run 019 (rel. 1.2)  Run 023 (grade)     Run 025
 ================================================  ==================  ==================  ==================
 func SS setup, closed / recovered (sign-off)      +17.7 / +12.1 ps    +13.0 / +12.9 ps    +11.7 / +11.7 ps
-hold, closed / recovered                          +10.3 / +10.2 ps    +6.8 / +8.6 ps      +0.9 / +8.6 ps
+hold, closed / recovered / metal ECO              +10.3 / +10.2 ps    +6.8 / +8.6 ps      +0.9 / +8.6 / +6.5 ps
 ``clk`` insertion at SS, max / mean               337.7 / 279.1 ps    332.1 / 284.2 ps    309.9 / 271.7 ps
 ``reg_clk`` insertion at SS, max / mean           324.9 / 309.0 ps    322.4 / 306.1 ps    336.4 / 322.0 ps
 clock pins at TT / SS (``make clock-report``)     45.4 / 53.9 ps      42.6 / 54.9 ps      41.6 / 51.8 ps

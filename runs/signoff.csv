@@ -92,6 +92,24 @@ lahore_sce_13_vt,synth_cells,43028
 lahore_sce_13_vt,tile_rate,1.0012
 lahore_sce_13_vt,timed_endpoints,31481
 lahore_sce_13_vt,wire_length_um,385026
+lahore_sce_metal,bench_columns,2
+lahore_sce_metal,bench_tile_cycles,67505
+lahore_sce_metal,bench_tile_neighbors,4214
+lahore_sce_metal,bench_tile_voxels,448
+lahore_sce_metal,cell_area_um2,6662.78
+lahore_sce_metal,core_area_um2,29203.7
+lahore_sce_metal,die_area_um2,30711.6
+lahore_sce_metal,excepted_endpoints,12
+lahore_sce_metal,exceptions,7
+lahore_sce_metal,hold_slack_ns,0.006513
+lahore_sce_metal,max_delays_ns,2.8125
+lahore_sce_metal,period_ns,0.9375
+lahore_sce_metal,power_mw,84.884
+lahore_sce_metal,setup_slack_ns,0.011714
+lahore_sce_metal,synth_cells,42927
+lahore_sce_metal,tile_rate,1.0012
+lahore_sce_metal,timed_endpoints,31487
+lahore_sce_metal,wire_length_um,387136
 lahore_sce_vt,bench_columns,2
 lahore_sce_vt,bench_tile_cycles,67505
 lahore_sce_vt,bench_tile_neighbors,4214

@@ -60,11 +60,13 @@ against 60 ps.
 1.2's RTL implemented afresh with 558 spare cells in 22 clusters, and a
 metal-only ECO on that layout that adds LAYER.PERR_LANE, so that an in-field
 test can reach every parity checker of the occupancy store. Run 025 built
-its base in a working folder, not in one run from a clean clone, and gave
-SIGNOFF PASS on the closed base (`signoff/lahore_sce_13.toml`). The
-recovered base and the metal ECO are described below with their state. The
-one uninterrupted `make signoff` from an empty folder of a clean clone that
-makes it a release has not been run.
+its base and the ECO in a working folder, not in one run from a clean
+clone, and gave SIGNOFF PASS on all three of its configurations, 29 passed
+each: the closed base (`signoff/lahore_sce_13.toml`), the recovered base
+(`signoff/lahore_sce_13_vt.toml`) and the metal ECO
+(`signoff/lahore_sce_metal.toml`, with `frozen` base_layers, `equiv` and
+`rtl`). The one uninterrupted `make signoff` from an empty folder of a
+clean clone that makes it a release has not been run.
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
@@ -170,8 +172,8 @@ and the metal ECO.
 
 | target | specification | result (run 025) |
 |---|---|---|
-| core clock | 937.5 ps, setup at SS | func SS setup WNS +11.7 ps closed, +11.7 ps recovered (sign-off, extracted) |
-| hold | at SS and FF | +0.9 ps closed (removal at the register reset synchronizer from `reg_rst_n`, shift, SS), +8.6 ps recovered |
+| core clock | 937.5 ps, setup at SS | func SS setup WNS +11.7 ps closed, recovered and after the metal ECO (sign-off, extracted) |
+| hold | at SS and FF | +0.9 ps closed (removal at the register reset synchronizer from `reg_rst_n`, shift, SS), +8.6 ps recovered, +6.5 ps after the metal ECO |
 | port budgets | as release 1.2 | port registers at most 30.6 ps off the mean of `clk` at SS (limit 46.9) |
 | insertion delay | at most 350 ps, 420 ps divided; the tree's own 330 ps for `clk` | 309.9 ps `clk`, 336.4 ps `reg_clk` at SS (`make insertion`); the tree's own budget is met |
 | clock-pin transition | 50 ps at TT and 65 ps at SS (the tree's budget), 60 ps at TT (sign-off) | 41.6 ps at TT and 51.8 ps at SS over all clock pins (`make clock-report`); 41.669 ps at sign-off's 5,643 |
