@@ -115,5 +115,5 @@ The closed base's worst hold, +0.9 ps, is the removal check of
 stage repairs. The early operand gates cost 548 hold buffers over run 024
 (3,168 against 2,620), most of them in the tree's func repair. What was not
 run: the base's stages were not rebuilt from an empty folder in one run,
-the first ``signoff run --release`` on release 1.3's configurations, and
-``make digests`` against a second build.
+nor ``make digests`` against a second build. ``signoff run --release``
+from the checkout passed on all three configurations, 30 passed each.
