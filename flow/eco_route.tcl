@@ -39,7 +39,7 @@ set reach [expr {2 * [$block getDbUnitsPerMicron]}]
 set rows [expr {[info exists ::env(ECO_ACCESS_ROWS)] && $::env(ECO_ACCESS_ROWS) ne "" ? $::env(ECO_ACCESS_ROWS) : 0}]
 foreach inst $blocked {
   set box [$inst getBBox]
-  set band [expr {$rows * [$box dy]}]
+  set band [expr {$rows * [$box getDY]}]
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
     if {abs([$other_box yMin] - [$box yMin]) > $band || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
