@@ -417,8 +417,14 @@ define beside_release
 	  $(MAKE) --no-print-directory $(2) > $(3)/signoff.log 2>&1; }
 endef
 
+# A full run writes about 25 GB; one that ran out of disk stopped on writes.
+SIGNOFF_FREE_GB ?= 40
+
 signoff:
 	@mkdir -p $(G1200) $(R13)
+	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 {print int($$4 / 1048576)}'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	  echo "make signoff needs $(SIGNOFF_FREE_GB) GB free under $(BUILD), has $${free:-an unknown amount}"; exit 1; fi
 	@rm -f $(BUILD)/release_built $(BUILD)/release_failed $(G1200)/signoff.log $(R13)/signoff.log
 	@status=0; \
 	$(call beside_release,g1200-layout,signoff-g1200,$(G1200)) & grade=$$!; \

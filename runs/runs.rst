@@ -259,3 +259,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,662.8
      - 025-release-1.3.rst
+   * - 026
+     - 64a8e3d
+     - two clean builds of all seven configurations, stopped (the ECO route's second attempt in 1d2a8ab, then a full disk); every stage built before the stop equals runs 019, 023 and 025 by digest; sign-off resumed in the second's folder
+     - +11.7 (release 1.3)
+     - 0
+     - +0.9 (release 1.3 closed, shift SS)
+     - 0
+     - 0
+     - 6,662.8 (release 1.3)
+     - 026-clean-builds-stopped.rst

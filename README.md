@@ -66,8 +66,16 @@ each: the closed base (`signoff/lahore_sce_13.toml`), the recovered base
 (`signoff/lahore_sce_13_vt.toml`) and the metal ECO
 (`signoff/lahore_sce_metal.toml`, with `frozen` base_layers, `equiv` and
 `rtl`); `signoff run --release` passes on all three from the checkout (30
-passed each). The one uninterrupted `make signoff` from an empty folder of
-a clean clone that makes it a release has not been run.
+passed each). Run 026 started the uninterrupted `make signoff` from an
+empty folder of a clean clone twice, and neither ran to the end: the first
+stopped on a fault of the ECO route's second attempt (fixed in 64a8e3d),
+the second on a full disk. Before the disk filled, the second rebuilt
+release 1.3's closed and recovered base with run 025's DEF and netlist
+digests at every stage, and releases 1.2 and 2.0 with run 019's and run
+023's (`runs/026-clean-builds-stopped.rst`). Resumed in that folder, not as
+a release run, it built release 1.3's metal ECO with run 025's digests, and
+sign-off gave SIGNOFF PASS on all seven configurations (29 passed each) with the figures of runs 019, 023 and 025. The one uninterrupted run that makes release 1.3 a
+release has not been made.
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
@@ -203,9 +211,12 @@ views and are estimates.
   024's placement in a separate worktree, and the recovery and the metal
   ECO again after their fixes. The one uninterrupted `make signoff
   SIGNOFF_FLAGS=--record` from an empty folder of a clean clone, which must
-  also give release 1.2's and release 2.0's digests unchanged, has not been
-  run. `signoff run --release` from the checkout passes on all three of
-  release 1.3's configurations (30 passed each) on run 025's databases.
+  also give release 1.2's and release 2.0's digests unchanged, was started
+  twice in run 026 and did not end: once on a fault in `flow/eco_route.tcl`
+  (fixed in 64a8e3d), once on a full disk. Every stage that the second
+  build made before the disk filled equals runs 019, 023 and 025 by digest.
+  `signoff run --release` from the checkout passes on all three of release
+  1.3's configurations (30 passed each) on run 025's databases.
 - **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
   register reset synchronizer's RESETN with +0.9 ps of removal in shift at
   SS, the closed base's worst hold figure. The port-hold stage buffers data
@@ -276,7 +287,7 @@ as signed off.
 | `make eco-sources`, `make eco-synth` | release 1.2's RTL and bench (`build/eco/src`, `build/eco/design.json`) and its synthesis with release 1.1's settings |
 | `make functional-eco` | the functional ECO on the closed database: the edit, routing of the changed nets, hold and slew repair by mode, routing again, final database and GDS in `build/eco` |
 | `make leakage-recovery` | the leakage recovery ECO on the ECO's database (Vt swaps only), its GDS, and leakage and Vt mix before and after |
-| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), and on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`) |
+| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), and on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`); it stops first unless 40 GB are free under `build/` (`SIGNOFF_FREE_GB`) |
 | `make g1200-STAGE` | any stage or report of the closing flow on the 1.2 GHz grade in `build/g1200`, as in `make g1200-place`, `make g1200-final` or `make g1200-clock-report` |
 | `make g1200-recovery`, `make signoff-g1200` | the grade's leakage recovery, and our own checks and `signoff run` on its closed and recovered databases (release 1.2's ECO'd database must exist, since the drop-in check compares against it) |
 | `make g1200-views`, `make g1200-views-check`, `make g1200-views-check-bad`, `make g1200-model-arcs RUN=...` | the grade's hand-off views in `build/g1200/views`, checked as release 1.2's and with their LEF against release 1.2's (run `make views` first), and its model-arc table (`doc/model_arcs_1200.rst`) |
