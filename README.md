@@ -71,11 +71,13 @@ empty folder of a clean clone twice, and neither ran to the end: the first
 stopped on a fault of the ECO route's second attempt (fixed in 64a8e3d),
 the second on a full disk. Before the disk filled, the second rebuilt
 release 1.3's closed and recovered base with run 025's DEF and netlist
-digests at every stage, and releases 1.2 and 2.0 with run 019's and run
-023's (`runs/026-clean-builds-stopped.rst`). Resumed in that folder, not as
-a release run, it built release 1.3's metal ECO with run 025's digests, and
-sign-off gave SIGNOFF PASS on all seven configurations (29 passed each) with the figures of runs 019, 023 and 025. The one uninterrupted run that makes release 1.3 a
-release has not been made.
+digests at every stage, release 1.2's ECO'd database with run 019's and
+release 2.0 with run 023's (`runs/026-clean-builds-stopped.rst`). Resumed
+in that folder, not as a release run, it built release 1.2's recovered
+database and release 1.3's metal ECO with run 019's and run 025's digests,
+and sign-off gave SIGNOFF PASS on all seven configurations (29 passed
+each) with the figures of runs 019, 023 and 025. The one uninterrupted run
+that makes release 1.3 a release has not been made.
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
