@@ -15,7 +15,7 @@ reports named beside them. They change with every new layout. Figures marked
 "run 016" were measured on release 1.1, whose outline, pins, macros and
 clock tree above the leaves the functional ECO of release 1.2 kept, and hold
 for release 1.2 too. Figures marked "run 023" come from the 1.2 GHz grade's
-layout (The 1.2 GHz grade), and figures marked "run 025" from release 1.3's
+layout (The 1.2 GHz grade), and figures marked "run 027" from release 1.3's
 base (Release 1.3). Figures without a run are set by the
 specification or the constraints. Timing
 figures rest in part on the SRAMs' abstract, typical-only views and are
@@ -725,7 +725,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The standard-cell area holds 22 clusters of spare cells, 558 cells in all
-(1.12% of the standard cells, 1.05% of their area, run 025). Every point of
+(1.12% of the standard cells, 1.05% of their area, run 027). Every point of
 the standard-cell area lies within 26.9 um of a cluster centre, in a straight
 line. Each cluster has 25 cells: two scan flops on ``clk``, three INVx2, two
 BUFx2, a BUFx4, two NAND2x1 and two NOR2x1, and one each of NAND3x1, AND3x1,
@@ -735,7 +735,7 @@ TIELOx1 and TIEHIx1, all LVT. The four clusters beside the register file
 Cells are named ``spare_CLUSTER_KIND_N``, the flops ``spare_CLUSTER_clk_N``
 and ``spare_CLUSTER_reg_clk_N``.
 
-.. list-table:: Cluster centres (run 025, ``make spare-report``)
+.. list-table:: Cluster centres (run 027, ``make spare-report``)
    :header-rows: 1
 
    * - Clusters

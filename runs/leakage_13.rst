@@ -1,10 +1,10 @@
 .. Written by make r13-leakage-report (eco/leakage_report.tcl) from the recovered
    build folder. Edit the script rather than this file.
 
-Leakage recovery of run 025
+Leakage recovery of run 027
 ===========================
 
-The recovery of run 025 (commit 9cd7862) moved 32,725 standard cells of the
+The recovery of run 027 (commit 95c20ce) moved 32,725 standard cells of the
 closed database to a slower threshold voltage. The recovered database holds
 the same routed layout, and only the masters of the swapped cells differ.
 Cells of the clock network keep their flavour.

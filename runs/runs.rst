@@ -269,3 +269,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,662.8 (release 1.3)
      - 026-clean-builds-stopped.rst
+   * - 027
+     - 95c20ce
+     - release 1.3: one clean build of all seven configurations, release 1.2 and 2.0 equal to runs 019 and 023 and release 1.3 to run 025 by digest; full sign-off of all seven, release runs from the checkout, views
+     - +11.7 (release 1.3)
+     - 0
+     - +0.9 (release 1.3 closed, shift SS)
+     - 0
+     - 0
+     - 6,662.8 (release 1.3)
+     - 027-release-1.3.rst

@@ -56,28 +56,24 @@ timing ECO and the recovery included. **Release 1.0** is commit ab3cdbd
 (run 012), SIGNOFF OPEN on one clock pin at 60.683 ps of transition at TT
 against 60 ps.
 
-**Release 1.3** is in work and has no release commit yet. It is release
-1.2's RTL implemented afresh with 558 spare cells in 22 clusters, and a
-metal-only ECO on that layout that adds LAYER.PERR_LANE, so that an in-field
-test can reach every parity checker of the occupancy store. Run 025 built
-its base and the ECO in a working folder, not in one run from a clean
-clone, and gave SIGNOFF PASS on all three of its configurations, 29 passed
-each: the closed base (`signoff/lahore_sce_13.toml`), the recovered base
-(`signoff/lahore_sce_13_vt.toml`) and the metal ECO
+**Release 1.3** is the 1.067 GHz macro again: release 1.2's RTL
+implemented afresh with 558 spare cells in 22 clusters, and a metal-only
+ECO on that layout that adds LAYER.PERR_LANE, so that an in-field test can
+reach every parity checker of the occupancy store. Run 027 built it with
+`make signoff SIGNOFF_FLAGS=--record` in an empty folder of a clean clone
+of commit 95c20ce, in one uninterrupted run of 3 h 16 min, together with
+release 1.2 and release 2.0 (`runs/027-release-1.3.rst`). Release 1.2's
+and release 2.0's databases have run 019's and run 023's DEF and netlist
+digests at every stage, and release 1.3's have run 025's. All seven
+verdicts are SIGNOFF PASS, 28 passed each, recorded in `runs/signoff.csv`:
+release 1.3's closed base (`signoff/lahore_sce_13.toml`), recovered base
+(`signoff/lahore_sce_13_vt.toml`) and metal ECO
 (`signoff/lahore_sce_metal.toml`, with `frozen` base_layers, `equiv` and
-`rtl`); `signoff run --release` passes on all three from the checkout (30
-passed each). Run 026 started the uninterrupted `make signoff` from an
-empty folder of a clean clone twice, and neither ran to the end: the first
-stopped on a fault of the ECO route's second attempt (fixed in 64a8e3d),
-the second on a full disk. Before the disk filled, the second rebuilt
-release 1.3's closed and recovered base with run 025's DEF and netlist
-digests at every stage, release 1.2's ECO'd database with run 019's and
-release 2.0 with run 023's (`runs/026-clean-builds-stopped.rst`). Resumed
-in that folder, not as a release run, it built release 1.2's recovered
-database and release 1.3's metal ECO with run 019's and run 025's digests,
-and sign-off gave SIGNOFF PASS on all seven configurations (29 passed
-each) with the figures of runs 019, 023 and 025. The one uninterrupted run
-that makes release 1.3 a release has not been made.
+`rtl`), and the four configurations of releases 2.0 and 1.2.
+`signoff run --release` passes on all seven from the project's checkout,
+where the lock is compared (30 passed each). Release 1.3 is **signed
+off**, and its base layers, the recovered base, are what a later
+metal-only ECO starts from (`doc/plan.rst`, Metal-only ECO).
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
@@ -162,7 +158,7 @@ core is release 1.2's (`doc/plan.rst`, Speed grade). The RTL is unchanged.
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
-## Release 1.3 (in work)
+## Release 1.3 (1.067 GHz, spare cells and PERR_LANE)
 
 Release 1.3 is release 1.2's RTL implemented afresh in `build/r13` by
 `flow/release13.mk`, with 558 spare cells placed after global placement
@@ -175,13 +171,14 @@ wires, and a recovery that leaves input-port paths alone. Its chains pass
 from one clock branch to another only through lockup latches, and its
 register-file flops hang on the leaves that the tree itself built.
 
-![Spare cells of release 1.3 by kind, the 38 taken by the metal ECO in red, and the ECO's 63 routed nets (run 025)](runs/img/025-metal-eco.png)
+![Spare cells of release 1.3 by kind, the 38 taken by the metal ECO in red, and the 67 nets that the ECO routed again (run 027)](runs/img/027-metal-eco.png)
 
-The figures are run 025's, from a working folder (`runs/025-release-1.3.rst`).
+The figures are run 027's, which equal run 025's stage for stage
+(`runs/027-release-1.3.rst`, `runs/025-release-1.3.rst`).
 `runs/signoff.csv` holds the figures of the closed base, the recovered base
 and the metal ECO.
 
-| target | specification | result (run 025) |
+| target | specification | result (run 027) |
 |---|---|---|
 | core clock | 937.5 ps, setup at SS | func SS setup WNS +11.7 ps closed, recovered and after the metal ECO (sign-off, extracted) |
 | hold | at SS and FF | +0.9 ps closed (removal at the register reset synchronizer from `reg_rst_n`, shift, SS), +8.6 ps recovered, +6.5 ps after the metal ECO |
@@ -208,22 +205,26 @@ views and are estimates.
 
 ## Open items
 
-- **Release 1.3 is not a release yet.** Its base and metal ECO were built
-  and judged in a working folder (run 025), in steps: the base from run
-  024's placement in a separate worktree, and the recovery and the metal
-  ECO again after their fixes. The one uninterrupted `make signoff
-  SIGNOFF_FLAGS=--record` from an empty folder of a clean clone, which must
-  also give release 1.2's and release 2.0's digests unchanged, was started
-  twice in run 026 and did not end: once on a fault in `flow/eco_route.tcl`
-  (fixed in 64a8e3d), once on a full disk. Every stage that the second
-  build made before the disk filled equals runs 019, 023 and 025 by digest.
-  `signoff run --release` from the checkout passes on all three of release
-  1.3's configurations (30 passed each) on run 025's databases.
 - **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
   register reset synchronizer's RESETN with +0.9 ps of removal in shift at
   SS, the closed base's worst hold figure. The port-hold stage buffers data
   pins only, since `insert_buffer` leaves that net alone. The recovered base,
   on which the metal ECO is built, has +8.6 ps.
+- **Wires moved by the metal ECO.** Routing the 63 nets of the metal ECO,
+  the detailed router also changed the wires of four nets that the edit did
+  not list (`u_issue/_4231_`, `u_regs/_2772_`, `u_wgt0/_00_` and the clock
+  leaf net `clknet_leaf_144_clock_trunk_net`). Cells and base layers are
+  unchanged, and sign-off passes on the new wires, but a later metal ECO
+  should expect such changes on its routing layers (`make metal-report`).
+- **Hold buffers of release 1.3.** The early operand gates cost 548 hold
+  buffers over run 024 (3,168 against 2,620), most of them added by the
+  tree's func repair.
+- **ECO route attempts.** Release 1.2's timing ECO route still needs its
+  third attempt and the grade's its second, after pins without access
+  (DRT-1231). Release 1.3's base routes at the first, with the neighbours
+  of such a pin in the rows above and below routed too (`ECO_ACCESS_ROWS`).
+  Release 1.2 and the grade keep their settings, so that their digests
+  hold.
 - **Insertion budget.** `clk` reaches its latest register in 337.7 ps at SS
   in release 1.2 and in 332.1 ps in the 1.2 GHz grade, under the limit of
   350 ps but over the tree's own budget of 330 ps (`doc/plan.rst`, Clock
