@@ -58,9 +58,13 @@ With the name replaced, their SHA-256 sums are equal. Release 1.1's
 Release runs and views
 ----------------------
 
-``signoff run --release`` was then run from the project's checkout on the
-databases of this folder, where the lock is compared, each with its own
-output folder: SIGNOFF PASS on all seven configurations, 30 passed each.
+``signoff run --release`` was then run from the project's checkout at
+commit 1f62606 on the databases of this folder, where the lock is compared,
+each with its own output folder, four at a time: SIGNOFF PASS on all seven
+configurations, 30 passed each. While the last three (release 1.2's
+recovered database and both of the grade's) ran, the checkout also held
+the uncommitted edits of the README and of this record that name the
+release commit.
 
 In the same folder, ``make views`` and ``make views-check`` on release 1.2,
 ``make metal-views``, ``make metal-views-check`` (the LEF equal to release

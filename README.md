@@ -56,10 +56,10 @@ timing ECO and the recovery included. **Release 1.0** is commit ab3cdbd
 (run 012), SIGNOFF OPEN on one clock pin at 60.683 ps of transition at TT
 against 60 ps.
 
-**Release 1.3** is the 1.067 GHz macro again: release 1.2's RTL
-implemented afresh with 558 spare cells in 22 clusters, and a metal-only
-ECO on that layout that adds LAYER.PERR_LANE, so that an in-field test can
-reach every parity checker of the occupancy store. Run 027 built it with
+**Release 1.3** is commit 1f62606. It is the 1.067 GHz macro again:
+release 1.2's RTL implemented afresh with 558 spare cells in 22 clusters,
+and a metal-only ECO on that layout that adds LAYER.PERR_LANE, so that an
+in-field test can reach every parity checker of the occupancy store. Run 027 built it with
 `make signoff SIGNOFF_FLAGS=--record` in an empty folder of a clean clone
 of commit 95c20ce, in one uninterrupted run of 3 h 16 min, together with
 release 1.2 and release 2.0 (`runs/027-release-1.3.rst`). Release 1.2's
