@@ -283,26 +283,56 @@ clean:
 FORCE:
 
 # Continuous integration
-.PHONY: ci
+# Release 1.2's checks run here while the grade, release 1.3 and the
+# four-column derivative run beside them, each into a log of its own that is
+# printed when it ends. Every group's verdict counts.
+CI_GROUPS := ci-grade ci-r13 ci-c4
+
+.PHONY: ci ci-main $(CI_GROUPS)
 ci:
 	python3 -m pytest -q model
+	@mkdir -p $(BUILD)/ci
+	@status=0; pids=""; \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory $$group > $(BUILD)/ci/$$group.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(MAKE) --no-print-directory ci-main || status=1; \
+	set -- $(CI_GROUPS); \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "$$1 passed"; else echo "$$1 failed"; status=1; fi; \
+	  cat $(BUILD)/ci/$$1.log; shift; \
+	done; \
+	exit $$status
+
+ci-main:
 	$(MAKE) eco-sources
 	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
+
+ci-grade:
 	$(MAKE) g1200-sources
-	signoff run signoff/lahore_sce_1200.toml --only lock,design -j 8
-	signoff run signoff/lahore_sce_1200_vt.toml --only lock,design -j 8
+	signoff run signoff/lahore_sce_1200.toml --only lock,design -j 4
+	signoff run signoff/lahore_sce_1200_vt.toml --only lock,design -j 4
 	$(MAKE) g1200-ci-flow
-	signoff run signoff/lahore_sce_1200.toml --early $(G1200)/global_place.odb -j 8
+	signoff run signoff/lahore_sce_1200.toml --early $(G1200)/global_place.odb -j 4
+
+ci-r13:
 	$(MAKE) r13-sources
-	signoff run signoff/lahore_sce_13.toml --only lock,design -j 8
-	signoff run signoff/lahore_sce_13_vt.toml --only lock,design -j 8
+	signoff run signoff/lahore_sce_13.toml --only lock,design -j 4
+	signoff run signoff/lahore_sce_13_vt.toml --only lock,design -j 4
 	$(MAKE) r13-ci-flow
-	signoff run signoff/lahore_sce_13.toml --early $(R13)/global_place.odb -j 8
+	signoff run signoff/lahore_sce_13.toml --early $(R13)/global_place.odb -j 4
 	$(MAKE) metal-sources
-	signoff run signoff/lahore_sce_metal.toml --only lock,design,bench -j 8
+	signoff run signoff/lahore_sce_metal.toml --only lock,design,bench -j 4
 	$(MAKE) store-sim
+
+ci-c4:
+	$(MAKE) c4-sources
+	signoff run signoff/lahore_sce_c4.toml --only lock,design,bench -j 4
+	signoff run signoff/lahore_sce_c4_vt.toml --only lock,design -j 4
+	$(MAKE) c4-ci-flow
+	signoff run signoff/lahore_sce_c4.toml --early $(C4)/global_place.odb -j 4
 
 # Layout picture of the placed database
 .PHONY: picture
@@ -360,6 +390,7 @@ include eco/recovery.mk
 include flow/views.mk
 include flow/grade.mk
 include flow/release13.mk
+include flow/c4.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed: the closed database of release 1.1, the

@@ -29,7 +29,7 @@ export PORT_HOLD_CELL := BUFx2_ASAP7_75t_R
 $(BUILD)/port_hold.key: $(BUILD)/vt_eco.odb FORCE
 	$(call key,$(BUILD)/vt_eco.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
 	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_hold.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
-	  ROUTE_THREADS PORT_HOLD_MARGIN PORT_HOLD_CELL)
+	  ROUTE_THREADS PORT_HOLD_MARGIN PORT_HOLD_CELL $(if $(PORT_HOLD_RESETS),PORT_HOLD_RESETS))
 
 $(BUILD)/port_hold.odb: $(BUILD)/port_hold.key
 	SPEF_DB=$(BUILD)/vt_eco.odb SPEF_FILE=$(BUILD)/vt_eco.odb.spef \

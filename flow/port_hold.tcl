@@ -66,7 +66,30 @@ foreach name $pins {
   # An asynchronous reset pin is held by its removal check, which sign-off
   # judges as it stands, and insert_buffer leaves such a net alone.
   if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] in {RESETN SETN}} {
-    puts "port hold: $name is an asynchronous pin, left to its removal check"
+    if {[lindex [array get ::env PORT_HOLD_RESETS] 1] ne "1"} {
+      puts "port hold: $name is an asynchronous pin, left to its removal check"
+      continue
+    }
+    # insert_buffer leaves a net into an asynchronous pin alone, so the
+    # buffer is made and connected in the database.
+    set term [sta::sta_to_db_pin $pin]
+    set net [$term getNet]
+    dict set touched [$net getName] 1
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_HOLD_CELL)] port_hold_$index]
+    set new_net [odb::dbNet_create $block port_hold_net_$index]
+    $term disconnect
+    $term connect $new_net
+    foreach cell_term [$cell getITerms] {
+      if {[$cell_term isInputSignal]} { $cell_term connect $net }
+      if {[$cell_term isOutputSignal]} { $cell_term connect $new_net }
+    }
+    lassign [$term getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set touched [$new_net getName] 1
+    lappend added $cell
+    puts "port hold: $::env(PORT_HOLD_CELL) in front of the asynchronous pin $name"
+    incr index
     continue
   }
   set setup [get_property $pin slack_max]

@@ -1,0 +1,19 @@
+# Lahore-SCE four-column derivative after leakage recovery
+include = ["signoff/lahore_sce_c4.limits.toml", "signoff/lahore_sce.common.toml", "signoff/lahore_sce_c4.modes.toml"]
+design = "$build/c4/design.json"
+
+# another layout folder can be judged with -D build=PATH
+[vars]
+build = "build"
+
+[files]
+synth = "$build/c4/synth.v"
+odb = "$build/c4/recovered/final.odb"
+gds = "$build/c4/recovered/final.gds"
+
+# The recovery changes the threshold voltage of cells and nothing else.
+[frozen]
+start = "$build/c4/final.odb"
+keep = ["logic", "placement", "ports", "pins", "outline", "clock_tree"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so no cell moves and no wire changes"
