@@ -10,6 +10,8 @@ parser.add_argument("target")
 # a speed grade names its own clock period and constraints
 parser.add_argument("--period-ns", type=float)
 parser.add_argument("--sdc", nargs="+")
+# a derivative may add bench runs of its own
+parser.add_argument("--add-run", action="append", default=[])
 args = parser.parse_args()
 
 design = json.load(open(args.source))
@@ -19,6 +21,7 @@ if args.period_ns is not None:
     for clock in design["clocks"]:
         clock["period_ns"] = args.period_ns
         clock["target_ns"] = args.period_ns
+design["bench"]["plusargs"] += args.add_run
 if args.sdc is not None:
     design["flow"]["sdc"] = args.sdc
 with open(args.target, "w") as output:

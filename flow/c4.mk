@@ -4,11 +4,17 @@ C4_SOURCES := $(C4)/src
 C4_RTL_FILES = $(addprefix $(C4_SOURCES)/,$(RTL_FILES))
 C4_PATCHES := $(METAL_PATCHES) eco/rtl_c4.patch
 
+# At four columns the lanes seldom get a whole voxel ahead of the array, so
+# no run of the bench left the next voxel's hit list filled while the current
+# one was read, and a mutant that drops an entry there survived. The tile
+# list_overlap reaches that state, and the derivative's bench runs it too.
+C4_RUNS := +test=corners +cases=list_overlap
+
 $(C4)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4_PATCHES) constraints/c4/func.sdc,)
+	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4_PATCHES) constraints/c4/func.sdc eco/design_json.py,C4_RUNS)
 
 $(C4)/design.json: $(C4)/sources.key
-	$(call patch_sources,$(C4_SOURCES),$(C4_PATCHES),--sdc constraints/c4/func.sdc)
+	$(call patch_sources,$(C4_SOURCES),$(C4_PATCHES),--sdc constraints/c4/func.sdc --add-run "$(C4_RUNS)")
 
 # The derivative takes release 1.3's closing flow: spare cells, the early
 # operand gates, double spacing on the upper clock nets, the input-port hold
@@ -30,3 +36,31 @@ c4-recovery: $(C4)/design.json
 
 c4-layout: $(C4)/design.json
 	$(C4_MAKE) gds
+
+# Sign-off of the derivative, closed and recovered
+C4_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization spare-report
+
+.PHONY: signoff-c4-closed signoff-c4-vt signoff-c4
+signoff-c4-closed: $(C4)/design.json
+	$(C4_MAKE) gds
+	@mkdir -p $(C4)/reports
+	@: > $(C4)/reports/own_checks.txt
+	@$(call own_checks,$(C4)/reports/own_checks.txt,$(C4_CHECKS),$(C4_MAKE) -o $(C4)/final.odb \
+	  SCAN_DB=$(C4)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(C4)/final.odb RVT_FLOOR=0 SPARE_DB=$(C4)/final.odb)
+	@$(call own_checks,$(C4)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
+	  CONSTRAINTS=constraints/c4 GATE_CHECK_NETLIST="$(C4)/synth.v $(C4)/final.v" GATE_CHECK_REPORTS=$(C4)/reports)
+	$(call own_verdict,$(C4)/reports/own_checks.txt,signoff/lahore_sce_c4.toml)
+
+signoff-c4-vt: c4-recovery
+	@: > $(C4)/recovered/reports/own_checks.txt
+	@$(call own_checks,$(C4)/recovered/reports/own_checks.txt,$(C4_CHECKS),$(C4_MAKE) BUILD=$(C4)/recovered \
+	  -o $(C4)/recovered/final.odb SCAN_DB=$(C4)/recovered/final.odb SCAN_LIST=$(C4)/scan_chains.txt \
+	  INSERTION_STAGE=final SPARE_DB=$(C4)/recovered/final.odb SPARE_SCAN_LIST=$(C4)/scan_chains.txt)
+	$(call own_verdict,$(C4)/recovered/reports/own_checks.txt,signoff/lahore_sce_c4_vt.toml)
+
+# Both verdicts are given even when the first fails.
+signoff-c4:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-c4-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-c4-vt || status=1; \
+	exit $$status

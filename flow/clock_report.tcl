@@ -223,6 +223,48 @@ foreach clock {clk reg_clk} {
   lappend lines [format "%-8s %6d %8.1f %8.1f  %s" $clock [llength $values] $worst [mean $arrivals] [get_full_name $worst_pin]]
 }
 
+# Insertion by clock gate
+# Each register is counted under the nearest clock gate above it, found by
+# walking up through the tree's buffers and inverters. Registers with no gate
+# above them are counted as free.
+proc gate_above {term} {
+  global gate_of_net
+  set net [$term getNet]
+  if {$net eq "NULL"} { return free }
+  set name [$net getName]
+  if {[info exists gate_of_net($name)]} { return $gate_of_net($name) }
+  set gate free
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { set gate [gate_above $input] }
+      }
+    }
+  }
+  set gate_of_net($name) $gate
+  return $gate
+}
+
+set by_gate [dict create]
+foreach clock {clk reg_clk} {
+  foreach value [dict get $latencies $clock] {
+    lassign $value arrival pin
+    set gate [string map {\\ {}} [gate_above [sta::sta_to_db_pin $pin]]]
+    dict lappend by_gate [list $clock $gate] $arrival
+  }
+}
+lappend lines "" "Insertion at SS by clock gate above the registers"
+lappend lines [format "%-8s %-52s %6s %8s %8s" clock gate sinks "max ps" "mean ps"]
+foreach key [lsort -index 1 [dict keys $by_gate]] {
+  set arrivals [dict get $by_gate $key]
+  lappend lines [format "%-8s %-52s %6d %8.1f %8.1f" {*}$key [llength $arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+}
+
 # Clock path of the latest registers
 # The launch side of the register's worst path, with the clock expanded,
 # gives every stage from the port.

@@ -176,6 +176,21 @@ set scale_y [expr {double($cy1 - $cy0) / 158.0}]
 dict set regions "register band" [list [list [expr {round($cx0 + 36 * $scale_x)}] \
   [expr {round($cy0 + 128 * $scale_y)}] [expr {round($cx0 + 116 * $scale_x)}] $cy1]]
 
+# The array spine between the weight stacks' halos, up to the top of the
+# upper weight macros, and the requantizer band above it to the north edge
+set weight_boxes {}
+foreach inst $macros rect $halo_rects {
+  if {[string match u_wgt* [$inst getName]]} { lappend weight_boxes $rect }
+}
+if {[llength $weight_boxes] == 4} {
+  set weight_boxes [lsort -integer -index 0 $weight_boxes]
+  set spine_x0 [lindex $weight_boxes 1 2]
+  set spine_x1 [lindex $weight_boxes 2 0]
+  set spine_y1 [tcl::mathfunc::max {*}[lmap rect $weight_boxes { lindex $rect 3 }]]
+  dict set regions "array spine" [list [list $spine_x0 $cy0 $spine_x1 $spine_y1]]
+  dict set regions "requantizer band" [list [list [lindex $weight_boxes 0 0] $spine_y1 $cx1 $cy1]]
+}
+
 foreach named [$block getRegions] {
   set boundaries [lmap boundary [$named getBoundaries] {
     list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]
@@ -188,9 +203,13 @@ foreach rect $other_blockages {
 }
 
 # Area of each kind inside each region
+# Global placement pads every standard cell by one site on each side, so
+# the padded column counts each cell as placement sees it.
+set padding [expr {2 * round(0.054 * $dbu)}]
 set table {}
 dict for {name pieces} $regions {
   set area 0
+  set padded 0
   set inside [dict create cells 0 macros 0 taps 0 fill 0]
   foreach piece $pieces {
     lassign $piece rx0 ry0 rx1 ry1
@@ -198,10 +217,14 @@ dict for {name pieces} $regions {
     foreach instance $instances {
       lassign $instance kind x0 y0 x1 y1
       if {$x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} continue
-      dict incr inside $kind [expr {(min($x1, $rx1) - max($x0, $rx0)) * (min($y1, $ry1) - max($y0, $ry0))}]
+      set overlap [expr {(min($x1, $rx1) - max($x0, $rx0)) * (min($y1, $ry1) - max($y0, $ry0))}]
+      dict incr inside $kind $overlap
+      if {$kind eq "cells"} {
+        set padded [expr {$padded + $overlap * double($x1 - $x0 + $padding) / ($x1 - $x0)}]
+      }
     }
   }
-  lappend table [list $name $area $inside]
+  lappend table [list $name $area $inside $padded]
 }
 
 # Report
@@ -210,19 +233,20 @@ foreach kind $kinds label {"standard cells" macros "tap cells" "fill and decap"}
   lappend lines [format "%-16s %10.1f um2" $label [um2 [dict get $totals $kind]]]
 }
 lappend lines ""
-lappend lines [format "%-28s %10s %10s %10s %9s %9s %6s" region "area um2" "cells" "macros" "taps" "fill" util]
+lappend lines [format "%-28s %10s %10s %10s %9s %9s %6s %7s" region "area um2" "cells" "macros" "taps" "fill" util padded]
 foreach row $table {
-  lassign $row name area inside
+  lassign $row name area inside padded
   set utilization [expr {$area ? 100.0 * ([dict get $inside cells] + [dict get $inside macros]) / $area : 0}]
-  lappend lines [format "%-28s %10.1f %10.1f %10.1f %9.1f %9.1f %5.1f%%" $name [um2 $area] \
-    {*}[lmap kind $kinds { um2 [dict get $inside $kind] }] $utilization]
+  set padded_utilization [expr {$area ? 100.0 * ($padded + [dict get $inside macros]) / $area : 0}]
+  lappend lines [format "%-28s %10.1f %10.1f %10.1f %9.1f %9.1f %5.1f%% %6.1f%%" $name [um2 $area] \
+    {*}[lmap kind $kinds { um2 [dict get $inside $kind] }] $utilization $padded_utilization]
   dict set utilizations $name [expr {$utilization / 100}]
 }
 if {![llength [$block getRegions]]} {
   lappend lines "no named regions in the database"
 }
 lappend lines "[llength [$block getBlockages]] placement blockages, [expr {[llength [$block getBlockages]] - [llength $other_blockages]}] of them macro halos"
-lappend lines "utilization counts standard cells and macros, taps, fill and decap left out"
+lappend lines "utilization counts standard cells and macros, taps, fill and decap left out; padded counts each cell one site wider on each side"
 lappend lines [format "planned core utilization %.1f%%" [expr {100 * $::env(UTILIZATION)}]]
 
 # Standard cells over row area must stay under the ceiling, because past it the rows leave too little room for repair and routing.

@@ -114,6 +114,40 @@ def clustered_set(rng, count, clusters):
     return voxels
 
 
+def neighbour_offsets(voxels, voxel):
+    x, y, z = voxel
+    found = []
+    for k in range(model.OFFSETS):
+        dx, dy, dz = model.offset_delta(k)
+        if (x + dx, y + dy, z + dz) in voxels:
+            found.append(k)
+    return found
+
+
+def list_overlap_set():
+    """A 6x6x6 block carved until some voxel follows one of 12 or more hits with offset 8 as its lowest.
+
+    At four columns the lanes seldom get a whole voxel ahead of the array, so
+    random tiles rarely leave the next voxel's hit list holding entries while
+    the current list is still read. Here the next list holds offset 8 first.
+    """
+    voxels = {(x, y, z) for x in range(8, 14) for y in range(8, 14) for z in range(8, 14)}
+    changed = True
+    while changed:
+        changed = False
+        order = sorted(voxels, key=lambda v: model.morton(*v))
+        for current, following in zip(order, order[1:]):
+            offsets = neighbour_offsets(voxels, following)
+            if len(neighbour_offsets(voxels, current)) >= 12 and offsets[0] < 8 and 8 in offsets:
+                x, y, z = following
+                for k in range(8):
+                    dx, dy, dz = model.offset_delta(k)
+                    voxels.discard((x + dx, y + dy, z + dz))
+                changed = True
+                break
+    return voxels
+
+
 def cube_cluster(extra, rng):
     """A 3x3x3 block across the middle of the tile, where every axis changes octant, and a few loose voxels."""
     voxels = {(x, y, z) for x in range(15, 18) for y in range(15, 18) for z in range(15, 18)}
@@ -239,6 +273,7 @@ def build_cases():
     cases.append(spread_case("random_sparse", uniform_set(random.Random(106), 80), 106))
     cases.append(spread_case("random_dense", dense_set(random.Random(107), 11, 19, 0.58), 107, relu=True))
     cases.append(spread_case("random_clustered", clustered_set(random.Random(108), 320, 5), 108))
+    cases.append(spread_case("list_overlap", list_overlap_set(), 201))
 
     # requantizer limits, large products
     rng = random.Random(109)
