@@ -333,6 +333,7 @@ ci-c4:
 	signoff run signoff/lahore_sce_c4_vt.toml --only lock,design -j 4
 	$(MAKE) c4-ci-flow
 	signoff run signoff/lahore_sce_c4.toml --early $(C4)/global_place.odb -j 4
+	$(MAKE) c4-cycle-check
 
 # Layout picture of the placed database
 .PHONY: picture

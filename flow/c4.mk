@@ -49,6 +49,7 @@ signoff-c4-closed: $(C4)/design.json
 	  SCAN_DB=$(C4)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(C4)/final.odb RVT_FLOOR=0 SPARE_DB=$(C4)/final.odb)
 	@$(call own_checks,$(C4)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  CONSTRAINTS=constraints/c4 GATE_CHECK_NETLIST="$(C4)/synth.v $(C4)/final.v" GATE_CHECK_REPORTS=$(C4)/reports)
+	@$(call own_checks,$(C4)/reports/own_checks.txt,c4-cycle-check c4-cycle-check-bad,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(C4)/reports/own_checks.txt,signoff/lahore_sce_c4.toml)
 
 signoff-c4-vt: c4-recovery
@@ -64,3 +65,39 @@ signoff-c4:
 	$(MAKE) --no-print-directory signoff-c4-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-c4-vt || status=1; \
 	exit $$status
+
+# Cycles of the workload tile
+# The bypass that hands a returning hit straight to the sequencer saves a
+# cycle whenever a hit meets an empty list. No functional check sees its
+# loss, so the workload tile's cycle count is held exactly. CYCLE_SOURCES
+# names another copy, as c4-cycle-check-bad does.
+C4_TILE_CYCLES := 33797
+CYCLE_SOURCES ?= $(C4_SOURCES)
+CYCLE_SIM = $(CYCLE_SOURCES)/../cycle_sim
+
+.PHONY: c4-cycle-check c4-cycle-check-bad
+c4-cycle-check: $(C4)/design.json
+	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module lahore_sce_tb \
+	  -Mdir $(CYCLE_SIM) -I$(CYCLE_SOURCES)/tb $(CYCLE_SOURCES)/tb/lahore_sce_tb_pkg.sv tests/reset/kit_cells.v \
+	  tests/scan/clock_gate.v $(addprefix $(CYCLE_SOURCES)/,$(RTL_FILES)) $(wildcard $(CYCLE_SOURCES)/tb/macros/*.v) \
+	  $(CYCLE_SOURCES)/tb/lahore_sce_tb.sv > $(CYCLE_SIM).log 2>&1 || { tail -20 $(CYCLE_SIM).log; exit 1; }
+	$(CYCLE_SIM)/Vlahore_sce_tb +test=workload +period_ns=0.9375 > $(CYCLE_SIM)_workload.log 2>&1 || true
+	@cycles=$$(awk '$$1 == "FIGURE" && $$2 == "tile_cycles" {print $$3}' $(CYCLE_SIM)_workload.log); \
+	if ! grep -q '^BENCH PASS' $(CYCLE_SIM)_workload.log; then echo "c4-cycle-check: the workload run failed"; exit 1; fi; \
+	if [ "$$cycles" != "$(C4_TILE_CYCLES)" ]; then \
+	  echo "c4-cycle-check: workload tile took $${cycles:-no count of} cycles, expected $(C4_TILE_CYCLES)"; exit 1; fi; \
+	echo "c4-cycle-check: workload tile took $$cycles cycles, as expected"
+
+# The bypass switched off, which the check must fail
+c4-cycle-check-bad: $(C4)/design.json
+	rm -rf $(C4)/cycle_bad
+	mkdir -p $(C4)/cycle_bad
+	cp -r $(C4_SOURCES) $(C4)/cycle_bad/src
+	sed -i 's/^\(  assign take_bypass\[[01]\] = \)load & read_empty &/\11'"'"'b0 \&/' $(C4)/cycle_bad/src/rtl/lahore_issue.sv
+	@test $$(grep -c "take_bypass\[[01]\] = 1'b0" $(C4)/cycle_bad/src/rtl/lahore_issue.sv) -eq 2 || { echo "the bypass was not switched off"; exit 1; }
+	@if $(MAKE) --no-print-directory c4-cycle-check CYCLE_SOURCES=$(C4)/cycle_bad/src; then \
+	  echo "c4-cycle-check passed without the bypass"; exit 1; \
+	else \
+	  echo "c4-cycle-check fails without the bypass, as it must"; \
+	fi
