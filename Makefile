@@ -93,7 +93,7 @@ GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 GLOBAL_PLACE_FILES ?=
 
 $(BUILD)/global_place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$(BUILD)/pdn.odb $(REPORTS)/hierarchy.tsv $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl $(GLOBAL_PLACE_SCRIPT) $(GLOBAL_PLACE_FILES) flow/scan.tcl flow/check_constraints.tcl,$(PLACE_SETTINGS))
+	$(call key,$(BUILD)/pdn.odb $(REPORTS)/hierarchy.tsv $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl $(GLOBAL_PLACE_SCRIPT) $(GLOBAL_PLACE_FILES) flow/scan.tcl flow/check_constraints.tcl,$(PLACE_SETTINGS) $(if $(SPARE_GRID),SPARE_GRID))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/global_place.log $(GLOBAL_PLACE_SCRIPT)
@@ -126,7 +126,8 @@ export CLOCK_SLEW_BOUND_ROUTED := 49
 export CLOCK_GATE_LATE := 360
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY)
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY \
+	  $(if $(CLOCK_REGISTER_ROOT),CLOCK_REGISTER_ROOT))
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
@@ -144,11 +145,15 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SIGNAL_TOP_LAYER CLOCK_NDR $(if $(ECO_ACCESS_ROWS),ECO_ACCESS_ROWS)
 
 $(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
-	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/clock_split.tcl flow/report.tcl,$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED)
+	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/clock_split.tcl flow/report.tcl \
+	  $(if $(PORT_CLOCK_ROUTED),flow/port_clock.tcl),$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED $(if $(PORT_CLOCK_ROUTED),PORT_CLOCK_ROUTED))
 
+# With PORT_CLOCK_ROUTED the port registers are balanced again on the global
+# routes (flow/port_clock.tcl).
 $(BUILD)/global_route.odb: $(BUILD)/global_route.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/global_route.log flow/global_route.tcl
 	CLOCK_SPLIT_STAGE=global_route openroad -exit -no_init -no_splash -log $(BUILD)/clock_split_global_route.log flow/clock_split.tcl
+	$(if $(PORT_CLOCK_ROUTED),PORT_CLOCK_STAGE=global_route openroad -exit -no_init -no_splash -log $(BUILD)/port_clock_global_route.log flow/port_clock.tcl)
 
 # Detailed routing
 # The router's result depends on its thread count, which is pinned here.
@@ -342,13 +347,17 @@ picture: $(BUILD)/place.odb
 	openroad -exit -no_init -no_splash $(BUILD)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(REPORTS)/placement.png
 
-.PHONY: picture-final picture-plan picture-clock
+.PHONY: picture-final picture-plan picture-clock picture-units
 picture-final: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/picture.py $< $(REPORTS)/final.png
 
 # Macros by instance name, the standard-cell area and the pins of the final DEF
 picture-plan: $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/picture.py --plan $(BUILD)/final.def $(REPORTS)/plan.png
+
+# Standard cells of the final DEF by unit, over the macros
+picture-units: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/picture.py --units $(BUILD)/final.def $(REPORTS)/units.png
 
 # Clock nets of the final database by class, drawn over the macros and cells
 picture-clock: $(BUILD)/final.odb

@@ -490,7 +490,8 @@ Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
      - 3:0 COLUMNS
      - R
      - 2
-     - Output channels computed per cycle
+     - Output channels computed per cycle. The four-column derivative
+       reads 4
    * - 0x14
      - NODES
      - 10:0

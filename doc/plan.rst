@@ -1058,3 +1058,275 @@ timing, insertion and leakage stayed within 1% of release 1.1's, and the
 worst clock pins are now the new capture registers on the leaf nearest the
 AXI pins (45.4 ps at TT against the budget of 50 ps).
 
+
+Four-column derivative
+----------------------
+
+The derivative is release 1.3's RTL with ``COLUMNS`` set to 4 at the top
+(``eco/rtl_c4.patch`` on release 1.3's patched copy), implemented at
+937.5 ps as a macro of its own for a chip that gives the engine the area for
+the planned rate. It keeps the port names, pin sides, clocks, modes, port
+budgets, the eight SRAMs and the targets of the signed-off macro, and
+``signoff/lahore_sce_c4.limits.toml`` adds a cell ceiling of 96,000 and
+``bench_columns`` of 4. ``flow/c4.mk`` builds it in ``build/c4`` with
+release 1.3's closing flow (spare cells, the early operand gates, double
+spacing on the upper clock nets, the input-port hold stage and the slew
+repair), and ``signoff/lahore_sce_c4.toml`` and
+``signoff/lahore_sce_c4_vt.toml`` judge its closed and recovered databases.
+HWCFG reads 4. The ports, store formats, registers and the output byte order
+do not change.
+
+Units at four columns
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the derivative (run 028) against run 009, which counted the RTL
+of its day at both widths, and release 1.3's base at two columns:
+
+======================  ==============  ==================  ==============
+Unit                    Run 009, 4      Release 1.3, 2      Derivative, 4
+======================  ==============  ==================  ==============
+``u_array``             22,449          15,602              22,504
+``lahore_requant``      4 x 4,151       2 x 4,561           4 x 4,177
+``u_regs``              5,268           5,259               5,202
+``u_issue``             4,870           4,864               4,733
+``u_loader``            2,639           3,319               3,398
+``u_outbuf``            1,313           1,344               1,312
+``u_walker``            1,018           967                 960
+two lanes               2 x 821         2 x 821             2 x 821
+``u_control``           422             422                 422
+``u_sequencer``         293             325                 293
+clock unit, wrappers    220             170                 170
+total (synthesis)       56,687          43,036              57,344
+cell area               -               5,324.0 um2         7,116.6 um2
+======================  ==============  ==================  ==============
+
+Run 009's units are as it listed them, and its total is the synthesized
+count. The array grows by 6,902 cells and the requantizers by 7,586. A
+requantizer at four columns drains four channels instead of eight, so its
+bias and scale selection is smaller. The count lies under the ceiling, and
+sign-off's ``size`` counts 52,541 logic cells against its bar of 144,000.
+
+Four columns
+~~~~~~~~~~~~
+
+=========================================  ======================  =====================
+Item                                       COLUMNS = 2             COLUMNS = 4
+=========================================  ======================  =====================
+products per cycle, 8 x COLUMNS            16                      32
+column adder trees, 8 products to 19 bits  2                       4
+weight operand register                    128 bits and a 128-bit  256 bits
+                                           stash
+steps per hit, 2 x 16 / COLUMNS            16                      8
+weight words read per hit                  8, one per two steps    8, one per step
+accumulator write gates, 2 x 16 / COLUMNS  16                      8
+registers per write gate, 32 x COLUMNS     64                      128
+requantizers                               2                       4
+channels of requantizer j                  8j to 8j+7              4j to 4j+3
+cycles per occupied neighbour              16                      8
+=========================================  ======================  =====================
+
+The weight word address is 8k + 4h + g at both widths, with k the
+neighbour offset, h the input half and g the output group. At four columns
+the step counter gives h in bit 2 and g in bits 1:0, so each step reads a
+full 256-bit word and column j takes the 64 bits of output channel 4g + j.
+The feature row is still read once per hit, and its upper eight channels
+move from the stash into the operand register after 4 steps instead of 8.
+Both widths keep two banks of sixteen 32-bit accumulators. At step s column
+j writes channel 4s + j, so an accumulator is written at most once every
+four cycles, and the multiplexer in front of each column's add picks one of
+eight accumulators instead of one of sixteen. Requantizer j drains channels
+4j to 4j+3, one a cycle, and the output buffer still writes channel c into
+byte c of ``out_data``.
+
+The workload tile (448 voxels, 4,214 occupied neighbours) has an array
+bound of 8 x 4,214 = 33,712 cycles, and the testbench measures 33,797
+(``tile_rate`` 1.0025). A monitor bound into a simulation of the workload
+run counted where the other 85 cycles go: 2 from the START write until the
+start is taken, 38 until the first step (the start handshake, the walk to
+the first voxel and the first hit's way to the array), 29 waiting for the
+first voxel's lookups, and 16 after the last step for the accumulate, the
+drain, the requantizer and the output row. After the first voxel the lanes
+never leave the array idle, and no cycle waits for a full bank or for the
+output port. At two columns the same tile takes 67,505 cycles, 81 over its
+bound. ``make c4-cycle-check`` holds the count at exactly 33,797, because
+the hit bypass of the issue unit saves a cycle that no functional check
+sees.
+
+The list_overlap tile was added to the test cases for the derivative. At
+four columns the lanes seldom get a whole voxel ahead of the array, so no
+run of the bench left the next voxel's hit list filled while the current
+one was read, and a mutant that drops list 1's entry for offset 8 in that
+state survived a second draw. The derivative's design description runs the
+corners test on that tile as a thirteenth run.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the specification, as release 1.0's did.
+Synthesis maps 7,127.5 um2 of standard cells (the floorplan's count, clock
+gates and ties included) beside 10,437.8 um2 of macros, so at 54% starting
+utilization the core needs (7,127.5 + 10,437.8) / 0.54 = 32,528 um2. At
+1.3:1 on the site and row grid this is 3,808 sites by 586 rows, a core of
+205.632 x 158.220 um (1.300:1, 32,535.1 um2). With the same 2.16 um margin
+the die is 209.952 x 162.540 um, 34,125.6 um2. The outline is 11% larger
+than the signed-off macro's 30,711.6 um2 and within 0.5% of the plan's
+first four-column estimate of 205 x 158 um.
+
+Floorplan
+~~~~~~~~~
+
+The plan's region coordinates were first given for a four-column core of
+205 x 158 um, and the flow scales them to the core it builds, so on the
+derivative's core (scale 1.003 and 1.001) the macros stand where the plan
+first put them. The order of units from west to east is unchanged: load
+pins, occupancy and lanes, features, weights around the array spine,
+requantizers and output pins. Coordinates are in um from the core's lower
+left corner.
+
+=========================  =====================  =====================  ===========================================
+Region                     x                      y                      Contents and orientation
+=========================  =====================  =====================  ===========================================
+``u_occ0``, ``u_occ1``     0 to 16.72             110.2 to 152.2,        flipped, pins east into the lane channel
+                                                  6.0 to 48.0
+loader                     0 to 16.72             50 to 108              load port flops at the west pins
+lanes, walker, issue       16.72 to 36.11         0 to 158               the lane channel, 19.4 um
+``u_feat0``, ``u_feat1``   36.11 to 70.83         40.1 to 124.1          back to back, pins west and east
+``u_wgt0``, ``u_wgt1``     83.26 to 116.51        4.0 to 50.8,           flipped, pins east into the spine
+                                                  55.0 to 101.8
+array spine                118.51 to 170.38       0 to 103.8             weight and feature operands, 32
+                                                                         multipliers, four column trees,
+                                                                         sequencer
+accumulators and drain     118.5 to 170.4         about 95 to 120        the spine's north end and the band above
+``u_wgt2``, ``u_wgt3``     172.38 to 205.63       4.0 to 50.8,           pins west into the spine, backs on the
+                                                  55.0 to 101.8          east edge
+requantizers and output    118.51 to 205.63       103.8 to 158.2         four requantizers, output buffer at the
+                                                                         east pins
+register file              36.11 to 116.35        128.2 to 158.2         ``lahore_clkgen`` at the clock pin
+=========================  =====================  =====================  ===========================================
+
+Each region's starting utilization counts its units' synthesized area
+with the padding that global placement gives every cell (one site of
+0.054 um on each side, 0.029 um2 a cell), against the region's area
+between the macro halos:
+
+=========================  ============  ==============================  ===========  ===========
+Region                     Area (um2)    Units                           Synthesis    Placed
+=========================  ============  ==============================  ===========  ===========
+array spine                5,385.1       array, sequencer                63.0%        52.5%
+requantizer band           4,740.7       four requantizers, output       59.0%        49.1%
+                                         buffer
+register band              2,410.8       register file, control, clock   35.3%        57.7%
+                                         unit
+lane channel               2,435.2       lanes, walker, issue            47.8%        43.6%
+=========================  ============  ==============================  ===========  ===========
+
+The placed column is ``make utilization`` on the placed database of run
+028, with the scan flops and the placement repair in, padded the same way.
+The spine starts above the placer's target density of 0.60, as the review
+of the four-column plan expected, and the requantizer band starts just
+under it. Global placement resolved both by moving the array's accumulator
+banks (1,024 flops, at a mean height of 110 um) to the spine's north end and the
+band above it, beside the requantizers that drain them, and by moving about
+790 um2 of the requantizers west over ``u_wgt1`` into the east end of the
+register band. Placement met setup at SS (+0.6 ps on the estimated wires),
+so the plan takes that arrangement and sets no fence. The cost is in the
+register clock: the register file sits further west than at two columns,
+and the ``reg_clk`` mux at the clock pin drives 66.5 um to its tree's root,
+against 43.8 um in release 1.3.
+
+Changes from release 1.2's plan, and why:
+
+- The core is the plan's four-column size again, because the outline is
+  derived from the four-column cell area. The features pair returns to
+  x 36.11, since release 1.2's smaller core had moved it 2.4 um west to keep
+  10 um in front of ``u_feat1``'s pins, and the lane channel is 19.4 um
+  again.
+- The spine is 51.9 x 103.8 um (5,385 um2), against 45.4 x 101.6 um at two
+  columns, because the weight stacks keep their 33.25 um width and the core
+  is 10.7 um wider.
+- The output pins take the east edge from 2 um above ``u_wgt3`` to the
+  north edge, 131 pins over 54.4 um, a pitch of 0.415 um (0.353 um on
+  release 1.2's core). The tightest edge is the east half of the north
+  edge, where 50 register pins stand 0.231 um apart between the clock pins
+  and x 116 (0.217 um on release 1.2's core), while the west half gives its
+  49 pins 1.32 um each. Release 1.2's pin order is kept, so that the chip
+  wires both macros alike.
+- Power grid and halos are unchanged. The spine draws the most current per
+  area, at 1.4 times release 1.2's cell density, and the static drop is
+  1.27% on VDD (run 028), against 1.28% in release 1.3.
+
+Clock tree at four columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is release 1.3's: the trunk and gate tap, the early operand gates,
+double spacing on the upper clock nets and the divider and mux at the clock
+pin. Each of the eight accumulator write gates clocks 128 registers, twice
+the load at two columns, and the requantizers add twelve gates in the north
+band. Run 028's routed tree reached 335.1 ps for ``clk`` at SS, within the
+350 ps limit and 5.1 ps over the tree's own budget of 330 ps. The latest
+sinks are the accumulator gates (321.1 to 335.1 ps, four of the eight over
+330 ps) and the requantizers' third stages (up to 332.2 ps), against 298.8 ps
+for the free registers. A gate for each pair of columns on the same enable
+would halve each accumulator gate's load, but the limit holds without it, so
+the RTL keeps one gate a step.
+
+Two changes of the flow come from the four-column floorplan, both set for
+the derivative alone (``flow/c4.mk``):
+
+- ``CLOCK_REGISTER_ROOT``: the tree builder leaves the ``reg_clk`` mux at
+  the centre of its tree, and with the register file further west the
+  divider's inverter drove 66.5 um to it, so ``reg_clk`` reached 392.7 ps at
+  the tree's estimate. The mux now returns beside the inverter at the pin,
+  and a BUFx16f beside it drives the wire to the tree's root (344.3 ps at
+  the same estimate).
+- ``PORT_CLOCK_ROUTED``: the port registers are balanced again on the
+  global routes. After the global-route repair the load port's head and
+  skid registers came up to 57 ps early on the mean ``clk`` arrival,
+  against 30 ps after the tree, and run 028's routed skid registers were
+  44.2 ps early against sign-off's 46.9 ps.
+
+The register file's reset synchronizer gets a hold buffer on ``reg_rst_n``
+like any data pin when its removal check falls under the port-hold margin
+(``PORT_HOLD_RESETS``), and ``test_mode``, which crosses the core from the
+south pins to the clock unit and has no input buffer under case analysis,
+gets a BUFx16f at its pin from the slew repair.
+
+The derivative's SDC (``constraints/c4``) refers each port delay to the
+register that sign-off takes, also in the flow's repair sessions. Sign-off
+times one corner a session, and ``at_mean_arrival`` then gives the register
+nearest the mean clock arrival at that corner. The flow's sessions load SS
+and FF together, where ``at_mean_arrival`` takes the register nearest the
+mean at both, which lay 38.7 ps from sign-off's register at SS on release
+1.3's base (run 025). With several corners loaded the derivative's SDC takes
+the register nearest the mean at SS, where setup is judged, and with one
+corner loaded it calls ``at_mean_arrival`` itself, so sign-off reads the
+same constraints as before. Hold from the input ports at FF is timed one
+corner a session by the port-hold stage.
+
+Spare cells at four columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 1.3's plan: the same 25-cell clusters, one in
+each cell of a grid over the core, more where a point lies over 27 um from
+every cluster, and two more flops on ``reg_clk`` in the four clusters
+nearest the register file. On the derivative's core release 1.3's 5 x 4
+grid gives 25 clusters and 633 spares, 0.98% of the standard cells, under
+the plan's 1 to 2% (run 028). The derivative's grid is 6 x 5, cells of
+34.3 x 31.6 um. Two of its cells lie under the feature macros, so it gives
+27 clusters and 683 spares, with every free point within 24.1 um of a
+cluster.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 5f52494: release 1.3's RTL with
+``eco/rtl_c4.patch``, which sets ``COLUMNS`` to 4 at the top. It
+synthesizes to 57,344 cells and 7,116.6 um2 (run 028), and its outline is a
+core of 205.632 x 158.220 um and a die of 209.952 x 162.540 um, 34,125.6 um2.
+The first full pass (run 028) met setup and hold at sign-off, the clock
+limits and the throughput goal without an RTL change. Its latest registers
+are the accumulator gates' (Clock tree at four columns), and the change
+that the review proposed for them, a gate for each pair of columns, is
+left out while the 350 ps limit holds. Any later change of the
+derivative's RTL needs a reason from a report, a review row or a failing
+test, as for the signed-off macro.

@@ -10,8 +10,8 @@ parser.add_argument("target")
 # a speed grade names its own clock period and constraints
 parser.add_argument("--period-ns", type=float)
 parser.add_argument("--sdc", nargs="+")
-# a derivative may add bench runs of its own
-parser.add_argument("--add-run", action="append", default=[])
+# a derivative may give a bench run its own list of cases, as TEST CASES
+parser.add_argument("--cases", nargs=2, action="append", default=[])
 args = parser.parse_args()
 
 design = json.load(open(args.source))
@@ -21,7 +21,11 @@ if args.period_ns is not None:
     for clock in design["clocks"]:
         clock["period_ns"] = args.period_ns
         clock["target_ns"] = args.period_ns
-design["bench"]["plusargs"] += args.add_run
+for test, cases in args.cases:
+    runs = design["bench"]["plusargs"]
+    if f"+test={test}" not in runs:
+        raise SystemExit(f"no bench run is exactly +test={test}")
+    runs[runs.index(f"+test={test}")] = f"+test={test} +cases={cases}"
 if args.sdc is not None:
     design["flow"]["sdc"] = args.sdc
 with open(args.target, "w") as output:

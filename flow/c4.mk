@@ -7,14 +7,15 @@ C4_PATCHES := $(METAL_PATCHES) eco/rtl_c4.patch
 # At four columns the lanes seldom get a whole voxel ahead of the array, so
 # no run of the bench left the next voxel's hit list filled while the current
 # one was read, and a mutant that drops an entry there survived. The tile
-# list_overlap reaches that state, and the derivative's bench runs it too.
-C4_RUNS := +test=corners +cases=list_overlap
+# list_overlap reaches that state, and the derivative's corners run takes it
+# after the four tiles that the bench runs by default.
+C4_CORNERS_CASES := empty,single,corners,full_image,list_overlap
 
 $(C4)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4_PATCHES) constraints/c4/func.sdc eco/design_json.py,C4_RUNS)
+	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4_PATCHES) constraints/c4/func.sdc eco/design_json.py,C4_CORNERS_CASES)
 
 $(C4)/design.json: $(C4)/sources.key
-	$(call patch_sources,$(C4_SOURCES),$(C4_PATCHES),--sdc constraints/c4/func.sdc --add-run "$(C4_RUNS)")
+	$(call patch_sources,$(C4_SOURCES),$(C4_PATCHES),--sdc constraints/c4/func.sdc --cases corners $(C4_CORNERS_CASES))
 
 # The derivative takes release 1.3's closing flow: spare cells, the early
 # operand gates, double spacing on the upper clock nets, the input-port hold
@@ -22,7 +23,8 @@ $(C4)/design.json: $(C4)/sources.key
 C4_MAKE = $(MAKE) --no-print-directory BUILD=$(C4) COLUMNS=4 RTL_FILES="$(C4_RTL_FILES)" CONSTRAINTS=constraints/c4 \
   CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
-  ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
+  ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT) \
+  CLOCK_REGISTER_ROOT=1 PORT_CLOCK_ROUTED=1 SPARE_GRID="6 5"
 
 .PHONY: c4-sources c4-recovery c4-layout
 c4-sources: $(C4)/design.json

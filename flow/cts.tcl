@@ -366,6 +366,28 @@ while {$removed} {
   }
 }
 
+# Register clock root buffer
+# The tree builder leaves the mux at the centre of the reg_clk tree, so the
+# divider's inverter at the pin drove 66.5 um to it on the four-column core,
+# and the mux's output reached a transition of 113 ps (run 028). With
+# CLOCK_REGISTER_ROOT the mux returns beside the inverter, and a BUFx16f
+# beside it drives the wire to the tree's root.
+if {[lindex [array get ::env CLOCK_REGISTER_ROOT] 1] eq "1"} {
+  lassign [$divider_output getLocation] inverter_x inverter_y
+  $mux setLocation [expr {$inverter_x + [[$divider_output getMaster] getWidth] + $dbu / 2}] $inverter_y
+  set loads {}
+  foreach term [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { lappend loads [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]] }
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  insert_buffer -net [[[$mux findITerm Y] getNet] getName] -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu - 2}]] \
+    -buffer_name reg_clock_root -net_name reg_clock_root_net
+  foreach term [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { [[[$term getInst] findITerm Y] getNet] setSigType CLOCK }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 write_db $build/clock_tree.odb

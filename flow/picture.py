@@ -5,6 +5,7 @@
 #   picture.py --clock DEF NETS PNG    clock routing by class (flow/clock_nets.tcl) over the plan
 #   picture.py --eco DEF CELLS NETS PNG   an ECO's new cells and routed nets over the plan
 #   picture.py --spares DEF SPARES PNG [NETS]   spares by kind and state (flow/spare_report.tcl) and routed nets
+#   picture.py --units DEF PNG         standard cells by unit, from the instance names, over the plan
 import os
 import re
 import sys
@@ -404,6 +405,57 @@ def spares(def_file, spares_file, image_file, nets_file=None):
                                  0, 1, 0, frame, False)
 
 
+# Unit view
+# Each standard cell is a mark at its origin in the colour of the unit that
+# its instance name starts with. The array's accumulator banks are shown
+# apart from the rest of the array. Clock tree, repair and tap cells carry no
+# unit and are left out.
+UNITS = [
+    ("accumulators", re.compile(r"^u_array/(g_bank|accumulator)"), 0xe07000),
+    ("array", re.compile(r"^u_array/"), 0x1c5fd8),
+    ("sequencer", re.compile(r"^u_sequencer/"), 0x00a0a0),
+    ("requantizers", re.compile(r"^g_requant"), 0x10a040),
+    ("output buffer", re.compile(r"^u_outbuf/"), 0x70d070),
+    ("register file", re.compile(r"^u_(regs|control|clkgen)/"), 0x202020),
+    ("loader", re.compile(r"^u_loader/"), 0xa0a000),
+    ("lanes, walker, issue", re.compile(r"^u_(lane|walker|issue)"), 0xa02060),
+]
+
+
+def def_components(def_file):
+    found = []
+    section = False
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = True
+            elif words[0] == "END" and section:
+                break
+            elif section and words[0] == "-" and "(" in words:
+                at = words.index("(")
+                found.append((words[1].replace("\\", ""), int(words[at + 1]), int(words[at + 2])))
+    return found
+
+
+def units(def_file, image_file):
+    source = read_def(def_file)
+    picture, cell, layers = floor_picture(source, def_file, "units", [name for name, _, _ in UNITS])
+    mark = int(0.6 / source.dbu)
+    for name, x, y in def_components(def_file):
+        for unit, pattern, _ in UNITS:
+            if pattern.match(name):
+                cell.shapes(layers[unit]).insert(db.Box(x, y, x + mark, y + mark))
+                break
+    colours = {"die": 0x404040, "cells": 0xeef3f8, "macros": 0xd0a060, "names": 0x202020}
+    colours.update({unit: colour for unit, _, colour in UNITS})
+    view = show(picture, layers, colours)
+    view.zoom_fit()
+    view.save_image(image_file, 800, 630)
+
+
 def layers(file_name, image_file):
     view = new_view()
     if file_name.endswith(".gds"):
@@ -435,5 +487,7 @@ elif sys.argv[1] == "--eco":
     eco(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
 elif sys.argv[1] == "--spares":
     spares(*sys.argv[2:6])
+elif sys.argv[1] == "--units":
+    units(sys.argv[2], sys.argv[3])
 else:
     layers(sys.argv[1], sys.argv[2])

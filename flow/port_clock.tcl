@@ -9,11 +9,27 @@
 # 1.2 times the extracted spread, so the window is set in its terms.
 source flow/platform.tcl
 source flow/mode.tcl
-read_db $build/clock_tree.odb
+# With PORT_CLOCK_STAGE=global_route the registers are balanced again on the
+# global routes, after the global-route repair and clock split. On the
+# four-column core that repair left the load port's head registers 52 ps
+# early against 30 ps after the tree (run 028).
+set stage [expr {[info exists ::env(PORT_CLOCK_STAGE)] ? $::env(PORT_CLOCK_STAGE) : "clock_tree"}]
+set label [expr {$stage eq "clock_tree" ? "" : "${stage}_"}]
+read_db $build/$stage.odb
 load_mode func
 set_parasitics
 set_cell_limits
-estimate_parasitics -placement
+if {$stage eq "global_route"} {
+  set_routing
+  global_route -start_incremental
+  # insert_buffer legalizes each buffer, which crashed in a session that had
+  # not placed anything yet, so the legal placement is taken in first.
+  detailed_placement
+  proc estimate {} { estimate_parasitics -global_routing }
+} else {
+  proc estimate {} { estimate_parasitics -placement }
+}
+estimate
 
 set window $::env(PORT_CLOCK_WINDOW)
 set block [ord::get_db_block]
@@ -80,7 +96,7 @@ proc report_spread {label} {
   puts [format "%s: %d port registers from %.1f to %.1f ps around the mean arrival of %.1f ps (placement estimate, SS)" \
     $label [dict size $port_pins] $low $high $mean]
 }
-report_spread before
+report_spread ${label}before
 
 # Delay buffers
 set added 0
@@ -103,14 +119,17 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
     insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-      -buffer_name port_clock_${round}_$added -net_name port_clock_${round}_${added}_net
+      -buffer_name port_clock_${label}${round}_$added -net_name port_clock_${label}${round}_${added}_net
     incr added
   }
-  estimate_parasitics -placement
+  estimate
   puts "round $round: [dict size $early] leaf groups of early port registers buffered"
 }
-report_spread after
+report_spread ${label}after
 
 detailed_placement
+if {$stage eq "global_route"} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_port_clock.rpt
+}
 check_placement -verbose
-write_db $build/clock_tree.odb
+write_db $build/$stage.odb

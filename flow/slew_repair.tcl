@@ -93,7 +93,30 @@ foreach net $nets {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { set driver [$term getInst] }
   }
-  if {$driver eq "NULL"} { error "[$net getName] has no cell driving it" }
+  if {$driver eq "NULL"} {
+    # An input port under case analysis gets no input buffer from the flow,
+    # and test_mode crosses the four-column core from the south pins to the
+    # clock unit at the north pin (303 to 306 ps at SS in run 028). A
+    # BUFx16f inside the core at the pin drives the wire instead.
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq "" || [$port getIoType] ne "INPUT"} { error "[$net getName] has no cell driving it" }
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [$net getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_repair_[$port getName] -net_name slew_repair_[$port getName]_net
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    puts "slew repair: [$buffer getName] [[$buffer getMaster] getName] at the port [$port getName]"
+    lappend changed $buffer
+    foreach term [$buffer getITerms] {
+      set other [$term getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} { dict set touched [$other getName] 1 }
+    }
+    continue
+  }
   set master [larger [$driver getMaster]]
   if {$master eq "NULL"} { error "[$driver getName] ([[$driver getMaster] getName]) has no larger cell" }
   puts "slew repair: [$driver getName] [[$driver getMaster] getName] -> [$master getName] on [$net getName]"

@@ -21,8 +21,12 @@ set spare_vt L
 set clk_flops 2
 set register_flops 2
 set register_clusters 4
-set pitch_x [expr {[$core dx] / 5}]
-set pitch_y [expr {[$core dy] / 4}]
+# Grid of clusters, 5 x 4 on release 1.3's core (cells of 39.0 x 37.5 um).
+# SPARE_GRID gives another, as the four-column core's 6 x 5, where the 5 x 4
+# grid left the spares at 0.98% of the cells (run 028).
+lassign [expr {[info exists ::env(SPARE_GRID)] ? $::env(SPARE_GRID) : {5 4}}] grid_columns grid_rows
+set pitch_x [expr {[$core dx] / $grid_columns}]
+set pitch_y [expr {[$core dy] / $grid_rows}]
 set reach_limit 30.0
 
 proc spare_master {name} {
@@ -59,8 +63,8 @@ for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step}
 
 # Cluster sites
 set sites {}
-for {set column 0} {$column < 5} {incr column} {
-  for {set row 0} {$row < 4} {incr row} {
+for {set column 0} {$column < $grid_columns} {incr column} {
+  for {set row 0} {$row < $grid_rows} {incr row} {
     set cell_x0 [expr {[$core xMin] + $column * $pitch_x}]
     set cell_y0 [expr {[$core yMin] + $row * $pitch_y}]
     set points {}

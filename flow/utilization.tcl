@@ -188,7 +188,7 @@ if {[llength $weight_boxes] == 4} {
   set spine_x1 [lindex $weight_boxes 2 0]
   set spine_y1 [tcl::mathfunc::max {*}[lmap rect $weight_boxes { lindex $rect 3 }]]
   dict set regions "array spine" [list [list $spine_x0 $cy0 $spine_x1 $spine_y1]]
-  dict set regions "requantizer band" [list [list [lindex $weight_boxes 0 0] $spine_y1 $cx1 $cy1]]
+  dict set regions "requantizer band" [list [list $spine_x0 $spine_y1 $cx1 $cy1]]
 }
 
 foreach named [$block getRegions] {
