@@ -10,7 +10,10 @@ R3, D2 a fault of test mode, E1 a finding after release 1.1, E2 to E5
 the review of its fix, G1 to G8 the review of the 1.2 GHz grade's
 budgets (Lahore-SCE plan, Speed grade), and M1 to M5 the review of release
 1.3's spare cells and of its metal-only ECO's budgets (Lahore-SCE plan,
-Spare cells and Metal-only ECO). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+Spare cells and Metal-only ECO), and C1 to C13 the review of the four-column
+derivative's plan, limits, floorplan and budgets, on its trial placement and
+first full pass, with what the derivative's own tests found (Lahore-SCE
+plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -366,12 +369,143 @@ Spare cells and Metal-only ECO). Every fix is now part of the plan (Lahore-SCE p
      - The bar is read as a straight-line distance, as the specification
        gives no other, and the plan and the spare report say so.
      - ``make spare-report``
+   * - C1
+     - The RTL sets ``COLUMNS`` to 2 by default and the bench instantiates
+       the top without an override, so a four-column netlist would be
+       judged against a bench that reads HWCFG = 2 and fails
+       ``bench_columns``, and equivalence would pair two-column RTL with a
+       four-column netlist.
+     - high
+     - The derivative's RTL is release 1.3's with ``eco/rtl_c4.patch``,
+       which sets the default to 4, in its own copy with its own design
+       description (``build/c4/design.json``).
+     - sign-off ``bench`` (``bench_columns`` 4), ``gatesim``, ``equiv`` and
+       ``rtl`` on the derivative, run 028
+   * - C2
+     - A cell ceiling taken from the four-column count (114,000) would
+       misread the specification, whose 48,000 cells are already the
+       four-column estimate.
+     - medium
+     - ``cells = 96000`` in the derivative's limits, twice the estimate.
+     - sign-off ``size``: 52,541 logic cells against a bar of 144,000, run
+       028
+   * - C3
+     - The derivative's limits give no die bound.
+     - medium
+     - The outline is derived at the RTL freeze (Lahore-SCE plan, Four-column
+       derivative): a die of 209.952 x 162.540 um, 34,125.6 um2, which the
+       die-area goal is to take.
+     - the plan's RTL freeze; sign-off ``die_area_um2`` 34,126, run 028
+   * - C4
+     - A four-column array and sequencer in a spine of about 5,300 um2 start
+       above the placer's target density of 0.60 once each cell is padded by
+       a site on each side, and spill into the band where the requantizers
+       double. Spine and requantizer band together start at 61.1% padded.
+     - high
+     - Measured: the spine starts at 63.0% and the requantizer band at
+       59.0% padded. Global placement put the accumulator banks at the
+       spine's north end beside the requantizers and about 790 um2 of the
+       requantizers over ``u_wgt1``, placement met setup, and the plan
+       takes that arrangement without a fence.
+     - ``make utilization`` on the placed and final databases and
+       ``make picture-units``, run 028
+   * - C5
+     - Each of the eight accumulator write gates clocks 128 registers,
+       against 64 at two columns, on sinks that were already at 329 to
+       341 ps on placement estimates at two columns, so a further tree stage
+       could pass 350 ps. The review of the placed trial read the
+       accumulator and requantizer gates at 361 to 380 ps on global routes,
+       about 347 ps routed.
+     - high
+     - Measured routed: ``clk`` reaches 335.1 ps at SS, within the limit and
+       5.1 ps over the tree's own budget of 330 ps. The latest groups are
+       the accumulator gates (321.1 to 335.1 ps) and the requantizers' third
+       stages (up to 332.2 ps). The RTL keeps one gate a step while the
+       limit holds, and the miss of the tree's own budget is listed as
+       open.
+     - ``make insertion`` and ``make clock-report`` (insertion by clock
+       gate) on the final database, run 028
+   * - C6
+     - After the global-route repair the load port's head and skid
+       registers arrived 52 to 57 ps early on the mean ``clk`` arrival, and
+       the tree's port-register balance runs only once, before it.
+     - high
+     - ``PORT_CLOCK_ROUTED`` balances the port registers again on the
+       global routes. Run 028, built without it, reached 44.2 ps against
+       sign-off's 46.9 ps.
+     - sign-off ``clocks`` (port skew at SS, TT and FF), runs 028 and 029
+   * - C7
+     - The ``reg_clk`` mux stands at the centre of its tree, 66.5 um from the
+       divider's inverter at the pin, and its output reached a transition of
+       113 ps, so ``reg_clk`` read 404 ps on the global routes against the
+       tree's 400 ps.
+     - medium
+     - ``CLOCK_REGISTER_ROOT`` puts the mux back at the pin with a BUFx16f
+       driving the wire to the tree's root. Run 028, built without it,
+       routed 370.7 ps.
+     - ``make insertion``, runs 028 and 029
+   * - C8
+     - The plan called the west edge the tightest at 0.44 um and the east
+       edge's pitch unchanged, while 50 register pins stand 0.231 um apart
+       on the north edge east of the clock pins, and the east edge's pitch
+       was 0.353 um on release 1.2's core.
+     - low
+     - The plan gives both pitches. Release 1.2's pin order is kept.
+     - sign-off ``routing``, run 028 (no router violation)
+   * - C9
+     - The plan counted 1,034 accumulator flops and gave run 009's unit
+       column a total that its rows do not add up to.
+     - low
+     - The plan gives 1,024 accumulators and says that run 009's total is
+       its synthesized count.
+     - the plan
+   * - C10
+     - At four columns the lanes seldom get a whole voxel ahead of the
+       array, so no bench run leaves the next voxel's hit list filled while
+       the current one is read. A mutant that drops list 1's entry for
+       offset 8 in that state survived a second draw (seed 2).
+     - medium
+     - The tile ``list_overlap`` reaches that state, and the derivative's
+       corners run takes it, so the bench keeps its twelve runs.
+     - sign-off ``mutants`` with seed 2 on the derivative catches the
+       mutant
+   * - C11
+     - Two mutants of the same draw switch off the issue unit's hit bypass.
+       Each costs one cycle on the workload tile and no functional check
+       sees it.
+     - low
+     - ``make c4-cycle-check`` holds the workload tile at exactly 33,797
+       cycles, and ``make c4-cycle-check-bad`` sees 33,798 without the
+       bypass.
+     - ``make c4-cycle-check`` and ``c4-cycle-check-bad``
+   * - C12
+     - Release 1.3's 5 x 4 spare grid gives 633 spares on the derivative's
+       core, 0.98% of the standard cells, under the plan's 1 to 2%.
+     - low
+     - The derivative's spare grid is 6 x 5 (683 spares).
+     - ``make spare-report``, runs 028 and 029
+   * - C13
+     - ``test_mode`` has no input buffer under case analysis and crosses the
+       taller core from the south pins to the clock unit, where it arrives
+       at 303 to 306 ps at SS, within 20 ps of the 320 ps limit. The slew
+       repair stopped on a net that no cell drives.
+     - low
+     - The slew repair puts a BUFx16f inside the core at such a port's pin.
+     - sign-off ``electrical``, run 028
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits
 with round-half-to-even, the weight and feature addressing at 2 and 4
 columns, the three-cycle descent loop at SS with the SRAM derate, the pin
 counts per edge, and the AXI and output port budgets.
+
+For the four-column derivative the review found sound the outline
+(3,808 sites by 586 rows at 1.300:1), the region areas and macro
+clearances, the spine's contents (32 multipliers, four column trees, 384
+operand and 1,024 accumulator registers), the requantizers' four-cycle
+drain, the west and east pin pitches, the time left inside each port
+budget, the clock-pin transitions, the hold buffers of the trial tree, the
+throughput goal (1.0025) and the headroom of the static drop.
 
 Status of the covering tests
 ----------------------------

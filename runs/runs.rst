@@ -279,3 +279,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 6,662.8 (release 1.3)
      - 027-release-1.3.rst
+   * - 028
+     - 5f52494
+     - four-column derivative: first full pass to GDS on its own outline (slew repair resumed with 735bed1), sign-off of the closed database, leakage recovery
+     - +15.3
+     - 0
+     - +23.4 / +7.5
+     - 0
+     - 0
+     - 8,599.7
+     - 028-c4-first-pass.rst
