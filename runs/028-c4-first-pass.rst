@@ -55,7 +55,18 @@ where sign-off allows twelve, and the corners run now takes it instead
    pass drop/VDD: 1.272 %, drop/VSS: 1.0539 %
    pass tile_rate: 1.0025
 
-The own checks passed on the closed database except ``spare-report``: 633
+The leakage recovery then swapped Vt on the closed database, and both
+configurations were judged again with ``--record`` once the corners run
+took the new tile in place of a thirteenth run:
+
+.. code-block:: text
+
+   recovery       RVT 74.3%, SLVT 0.6%; standard-cell leakage at TT 68.8 to 39.9 uW
+   SIGNOFF PASS lahore_sce_c4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lahore_sce_c4_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     recovered: setup/func/SS +12.0 ps (accumulator[768] into accumulator[31]), hold/func/FF +7.5 ps
+
+The own checks passed on both databases except ``spare-report``: 633
 spares are 0.98% of the standard cells, under the plan's 1 to 2%, because
 release 1.3's 5 x 4 grid gives the larger core only three more clusters. The
 next pass takes a 6 x 5 grid.
@@ -83,6 +94,9 @@ lockup latches                                     3                     3
 hold buffers                                       3,168                 3,245
 spares                                             558 (1.12%)           633 (0.98%)
 SLVT / RVT share, closed                           0.6% / 10.6%          0.6% / 8.6%
+RVT share, recovered                               76.4%                 74.3%
+standard-cell leakage at TT, closed / recovered    52.9 / 30.9 uW        68.8 / 39.9 uW
+func SS setup, recovered (sign-off)                +11.7 ps              +12.0 ps
 power at TT, workload                              85.1 mW               90.5 mW
 IR drop VDD / VSS                                  1.28 / 1.11%          1.27 / 1.05%
 =================================================  ====================  ====================

@@ -281,7 +281,7 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 027-release-1.3.rst
    * - 028
      - 5f52494
-     - four-column derivative: first full pass to GDS on its own outline (slew repair resumed with 735bed1), sign-off of the closed database, leakage recovery
+     - four-column derivative: first full pass to GDS on its own outline (slew repair resumed with 735bed1), leakage recovery; SIGNOFF PASS on the closed and the recovered database, recorded
      - +15.3
      - 0
      - +23.4 / +7.5

@@ -75,6 +75,13 @@ where the lock is compared (30 passed each). Release 1.3 is **signed
 off**, and its base layers, the recovered base, are what a later
 metal-only ECO starts from (`doc/plan.rst`, Metal-only ECO).
 
+The **four-column derivative** is release 1.3's RTL at COLUMNS = 4, the
+specification's planned size, on an outline of its own (209.952 x 162.540
+um). It is not a release. Run 028 built it from synthesis to GDS, and
+sign-off passes on its closed and recovered databases with a spare share
+under the plan's, which stands in `signoff/pending` (Four-column derivative,
+below).
+
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
 the flow holds it are in `doc/plan.rst` (Clock tree).
@@ -203,7 +210,82 @@ and the metal ECO.
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
+## Four-column derivative (not a release)
+
+The derivative is release 1.3's RTL at COLUMNS = 4, the planned size of the
+specification: 32 products a cycle, 8 cycles an occupied neighbour and
+33,797 cycles on the workload tile, against 67,505 at two columns. It is a
+macro of its own on its own outline, with the same port names, pin sides,
+clocks, modes, port budgets, eight SRAMs and targets, built in `build/c4`
+by `flow/c4.mk` (`make c4-layout`, any stage as `make c4-STAGE`) and judged
+by `signoff/lahore_sce_c4.toml` (closed) and `signoff/lahore_sce_c4_vt.toml`
+(recovered) on the locked `signoff/lahore_sce_c4.limits.toml`. Its RTL is
+frozen at commit 5f52494 (`eco/rtl_c4.patch`), and its outline, units,
+floorplan, clock tree and spares are derived in `doc/plan.rst`
+(Four-column derivative). It has no die-area goal yet, no hand-off views
+and no release.
+
+![Standard cells of the derivative by unit over its macros, after routing (run 028): the array in blue with its accumulator banks in orange, the requantizers in green, the register file in black, the loader in olive, and the lanes, walker and issue unit in purple](runs/img/028-c4-units.png)
+
+| target | specification | result (run 028, commits 5f52494 and 735bed1) |
+|---|---|---|
+| core clock | 937.5 ps, setup at SS | func SS setup WNS +15.3 ps closed, +12.0 ps recovered (sign-off, extracted) |
+| hold | at SS and FF | +7.5 ps closed (func FF, an accumulator's scan hop), +7.5 ps recovered (the same path) |
+| insertion delay | at most 350 ps, 420 ps divided | 335.1 ps `clk`, 370.7 ps `reg_clk` at SS (`make insertion`); the tree's own budget of 330 ps for `clk` is missed by 5.1 ps on the accumulator gates |
+| port budgets | load 470 ps, output 375 ps, AXI and irq 845 ps | port registers at most 44.2 ps off the mean of `clk` at SS (limit 46.9) |
+| clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 38.6 ps at TT and 52.2 ps at SS over all clock pins (`make clock-report`) |
+| full scan | eight chains | 6,552 flops in eight chains of 819, 3 lockup latches; `make scan-sim` shifts all eight |
+| SLVT / RVT share | at most 35%; at least 30% after recovery | 0.6% / 8.6% closed, 0.6% / 74.3% recovered |
+| leakage recovery | TT, 25 C, before and after | standard cells 68.8 to 39.9 uW |
+| floorplan | 1.3:1 at 54% starting utilization | core 205.632 x 158.220 um (1.300:1), die 209.952 x 162.540 um = 34,126 um2 |
+| static IR drop | within 3% per rail | 1.27% VDD, 1.05% VSS (estimate) |
+| power | workload at the core clock | 90.5 mW at TT (estimate) |
+| size | 96,000 cells at most | 57,344 synthesized, 64,449 placed, cell area 8,599.7 um2 |
+| throughput | `tile_rate` at most 1.06, four columns | 1.0025 (33,797 cycles, 4,214 neighbours, 448 voxels); `make c4-cycle-check` holds the count |
+| function | bit-exact, at four columns | 12 bench runs pass on the RTL, the synthesized and the final netlist; coverage 100% of 1,048 lines and 420 branches; mutants pass; `equiv` and `rtl` pass |
+
+Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
+views and are estimates.
+
+Run 028 is the first full pass, built from commit 5f52494 with the slew
+repair resumed after a fix (`runs/028-c4-first-pass.rst`). Its first
+sign-off passed every check of the layout and failed `design`, because the
+derivative's design description then had thirteen bench runs where
+sign-off allows twelve (the corners run now takes the new tile), and
+`record`. Recorded again with `--record`, both configurations give
+**SIGNOFF PASS**, 28 passed on the closed database and 29 on the
+recovered one, in `runs/signoff.csv`. Our own checks pass: scan-sim, reset-sim,
+insertion, clock-report, vt-mix and utilization on both databases, the
+gate-enable check on the synthesized and the closed netlist, and `make
+c4-cycle-check` on the RTL. `make spare-report` fails on both databases:
+633 spares are 0.98% of the standard cells, under the plan's 1%, which
+stands in `signoff/pending`. The flow now takes a 6 x 5 spare grid (683
+spares), and with it the `reg_clk` mux back at the clock pin and the port
+registers balanced again on the global routes (`doc/design_review.rst`,
+C6, C7 and C12). No build with them has been signed off yet.
+
+The derivative is not a release: its die-area goal is still to be locked
+from the outline above, and no hand-off views (with the macro's own name,
+`lahore_sce_c4`) have been written.
+
 ## Open items
+
+- **Derivative: spare share.** Run 028's 633 spares are 0.98% of its
+  standard cells, under the plan's 1 to 2%, so `make spare-report` fails on
+  both of its databases (`signoff/pending`). The flow's 6 x 5 grid gives
+  683 spares on a new build.
+- **Derivative: the tree's own budget.** `clk` reaches 335.1 ps at SS in
+  run 028, within the 350 ps limit and 5.1 ps over the tree's 330 ps, on
+  the accumulator gates of 128 registers each. A gate for each pair of
+  columns is the RTL change that would halve their load, and it was not
+  made (`doc/plan.rst`, Four-column derivative).
+- **Derivative: mutants of a second draw.** Sign-off's own draw passes. A
+  second draw (seed 2) left mutants 2, 9 and 96, which are equivalent at
+  the ports by reasoning and were not proved, and mutants 23 and 110, which
+  only cost a cycle and which `make c4-cycle-check` catches, not the bench.
+- **Derivative: hold buffers.** Run 028 has 3,245 (5.0% of its cells), by
+  session in its record. No stage removes a buffer that a later repair made
+  unnecessary.
 
 - **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
   register reset synchronizer's RESETN with +0.9 ps of removal in shift at
@@ -263,10 +345,10 @@ views and are estimates.
 | `tb/` | the self-checking testbench and the SRAM simulation models, as frozen at release 1.1; release 1.2's bench adds `eco/bench.patch` |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | test tiles and expected rows (`cases/`, generated by `model/make_cases.py`), the scan model, the checks of the views and the recovery against bad inputs, and the proof that mutant 94 is equivalent (`start_taken/`) |
-| `constraints/` | SDC for the `func` and `shift` modes; `constraints/g1200/` holds the 1.2 GHz grade's |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/grade.mk` runs them for the 1.2 GHz grade, `flow/release13.mk` for release 1.3's base with its spare cells (`flow/spares.tcl`, `flow/spare_report.tcl`) |
-| `eco/` | the functional ECO of release 1.2 (the RTL and bench patches, the edit of the closed database and its repair), the leakage recovery, and release 1.3's RTL and bench patches and metal-only ECO (`eco/metal.tcl`, `eco/metal.mk`) |
-| `signoff/` | sign-off configurations of release 1.2's ECO'd and recovered databases, of the 1.2 GHz grade's closed and recovered ones, and of release 1.3's closed base, recovered base and metal ECO; the locked limits of both grades and the list of open items |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/g1200/` holds the 1.2 GHz grade's, `constraints/c4/` the four-column derivative's |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/grade.mk` runs them for the 1.2 GHz grade, `flow/release13.mk` for release 1.3's base with its spare cells (`flow/spares.tcl`, `flow/spare_report.tcl`), `flow/c4.mk` for the four-column derivative |
+| `eco/` | the functional ECO of release 1.2 (the RTL and bench patches, the edit of the closed database and its repair), the leakage recovery, release 1.3's RTL and bench patches and metal-only ECO (`eco/metal.tcl`, `eco/metal.mk`), and the four-column derivative's RTL patch (`eco/rtl_c4.patch`) |
+| `signoff/` | sign-off configurations of release 1.2's ECO'd and recovered databases, of the 1.2 GHz grade's closed and recovered ones, of release 1.3's closed base, recovered base and metal ECO, and of the four-column derivative's closed and recovered databases; the locked limits of both grades and of the derivative, and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, the leakage report, and `signoff.csv`, the figures of the recorded sign-off runs |
 
 ## Tools
@@ -282,7 +364,7 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; then the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it; then the same for release 1.3's base, and release 1.3's `lock`, `design` and `bench` and `make store-sim` on its new RTL |
+| `make ci` | the test command: model self-checks, then four groups side by side, each into a log of its own under `build/ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it; the same for release 1.3's base, and release 1.3's `lock`, `design` and `bench` and `make store-sim` on its new RTL; and the four-column derivative's `lock`, `design` and `bench` at four columns, its flow through global placement with the floorplan check, `--early` on it and `make c4-cycle-check` |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
 | `make cts`, `make global_route`, `make route` | clock tree, port-register clock balance and repair in both modes, global routing and repair, fill and detailed routing |
 | `make eco`, `make vt-eco` | the timing ECO on extracted parasitics (shift, then func) with only the changed nets routed again, and a setup ECO by Vt swaps alone |
@@ -297,6 +379,9 @@ as signed off.
 | `make r13-STAGE`, `make r13-layout`, `make signoff-r13` | any stage of the closing flow on release 1.3's base in `build/r13`, its GDS and leakage recovery, and our own checks and `signoff run` on the closed base, the recovered base and the metal ECO |
 | `make metal-sources`, `make metal-synth`, `make metal-eco`, `make metal-report` | release 1.3's RTL and bench (`build/r13/metal/src`), their synthesis, the metal-only ECO on the recovered base (edit, routing of the touched nets, final database), and its record: spares taken, nets, wire by layer and the slack of every touched endpoint |
 | `make spare-report`, `make spare-report-bad`, `make picture-spares` | spare cells by kind and cluster, their reach and share (`SPARE_DB` names the database); the check on ten bad inputs; the spares over the plan |
+| `make c4-STAGE`, `make c4-layout`, `make c4-recovery`, `make signoff-c4` | any stage of the closing flow on the four-column derivative in `build/c4`, its GDS, its leakage recovery, and our own checks and `signoff run` on its closed and recovered databases |
+| `make c4-cycle-check`, `make c4-cycle-check-bad` | the derivative's workload tile must take exactly 33,797 cycles on its RTL; the same with the issue unit's hit bypass switched off, which must fail |
+| `make picture-units` | standard cells of the final DEF by unit over the macros |
 | `make store-sim`, `make store-sim-bad`, `make start-taken-proof` | the stored occupancy words under PERR_LANE through a wrapper of the bench, and the same on release 1.2's RTL, which must fail; the proof that mutant 94 is equivalent at the ports (sby) |
 | `make metal-views`, `make metal-views-check`, `make metal-views-check-bad` | release 1.3's hand-off views in `build/r13/metal/views`, checked as release 1.2's and with their LEF against release 1.2's |
 | `make gate-enable-check`, `make gate-enable-check-bad` | no input port may reach a clock gate's enable in func mode, on the ECO's synthesis and final netlist; the same check on release 1.1's netlist, which it must fail |
