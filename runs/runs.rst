@@ -289,3 +289,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,599.7
      - 028-c4-first-pass.rst
+   * - 029
+     - 735bed1
+     - four-column derivative, second pass with the 6 x 5 spare grid, the reg_clk root buffer and the port registers balanced on the global routes: through the timing ECO and the port-hold stage, stopped in its routing; not signed off
+     - +20.5 (flow, after the ECO)
+     - 0
+     - flow: +25.3 / +12.0
+     - 0
+     - 0
+     - not measured
+     - 029-c4-second-pass.rst

@@ -262,7 +262,11 @@ c4-cycle-check` on the RTL. `make spare-report` fails on both databases:
 stands in `signoff/pending`. The flow now takes a 6 x 5 spare grid (683
 spares), and with it the `reg_clk` mux back at the clock pin and the port
 registers balanced again on the global routes (`doc/design_review.rst`,
-C6, C7 and C12). No build with them has been signed off yet.
+C6, C7 and C12). Run 029 built with them through the timing ECO, where
+the root buffer took `reg_clk` from 404.4 to 351.8 ps and the load port's
+registers from 47.6 to 23.0 ps early on the global routes, and was stopped
+in its port-hold stage, so no build with them has been signed off
+(`runs/029-c4-second-pass.rst`).
 
 The derivative is not a release: its die-area goal is still to be locked
 from the outline above, and no hand-off views (with the macro's own name,
