@@ -424,7 +424,7 @@ plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE pla
        limit holds, and the miss of the tree's own budget is listed as
        open.
      - ``make insertion`` and ``make clock-report`` (insertion by clock
-       gate) on the final database, run 028
+       gate) on the final database, run 028; 343.4 ps in run 029
    * - C6
      - After the global-route repair the load port's head and skid
        registers arrived 52 to 57 ps early on the mean ``clk`` arrival, and
@@ -434,6 +434,7 @@ plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE pla
        global routes. Run 028, built without it, reached 44.2 ps against
        sign-off's 46.9 ps.
      - sign-off ``clocks`` (port skew at SS, TT and FF), runs 028 and 029
+       (35.6 ps)
    * - C7
      - The ``reg_clk`` mux stands at the centre of its tree, 66.5 um from the
        divider's inverter at the pin, and its output reached a transition of
@@ -443,7 +444,7 @@ plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE pla
      - ``CLOCK_REGISTER_ROOT`` puts the mux back at the pin with a BUFx16f
        driving the wire to the tree's root. Run 028, built without it,
        routed 370.7 ps.
-     - ``make insertion``, runs 028 and 029
+     - ``make insertion``, runs 028 and 029 (328.6 ps)
    * - C8
      - The plan called the west edge the tightest at 0.44 um and the east
        edge's pitch unchanged, while 50 register pins stand 0.231 um apart
@@ -483,7 +484,7 @@ plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE pla
        core, 0.98% of the standard cells, under the plan's 1 to 2%.
      - low
      - The derivative's spare grid is 6 x 5 (683 spares).
-     - ``make spare-report``, runs 028 and 029
+     - ``make spare-report``, fails in run 028, passes in run 029 (1.06%)
    * - C13
      - ``test_mode`` has no input buffer under case analysis and crosses the
        taller core from the south pins to the clock unit, where it arrives

@@ -1266,7 +1266,8 @@ band. Run 028's routed tree reached 335.1 ps for ``clk`` at SS, within the
 350 ps limit and 5.1 ps over the tree's own budget of 330 ps. The latest
 sinks are the accumulator gates (321.1 to 335.1 ps, four of the eight over
 330 ps) and the requantizers' third stages (up to 332.2 ps), against 298.8 ps
-for the free registers. A gate for each pair of columns on the same enable
+for the free registers. Run 029, with the two changes below, reached
+343.4 ps on the same gates. A gate for each pair of columns on the same enable
 would halve each accumulator gate's load, but the limit holds without it, so
 the RTL keeps one gate a step.
 
@@ -1278,12 +1279,13 @@ the derivative alone (``flow/c4.mk``):
   divider's inverter drove 66.5 um to it, so ``reg_clk`` reached 392.7 ps at
   the tree's estimate. The mux now returns beside the inverter at the pin,
   and a BUFx16f beside it drives the wire to the tree's root (344.3 ps at
-  the same estimate).
+  the same estimate, 328.6 ps routed in run 029).
 - ``PORT_CLOCK_ROUTED``: the port registers are balanced again on the
   global routes. After the global-route repair the load port's head and
   skid registers came up to 57 ps early on the mean ``clk`` arrival,
   against 30 ps after the tree, and run 028's routed skid registers were
-  44.2 ps early against sign-off's 46.9 ps.
+  44.2 ps early against sign-off's 46.9 ps. Run 029 kept every port
+  register within 35.6 ps.
 
 The register file's reset synchronizer gets a hold buffer on ``reg_rst_n``
 like any data pin when its removal check falls under the port-hold margin

@@ -41,9 +41,39 @@ against ``clk``, so the input-port hold of the AXI write data into
 margin for six bits, which the stage buffered. The timing ECO needed fewer
 hold buffers than run 028 (936 against 1,303).
 
-This build was stopped in the port-hold stage's routing to land the work:
-the slew repair, the final database, the GDS and sign-off were not run on
-it, so the derivative's signed-off databases are still run 028's, whose
-spare share stands in ``signoff/pending``. The figures above are the flow's
-own, on estimated or extracted wires, not sign-off's.
+.. code-block:: text
 
+   slew repair    0 pins within 20 ps of the limit in either mode
+   final          64,378 standard cells, 8,595.4 um2; GDS
+   insertion      clk 343.4 ps, reg_clk 328.6 ps at SS (make insertion)
+   spare report   683 of 64,378 standard cells (1.06%), reach 24.2 um: pass
+   SIGNOFF PASS lahore_sce_c4 (run 029, closed): 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   IR drop 1.27% VDD, 1.05% VSS; power 90.4 mW at TT (estimates)
+
+Sign-off ran on the closed database without ``--record``, in the second
+folder, so ``runs/signoff.csv`` keeps run 028's figures, and the leakage
+recovery was not run on this build.
+
+================================================  ====================  ====================
+Figure                                            Run 028               Run 029
+================================================  ====================  ====================
+func SS setup (sign-off)                          +15.3 ps              +19.8 ps
+hold, worst of both modes (sign-off)              +7.5 ps (func FF)     +1.7 ps (func FF)
+``clk`` insertion at SS, max / mean               335.1 / 286.6 ps      343.4 / 285.8 ps
+``reg_clk`` insertion at SS, max / mean           370.7 / 352.6 ps      328.6 / 315.2 ps
+port registers off the ``clk`` mean at SS         44.2 ps               35.6 ps
+``reg_clk`` port registers off their mean at SS   60.2 ps               65.2 ps
+clock pins at TT / SS (``make clock-report``)     38.6 / 52.2 ps        42.1 / 54.8 ps
+hold buffers                                      3,245                 3,093
+spares                                            633 (0.98%)           683 (1.06%)
+standard cells / cell area                        64,449 / 8,599.7 um2  64,378 / 8,595.4 um2
+================================================  ====================  ====================
+
+The two fixes did what they were for: ``reg_clk`` lost 42.1 ps and the
+port registers came 8.6 ps nearer the mean, and the spare report passes.
+``clk`` came out 8.3 ps later, on the accumulator gates (336.1 to 343.4 ps
+for four of the eight), so this build misses the tree's own budget of
+330 ps by 13.4 ps, within the 350 ps limit. The worst hold is an
+accumulate path at FF, +1.7 ps, where run 028 had +7.5 ps. The earlier
+register clock was not isolated from the other changes, so which of them
+moved the accumulator gates was not measured.

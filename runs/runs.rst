@@ -291,11 +291,11 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 028-c4-first-pass.rst
    * - 029
      - 735bed1
-     - four-column derivative, second pass with the 6 x 5 spare grid, the reg_clk root buffer and the port registers balanced on the global routes: through the timing ECO and the port-hold stage, stopped in its routing; not signed off
-     - +20.5 (flow, after the ECO)
+     - four-column derivative, second pass with the 6 x 5 spare grid, the reg_clk root buffer and the port registers balanced on the global routes: GDS and sign-off of the closed database, not recorded
+     - +19.8
      - 0
-     - flow: +25.3 / +12.0
+     - +1.7 (func FF)
      - 0
      - 0
-     - not measured
+     - 8,595.4
      - 029-c4-second-pass.rst

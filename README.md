@@ -262,11 +262,12 @@ c4-cycle-check` on the RTL. `make spare-report` fails on both databases:
 stands in `signoff/pending`. The flow now takes a 6 x 5 spare grid (683
 spares), and with it the `reg_clk` mux back at the clock pin and the port
 registers balanced again on the global routes (`doc/design_review.rst`,
-C6, C7 and C12). Run 029 built with them through the timing ECO, where
-the root buffer took `reg_clk` from 404.4 to 351.8 ps and the load port's
-registers from 47.6 to 23.0 ps early on the global routes, and was stopped
-in its port-hold stage, so no build with them has been signed off
-(`runs/029-c4-second-pass.rst`).
+C6, C7 and C12). Run 029 built with them from synthesis to GDS: `reg_clk`
+came down to 328.6 ps, the port registers to 35.6 ps from the mean and the
+spares to 683 (1.06%, `make spare-report` passes), while `clk` came out at
+343.4 ps on the accumulator gates and hold at +1.7 ps. Sign-off on its
+closed database gives SIGNOFF PASS (29 passed, not recorded). Its
+databases are not the recorded ones (`runs/029-c4-second-pass.rst`).
 
 The derivative is not a release: its die-area goal is still to be locked
 from the outline above, and no hand-off views (with the macro's own name,
@@ -277,10 +278,11 @@ from the outline above, and no hand-off views (with the macro's own name,
 - **Derivative: spare share.** Run 028's 633 spares are 0.98% of its
   standard cells, under the plan's 1 to 2%, so `make spare-report` fails on
   both of its databases (`signoff/pending`). The flow's 6 x 5 grid gives
-  683 spares on a new build.
+  683 spares (1.06%), and the report passes on run 029's closed database,
+  which is not the recorded one.
 - **Derivative: the tree's own budget.** `clk` reaches 335.1 ps at SS in
-  run 028, within the 350 ps limit and 5.1 ps over the tree's 330 ps, on
-  the accumulator gates of 128 registers each. A gate for each pair of
+  run 028 and 343.4 ps in run 029, within the 350 ps limit and over the
+  tree's 330 ps, on the accumulator gates of 128 registers each. A gate for each pair of
   columns is the RTL change that would halve their load, and it was not
   made (`doc/plan.rst`, Four-column derivative).
 - **Derivative: mutants of a second draw.** Sign-off's own draw passes. A
