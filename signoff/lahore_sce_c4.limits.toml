@@ -107,3 +107,9 @@ min = 4032
 figure = "bench_columns"
 min = 4
 max = 4
+
+# outline at the derivative's RTL freeze: 54% starting utilization at 1.3:1,
+# core 205.632 x 158.220 um, die 209.952 x 162.540 um (34,125.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 34126
