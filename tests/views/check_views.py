@@ -532,7 +532,7 @@ def read_gds(path):
                 position = shape.text_dpos
                 labels.append((shape.text_string, position.x, position.y))
     box = tops[0].dbbox() if tops else None
-    return [cell.name for cell in tops], box, labels
+    return [cell.name for cell in tops], box, labels, [cell.name for cell in layout.each_cell()]
 
 
 # Constraints as delivered
@@ -928,10 +928,10 @@ def check_chains(files, ports, instances, scan_list, problems, report):
 
 # GDS against the LEF
 def check_gds(top, files, size, pins, problems, report):
-    tops, box, labels = read_gds(files['gds'])
+    tops, box, labels, cells = read_gds(files['gds'])
     if tops != [top]:
         problems.add(f'GDS top cells {tops}, expected only {top}')
-        return
+        return cells
     if abs(box.left) > TOLERANCE or abs(box.bottom) > TOLERANCE or abs(box.right - size[0]) > TOLERANCE \
             or abs(box.top - size[1]) > TOLERANCE:
         problems.add(f'GDS extent {box} differs from the LEF size {size[0]} x {size[1]}')
@@ -946,11 +946,117 @@ def check_gds(top, files, size, pins, problems, report):
     problems.many('GDS labels outside every LEF shape of their pin', misplaced)
     problems.many('pins without a GDS label', set(pins) - labelled)
     report.append(f'GDS: top cell {" ".join(tops)}, {box.width():.3f} x {box.height():.3f} um, {len(labels)} labels')
+    return cells
+
+
+# Names in a chip library
+# A derivative shares the chip library with the release, so every view must
+# name it and nothing in it may take a name of the release's views: no module
+# of the netlists, and no GDS cell other than the kit's and the SRAMs'. The
+# netlist instantiates every kit and SRAM cell that the layout holds, so its
+# masters tell those cells apart from the via cells and the top. Its models
+# must carry the release's arcs.
+NAME_STATEMENTS = {
+    'lef': re.compile(r'(?P<statement>MACRO|\s+FOREIGN|END) (?P<name>\S+)(?: .*)?$'),
+    'liberty': re.compile(r'\s*(?P<statement>library|cell)\s*\(\s*"?(?P<name>[^"\s)]+)"?\s*\)\s*\{'),
+    'netlist': re.compile(r'\s*(?P<statement>module)\s+(?P<name>\\\S+|[A-Za-z_][\w$]*)'),
+    'spef': re.compile(r'\*(?P<statement>DESIGN) "(?P<name>\S+)"$'),
+    'chains': re.compile(r'# (?P<name>\S+) (?P<statement>scan chains) '),
+}
+
+
+def named(kind, path):
+    """The names that a view gives the macro, as [(statement, name)]."""
+    found = []
+    for _, line in lines_of(path):
+        if kind == 'spef' and line.startswith('*D_NET'):
+            break
+        match = NAME_STATEMENTS[kind].match(line)
+        if match and not (kind == 'lef' and match['statement'] == 'END' and match['name'] in ('UNITS', 'LIBRARY')):
+            found.append((match['statement'].strip(), match['name']))
+    return found
+
+
+def module_names(path):
+    return [name for _, name in named('netlist', path)]
+
+
+def check_names(options, files, problems, report):
+    name = options.name
+    views = [('lef', files['lef'], {'MACRO': name, 'FOREIGN': name, 'END': name}),
+             *[('liberty', files[f'lib_{corner}'], {'library': f'{name}_{corner}', 'cell': name}) for corner in CORNERS],
+             *[('spef', files[f'spef_{corner}'], {'DESIGN': name}) for corner in CORNERS],
+             ('chains', files['chains'], {'scan chains': name})]
+    given = []
+    for kind, path, expected in views:
+        found = named(kind, path)
+        missing = set(expected) - {statement for statement, _ in found}
+        if missing:
+            problems.add(f'{path.name} has no {" or ".join(sorted(missing))} that names the macro')
+        wrong = [f'{statement} {text}' for statement, text in found if text != expected[statement]]
+        if wrong:
+            problems.add(f'{path.name} names the macro otherwise than {name}: {", ".join(wrong[:5])}')
+        given.append(f'{path.name} {" ".join(sorted({text for _, text in found}))}')
+
+    modules = module_names(files['netlist'])
+    if modules.count(name) != 1:
+        problems.add(f'{files["netlist"].name} defines module {name} {modules.count(name)} times')
+    problems.many(f'{files["netlist"].name} modules without the prefix {name}_',
+                  [module for module in modules if module != name and not module.startswith(f'{name}_')])
+    given.append(f'{files["netlist"].name} {" ".join(modules)}')
+    report.append(f'macro names: {"; ".join(given)}')
+
+    if options.library_views:
+        path = pathlib.Path(options.library_views) / f'{options.top}.v'
+        if not path.is_file() or path.stat().st_size == 0:
+            problems.add(f'missing or empty: {path}')
+            return
+        theirs = module_names(path)
+        twice = set(modules) & set(theirs)
+        problems.many(f'modules defined twice in a chip netlist with {path}', twice)
+        report.append(f'chip library: {path} defines {" ".join(theirs)}, {len(twice)} of them also here')
+
+
+def check_library_arcs(options, files, problems, report):
+    for corner in CORNERS:
+        path = pathlib.Path(options.library_views) / f'{options.top}_{corner}.lib'
+        if not path.is_file() or path.stat().st_size == 0:
+            problems.add(f'missing or empty: {path}')
+            continue
+        _, theirs = read_liberty(path, options.top)
+        _, ours = read_liberty(files[f'lib_{corner}'], options.name)
+        problems.many(f'{corner} Liberty pins that {path.name} does not have', set(ours) - set(theirs))
+        problems.many(f'{corner} Liberty pins of {path.name} missing here', set(theirs) - set(ours))
+        different = [pin for pin in set(ours) & set(theirs) if set(ours[pin]['arcs']) != set(theirs[pin]['arcs'])]
+        problems.many(f'{corner} Liberty pins whose arcs differ from {path.name}', different)
+        arcs = sum(len(pin['arcs']) for pin in ours.values())
+        report.append(f'{corner} Liberty against {path}: {len(set(ours) & set(theirs)) - len(different)} of '
+                      f'{len(theirs)} pins with the same arcs, {arcs} arcs here')
+
+
+def check_gds_cells(options, cells, instances, problems, report):
+    name = options.name
+    masters = set(instances.values())
+    ours = set(cells)
+    others = {cell for cell in ours if cell != name and cell not in masters}
+    prefixed = {cell for cell in others if cell.startswith(f'{name}_')}
+    problems.many(f'GDS cells neither kit nor SRAM cells of the netlist nor named {name}_*', others - prefixed)
+    report.append(f'GDS cells: {len(ours & masters)} kit and SRAM cells of the netlist, {len(prefixed)} named {name}_*, '
+                  f'{len(others - prefixed)} others')
+    if options.library_views:
+        path = pathlib.Path(options.library_views) / f'{options.top}.gds'
+        if not path.is_file() or path.stat().st_size == 0:
+            problems.add(f'missing or empty: {path}')
+            return
+        theirs = set(read_gds(path)[3])
+        problems.many(f'GDS cells that {path} has as well, other than kit and SRAM cells', (ours & theirs) - masters)
+        report.append(f'GDS cells in common with {path}: {len(ours & theirs)}, '
+                      f'{len((ours & theirs) - masters)} of them neither kit nor SRAM cells')
 
 
 def check(options, problems, report):
     views = pathlib.Path(options.views)
-    top = options.top
+    top = options.name or options.top
     files = {
         'gds': views / f'{top}.gds',
         'lef': views / f'{top}.lef',
@@ -967,6 +1073,8 @@ def check(options, problems, report):
             problems.add(f'missing or empty: {path}')
         return
 
+    if options.name:
+        check_names(options, files, problems, report)
     ports, instances, connections, assigned = read_netlist(files['netlist'], top)
     inputs = {name for name, direction in ports.items() if direction == 'input'}
     outputs = {name for name, direction in ports.items() if direction == 'output'}
@@ -981,8 +1089,12 @@ def check(options, problems, report):
         check_reference(top, options.reference_lef, size, pins, problems, report)
     check_spef(top, files, ports, problems)
     check_liberty(top, files, ports, unloaded | constant, problems, report)
+    if options.library_views:
+        check_library_arcs(options, files, problems, report)
     check_chains(files, ports, instances, scan_list, problems, report)
-    check_gds(top, files, size, pins, problems, report)
+    cells = check_gds(top, files, size, pins, problems, report)
+    if options.name:
+        check_gds_cells(options, cells, instances, problems, report)
 
 
 def main():
@@ -993,7 +1105,12 @@ def main():
     parser.add_argument('--constraints', required=True)
     parser.add_argument('--report')
     parser.add_argument('--reference-lef', help='the LEF of the released grade, which this one must match')
+    parser.add_argument('--name', help="the macro's name in the views and their file names, where a chip library "
+                        'holds it beside the macro of --top')
+    parser.add_argument('--library-views', help='the folder of the views of --top, which the chip library holds too')
     options = parser.parse_args()
+    if options.library_views and not options.name:
+        parser.error('--library-views needs --name')
 
     problems = Problems()
     report = [f'views in {options.views}, chain list {options.scan_list}']

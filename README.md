@@ -387,6 +387,7 @@ as signed off.
 | `make spare-report`, `make spare-report-bad`, `make picture-spares` | spare cells by kind and cluster, their reach and share (`SPARE_DB` names the database); the check on ten bad inputs; the spares over the plan |
 | `make c4-STAGE`, `make c4-layout`, `make c4-recovery`, `make signoff-c4` | any stage of the closing flow on the four-column derivative in `build/c4`, its GDS, its leakage recovery, and our own checks and `signoff run` on its closed and recovered databases |
 | `make c4-cycle-check`, `make c4-cycle-check-bad` | the derivative's workload tile must take exactly 33,797 cycles on its RTL; the same with the issue unit's hit bypass switched off, which must fail |
+| `make c4-views`, `make c4-views-check`, `make c4-views-check-bad`, `make c4-views-library`, `make c4-views-library-bad`, `make c4-model-arcs RUN=...` | the derivative's hand-off views of its recovered database in `build/c4/views`, each naming the macro `lahore_sce_c4`; their check as release 1.2's, with the name in every view and against release 1.3's views (no module or GDS cell name in common but the kit's and the SRAMs', the same model arcs), and on views with one fault each; a gate simulation of a chip top with release 1.3's macro and the derivative through reset, and the same with the derivative's netlist under the release's name, which must fail; its model-arc table (`doc/model_arcs_c4.rst`) |
 | `make picture-units` | standard cells of the final DEF by unit over the macros |
 | `make store-sim`, `make store-sim-bad`, `make start-taken-proof` | the stored occupancy words under PERR_LANE through a wrapper of the bench, and the same on release 1.2's RTL, which must fail; the proof that mutant 94 is equivalent at the ports (sby) |
 | `make metal-views`, `make metal-views-check`, `make metal-views-check-bad` | release 1.3's hand-off views in `build/r13/metal/views`, checked as release 1.2's and with their LEF against release 1.2's |
