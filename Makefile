@@ -101,7 +101,7 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.key
 	MODE=shift openroad -exit -no_init -no_splash -log $(BUILD)/check_shift.log flow/check_constraints.tcl
 
 $(BUILD)/place.key: $(BUILD)/global_place.odb FORCE
-	$(call key,$(BUILD)/global_place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/place.tcl flow/report.tcl,$(PLACE_SETTINGS))
+	$(call key,$(BUILD)/global_place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/place.tcl flow/report.tcl,$(PLACE_SETTINGS) $(if $(PLACE_REBUFFER),PLACE_REBUFFER))
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/place.log flow/place.tcl
@@ -126,13 +126,19 @@ export CLOCK_SLEW_BOUND_ROUTED := 49
 export CLOCK_GATE_LATE := 360
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl,$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY \
-	  $(if $(CLOCK_REGISTER_ROOT),CLOCK_REGISTER_ROOT))
+	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl \
+	  $(if $(SCAN_REORDER),flow/scan_reorder.tcl),$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY \
+	  $(if $(CLOCK_REGISTER_ROOT),CLOCK_REGISTER_ROOT) $(if $(CLOCK_GATES_ROOT),CLOCK_GATES_ROOT) $(if $(SCAN_REORDER),SCAN_REORDER))
+
+# With SCAN_REORDER the chains are stitched again on the built tree, and the
+# list of that order (scan_chains_tree.txt) is the one read from then on.
+SCAN_CHAIN_LIST = scan_chains$(if $(SCAN_REORDER),_tree).txt
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
 	CLOCK_SPLIT_STAGE=clock_tree openroad -exit -no_init -no_splash -log $(BUILD)/clock_split.log flow/clock_split.tcl
 	openroad -exit -no_init -no_splash -log $(BUILD)/port_clock.log flow/port_clock.tcl
+	$(if $(SCAN_REORDER),openroad -exit -no_init -no_splash -log $(BUILD)/scan_reorder.log flow/scan_reorder.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
 	MODE=func openroad -exit -no_init -no_splash -log $(BUILD)/cts_repair_func.log flow/cts_repair.tcl
@@ -339,6 +345,7 @@ ci-c4:
 	$(MAKE) c4-ci-flow
 	signoff run signoff/lahore_sce_c4.toml --early $(C4)/global_place.odb -j 4
 	$(MAKE) c4-cycle-check
+	$(MAKE) c4-mutant-proof
 
 # Layout picture of the placed database
 .PHONY: picture
@@ -366,7 +373,7 @@ picture-clock: $(BUILD)/final.odb
 
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(BUILD)/place.odb
-SCAN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_LIST ?= $(dir $(SCAN_DB))$(SCAN_CHAIN_LIST)
 SCAN_LIBS = $(foreach vt,$(PLACE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*.lib*))) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -401,6 +408,8 @@ include flow/views.mk
 include flow/grade.mk
 include flow/release13.mk
 include flow/c4.mk
+include flow/c4_views.mk
+include flow/c4_mutants.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed: the closed database of release 1.1, the

@@ -17,6 +17,10 @@ $(C4)/sources.key: FORCE
 $(C4)/design.json: $(C4)/sources.key
 	$(call patch_sources,$(C4_SOURCES),$(C4_PATCHES),--sdc constraints/c4/func.sdc --cases corners $(C4_CORNERS_CASES))
 
+# Accumulator and requantizer gates on a tap of their own at the clock pin
+C4_ROOT_GATES := $(foreach bank,0 1,$(foreach step,0 1 2 3,u_array/g_bank[$(bank)].g_step[$(step)].u_gate/u_icg)) \
+  $(foreach group,0 1 2 3,$(foreach gate,1 2 3 4 5 6,g_requant[$(group)].u_requant/g_gate[$(gate)].u_gate/u_icg))
+
 # The derivative takes release 1.3's closing flow: spare cells, the early
 # operand gates, double spacing on the upper clock nets, the input-port hold
 # stage, the slew repair and the recovery's input-port floor.
@@ -24,7 +28,10 @@ C4_MAKE = $(MAKE) --no-print-directory BUILD=$(C4) COLUMNS=4 RTL_FILES="$(C4_RTL
   CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
   ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT) \
-  CLOCK_REGISTER_ROOT=1 PORT_CLOCK_ROUTED=1 SPARE_GRID="6 5"
+  CLOCK_REGISTER_ROOT=1 PORT_CLOCK_ROUTED=1 SPARE_GRID="6 5" CLOCK_GATES_ROOT="$(C4_ROOT_GATES)" PLACE_REBUFFER=1 SCAN_REORDER=1
+
+# The chains as stitched again on the clock tree
+C4_SCAN_LIST := $(C4)/scan_chains_tree.txt
 
 .PHONY: c4-sources c4-recovery c4-layout
 c4-sources: $(C4)/design.json
@@ -51,14 +58,14 @@ signoff-c4-closed: $(C4)/design.json
 	  SCAN_DB=$(C4)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(C4)/final.odb RVT_FLOOR=0 SPARE_DB=$(C4)/final.odb)
 	@$(call own_checks,$(C4)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  CONSTRAINTS=constraints/c4 GATE_CHECK_NETLIST="$(C4)/synth.v $(C4)/final.v" GATE_CHECK_REPORTS=$(C4)/reports)
-	@$(call own_checks,$(C4)/reports/own_checks.txt,c4-cycle-check c4-cycle-check-bad,$(MAKE) --no-print-directory)
+	@$(call own_checks,$(C4)/reports/own_checks.txt,c4-cycle-check c4-cycle-check-bad c4-mutant-proof,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(C4)/reports/own_checks.txt,signoff/lahore_sce_c4.toml)
 
 signoff-c4-vt: c4-recovery
 	@: > $(C4)/recovered/reports/own_checks.txt
 	@$(call own_checks,$(C4)/recovered/reports/own_checks.txt,$(C4_CHECKS),$(C4_MAKE) BUILD=$(C4)/recovered \
-	  -o $(C4)/recovered/final.odb SCAN_DB=$(C4)/recovered/final.odb SCAN_LIST=$(C4)/scan_chains.txt \
-	  INSERTION_STAGE=final SPARE_DB=$(C4)/recovered/final.odb SPARE_SCAN_LIST=$(C4)/scan_chains.txt)
+	  -o $(C4)/recovered/final.odb SCAN_DB=$(C4)/recovered/final.odb SCAN_LIST=$(C4_SCAN_LIST) \
+	  INSERTION_STAGE=final SPARE_DB=$(C4)/recovered/final.odb SPARE_SCAN_LIST=$(C4_SCAN_LIST))
 	$(call own_verdict,$(C4)/recovered/reports/own_checks.txt,signoff/lahore_sce_c4_vt.toml)
 
 # Both verdicts are given even when the first fails.

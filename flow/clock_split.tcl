@@ -248,8 +248,15 @@ if {$stage eq "clock_tree"} {
   foreach term [sinks_of [[[$block findInst clock_trunk] findITerm Y] getNet]] {
     if {[string match clkbuf* [[$term getInst] getName]]} { lappend second_level [$term getInst] }
   }
+  set register_mux [$block findInst u_clkgen/u_clock_mux/u_mux]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    # A reg_clk gate stays on its own tree.
+    set feed [driver_of [[$inst findITerm CLK] getNet]]
+    while {$feed ne "NULL" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+      set feed [driver_of [[[$feed getInst] findITerm A] getNet]]
+    }
+    if {$feed ne "NULL" && [$feed getInst] eq $register_mux} continue
     set latest 0.0
     foreach pin [tree_registers [[$inst findITerm GCLK] getNet]] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]

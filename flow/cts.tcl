@@ -97,17 +97,26 @@ proc add_tap {name x y loads} {
   return $inst
 }
 
+# Gates named in CLOCK_GATES_ROOT hang on a third tap, which is fed from the
+# pin after the tree is built (Gate root tap, below).
+set root_gates [expr {[info exists ::env(CLOCK_GATES_ROOT)] ? $::env(CLOCK_GATES_ROOT) : {}}]
 set free_loads {}
 set gate_loads {}
+set root_gate_loads {}
 foreach term [$clock_net getITerms] {
   if {[$term isOutputSignal]} continue
   set inst [$term getInst]
   if {$inst eq $divider || $inst eq $mux || $inst eq $divider_lockup} continue
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_loads $term
-  } else {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     lappend free_loads $term
+  } elseif {[string map {\\ {}} [$inst getName]] in $root_gates} {
+    lappend root_gate_loads $term
+  } else {
+    lappend gate_loads $term
   }
+}
+if {[llength $root_gate_loads] != [llength $root_gates]} {
+  error "found [llength $root_gate_loads] of the [llength $root_gates] gates of CLOCK_GATES_ROOT on clk"
 }
 set trunk [add_tap clock_trunk $pin_x [expr {$pin_y - 6 * $dbu}] $free_loads]
 set gate_tap [add_tap clock_gate_tap [expr {$pin_x + 4 * $dbu}] [expr {$pin_y - 6 * $dbu}] $gate_loads]
@@ -115,6 +124,10 @@ set tapped {}
 foreach term $gate_loads { lappend tapped [[$term getInst] getName] }
 
 set tree_nets [list clock_trunk_net clock_gate_tap_net [[[$mux findITerm Y] getNet] getName]]
+if {[llength $root_gate_loads]} {
+  set root_tap [add_tap clock_gate_root_tap [expr {$pin_x - 4 * $dbu}] [expr {$pin_y - 6 * $dbu}] $root_gate_loads]
+  lappend tree_nets clock_gate_root_tap_net
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -136,6 +149,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -distance_between_buffers 60 -no_insertion_delay -apply_ndr none -repair_clock_nets \
   -clk_nets [join $tree_nets]
+
+# Port net repeaters
+# The tree builder moves each tap to the root of its tree, and its long-wire
+# repair may then put a repeater on the port net. The root buffers at the pin
+# below take its place, so a repeater there goes.
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || ![string match wire* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    $load disconnect
+    $load connect $clock_net
+  }
+  puts "port net repeater [$inst getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 
 # Divider and mux at the root
 # Both stayed on the port net, out of the tree, and get a buffer of their own
@@ -183,6 +214,7 @@ proc absorb_root {inst output} {
 }
 absorb_root $trunk Y
 absorb_root $gate_tap Y
+if {[llength $root_gates]} { absorb_root $root_tap Y }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { absorb_root $inst GCLK }
 }
@@ -199,6 +231,25 @@ insert_buffer -net clk -load_pins [get_pins clock_trunk/A] -buffer_cell BUFx16f_
   -location [list [expr {double($pin_x) / $dbu + 3}] [expr {double($pin_y) / $dbu - 4}]] \
   -buffer_name clock_root -net_name clock_root_net
 [[$trunk findITerm A] getNet] setSigType CLOCK
+
+# Gate root tap
+# On the four-column core the clock pin is on the north edge, the trunk at the
+# core's centre 78 um south of it, and the accumulator and requantizer gates
+# back north near the pin, so on the gate tap their clock ran down to the
+# trunk and up again. The accumulator registers were the latest of clk (343.4
+# ps at SS in run 029), and their hold from the column sums on the free tree
+# the tightest (+1.7 ps at FF). Their tap is fed from the root buffer beside
+# the trunk instead, through a BUFx16f of its own at the pin. Without that
+# stage the groups came 15 to 60 ps before the free registers, and the load
+# port's registers 30 ps after the mean.
+if {[llength $root_gates]} {
+  [$root_tap findITerm A] disconnect
+  [$root_tap findITerm A] connect [[$trunk findITerm A] getNet]
+  insert_buffer -net [[[$trunk findITerm A] getNet] getName] -load_pins [get_pins clock_gate_root_tap/A] \
+    -buffer_cell BUFx16f_ASAP7_75t_L -location [list [expr {double($pin_x) / $dbu - 3}] [expr {double($pin_y) / $dbu - 4}]] \
+    -buffer_name clock_gate_root -net_name clock_gate_root_net
+  [[$root_tap findITerm A] getNet] setSigType CLOCK
+}
 
 # Far gates on the trunk's second level
 # Gates far from the centre reach their own tree's buffers over long wires. A
@@ -346,7 +397,7 @@ if {$register_root eq "NULL"} {
   error "the reg_clk tree has no root buffer"
 }
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $tapped} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $tapped || [string map {\\ {}} [$inst getName]] in $root_gates} continue
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $register_root

@@ -13,6 +13,30 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
   }
 }
 
+# Synthesis buffers
+# ABC buffers a high fanout as a chain: on the four-column derivative the
+# accumulators' bank select passed eleven buffers in series, about 480 ps at
+# SS, and met setup only with the accumulator gates clocked late (run 029).
+# With PLACE_REBUFFER the synthesis buffers go, and repair_design buffers the
+# nets again as trees on the placement. Only ABC's own names are taken, since
+# the scan-enable tree and the scan-out buffers are buffers too.
+if {[lindex [array get ::env PLACE_REBUFFER] 1] eq "1"} {
+  set synthesis_buffers {}
+  set buffers [get_cells -filter "ref_name =~ BUF*"]
+  foreach cell $buffers {
+    if {[regexp {(^|/)_[0-9]+_$} [get_full_name $cell]]} { lappend synthesis_buffers [get_full_name $cell] }
+  }
+  if {![llength $synthesis_buffers]} {
+    error "no synthesis buffer found"
+  }
+  remove_buffers {*}$synthesis_buffers
+  set left [llength [get_cells -filter "ref_name =~ BUF*"]]
+  if {$left != [llength $buffers] - [llength $synthesis_buffers]} {
+    error "remove_buffers left $left of [llength $buffers] buffers, where [llength $synthesis_buffers] were named"
+  }
+  puts "synthesis buffers: [llength $synthesis_buffers] removed, $left kept"
+}
+
 # Electrical repair
 # Each port gets its own buffer first, so that scan_en and the wide buses are not
 # driven straight from the pin.

@@ -6,7 +6,7 @@ SPARE_CELLS = $(dir $(SPARE_REPORT))spare_cells.txt
 
 # The chain list lies beside the database that scan stitching wrote, which for
 # the recovered database is one folder up.
-SPARE_SCAN_LIST ?= $(firstword $(wildcard $(dir $(SPARE_DB))scan_chains.txt $(dir $(SPARE_DB))../scan_chains.txt))
+SPARE_SCAN_LIST ?= $(firstword $(wildcard $(dir $(SPARE_DB))$(SCAN_CHAIN_LIST) $(dir $(SPARE_DB))../$(SCAN_CHAIN_LIST)))
 
 .PHONY: spare-report spare-report-bad picture-spares
 
