@@ -6,6 +6,7 @@
 #   picture.py --eco DEF CELLS NETS PNG   an ECO's new cells and routed nets over the plan
 #   picture.py --spares DEF SPARES PNG [NETS]   spares by kind and state (flow/spare_report.tcl) and routed nets
 #   picture.py --units DEF PNG         standard cells by unit, from the instance names, over the plan
+#   picture.py --insertion DEF LIST PNG   clock pins by insertion delay (flow/clock_insertion.tcl), over the plan
 import os
 import re
 import sys
@@ -456,6 +457,245 @@ def units(def_file, image_file):
     view.save_image(image_file, 800, 630)
 
 
+# Insertion view
+# Each register clock pin is a mark of 1 um in the colour of its insertion
+# delay at SS, and each SRAM clock pin a larger mark in a black frame. A
+# clock gate's mean and max stand in a box at the centre of its registers.
+# Gates whose centres lie together, as the accumulator gates' do, share one
+# box. The bins are the clk figures of the plan's clock targets: the tree's
+# budget of 330 ps and the limit of 350 ps.
+INSERTION_BINS = [
+    (240, "< 240 ps", 0x2c3e9e),
+    (260, "240 - 260 ps", 0x2f7fc1),
+    (280, "260 - 280 ps", 0x25a6a0),
+    (300, "280 - 300 ps", 0x5cb85c),
+    (310, "300 - 310 ps", 0xb5cf3a),
+    (320, "310 - 320 ps", 0xf2c12e),
+    (330, "320 - 330 ps", 0xf28e2b),
+    (350, "330 - 350 ps, over the clk budget", 0xe02020),
+    (float("inf"), ">= 350 ps, over the clk limit", 0x800040),
+]
+LABEL_SINKS = 64
+
+
+def read_insertion(list_file):
+    pins = []
+    title = None
+    with open(list_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "#":
+                title = title or line[1:].strip()
+                continue
+            if len(words) != 6 or words[5] not in ("register", "sram"):
+                raise SystemExit(f"{list_file}: line not read: {line.strip()}")
+            try:
+                x, y, delay = float(words[0]), float(words[1]), float(words[4])
+            except ValueError:
+                raise SystemExit(f"{list_file}: line not read: {line.strip()}")
+            pins.append((x, y, words[2], words[3], delay, words[5]))
+    if not any(pin[5] == "register" for pin in pins):
+        raise SystemExit(f"{list_file} lists no register clock pin")
+    return title, pins
+
+
+def short_gate(clock, gate):
+    if gate == "free":
+        return f"free {clock}"
+    found = re.match(r"u_array/g_bank\[(\d+)\]\.g_step\[(\d+)\]\.u_gate/u_icg$", gate)
+    if found:
+        return "acc {}.{}".format(*found.groups())
+    found = re.match(r"g_requant\[(\d+)\]\.u_requant/g_gate\[(\d+)\]\.u_gate/u_icg$", gate)
+    if found:
+        return "rq{}.{}".format(*found.groups())
+    parts = [part for part in gate.split("/") if part not in ("u_icg", "u_gate")]
+    return " ".join(re.sub(r"_gate$", "", re.sub(r"^u_", "", part)) for part in parts)
+
+
+def text_block(generator, lines, dbu, height):
+    block = db.Region()
+    step = int(1.4 * height / dbu)
+    for row, line in enumerate(lines):
+        text = generator.text(line, dbu, height)
+        text.move(-text.bbox().left, -row * step - text.bbox().top)
+        block += text
+    return block
+
+
+def insertion(def_file, list_file, image_file):
+    title, pins = read_insertion(list_file)
+    source = read_def(def_file)
+    die = source.top_cell().bbox()
+    bins = [f"bin{number}" for number in range(len(INSERTION_BINS))]
+    picture, cell, layers = floor_picture(source, def_file, "insertion",
+                                          bins + ["sram", "leaders", "boxes", "labels"])
+    unit = 1 / source.dbu
+    for x, y, *_ in pins:
+        if not die.contains(db.Point(round(x * unit), round(y * unit))):
+            raise SystemExit(f"{list_file}: clock pin at {x} {y} um lies outside the die")
+
+    # Clock pins by bin, SRAMs last so that they stay on top
+    counts = [0] * len(INSERTION_BINS)
+    for x, y, _, _, delay, kind in sorted(pins, key=lambda pin: pin[5] == "sram"):
+        number = next(n for n, (upper, _, _) in enumerate(INSERTION_BINS) if delay < upper)
+        counts[number] += 1
+        half = (0.5 if kind == "register" else 2.0) * unit
+        mark = db.Box(round(x * unit - half), round(y * unit - half), round(x * unit + half), round(y * unit + half))
+        cell.shapes(layers[bins[number]]).insert(mark)
+        if kind == "sram":
+            cell.shapes(layers["sram"]).insert(db.Region(mark.enlarged(int(0.6 * unit))) - db.Region(mark))
+
+    # Groups by clock and gate
+    groups = {}
+    for x, y, clock, gate, delay, kind in pins:
+        if kind == "register":
+            groups.setdefault((clock, gate), []).append((x, y, delay))
+    figures = {}
+    for key, members in groups.items():
+        delays = [member[2] for member in members]
+        centre = (sum(m[0] for m in members) / len(members), sum(m[1] for m in members) / len(members))
+        figures[key] = (len(members), sum(delays) / len(delays), max(delays), centre)
+
+    # Gate labels
+    # Gates whose centres lie within 4 um of each other share a box, the
+    # largest groups being placed first. A box goes where it hides the fewest
+    # clock pins, each um away from the centre counting as one pin, coming
+    # within 6 um of a centre still to be labelled as 200 and each crossing of
+    # a leader with another leader or box as 1000. It never covers a macro's
+    # name, an SRAM pin, another box or another group's centre. Its leader runs
+    # back to its own centre.
+    anchors = []
+    for key in sorted(figures, key=lambda key: (-figures[key][0], key)):
+        sinks, _, _, centre = figures[key]
+        if key[1] == "free" or sinks < LABEL_SINKS:
+            continue
+        anchor = next((a for a in anchors if abs(a[0][0] - centre[0]) < 4 and abs(a[0][1] - centre[1]) < 4), None)
+        if anchor:
+            anchor[1].append(key)
+        else:
+            anchors.append((centre, [key]))
+    anchors.sort(key=lambda anchor: -sum(figures[key][0] for key in anchor[1]))
+
+    # Clock pins per square um, summed from the lower left corner
+    columns, rows = die.width() // int(unit) + 2, die.height() // int(unit) + 2
+    density = [[0] * columns for _ in range(rows)]
+    for x, y, *_ in pins:
+        density[int(y) + 1][int(x) + 1] += 1
+    for j in range(1, rows):
+        for i in range(1, columns):
+            density[j][i] += density[j - 1][i] + density[j][i - 1] - density[j - 1][i - 1]
+
+    def hidden(box):
+        left, bottom = max(0, int(box.left / unit)), max(0, int(box.bottom / unit))
+        right, top = min(columns - 1, int(box.right / unit) + 1), min(rows - 1, int(box.top / unit) + 1)
+        return density[top][right] - density[bottom][right] - density[top][left] + density[bottom][left]
+
+    margin = int(0.8 * unit)
+    placed = [polygon.bbox() for polygon in db.Region(cell.shapes(layers["names"])).sized(int(unit)).merged().each()]
+    placed += [polygon.bbox() for polygon in db.Region(cell.shapes(layers["sram"])).each()]
+    leaders = []
+    generator = db.TextGenerator.default_generator()
+    step = int(2.0 * unit)
+    offsets = [(dx * step, dy * step) for dx in range(-25, 26) for dy in range(-25, 26)]
+    dot = int(0.8 * unit)
+    dots = [db.Box(round(c[0] * unit) - 2 * dot, round(c[1] * unit) - 2 * dot,
+                   round(c[0] * unit) + 2 * dot, round(c[1] * unit) + 2 * dot) for c, _ in anchors]
+    for number, (centre, keys) in enumerate(anchors):
+        others = dots[:number] + dots[number + 1:]
+        waiting = [other.enlarged(int(6 * unit), int(6 * unit)) for other in dots[number + 1:]]
+        keys = sorted(keys, key=lambda key: short_gate(*key))
+        width = max(len(short_gate(*key)) for key in keys)
+        lines = [f"{short_gate(*key):<{width}} {figures[key][1]:5.1f} / {figures[key][2]:5.1f}" for key in keys]
+        block = text_block(generator, lines, source.dbu, 4.0)
+        size = block.bbox().enlarged(margin, margin)
+        x, y = round(centre[0] * unit), round(centre[1] * unit)
+        best = None
+        for dx, dy in offsets:
+            box = size.moved(x + dx - size.center().x, y + dy - size.center().y)
+            if not box.inside(die) or any(box.overlaps(other) for other in placed + others):
+                continue
+            cost = hidden(box) + (dx * dx + dy * dy) ** 0.5 / unit
+            cost += 200 * sum(1 for other in waiting if box.overlaps(other))
+            if best is not None and cost >= best[0]:
+                continue
+            leader = db.Edge(db.Point(x, y), db.Point(min(max(x, box.left), box.right), min(max(y, box.bottom), box.top)))
+            crossings = sum(1 for other in leaders if other.clipped(box) is not None)
+            if not leader.is_degenerate():
+                crossings += sum(1 for other in leaders if leader.intersects(other))
+                crossings += sum(1 for other in placed if leader.clipped(other) is not None)
+            cost += 1000 * crossings
+            if best is None or cost < best[0]:
+                best = (cost, box, leader)
+        if best is None:
+            raise SystemExit(f"no room for the label of {short_gate(*keys[0])}")
+        _, box, leader = best
+        placed.append(box.enlarged(margin, margin))
+        cell.shapes(layers["boxes"]).insert(box)
+        cell.shapes(layers["labels"]).insert(block.moved(box.left + margin, box.top - margin))
+        cell.shapes(layers["leaders"]).insert(db.Box(x - dot, y - dot, x + dot, y + dot))
+        if not leader.is_degenerate():
+            cell.shapes(layers["leaders"]).insert(db.Path([leader.p1, leader.p2], int(0.3 * unit)))
+            leaders.append(leader)
+
+    # Legend
+    height = 3.2
+    x = die.right + int(6 * unit)
+    y = die.top
+    gap = int(0.8 * height * unit)
+
+    def legend_text(line, left, size=height):
+        nonlocal y
+        text = generator.text(line, source.dbu, size)
+        text.move(left - text.bbox().left, y - text.bbox().top)
+        cell.shapes(layers["names"]).insert(text)
+        y -= int(1.6 * size * unit)
+
+    legend_text("clock insertion at SS", x, 4.5)
+    for part in (title or "").split(", "):
+        legend_text(part, x, 2.8)
+    y -= gap
+    box_width = int(2 * height * unit)
+    for number, (_, label, _) in enumerate(INSERTION_BINS):
+        cell.shapes(layers[bins[number]]).insert(db.Box(x, y - int(height * unit), x + box_width, y))
+        legend_text(f"{label} ({counts[number]})", x + box_width + int(height * unit))
+    y -= gap
+    for kind, half, label in (("register", 0.5, "register clock pin"), ("sram", 2.0, "SRAM clock pin")):
+        middle = (x + box_width // 2, y - int(height * unit / 2))
+        mark = db.Box(middle[0] - int(half * unit), middle[1] - int(half * unit),
+                      middle[0] + int(half * unit), middle[1] + int(half * unit))
+        cell.shapes(layers[bins[1]]).insert(mark)
+        if kind == "sram":
+            cell.shapes(layers["sram"]).insert(db.Region(mark.enlarged(int(0.6 * unit))) - db.Region(mark))
+        legend_text(f"{label} ({sum(1 for pin in pins if pin[5] == kind)})", x + box_width + int(height * unit))
+    y -= gap
+    legend_text("clk: budget 330 ps, limit 350 ps", x)
+    legend_text("reg_clk (regs): budget 400, limit 420", x)
+    for clock in ("clk", "reg_clk"):
+        delays = [pin[4] for pin in pins if pin[2] == clock and pin[5] == "register"]
+        if delays:
+            legend_text(f"latest {clock} register {max(delays):.1f} ps", x)
+    y -= gap
+    legend_text("box: clock gate, mean / max ps", x)
+    legend_text("acc B.S: accumulator bank B, step S", x)
+    legend_text("rqG.N: requantizer G, gate N", x)
+    legend_text(f"no box for gates under {LABEL_SINKS} registers", x)
+    for key in sorted(key for key in figures if key[1] == "free"):
+        sinks, mean, worst, _ = figures[key]
+        legend_text(f"{short_gate(*key)} ({sinks}): {mean:.1f} / {worst:.1f}", x)
+    legend_text("free: no clock gate above", x)
+
+    colours = {"die": 0x404040, "cells": 0xeef1f4, "macros": 0xf6ecd8, "names": 0x202020,
+               "sram": 0x000000, "leaders": 0x202020, "boxes": 0xffffff, "labels": 0x101010}
+    colours.update({name: colour for name, (_, _, colour) in zip(bins, INSERTION_BINS)})
+    view = show(picture, layers, colours, {"macros": 0xb08850, "boxes": 0x606060})
+    frame = cell.dbbox().enlarged(2.0, 2.0)
+    width = 1400
+    view.save_image_with_options(image_file, width, round(width * frame.height() / frame.width()),
+                                 0, 1, 0, frame, False)
+
+
 def layers(file_name, image_file):
     view = new_view()
     if file_name.endswith(".gds"):
@@ -489,5 +729,7 @@ elif sys.argv[1] == "--spares":
     spares(*sys.argv[2:6])
 elif sys.argv[1] == "--units":
     units(sys.argv[2], sys.argv[3])
+elif sys.argv[1] == "--insertion":
+    insertion(sys.argv[2], sys.argv[3], sys.argv[4])
 else:
     layers(sys.argv[1], sys.argv[2])
