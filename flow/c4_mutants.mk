@@ -4,7 +4,11 @@
 # undecided.
 C4_MUTANT_PREFIX ?= $(BUILD)/c4_mutants/c4_mutants
 
+# The proof file names the sources under build/c4, so a copy of it names
+# those of the build folder in use.
 .PHONY: c4-mutant-proof
 c4-mutant-proof: $(C4)/design.json
-	@test "$(C4)" = build/c4 || { echo "tests/c4_mutants/c4_mutants.sby reads the sources under build/c4/"; exit 1; }
-	sby -f -j $(THREADS) --prefix $(C4_MUTANT_PREFIX) tests/c4_mutants/c4_mutants.sby
+	@mkdir -p $(dir $(C4_MUTANT_PREFIX))
+	sed 's#build/c4/src/#$(C4_SOURCES)/#g' tests/c4_mutants/c4_mutants.sby > $(C4_MUTANT_PREFIX).sby
+	@grep -q '$(C4_SOURCES)/rtl/' $(C4_MUTANT_PREFIX).sby || { echo "$(C4_MUTANT_PREFIX).sby names no source"; exit 1; }
+	sby -f -j $(THREADS) --prefix $(C4_MUTANT_PREFIX) $(C4_MUTANT_PREFIX).sby
