@@ -118,7 +118,59 @@ foreach net $nets {
     continue
   }
   set master [larger [$driver getMaster]]
-  if {$master eq "NULL"} { error "[$driver getName] ([[$driver getMaster] getName]) has no larger cell" }
+  if {$master eq "NULL"} {
+    # A driver of its family's largest size gets a copy on the same inputs,
+    # which takes the loads beyond the median along the net's longer side.
+    # On the derivative the placement's long-wire repeaters drove up to 122
+    # loads each at up to 406 ps.
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} { lappend loads $term }
+    }
+    set xs {}
+    set ys {}
+    foreach term $loads {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach term $loads x $xs y $ys {
+      lappend keyed [list [expr {$index ? $y : $x}] $term]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set moved [lrange $keyed [expr {[llength $keyed] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] slew_repair_copy_[llength $changed]]
+    set copy_net [odb::dbNet_create $block slew_repair_copy_[llength $changed]_net]
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      set term [lindex $entry 1]
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $term disconnect
+      $term connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "slew repair: [$driver getName] [[$driver getMaster] getName] copied as [$copy getName] for [llength $moved] of [llength $loads] loads on [$net getName]"
+    lappend changed $copy
+    foreach item [list $driver $copy] {
+      foreach term [$item getITerms] {
+        set other [$term getNet]
+        if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} { dict set touched [$other getName] 1 }
+      }
+    }
+    continue
+  }
   puts "slew repair: [$driver getName] [[$driver getMaster] getName] -> [$master getName] on [$net getName]"
   replace_cell [$driver getName] [$master getName]
   lappend changed $driver
@@ -136,4 +188,4 @@ set channel [open $::env(SLEW_REPAIR_TARGET).nets w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 write_db $::env(SLEW_REPAIR_TARGET)
-puts "slew repair: [llength $changed] cells sized up"
+puts "slew repair: [llength $changed] cells sized up or added"
