@@ -24,25 +24,29 @@ R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" R
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
   ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
 
-# Slew at SS on the extracted wires after the port-hold stage
+# Slew on the extracted wires after the port-hold stage
 # Pins within SLEW_REPAIR_MARGIN (ps) of the libraries' 320 ps limit get a
-# larger driver, and its nets are routed again.
+# larger driver, and its nets are routed again. The pins are found at the
+# corners of SLEW_REPAIR_CORNERS. On the derivative a BUFx24 on 132 loads
+# reached 334 ps at FF and 300 at SS (run 030), so it takes both.
 export SLEW_REPAIR_MARGIN := 20
+SLEW_REPAIR_CORNERS ?= ss
 
 $(BUILD)/slew_repair.key: $(BUILD)/port_hold.odb FORCE
 	$(call key,$(BUILD)/port_hold.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
 	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/slew_repair.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
-	  ROUTE_THREADS SLEW_REPAIR_MARGIN)
+	  ROUTE_THREADS SLEW_REPAIR_MARGIN $(if $(filter-out ss,$(SLEW_REPAIR_CORNERS)),SLEW_REPAIR_CORNERS))
 
 $(BUILD)/slew_repair.odb: $(BUILD)/slew_repair.key
 	SPEF_DB=$(BUILD)/port_hold.odb SPEF_FILE=$(BUILD)/port_hold.odb.spef \
 	  openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_spef.log flow/spef.tcl
 	@rm -f $(BUILD)/slew_repair_pins.txt*
 	@: > $(BUILD)/slew_repair_pins.txt
-	for mode in func shift; do \
-	  SLEW_REPAIR_STEP=find MODE=$$mode SLEW_REPAIR_SOURCE=$(BUILD)/port_hold.odb SLEW_REPAIR_PINS=$(BUILD)/slew_repair_pins.txt \
-	    openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_$$mode.log flow/slew_repair.tcl || exit 1; \
-	done
+	for corner in $(SLEW_REPAIR_CORNERS); do for mode in func shift; do \
+	  SLEW_REPAIR_STEP=find MODE=$$mode SLEW_REPAIR_CORNER=$$corner SLEW_REPAIR_SOURCE=$(BUILD)/port_hold.odb \
+	    SLEW_REPAIR_PINS=$(BUILD)/slew_repair_pins.txt \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_$${mode}_$$corner.log flow/slew_repair.tcl || exit 1; \
+	done; done
 	@cat $(BUILD)/slew_repair_pins.txt
 	if [ -s $(BUILD)/slew_repair_pins.txt ]; then \
 	  SLEW_REPAIR_STEP=edit SLEW_REPAIR_SOURCE=$(BUILD)/port_hold.odb SLEW_REPAIR_PINS=$(BUILD)/slew_repair_pins.txt \

@@ -1,4 +1,4 @@
-# Slew repair after routing, found at SS one mode a session
+# Slew repair after routing, found one mode and corner a session
 # repair_design in the ECO sessions times routed nets on its own estimates, so
 # it missed four pins that the extracted wires put over the 320 ps limit
 # (run 022). Here the pins are found on the extracted SPEF, and each net's
@@ -10,7 +10,8 @@ set margin $::env(SLEW_REPAIR_MARGIN)
 if {$step eq "find"} {
   suppress_message STA 1212
   source flow/eco_procs.tcl
-  read_corner_libs ss
+  set corner $::env(SLEW_REPAIR_CORNER)
+  read_corner_libs $corner
   set_thread_count $::env(THREADS)
   read_db $::env(SLEW_REPAIR_SOURCE)
   read_spef $::env(SLEW_REPAIR_SOURCE).spef
@@ -19,7 +20,7 @@ if {$step eq "find"} {
 
   # The libraries' limit less the margin, on every pin whose own limit is higher
   set_max_transition [expr {320 - $margin}] [current_design]
-  set report $::env(SLEW_REPAIR_PINS).$::env(MODE).rpt
+  set report $::env(SLEW_REPAIR_PINS).$::env(MODE)_$corner.rpt
   tee -file $report -quiet {report_check_types -max_slew -violators}
   set channel [open $report]
   set lines [split [read $channel] \n]
@@ -30,14 +31,14 @@ if {$step eq "find"} {
     set line [string trim $line]
     if {$line eq "" || [regexp {^(max slew|Pin|-+|Limit|Slew|Slack|Driver|Corner|Scene)} $line]} continue
     if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-      puts $channel [format "%s %s %.1f %.1f" $pin $::env(MODE) $slew $limit]
+      puts $channel [format "%s %s %.1f %.1f" $pin $::env(MODE)_$corner $slew $limit]
       incr found
       continue
     }
     error "unread line in $report: $line"
   }
   close $channel
-  puts "slew repair, $::env(MODE) at SS: $found pins within $margin ps of the limit or over"
+  puts "slew repair, $::env(MODE) at [string toupper $corner]: $found pins within $margin ps of the limit or over"
   exit
 }
 
@@ -117,16 +118,17 @@ foreach net $nets {
     }
     continue
   }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
   set master [larger [$driver getMaster]]
-  if {$master eq "NULL"} {
-    # A driver of its family's largest size gets a copy on the same inputs,
-    # which takes the loads beyond the median along the net's longer side.
-    # On the derivative the placement's long-wire repeaters drove up to 122
-    # loads each at up to 406 ps.
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} { lappend loads $term }
-    }
+  if {$master eq "NULL" || ([string match BUF* [[$driver getMaster] getName]] && [llength $loads] > 64)} {
+    # A driver of its family's largest size, or a buffer on more than 64
+    # loads, gets a copy on the same inputs, which takes the loads beyond the
+    # median along the net's longer side. On the derivative the placement's
+    # long-wire repeaters drove up to 132 loads each at up to 406 ps at SS,
+    # and a BUFx24 on 132 loads still reached 334 ps at FF (run 030).
     set xs {}
     set ys {}
     foreach term $loads {

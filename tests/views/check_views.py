@@ -159,7 +159,7 @@ def read_netlist(path, top):
     ports = {}
     instances = {}
     connections = {}
-    assigned = set()
+    assigned = {}
     modules = []
     while not tokens.done():
         tokens.take('module')
@@ -185,7 +185,9 @@ def read_netlist(path, top):
                 words = tokens.expression()
                 if '=' in words:
                     middle = words.index('=')
-                    assigned.update((net_name(words[:middle]), net_name(words[middle + 1:])))
+                    left, right = net_name(words[:middle]), net_name(words[middle + 1:])
+                    assigned.setdefault(left, set()).add(right)
+                    assigned.setdefault(right, set()).add(left)
                 tokens.take(';')
             elif re.fullmatch(r'[A-Za-z_]\w*', word):
                 instance = tokens.take().lstrip('\\')
@@ -233,8 +235,11 @@ def untimed_ports(ports, instances, connections, assigned):
 
     unloaded = {name for name, direction in ports.items()
                 if direction == 'input' and name not in nets and name not in assigned}
+    # An output assigned to another port of a tie cell is as constant as
+    # that port, since the writer merges the two nets.
     constant = {name for name, direction in ports.items()
-                if direction == 'output' and name not in assigned and tied(name, set())}
+                if direction == 'output'
+                and any(tied(net, set()) for net in {name} | assigned.get(name, set()))}
     return unloaded, constant
 
 
