@@ -128,7 +128,9 @@ foreach net $nets {
     # loads, gets a copy on the same inputs, which takes the loads beyond the
     # median along the net's longer side. On the derivative the placement's
     # long-wire repeaters drove up to 132 loads each at up to 406 ps at SS,
-    # and a BUFx24 on 132 loads still reached 334 ps at FF (run 030).
+    # and a BUFx24 on 132 loads still reached 334 ps at FF (run 030). The
+    # copy stands beside the driver: at the centre of its loads it hung a
+    # long wire on the net in front, which then reached 346 ps at FF.
     set xs {}
     set ys {}
     foreach term $loads {
@@ -151,17 +153,12 @@ foreach net $nets {
       }
     }
     [$copy findITerm Y] connect $copy_net
-    set sum_x 0
-    set sum_y 0
     foreach entry $moved {
       set term [lindex $entry 1]
-      lassign [[$term getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
       $term disconnect
       $term connect $copy_net
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
     puts "slew repair: [$driver getName] [[$driver getMaster] getName] copied as [$copy getName] for [llength $moved] of [llength $loads] loads on [$net getName]"
     lappend changed $copy
