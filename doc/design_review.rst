@@ -10,10 +10,11 @@ R3, D2 a fault of test mode, E1 a finding after release 1.1, E2 to E5
 the review of its fix, G1 to G8 the review of the 1.2 GHz grade's
 budgets (Lahore-SCE plan, Speed grade), and M1 to M5 the review of release
 1.3's spare cells and of its metal-only ECO's budgets (Lahore-SCE plan,
-Spare cells and Metal-only ECO), and C1 to C13 the review of the four-column
+Spare cells and Metal-only ECO), and C1 to C20 the review of the four-column
 derivative's plan, limits, floorplan and budgets, on its trial placement and
-first full pass, with what the derivative's own tests found (Lahore-SCE
-plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+first full pass, with what the derivative's own tests found, C14 to C20
+those of its closure after run 029 (Lahore-SCE plan, Four-column
+derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -493,6 +494,91 @@ plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE pla
      - low
      - The slew repair puts a BUFx16f inside the core at such a port's pin.
      - sign-off ``electrical``, run 028
+   * - C14
+     - ``clk`` reached 343.4 ps at SS in run 029, 13.4 ps over the tree's own
+       budget of 330 ps, on the accumulator gates. The pin is on the north
+       edge, the trunk at the core's centre and the accumulator and
+       requantizer gates back north, so their clock ran 78 um south to the
+       trunk and up again. The accumulate path's setup leaned on that
+       lateness, since ABC had buffered the bank select as a chain of eleven
+       buffers (about 480 ps at SS).
+     - high
+     - The 32 accumulator and requantizer gates hang on a tap of their own,
+       fed from the root buffer at the pin through one BUFx16f
+       (``CLOCK_GATES_ROOT``), and placement buffers ABC's nets again as
+       trees (``PLACE_REBUFFER``). The RTL keeps one gate a step.
+     - ``make insertion``, ``make clock-report`` and ``make
+       c4-picture-insertion`` on the final and recovered databases, run 030
+       (``clk`` 283.7 ps at SS, the accumulator gates 256.8 to 271.9
+       ps)
+   * - C15
+     - In run 029 the accumulate path from the column sums, on the free
+       tree, into the accumulators held +1.7 ps of hold at FF, under the
+       flow's 5 ps repair margin, because the accumulators were clocked
+       89 ps after the column sums at FF.
+     - medium
+     - Fixed with C14: the accumulators are clocked near the free
+       registers.
+     - sign-off ``slack`` in both modes at SS and FF on the closed and the
+       recovered database, run 030 (+11.1 ps recovered and +11.2 ps closed at FF)
+   * - C16
+     - Run 029 took 3,093 hold buffers, 835 of them in the shift ECO on scan
+       hops between leaves whose clocks differ by more than a hop's
+       clock-to-Q, and 1,117 after the tree on functional paths, most of
+       them into the late accumulators.
+     - medium
+     - The chains are stitched again on the built tree, leaf by leaf from
+       late to early clock within each gate group (``SCAN_REORDER``), and
+       C14 removes the accumulators' lateness.
+     - the hold census after the tree and ``make hold-report`` on the final
+       database, run 030 (2,209 against 3,093, shift-only 672 to 114)
+   * - C17
+     - With the rebuffered placement the bias gate's registers reached
+       363.7 ps on the tree's estimate, over the late-gate rule's 360 ps,
+       and the rule moved that ``reg_clk`` gate onto the ``clk`` trunk,
+       where its 512 registers would run at twice their clock.
+     - high
+     - The rule moves only gates whose clock comes from the port, never one
+       below the register clock mux. No released build had moved one.
+     - the tree stage's log of moved gates, and sign-off ``equiv`` and
+       ``clocks`` on run 030
+   * - C18
+     - The tree builder moves each tap to the root of its own tree, and its
+       long-wire repair then put a repeater 44 um down the port net, which
+       added about 50 ps to every clock of the trial.
+     - medium
+     - A repeater on the port net is removed after the tree is built, since
+       the root buffers at the pin take its place. No released build had
+       one.
+     - ``make insertion``, run 030 (the root buffers at 6.9 um from the
+       pin)
+   * - C19
+     - Survivors 2, 9 and 96 of the derivative's second mutation draw (seed
+       2) were argued equivalent, not proved.
+     - low
+     - Each is proved equivalent with pdr against a copy that carries the
+       mutant. Mutant 9 is proved on the descent lane with every input free.
+       Mutant 2 is proved on the sequencer and array under the rule that an
+       end token without ``hit_zero`` follows a hit, which a second proof
+       shows the issue unit keeps for any input. Mutant 96 is proved on the
+       register file under the rule of the interface specification (Ports)
+       that a valid does not fall before its transfer, so it is equivalent
+       only for a master that keeps the rules. Each proof has a bmc task on
+       a mutant that must differ.
+     - ``make c4-mutant-proof`` (eight tasks, 2 min 9 s), in CI and in the
+       derivative's own checks
+   * - C20
+     - The placement's long-wire repeaters drove up to 122 loads each, and
+       after routing one net reached 406.5 ps at SS against the 320 ps
+       limit. Its driver, a BUFx24, has no larger size, and the slew repair
+       stopped there, although its header promised a split.
+     - high
+     - The slew repair copies such a driver on the same inputs for the
+       loads beyond the median along the net's longer side. Run 030 copied
+       two drivers and sized up four.
+     - sign-off ``electrical`` (max slew) on the closed and the recovered
+       database: run 030 still fails at two copies' inputs (346 ps at FF),
+       which now stand beside their drivers
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

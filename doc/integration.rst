@@ -770,6 +770,121 @@ metal-model-arcs``:
 
 .. include:: model_arcs_13.rst
 
+The four-column derivative
+--------------------------
+
+``lahore_sce_c4`` is the same design with four columns in the array:
+release 1.3's RTL with ``COLUMNS`` = 4, built as a hard macro of its own on
+a larger outline. It reads HWCFG.COLUMNS = 4 and spends 8 array cycles on
+each occupied neighbour, against 16 in ``lahore_sce``, so a dense tile runs
+in about half the cycles (33,797 cycles for the workload tile, tile_rate
+1.0025). Everything else above holds for it: the registers, the ports and
+their protocols, PERR_LANE, the scan ports and the test modes. Its figures
+from a layout differ and are given here.
+
+Its views carry the macro's own name, so a chip library can hold both
+macros. ``make c4-views`` writes ``lahore_sce_c4.gds``, ``.lef``, ``.v``,
+``_chains.txt``, ``_ss.lib``, ``_ff.lib``, ``_ss.spef``, ``_ff.spef`` and
+the four SDC files into ``build/c4/views`` from the recovered database. The
+netlist's one module is ``lahore_sce_c4``. Every cell of the GDS other than
+the kit's standard cells and the SRAMs is renamed with the prefix
+``lahore_sce_c4_`` (the top and the via cells), so no cell name is shared
+with release 1.3's GDS except theirs. ``make c4-views-check`` checks both,
+and ``make c4-views-library`` simulates a chip top that holds both macros
+through reset.
+
+The block is 209.952 x 162.540 um and its core 205.632 x 158.220 um, with
+the LEF origin at the block's lower-left corner. Pins keep release 1.2's
+names, layers, sides and order, and their positions follow the taller and
+wider outline (run 030, read from the LEF by ``make c4-views-check``):
+
+.. list-table:: Pins by edge (run 030)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pin centres (um)
+     - Ports, in order
+   * - west
+     - M4
+     - 133
+     - y 52.428 to 110.076
+     - ``load_valid``, ``load_ready``, ``load_last``, ``load_dest[1:0]``,
+       ``load_data[127:0]``, from south to north
+   * - east
+     - M4
+     - 131
+     - y 106.188 to 160.188
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[127:0]``, from
+       south to north
+   * - north
+     - M5
+     - 103
+     - x 38.940 to 118.380
+     - ``axi_awaddr``, ``axi_awready``, ``axi_awvalid``, ``axi_wdata``,
+       ``axi_wready``, ``axi_wstrb``, ``axi_wvalid``, ``axi_bready``,
+       ``reg_rst_n``, ``rst_n``, ``clk`` (x 105.372), ``reg_phase``,
+       ``axi_bresp``, ``axi_bvalid``, ``axi_araddr``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_rdata``, ``axi_rready``, ``axi_rresp``,
+       ``axi_rvalid``, ``irq``, from west to east
+   * - south
+     - M5
+     - 18
+     - x 86.076 to 123.852
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, from
+       west to east
+
+The supply pins are VDD and VSS. VSS has eleven vertical M9 straps of 1.6 um
+at x 6.36 um plus multiples of 20 um, and VDD ten, 2 um east of the first
+ten, all from y 2.151 to 160.389 um. Each net also has eight horizontal M8
+straps from x 2.16 to 207.792 um. The chip reaches them from above, as for
+``lahore_sce`` (Power).
+
+Its clocks enter and divide as in ``lahore_sce``, with one more tap at the
+pin: the accumulator and requantizer gates hang on a tap fed from the root
+buffer through a BUFx16f of its own, which brings them near the free
+registers (Lahore-SCE plan, Four-column derivative). At SS on the closed
+database of run 030 (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion at SS, limit
+     - Insertion at SS, run 030
+     - Mean arrival at SS, run 030
+   * - ``clk``
+     - 937.5 ps
+     - 350 ps
+     - 283.7 ps
+     - 247.6 ps
+   * - ``reg_clk``
+     - 1,875 ps
+     - 420 ps
+     - 324.8 ps
+     - 312.3 ps
+
+The chip's tree must balance the DMA and the post-processing to the mean of
+``clk`` and the AXI4-Lite master's register clock to that of ``reg_clk``,
+24 ps and 10 ps earlier than for release 1.3 (run 027). The means at FF were not
+reported for run 030 and come with the release. The port registers sit at
+most 37.3 ps from the ``clk`` mean on the global routes.
+
+The derivative draws 90.2 mW at TT on the workload (closed database, 89.7
+mW recovered, run 030), against 85.1 mW for release 1.3, and its worst
+static drop is 8.9 mV (1.27% of 0.7 V) on VDD and 1.05% on VSS, both
+estimates.
+
+The eight SRAMs are the same macros as in ``lahore_sce``, placed by the
+derivative's own floorplan, and its figures rest on their typical views in
+the same way (Estimates from the SRAM views). Its model arcs, written from
+its own views by ``make c4-model-arcs``, are those of release 1.3 pin for
+pin, with other values:
+
+.. include:: model_arcs_c4.rst
+
 Estimates from the SRAM views
 -----------------------------
 

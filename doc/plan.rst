@@ -1258,21 +1258,52 @@ Changes from release 1.2's plan, and why:
 Clock tree at four columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is release 1.3's: the trunk and gate tap, the early operand gates,
-double spacing on the upper clock nets and the divider and mux at the clock
-pin. Each of the eight accumulator write gates clocks 128 registers, twice
-the load at two columns, and the requantizers add twelve gates in the north
-band. Run 028's routed tree reached 335.1 ps for ``clk`` at SS, within the
-350 ps limit and 5.1 ps over the tree's own budget of 330 ps. The latest
-sinks are the accumulator gates (321.1 to 335.1 ps, four of the eight over
-330 ps) and the requantizers' third stages (up to 332.2 ps), against 298.8 ps
-for the free registers. Run 029, with the two changes below, reached
-343.4 ps on the same gates. A gate for each pair of columns on the same enable
-would halve each accumulator gate's load, but the limit holds without it, so
-the RTL keeps one gate a step.
+The tree starts from release 1.3's: the trunk and gate tap, the early
+operand gates, double spacing on the upper clock nets and the divider and
+mux at the clock pin. Each of the eight accumulator write gates clocks 128
+registers, twice the load at two columns, and the requantizers add twelve
+gates in the north band. Runs 028 and 029 routed ``clk`` to 335.1 and
+343.4 ps at SS, over the tree's own budget of 330 ps, on the accumulator
+gates, and the accumulate path from the column sums held only +1.7 ps of
+hold at FF in run 029.
 
-Two changes of the flow come from the four-column floorplan, both set for
-the derivative alone (``flow/c4.mk``):
+The cause was the route of the gated clocks, not the gates' load. The clock
+pin is on the north edge, the trunk stands at the core's centre 78 um south
+of it, and the gate tap feeds gates that lie back north near the pin, so
+the accumulator and requantizer clocks ran down to the trunk and up again
+and reached their registers 50 to 80 ps after the free registers. The late
+accumulator clock also hid a slow path. ABC buffers a high fanout as a
+chain, and the accumulators' bank select passed eleven buffers in series
+(about 480 ps at SS), which met setup only because the accumulators were
+clocked late.
+
+Five changes of the flow fix this for the derivative alone
+(``flow/c4.mk``), with the RTL as frozen:
+
+- ``CLOCK_GATES_ROOT``: the 8 accumulator gates and the 24 requantizer
+  gates hang on a tap of their own, fed from the root buffer at the pin
+  through one BUFx16f. Fed from the port directly, the groups came 15 to
+  60 ps before the free registers and the load port's registers 30 ps after
+  the mean, so the extra stage is kept.
+- ``PLACE_REBUFFER``: placement removes ABC's buffers (4,781 on the
+  derivative) and ``repair_design`` buffers those nets again as trees on
+  the placed cells. The scan-enable tree and the scan-out buffers are kept.
+- ``SCAN_REORDER``: the chains are stitched again on the built tree. Within
+  each run of one gate group a chain goes leaf by leaf from late to early
+  clock, so that a hop captures no later than it launches, and by position
+  within a leaf. The ports, the lockup latches, the divider and each chain's
+  length stay as placement left them, and the new order is listed in
+  ``scan_chains_tree.txt``.
+- The tree builder moves each tap to the root of its tree, and its long-wire
+  repair then put a repeater on the port net, about 50 ps on every clock.
+  The repeater is removed, since the root buffers at the pin take its place.
+  No released build had one.
+- The late-gate rule of the tree stage moves only ``clk`` gates. The
+  rebuffered placement took the bias gate's registers over the rule's
+  360 ps, and the rule had moved that ``reg_clk`` gate onto the ``clk``
+  trunk.
+
+Two earlier changes come from the four-column floorplan:
 
 - ``CLOCK_REGISTER_ROOT``: the tree builder leaves the ``reg_clk`` mux at
   the centre of its tree, and with the register file further west the
@@ -1284,8 +1315,19 @@ the derivative alone (``flow/c4.mk``):
   global routes. After the global-route repair the load port's head and
   skid registers came up to 57 ps early on the mean ``clk`` arrival,
   against 30 ps after the tree, and run 028's routed skid registers were
-  44.2 ps early against sign-off's 46.9 ps. Run 029 kept every port
-  register within 35.6 ps.
+  44.2 ps early against sign-off's 46.9 ps.
+
+Run 030 built with them routed ``clk`` to 283.7 ps at SS (mean 247.6 ps),
+46.3 ps under the tree's own budget, with the accumulator gates at 256.8 to
+271.9 ps, the requantizers' at 203.5 to 252.6 ps and the free registers at
+283.6 ps (mean 241.6 ps). The worst hold is +11.1 ps at FF, and the hold
+buffers fell from 3,093 to 2,209 (runs/030-c4-closure.rst).
+
+The placement's long-wire repeaters on the rebuilt buffer trees drive up
+to 122 loads each, and after routing one such net reached 406.5 ps at SS
+against the 320 ps limit. Where a driver has no larger size, the slew
+repair copies it on the same inputs for the loads beyond the median along
+the net's longer side (run 030).
 
 The register file's reset synchronizer gets a hold buffer on ``reg_rst_n``
 like any data pin when its removal check falls under the port-hold margin
@@ -1327,8 +1369,9 @@ synthesizes to 57,344 cells and 7,116.6 um2 (run 028), and its outline is a
 core of 205.632 x 158.220 um and a die of 209.952 x 162.540 um, 34,125.6 um2.
 The first full pass (run 028) met setup and hold at sign-off, the clock
 limits and the throughput goal without an RTL change. Its latest registers
-are the accumulator gates' (Clock tree at four columns), and the change
-that the review proposed for them, a gate for each pair of columns, is
-left out while the 350 ps limit holds. Any later change of the
+were the accumulator gates' (Clock tree at four columns). The change that
+the review proposed for them, a gate for each pair of columns, was not
+needed: the gates' lateness came from the route of their clock, which the
+flow now fixes, and run 030 routed them at 271.9 ps at most. Any later change of the
 derivative's RTL needs a reason from a report, a review row or a failing
 test, as for the signed-off macro.

@@ -75,12 +75,12 @@ where the lock is compared (30 passed each). Release 1.3 is **signed
 off**, and its base layers, the recovered base, are what a later
 metal-only ECO starts from (`doc/plan.rst`, Metal-only ECO).
 
-The **four-column derivative** is release 1.3's RTL at COLUMNS = 4, the
-specification's planned size, on an outline of its own (209.952 x 162.540
-um). It is not a release. Run 028 built it from synthesis to GDS, and
-sign-off passes on its closed and recovered databases with a spare share
-under the plan's, which stands in `signoff/pending` (Four-column derivative,
-below).
+The **four-column derivative**, `lahore_sce_c4`, is release 1.3's RTL at
+COLUMNS = 4, the specification's planned size, on an outline of its own
+(209.952 x 162.540 um). Run 030 closed it on its frozen RTL with the
+tree's own clock budget met, and its hand-off views carry its own name.
+It is not yet a release: release 3.0 waits for the release run of all nine
+configurations (Four-column derivative, below).
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
@@ -210,88 +210,88 @@ and the metal ECO.
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
-## Four-column derivative (not a release)
+## Four-column derivative (not yet a release)
 
 The derivative is release 1.3's RTL at COLUMNS = 4, the planned size of the
 specification: 32 products a cycle, 8 cycles an occupied neighbour and
 33,797 cycles on the workload tile, against 67,505 at two columns. It is a
-macro of its own on its own outline, with the same port names, pin sides,
-clocks, modes, port budgets, eight SRAMs and targets, built in `build/c4`
-by `flow/c4.mk` (`make c4-layout`, any stage as `make c4-STAGE`) and judged
-by `signoff/lahore_sce_c4.toml` (closed) and `signoff/lahore_sce_c4_vt.toml`
-(recovered) on the locked `signoff/lahore_sce_c4.limits.toml`. Its RTL is
-frozen at commit 5f52494 (`eco/rtl_c4.patch`), and its outline, units,
-floorplan, clock tree and spares are derived in `doc/plan.rst`
-(Four-column derivative). It has no die-area goal yet, no hand-off views
-and no release.
+macro of its own, `lahore_sce_c4`, on its own outline, with the same port
+names, pin sides, clocks, modes, port budgets, eight SRAMs and targets,
+built in `build/c4` by `flow/c4.mk` (`make c4-layout`, any stage as `make
+c4-STAGE`) and judged by `signoff/lahore_sce_c4.toml` (closed) and
+`signoff/lahore_sce_c4_vt.toml` (recovered) on the locked
+`signoff/lahore_sce_c4.limits.toml`, which now holds the die-area goal of
+its RTL freeze. Its RTL is frozen at commit 5f52494 (`eco/rtl_c4.patch`),
+and its outline, units, floorplan, clock tree and spares are derived in
+`doc/plan.rst` (Four-column derivative). Its hand-off views carry its own
+name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 
-![Standard cells of the derivative by unit over its macros, after routing (run 028): the array in blue with its accumulator banks in orange, the requantizers in green, the register file in black, the loader in olive, and the lanes, walker and issue unit in purple](runs/img/028-c4-units.png)
+![Clock pins of the derivative by insertion delay at SS after routing (run 030), with each clock gate's mean and max](runs/img/030-c4-insertion.png)
 
-| target | specification | result (run 028, commits 5f52494 and 735bed1) |
+| target | specification | result (run 030, flow of commits 70577b2 to 78b3d10) |
 |---|---|---|
-| core clock | 937.5 ps, setup at SS | func SS setup WNS +15.3 ps closed, +12.0 ps recovered (sign-off, extracted) |
-| hold | at SS and FF | +7.5 ps closed (func FF, an accumulator's scan hop), +7.5 ps recovered (the same path) |
-| insertion delay | at most 350 ps, 420 ps divided | 335.1 ps `clk`, 370.7 ps `reg_clk` at SS (`make insertion`); the tree's own budget of 330 ps for `clk` is missed by 5.1 ps on the accumulator gates |
-| port budgets | load 470 ps, output 375 ps, AXI and irq 845 ps | port registers at most 44.2 ps off the mean of `clk` at SS (limit 46.9) |
-| clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 38.6 ps at TT and 52.2 ps at SS over all clock pins (`make clock-report`) |
-| full scan | eight chains | 6,552 flops in eight chains of 819, 3 lockup latches; `make scan-sim` shifts all eight |
-| SLVT / RVT share | at most 35%; at least 30% after recovery | 0.6% / 8.6% closed, 0.6% / 74.3% recovered |
-| leakage recovery | TT, 25 C, before and after | standard cells 68.8 to 39.9 uW |
-| floorplan | 1.3:1 at 54% starting utilization | core 205.632 x 158.220 um (1.300:1), die 209.952 x 162.540 um = 34,126 um2 |
+| core clock | 937.5 ps, setup at SS | func SS setup WNS +12.2 ps on the closed and the recovered database (sign-off, extracted) |
+| hold | at SS and FF, the flow's 5 ps margin | +11.2 ps closed and +11.1 ps recovered, at FF in both modes; +28.6 ps at SS |
+| insertion delay | at most 350 ps, 420 ps divided; the tree's own 330 ps | 283.7 ps `clk` (mean 247.6), 324.8 ps `reg_clk` at SS; accumulator gates at most 271.9 ps (`make clock-report`) |
+| clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 40.9 ps at TT and 53.8 ps at SS over all clock pins |
+| max slew | 320 ps at every corner | **missed**: 13 pins at FF up to 346 ps, 2 at SS up to 324.3 ps, at the inputs of two copies that the slew repair placed among their loads; the fix (dc09077) is not yet signed off |
+| full scan | eight chains | 6,552 flops in eight chains of 819, 3 lockup latches, stitched again on the built tree; `make scan-sim` shifts all eight |
+| SLVT / RVT share | at most 35%; at least 30% after recovery | 1.1% / 71.4% recovered |
+| leakage recovery | TT, 25 C, before and after | standard cells 73.3 to 46.7 uW |
+| floorplan | 1.3:1 at 54% starting utilization; die area at most 34,126 um2 | core 205.632 x 158.220 um (1.300:1), die 209.952 x 162.540 um = 34,125.6 um2 |
 | static IR drop | within 3% per rail | 1.27% VDD, 1.05% VSS (estimate) |
-| power | workload at the core clock | 90.5 mW at TT (estimate) |
-| size | 96,000 cells at most | 57,344 synthesized, 64,449 placed, cell area 8,599.7 um2 |
-| throughput | `tile_rate` at most 1.06, four columns | 1.0025 (33,797 cycles, 4,214 neighbours, 448 voxels); `make c4-cycle-check` holds the count |
-| function | bit-exact, at four columns | 12 bench runs pass on the RTL, the synthesized and the final netlist; coverage 100% of 1,048 lines and 420 branches; mutants pass; `equiv` and `rtl` pass |
+| power | workload at the core clock | 90.2 mW closed, 89.7 mW recovered at TT (estimates) |
+| size | 96,000 cells at most | 57,344 synthesized, 59,665 standard cells at the end |
+| spares | 1 to 2% of the standard cells | 683 (1.14%), `make spare-report` passes |
+| throughput | `tile_rate` at most 1.06, four columns | 1.0025 (33,797 cycles); `make c4-cycle-check` holds the count |
+| function | bit-exact, at four columns | 12 bench runs pass on the RTL, the synthesized and the final netlist; mutants pass, and survivors 2, 9 and 96 of a second draw are proved equivalent (`make c4-mutant-proof`); `equiv` passes |
+| hand-off views | LEF, Liberty at SS and FF, GDS, netlist, SDC, named `lahore_sce_c4` | `make c4-views`; `make c4-views-check` passes and catches all 26 bad cases; a chip netlist with release 1.3's macro simulates through reset |
+
+Sign-off of run 030 gives SIGNOFF FAIL on both databases, on `electrical`
+alone; every other check of the layout and all our own checks pass. Its
+figures were not recorded, so `runs/signoff.csv` keeps run 028's.
 
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
-Run 028 is the first full pass, built from commit 5f52494 with the slew
-repair resumed after a fix (`runs/028-c4-first-pass.rst`). Its first
-sign-off passed every check of the layout and failed `design`, because the
-derivative's design description then had thirteen bench runs where
-sign-off allows twelve (the corners run now takes the new tile), and
-`record`. Recorded again with `--record`, both configurations give
-**SIGNOFF PASS**, 28 passed on the closed database and 29 on the
-recovered one, in `runs/signoff.csv`. Our own checks pass: scan-sim, reset-sim,
-insertion, clock-report, vt-mix and utilization on both databases, the
-gate-enable check on the synthesized and the closed netlist, and `make
-c4-cycle-check` on the RTL. `make spare-report` fails on both databases:
-633 spares are 0.98% of the standard cells, under the plan's 1%, which
-stands in `signoff/pending`. The flow now takes a 6 x 5 spare grid (683
-spares), and with it the `reg_clk` mux back at the clock pin and the port
-registers balanced again on the global routes (`doc/design_review.rst`,
-C6, C7 and C12). Run 029 built with them from synthesis to GDS: `reg_clk`
-came down to 328.6 ps, the port registers to 35.6 ps from the mean and the
-spares to 683 (1.06%, `make spare-report` passes), while `clk` came out at
-343.4 ps on the accumulator gates and hold at +1.7 ps. Sign-off on its
-closed database gives SIGNOFF PASS (29 passed, not recorded). Its
-databases are not the recorded ones (`runs/029-c4-second-pass.rst`).
-
-The derivative is not a release: its die-area goal is still to be locked
-from the outline above, and no hand-off views (with the macro's own name,
-`lahore_sce_c4`) have been written.
+Run 030 closed the derivative on its frozen RTL
+(`runs/030-c4-closure.rst`). In runs 028 and 029 the accumulator and
+requantizer gates' clocks ran from the pin on the north edge down to the
+trunk at the core's centre and back north, so `clk` reached 343.4 ps
+against the tree's own 330 ps, and the accumulate hold from the column sums
+fell to +1.7 ps. Those gates now have a tap of their own at the pin, ABC's
+buffer chains are rebuilt as trees at placement (the accumulators' bank
+select had passed eleven buffers in series), and the scan chains are
+stitched again on the built tree, so that shift hops run from late leaves
+to early ones. `clk` came down to 283.7 ps and the hold buffers from 3,093
+to 2,209 (`doc/design_review.rst`, C14 to C20). Run 030 was built in steps
+from run 029's placement, and its slew repair was run again twice after
+fixes, so release 3.0 needs the release run of all nine configurations from
+one commit, which has not been made.
 
 ## Open items
 
-- **Derivative: spare share.** Run 028's 633 spares are 0.98% of its
-  standard cells, under the plan's 1 to 2%, so `make spare-report` fails on
-  both of its databases (`signoff/pending`). The flow's 6 x 5 grid gives
-  683 spares (1.06%), and the report passes on run 029's closed database,
-  which is not the recorded one.
-- **Derivative: the tree's own budget.** `clk` reaches 335.1 ps at SS in
-  run 028 and 343.4 ps in run 029, within the 350 ps limit and over the
-  tree's 330 ps, on the accumulator gates of 128 registers each. A gate for each pair of
-  columns is the RTL change that would halve their load, and it was not
-  made (`doc/plan.rst`, Four-column derivative).
-- **Derivative: mutants of a second draw.** Sign-off's own draw passes. A
-  second draw (seed 2) left mutants 2, 9 and 96, which are equivalent at
-  the ports by reasoning and were not proved, and mutants 23 and 110, which
-  only cost a cycle and which `make c4-cycle-check` catches, not the bench.
-- **Derivative: hold buffers.** Run 028 has 3,245 (5.0% of its cells), by
-  session in its record. No stage removes a buffer that a later repair made
-  unnecessary.
+- **Derivative: release 3.0.** The release run of all nine configurations
+  from one commit, with the seven released ones at the digests of runs 019,
+  023 and 025 and `signoff run --release` on the derivative's two, has not
+  been made. Run 030 was built in steps: synthesis to global placement are
+  run 029's, and the slew repair was run again twice after fixes, the
+  second time in a copy of the folder (`runs/030-c4-closure.rst`).
+- **Derivative: input-port hold buffers.** With the accumulator and
+  requantizer groups clocked earlier, the mean of `clk` fell and the load
+  port's registers sit up to 30 ps after it on the tree's estimate. The
+  tree's repair then buffered 634 input-port hold paths against 302 in run
+  029, which takes back part of what the other changes saved.
+- **Derivative: mutant 96.** It is equivalent only for an AXI4-Lite master
+  that keeps AWVALID up until its transfer (Lahore-SCE interface, Ports),
+  which the proof assumes. A master that breaks that rule can tell it
+  apart.
+- **Derivative: views check in CI.** Every bad case of `make
+  c4-views-check-bad` is a one-fault copy of views written from a routed
+  database, and the library check needs release 1.3's routed views, so CI
+  runs none of them.
+- **Derivative: hold buffers.** No stage removes a buffer that a later
+  repair made unnecessary, so the 2,209 of run 030 are the repairs' count.
 
 - **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
   register reset synchronizer's RESETN with +0.9 ps of removal in shift at
