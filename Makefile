@@ -456,9 +456,11 @@ signoff-closed: $(ECO)/final.gds
 	@$(call own_checks,$(ECO)/reports/own_checks.txt,gate-enable-check gate-enable-check-bad,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(ECO)/reports/own_checks.txt,signoff/lahore_sce.toml)
 
-# Every verdict is given even when an earlier one fails. The grade's layout
-# and release 1.3's are built beside release 1.2's, and each is judged once
-# release 1.2's database, which their drop-in checks read, is there.
+# Every verdict is given even when an earlier one fails. The grade's layout,
+# release 1.3's and the four-column derivative's are built beside release
+# 1.2's, and each is judged once release 1.2's database, which the drop-in
+# checks read, is there. The derivative's views and their checks, against
+# release 1.3's views, come last.
 # (layout, sign-off, folder): one such job in the background
 define beside_release
 	{ $(MAKE) --no-print-directory $(1) > $(3)/layout.log 2>&1 || { tail -20 $(3)/layout.log; exit 1; }; \
@@ -469,22 +471,26 @@ define beside_release
 endef
 
 # A full run writes about 25 GB; one that ran out of disk stopped on writes.
-SIGNOFF_FREE_GB ?= 40
+SIGNOFF_FREE_GB ?= 50
 
 signoff:
-	@mkdir -p $(G1200) $(R13)
+	@mkdir -p $(G1200) $(R13) $(C4)
 	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 {print int($$4 / 1048576)}'); \
 	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
 	  echo "make signoff needs $(SIGNOFF_FREE_GB) GB free under $(BUILD), has $${free:-an unknown amount}"; exit 1; fi
-	@rm -f $(BUILD)/release_built $(BUILD)/release_failed $(G1200)/signoff.log $(R13)/signoff.log
+	@rm -f $(BUILD)/release_built $(BUILD)/release_failed $(G1200)/signoff.log $(R13)/signoff.log $(C4)/signoff.log
 	@status=0; \
 	$(call beside_release,g1200-layout,signoff-g1200,$(G1200)) & grade=$$!; \
 	$(call beside_release,r13-layout metal-layout,signoff-r13,$(R13)) & release13=$$!; \
+	$(call beside_release,c4-layout,signoff-c4,$(C4)) & derivative=$$!; \
 	if $(MAKE) --no-print-directory $(ECO)/final.gds; then touch $(BUILD)/release_built; \
 	else touch $(BUILD)/release_failed; status=1; fi; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
 	wait $$grade || status=1; \
 	wait $$release13 || status=1; \
-	cat $(G1200)/signoff.log $(R13)/signoff.log; \
+	wait $$derivative || status=1; \
+	cat $(G1200)/signoff.log $(R13)/signoff.log $(C4)/signoff.log; \
+	$(MAKE) --no-print-directory metal-views || status=1; \
+	$(MAKE) --no-print-directory c4-release-views || status=1; \
 	exit $$status

@@ -90,3 +90,12 @@ C4_MODEL_ARCS ?= doc/model_arcs_c4.rst
 c4-model-arcs:
 	$(if $(strip $(RUN)),,$(error c4-model-arcs needs the run label, for example make c4-model-arcs RUN="run 030"))
 	python3 flow/model_arcs.py $(C4_VIEWS)/$(C4_NAME)_ss.lib $(C4_VIEWS)/$(C4_NAME)_ff.lib "$(RUN)" $(C4_MODEL_ARCS)
+
+# The derivative's views and every check of them, for the release run
+.PHONY: c4-release-views
+c4-release-views:
+	@status=0; \
+	for target in c4-views c4-views-check c4-views-check-bad c4-views-library c4-views-library-bad; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
