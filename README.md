@@ -378,7 +378,7 @@ as signed off.
 | `make eco-sources`, `make eco-synth` | release 1.2's RTL and bench (`build/eco/src`, `build/eco/design.json`) and its synthesis with release 1.1's settings |
 | `make functional-eco` | the functional ECO on the closed database: the edit, routing of the changed nets, hold and slew repair by mode, routing again, final database and GDS in `build/eco` |
 | `make leakage-recovery` | the leakage recovery ECO on the ECO's database (Vt swaps only), its GDS, and leakage and Vt mix before and after |
-| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), and on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`); it stops first unless 40 GB are free under `build/` (`SIGNOFF_FREE_GB`) |
+| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`), and on the four-column derivative's closed and recovered databases (`signoff/lahore_sce_c4.toml`, `signoff/lahore_sce_c4_vt.toml`); then release 1.3's and the derivative's views with every check of the latter (`make c4-release-views`); it stops first unless 50 GB are free under `build/` (`SIGNOFF_FREE_GB`) |
 | `make g1200-STAGE` | any stage or report of the closing flow on the 1.2 GHz grade in `build/g1200`, as in `make g1200-place`, `make g1200-final` or `make g1200-clock-report` |
 | `make g1200-recovery`, `make signoff-g1200` | the grade's leakage recovery, and our own checks and `signoff run` on its closed and recovered databases (release 1.2's ECO'd database must exist, since the drop-in check compares against it) |
 | `make g1200-views`, `make g1200-views-check`, `make g1200-views-check-bad`, `make g1200-model-arcs RUN=...` | the grade's hand-off views in `build/g1200/views`, checked as release 1.2's and with their LEF against release 1.2's (run `make views` first), and its model-arc table (`doc/model_arcs_1200.rst`) |
@@ -387,6 +387,8 @@ as signed off.
 | `make spare-report`, `make spare-report-bad`, `make picture-spares` | spare cells by kind and cluster, their reach and share (`SPARE_DB` names the database); the check on ten bad inputs; the spares over the plan |
 | `make c4-STAGE`, `make c4-layout`, `make c4-recovery`, `make signoff-c4` | any stage of the closing flow on the four-column derivative in `build/c4`, its GDS, its leakage recovery, and our own checks and `signoff run` on its closed and recovered databases |
 | `make c4-cycle-check`, `make c4-cycle-check-bad` | the derivative's workload tile must take exactly 33,797 cycles on its RTL; the same with the issue unit's hit bypass switched off, which must fail |
+| `make c4-mutant-proof` | the proofs that survivors 2, 9 and 96 of the derivative's second mutation draw are equivalent at the ports of their units (sby), each with a task that must fail |
+| `make c4-picture-insertion` | the derivative's clock pins by insertion delay at SS with each clock gate's mean and max (`CLOCK_INSERTION_DB` names another database) |
 | `make c4-views`, `make c4-views-check`, `make c4-views-check-bad`, `make c4-views-library`, `make c4-views-library-bad`, `make c4-model-arcs RUN=...` | the derivative's hand-off views of its recovered database in `build/c4/views`, each naming the macro `lahore_sce_c4`; their check as release 1.2's, with the name in every view and against release 1.3's views (no module or GDS cell name in common but the kit's and the SRAMs', the same model arcs), and on views with one fault each; a gate simulation of a chip top with release 1.3's macro and the derivative through reset, and the same with the derivative's netlist under the release's name, which must fail; its model-arc table (`doc/model_arcs_c4.rst`) |
 | `make picture-units` | standard cells of the final DEF by unit over the macros |
 | `make store-sim`, `make store-sim-bad`, `make start-taken-proof` | the stored occupancy words under PERR_LANE through a wrapper of the bench, and the same on release 1.2's RTL, which must fail; the proof that mutant 94 is equivalent at the ports (sby) |
