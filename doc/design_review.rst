@@ -509,7 +509,7 @@ derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interfac
        trees (``PLACE_REBUFFER``). The RTL keeps one gate a step.
      - ``make insertion``, ``make clock-report`` and ``make
        c4-picture-insertion`` on the final and recovered databases, run 030
-       (``clk`` 283.7 ps at SS, the accumulator gates 256.8 to 271.9
+       (``clk`` 283.8 ps at SS, the accumulator gates 256.8 to 271.9
        ps)
    * - C15
      - In run 029 the accumulate path from the column sums, on the free
@@ -520,7 +520,7 @@ derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interfac
      - Fixed with C14: the accumulators are clocked near the free
        registers.
      - sign-off ``slack`` in both modes at SS and FF on the closed and the
-       recovered database, run 030 (+11.1 ps recovered and +11.2 ps closed at FF)
+       recovered database, run 030 (+11.3 ps recovered and +11.4 ps closed at FF)
    * - C16
      - Run 029 took 3,093 hold buffers, 835 of them in the shift ECO on scan
        hops between leaves whose clocks differ by more than a hop's
@@ -573,12 +573,13 @@ derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interfac
        limit. Its driver, a BUFx24, has no larger size, and the slew repair
        stopped there, although its header promised a split.
      - high
-     - The slew repair copies such a driver on the same inputs for the
-       loads beyond the median along the net's longer side. Run 030 copied
-       two drivers and sized up four.
+     - The slew repair copies such a driver, or a buffer on more than 64
+       loads, on the same inputs for the loads beyond the median along the
+       net's longer side, and places the copy beside the driver. For the
+       derivative it finds pins at SS and FF, since a BUFx24 on 132 loads
+       read 300 ps at SS and 334 ps at FF.
      - sign-off ``electrical`` (max slew) on the closed and the recovered
-       database: run 030 still fails at two copies' inputs (346 ps at FF),
-       which now stand beside their drivers
+       databases, run 030 (303.2 ps at FF, 296.1 ps at SS)
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

@@ -844,8 +844,9 @@ straps from x 2.16 to 207.792 um. The chip reaches them from above, as for
 Its clocks enter and divide as in ``lahore_sce``, with one more tap at the
 pin: the accumulator and requantizer gates hang on a tap fed from the root
 buffer through a BUFx16f of its own, which brings them near the free
-registers (Lahore-SCE plan, Four-column derivative). At SS on the closed
-database of run 030 (``make clock-report``):
+registers (Lahore-SCE plan, Four-column derivative). On run 030's
+recovered database (``make insertion`` and sign-off's clock_arrival
+figures, as for ``lahore_sce``):
 
 .. list-table::
    :header-rows: 1
@@ -854,23 +855,23 @@ database of run 030 (``make clock-report``):
      - Period
      - Insertion at SS, limit
      - Insertion at SS, run 030
-     - Mean arrival at SS, run 030
+     - Mean arrival SS / FF, run 030
    * - ``clk``
      - 937.5 ps
      - 350 ps
-     - 283.7 ps
-     - 247.6 ps
+     - 283.8 ps
+     - 227.6 / 143.3 ps
    * - ``reg_clk``
      - 1,875 ps
      - 420 ps
      - 324.8 ps
-     - 312.3 ps
+     - 287.1 / 166.8 ps
 
-The chip's tree must balance the DMA and the post-processing to the mean of
-``clk`` and the AXI4-Lite master's register clock to that of ``reg_clk``,
-24 ps and 10 ps earlier than for release 1.3 (run 027). The means at FF were not
-reported for run 030 and come with the release. The port registers sit at
-most 37.3 ps from the ``clk`` mean on the global routes.
+The chip's tree must balance the DMA and the post-processing to 227.6 ps
+at SS and the AXI4-Lite master's register clock to 287.1 ps, which differ
+from ``lahore_sce``'s, so the two macros need their own balance points in a
+chip that holds both. The port registers sit at most 37.3 ps from the
+``clk`` mean on the global routes, and sign-off's port skew passes.
 
 The derivative draws 90.2 mW at TT on the workload (closed database, 89.7
 mW recovered, run 030), against 85.1 mW for release 1.3, and its worst

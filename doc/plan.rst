@@ -1317,17 +1317,19 @@ Two earlier changes come from the four-column floorplan:
   against 30 ps after the tree, and run 028's routed skid registers were
   44.2 ps early against sign-off's 46.9 ps.
 
-Run 030 built with them routed ``clk`` to 283.7 ps at SS (mean 247.6 ps),
+Run 030 built with them routed ``clk`` to 283.8 ps at SS (mean 247.6 ps),
 46.3 ps under the tree's own budget, with the accumulator gates at 256.8 to
 271.9 ps, the requantizers' at 203.5 to 252.6 ps and the free registers at
-283.6 ps (mean 241.6 ps). The worst hold is +11.1 ps at FF, and the hold
+283.6 ps (mean 241.6 ps). The worst hold is +11.3 ps at FF, and the hold
 buffers fell from 3,093 to 2,209 (runs/030-c4-closure.rst).
 
 The placement's long-wire repeaters on the rebuilt buffer trees drive up
 to 122 loads each, and after routing one such net reached 406.5 ps at SS
-against the 320 ps limit. Where a driver has no larger size, the slew
-repair copies it on the same inputs for the loads beyond the median along
-the net's longer side (run 030).
+against the 320 ps limit, and a BUFx24 on 132 loads read 300 ps at SS and
+334 ps at FF. Where a driver has no larger size, or a buffer has more than
+64 loads, the slew repair copies it on the same inputs for the loads beyond
+the median along the net's longer side and places the copy beside it, and
+for the derivative it finds pins at SS and FF (run 030).
 
 The register file's reset synchronizer gets a hold buffer on ``reg_rst_n``
 like any data pin when its removal check falls under the port-hold margin

@@ -111,3 +111,9 @@ c4-cycle-check-bad: $(C4)/design.json
 	else \
 	  echo "c4-cycle-check fails without the bypass, as it must"; \
 	fi
+
+# Record of the derivative's leakage recovery, for make c4-leakage-report RUN=NNN
+.PHONY: c4-leakage-report
+c4-leakage-report:
+	@test -n "$(RUN)" || { echo "give the run's number, as in make c4-leakage-report RUN=030"; exit 1; }
+	tclsh eco/leakage_report.tcl $(C4)/recovered $(RUN) $(COMMIT) runs/leakage_c4.rst c4-leakage-report

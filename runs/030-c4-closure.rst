@@ -67,19 +67,28 @@ port-hold database in a copy of the folder:
    slew repair    1,154 pins found (SS and FF, both modes); 8 drivers copied, 1 sized up
    final          59,665 standard cells; GDS
    recovery       RVT 71.4%, SLVT 1.1%; standard-cell leakage at TT 73.3 to 46.7 uW
-   SIGNOFF FAIL lahore_sce_c4, lahore_sce_c4_vt: electrical on both databases, every other
-     check of the layout passes
+   SIGNOFF FAIL lahore_sce_c4 (27 passed), lahore_sce_c4_vt (28 passed): failed electrical
      fail slew/func/FF: 13 pins over; worst slew_repair_copy_3/A 0.346 ns (at most 0.32)
      fail slew/func/SS: 2 pins over; worst slew_repair_copy_3/A 0.3243 ns (at most 0.32)
 
 The copies stood at the centre of their loads, so each hung a long wire on
 the net in front of the copied driver, and the input pins of two copies
-went over the limit (346 ps at FF). The copy now stands beside the driver
-(dc09077). A third run of the slew repair from the
-port-hold database was started with it in another copy of the folder and
-had not reached sign-off when this record was written.
+went over the limit (346 ps at FF). The copy now stands beside its driver
+(dc09077), and the slew repair was run a third time from the port-hold
+database in another copy of the folder. Sign-off of that result was
+recorded with ``--record``:
 
-Every other check passed on both databases, our own checks included
+.. code-block:: text
+
+   slew repair    the same 1,154 pins; 8 drivers copied beside themselves, 1 sized up
+   final          59,665 standard cells, 8,483.5 um2; GDS
+   recovery       37,109 cells to a slower Vt; RVT 71.3%, SLVT 1.1%; standard-cell leakage
+                  at TT 73.3 to 46.8 uW (runs/leakage_c4.rst)
+   SIGNOFF PASS lahore_sce_c4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lahore_sce_c4_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slew, worst   296.1 ps at SS (wire447/A), 286.2 at TT, 303.2 at FF (slew_repair_copy_3/A)
+
+Our own checks passed on both databases
 (scan-sim, reset-sim, insertion, clock-report, vt-mix, utilization and
 spare-report on both, gate-enable-check, ``c4-cycle-check``,
 ``c4-cycle-check-bad`` and ``c4-mutant-proof`` on the closed one).
@@ -87,14 +96,16 @@ spare-report on both, gate-enable-check, ``c4-cycle-check``,
 .. code-block:: text
 
    setup/func/SS +12.2 ps closed and recovered
-   hold at FF, func and shift +11.2 ps closed, +11.1 ps recovered; at SS +28.6 ps
-   clk 283.7 / 247.6 ps (max / mean at SS), reg_clk 324.8 / 312.3 ps (make clock-report)
-   clock pins 40.9 ps at TT, 53.8 ps at SS
+   hold at FF, func and shift +11.4 ps closed, +11.3 ps recovered; at SS +28.6 ps
+   clk 283.8 / 247.6 ps (max / mean at SS), reg_clk 324.8 / 312.3 ps (make clock-report)
+   mean arrival (sign-off, recovered): clk 227.6 / 143.3 ps, reg_clk 287.1 / 166.8 ps (SS / FF)
+   IR drop 1.27% VDD, 1.05% VSS; power 90.2 mW closed, 89.7 mW recovered at TT (estimates)
+   clock pins 40.8 ps at TT, 53.8 ps at SS
    spares 683 of 59,665 standard cells (1.14%)
 
 The tree's own budget of 330 ps for ``clk`` is met by 46.3 ps, and the
-latest register is now a weight operand on the free tree (283.7 ps), not
-an accumulator. By gate group at SS (``make clock-report``, final
+latest register is now a weight operand behind the early weight gate
+(283.8 ps), not an accumulator. By gate group at SS (``make clock-report``, final
 database): the eight accumulator gates 256.8 to 271.9 ps (max), the
 requantizers' gates 203.5 to 252.6 ps, the free registers 283.6 / 241.6 ps
 (max / mean), the loader's gate 279.6 ps, the head and skid gates 268.3 and
@@ -135,17 +146,20 @@ worked on in this run.
 Figure                                                  Run 027 (rel. 1.3)    Run 029               Run 030
 ======================================================  ====================  ====================  ====================
 func SS setup (sign-off), closed / recovered            +11.7 / +11.7 ps      +19.8 ps / not run    +12.2 / +12.2 ps
-hold, worst of both modes and corners                   +0.9 ps (shift SS)    +1.7 ps (func FF)     +11.1 ps (FF)
-``clk`` insertion at SS, max / mean                     309.9 / 271.7 ps      343.4 / 285.8 ps      283.7 / 247.6 ps
+hold, worst of both modes and corners                   +0.9 ps (shift SS)    +1.7 ps (func FF)     +11.3 ps (FF)
+``clk`` insertion at SS, max / mean                     309.9 / 271.7 ps      343.4 / 285.8 ps      283.8 / 247.6 ps
 ``reg_clk`` insertion at SS, max / mean                 336.4 / 322.0 ps      328.6 / 315.2 ps      324.8 / 312.3 ps
 latest accumulator gate group                           309.9 ps              343.4 ps              271.9 ps
-clock pins at TT / SS                                   41.6 / 51.8 ps        42.1 / 54.8 ps        40.9 / 53.8 ps
+clock pins at TT / SS                                   41.6 / 51.8 ps        42.1 / 54.8 ps        40.8 / 53.8 ps
 hold buffers                                            3,168                 3,093                 2,209
 standard cells / cell area                              49,737 / 6,663 um2    64,378 / 8,595 um2    59,665 / 8,484 um2
-RVT share recovered, leakage closed / recovered         76.4%, 52.9 / 30.9    not run               71.4%, 73.3 / 46.7 uW
-slew at FF, worst (sign-off)                            within 320 ps         not run               346 ps (13 pins)
+RVT share recovered, leakage closed / recovered         76.4%, 52.9 / 30.9    not run               71.3%, 73.3 / 46.8 uW
+slew at FF, worst (sign-off)                            within 320 ps         not run               303.2 ps
 ======================================================  ====================  ====================  ====================
 
-Power and IR rest on the SRAMs' typical-only views and are estimates; the
-sign-off runs of this record did not finish their figures before the
-record was written, and none were recorded with ``--record``.
+Power and IR rest on the SRAMs' typical-only views and are estimates. The
+figures of the last sign-off are in ``runs/signoff.csv``. Run 030's
+databases were built in steps: synthesis to global placement are run 029's,
+placement onward ran in a copy of its folder, and the slew repair ran three
+times, the last two in further copies. Release 3.0 needs one build of one
+commit.

@@ -300,11 +300,11 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 8,595.4
      - 029-c4-second-pass.rst
    * - 030
-     - 78b3d10
-     - four-column derivative, closure on the frozen RTL (accumulator and requantizer gates on their own tap, rebuffered placement, chains stitched on the tree; from run 029's placement, slew repair run again twice): GDS, leakage recovery, views; SIGNOFF FAIL on both databases on slew at FF (346 ps at two copies' inputs), not recorded
+     - dc09077
+     - four-column derivative, closure on the frozen RTL (accumulator and requantizer gates on their own tap, rebuffered placement, chains stitched on the tree; from run 029's placement, slew repair run three times): GDS, leakage recovery, views; SIGNOFF PASS on the closed and the recovered database, recorded
      - +12.2
      - 0
-     - +28.6 / +11.1
+     - +28.6 / +11.3
      - 0
      - 0
      - 8,483.5

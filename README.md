@@ -228,16 +228,16 @@ name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 
 ![Clock pins of the derivative by insertion delay at SS after routing (run 030), with each clock gate's mean and max](runs/img/030-c4-insertion.png)
 
-| target | specification | result (run 030, flow of commits 70577b2 to 78b3d10) |
+| target | specification | result (run 030, flow of commits 70577b2 to dc09077) |
 |---|---|---|
 | core clock | 937.5 ps, setup at SS | func SS setup WNS +12.2 ps on the closed and the recovered database (sign-off, extracted) |
-| hold | at SS and FF, the flow's 5 ps margin | +11.2 ps closed and +11.1 ps recovered, at FF in both modes; +28.6 ps at SS |
-| insertion delay | at most 350 ps, 420 ps divided; the tree's own 330 ps | 283.7 ps `clk` (mean 247.6), 324.8 ps `reg_clk` at SS; accumulator gates at most 271.9 ps (`make clock-report`) |
-| clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 40.9 ps at TT and 53.8 ps at SS over all clock pins |
-| max slew | 320 ps at every corner | **missed**: 13 pins at FF up to 346 ps, 2 at SS up to 324.3 ps, at the inputs of two copies that the slew repair placed among their loads; the fix (dc09077) is not yet signed off |
+| hold | at SS and FF, the flow's 5 ps margin | +11.4 ps closed and +11.3 ps recovered, at FF in both modes; +28.6 ps at SS |
+| insertion delay | at most 350 ps, 420 ps divided; the tree's own 330 ps | 283.8 ps `clk` (mean 247.6), 324.8 ps `reg_clk` at SS; accumulator gates at most 271.9 ps (`make clock-report`) |
+| clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 40.8 ps at TT and 53.8 ps at SS over all clock pins |
+| max slew | 320 ps at every corner | 303.2 ps at FF, 296.1 ps at SS, 286.2 ps at TT (sign-off) |
 | full scan | eight chains | 6,552 flops in eight chains of 819, 3 lockup latches, stitched again on the built tree; `make scan-sim` shifts all eight |
-| SLVT / RVT share | at most 35%; at least 30% after recovery | 1.1% / 71.4% recovered |
-| leakage recovery | TT, 25 C, before and after | standard cells 73.3 to 46.7 uW |
+| SLVT / RVT share | at most 35%; at least 30% after recovery | 1.1% / 71.3% recovered |
+| leakage recovery | TT, 25 C, before and after | standard cells 73.3 to 46.8 uW (`runs/leakage_c4.rst`) |
 | floorplan | 1.3:1 at 54% starting utilization; die area at most 34,126 um2 | core 205.632 x 158.220 um (1.300:1), die 209.952 x 162.540 um = 34,125.6 um2 |
 | static IR drop | within 3% per rail | 1.27% VDD, 1.05% VSS (estimate) |
 | power | workload at the core clock | 90.2 mW closed, 89.7 mW recovered at TT (estimates) |
@@ -247,9 +247,12 @@ name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 | function | bit-exact, at four columns | 12 bench runs pass on the RTL, the synthesized and the final netlist; mutants pass, and survivors 2, 9 and 96 of a second draw are proved equivalent (`make c4-mutant-proof`); `equiv` passes |
 | hand-off views | LEF, Liberty at SS and FF, GDS, netlist, SDC, named `lahore_sce_c4` | `make c4-views`; `make c4-views-check` passes and catches all 26 bad cases; a chip netlist with release 1.3's macro simulates through reset |
 
-Sign-off of run 030 gives SIGNOFF FAIL on both databases, on `electrical`
-alone; every other check of the layout and all our own checks pass. Its
-figures were not recorded, so `runs/signoff.csv` keeps run 028's.
+Run 030 gives **SIGNOFF PASS** on both databases, 28 passed on the closed
+and 29 on the recovered one, recorded with `--record` in
+`runs/signoff.csv`, and all our own checks pass on both (scan-sim,
+reset-sim, insertion, clock-report, vt-mix, utilization, spare-report, the
+gate-enable check, `make c4-cycle-check` and its bad case, and `make
+c4-mutant-proof`). `signoff/pending` is empty.
 
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
@@ -263,11 +266,12 @@ fell to +1.7 ps. Those gates now have a tap of their own at the pin, ABC's
 buffer chains are rebuilt as trees at placement (the accumulators' bank
 select had passed eleven buffers in series), and the scan chains are
 stitched again on the built tree, so that shift hops run from late leaves
-to early ones. `clk` came down to 283.7 ps and the hold buffers from 3,093
+to early ones. `clk` came down to 283.8 ps and the hold buffers from 3,093
 to 2,209 (`doc/design_review.rst`, C14 to C20). Run 030 was built in steps
 from run 029's placement, and its slew repair was run again twice after
-fixes, so release 3.0 needs the release run of all nine configurations from
-one commit, which has not been made.
+fixes (a driver with no larger size is now copied, pins are found at SS and
+FF, and a copy stands beside its driver), so release 3.0 needs the release
+run of all nine configurations from one commit, which has not been made.
 
 ## Open items
 
@@ -275,8 +279,10 @@ one commit, which has not been made.
   from one commit, with the seven released ones at the digests of runs 019,
   023 and 025 and `signoff run --release` on the derivative's two, has not
   been made. Run 030 was built in steps: synthesis to global placement are
-  run 029's, and the slew repair was run again twice after fixes, the
-  second time in a copy of the folder (`runs/030-c4-closure.rst`).
+  run 029's, and the slew repair was run again twice after fixes, each time
+  in a copy of the folder (`runs/030-c4-closure.rst`). `make signoff` now
+  builds the derivative beside the releases and ends with the views and
+  their checks.
 - **Derivative: input-port hold buffers.** With the accumulator and
   requantizer groups clocked earlier, the mean of `clk` fell and the load
   port's registers sit up to 30 ps after it on the tree's estimate. The
@@ -403,7 +409,7 @@ as signed off.
 | `make clock-report STAGE=cts`, `global_route` or `final` | clock-pin transition at TT and SS at every clock pin, insertion, tree cells, clock power and the test-mode arrival of `reg_clk` |
 | `make hold-report` | hold buffers of the final database by the session that added them, and by mode (func, shift, capture) |
 | `make leakage-report RUN=NNN` | writes `runs/leakage.rst` from the recovered folder |
-| `make g1200-leakage-report RUN=NNN`, `make r13-leakage-report RUN=NNN` | write `runs/leakage_1200.rst` and `runs/leakage_13.rst` from the grade's and release 1.3's recovered folders |
+| `make g1200-leakage-report RUN=NNN`, `make r13-leakage-report RUN=NNN`, `make c4-leakage-report RUN=NNN` | write `runs/leakage_1200.rst`, `runs/leakage_13.rst` and `runs/leakage_c4.rst` from the grade's, release 1.3's and the derivative's recovered folders |
 | `python3 model/make_cases.py` | writes `tests/cases/` again (the files are generated, do not edit them) |
 
 Each stage saves a database under `build/` and reruns only when the content of
