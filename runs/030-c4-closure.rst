@@ -87,6 +87,7 @@ recorded with ``--record``:
    SIGNOFF PASS lahore_sce_c4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS lahore_sce_c4_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    slew, worst   296.1 ps at SS (wire447/A), 286.2 at TT, 303.2 at FF (slew_repair_copy_3/A)
+   --release     SIGNOFF PASS lahore_sce_c4: 29 passed; lahore_sce_c4_vt: 30 passed (checkout, lock compared)
 
 Our own checks passed on both databases
 (scan-sim, reset-sim, insertion, clock-report, vt-mix, utilization and

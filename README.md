@@ -252,7 +252,9 @@ and 29 on the recovered one, recorded with `--record` in
 `runs/signoff.csv`, and all our own checks pass on both (scan-sim,
 reset-sim, insertion, clock-report, vt-mix, utilization, spare-report, the
 gate-enable check, `make c4-cycle-check` and its bad case, and `make
-c4-mutant-proof`). `signoff/pending` is empty.
+c4-mutant-proof`). `signoff/pending` is empty. `signoff run --release`
+passes on both from the project's checkout, where the lock is compared (29
+and 30 passed).
 
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
