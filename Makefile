@@ -296,7 +296,8 @@ FORCE:
 # Continuous integration
 # Release 1.2's checks run here while the grade, release 1.3 and the
 # four-column derivative run beside them, each into a log of its own that is
-# printed when it ends. Every group's verdict counts.
+# printed when it ends. Every group's verdict counts. Then the chip library
+# check runs on release 1.3's and the derivative's global placements.
 CI_GROUPS := ci-grade ci-r13 ci-c4
 
 .PHONY: ci ci-main $(CI_GROUPS)
@@ -313,6 +314,7 @@ ci:
 	  if wait $$pid; then echo "$$1 passed"; else echo "$$1 failed"; status=1; fi; \
 	  cat $(BUILD)/ci/$$1.log; shift; \
 	done; \
+	$(MAKE) --no-print-directory c4-early-library || status=1; \
 	exit $$status
 
 ci-main:

@@ -70,19 +70,44 @@ c4-views-check-bad: $(C4_VIEWS_CONSTRAINTS)/func.sdc $(C4_VIEWS_CONSTRAINTS)/shi
 # top and run through reset. The netlist of the bad case is the derivative's
 # as written, still under the release's name, which the simulator must refuse
 # as a module defined twice.
-C4_LIBRARY_CHECK = tests/views/chip_library.sh $(METAL)/views/$(TOP).v
+# (release netlist, derivative's netlist, same under the release's name, work folder)
+define c4_library
+	tests/views/chip_library.sh $(1) $(2) $(4) $(SCAN_LIBS)
+endef
+define c4_library_bad
+	@if tests/views/chip_library.sh $(1) $(3) $(4)_bad $(SCAN_LIBS); then \
+	  echo "the chip library check passed the derivative's netlist under the release's name"; exit 1; \
+	elif grep -q -x 'chip library: module $(TOP) is defined twice' $(4)_bad/verdict.txt; then \
+	  echo "the chip library check fails the derivative's netlist under the release's name, as it must"; \
+	else \
+	  echo "the chip library check failed without naming module $(TOP) twice, see $(4)_bad"; exit 1; \
+	fi
+endef
 
 c4-views-library:
-	$(C4_LIBRARY_CHECK) $(C4_VIEWS)/$(C4_NAME).v $(C4_VIEWS_WORK)/library $(SCAN_LIBS)
+	$(call c4_library,$(METAL)/views/$(TOP).v,$(C4_VIEWS)/$(C4_NAME).v,,$(C4_VIEWS_WORK)/library)
 
 c4-views-library-bad:
-	@if $(C4_LIBRARY_CHECK) $(C4_VIEWS_WORK)/views/$(TOP).v $(C4_VIEWS_WORK)/library_bad $(SCAN_LIBS); then \
-	  echo "c4-views-library passed the derivative's netlist under the release's name"; exit 1; \
-	elif grep -q -x 'chip library: module $(TOP) is defined twice' $(C4_VIEWS_WORK)/library_bad/verdict.txt; then \
-	  echo "c4-views-library fails the derivative's netlist under the release's name, as it must"; \
-	else \
-	  echo "c4-views-library failed without naming module $(TOP) twice, see $(C4_VIEWS_WORK)/library_bad"; exit 1; \
-	fi
+	$(call c4_library_bad,$(METAL)/views/$(TOP).v,,$(C4_VIEWS_WORK)/views/$(TOP).v,$(C4_VIEWS_WORK)/library)
+
+# Chip library before routing
+# The same check and its bad case on the scan netlists of release 1.3's and
+# the derivative's global placements, as CI builds them, so that the renaming
+# and the chip top are judged without a routed database. The netlists are
+# written by the views' own rule.
+C4_EARLY_LIBRARY := $(C4)/early_library
+C4_EARLY_NETLISTS := $(C4_EARLY_LIBRARY)/r13/views/$(TOP).v $(C4_EARLY_LIBRARY)/c4/views/$(TOP).v
+
+$(C4_EARLY_LIBRARY)/%/views/$(TOP).v: $(BUILD)/%/global_place.odb flow/views_abstract.tcl
+	$(MAKE) --no-print-directory BUILD=$(C4_EARLY_LIBRARY)/$* VIEWS_DB=$< -o $< $@
+
+$(C4_EARLY_LIBRARY)/$(C4_NAME).v: $(C4_EARLY_LIBRARY)/c4/views/$(TOP).v flow/views_rename.py
+	python3 flow/views_rename.py $(TOP) $(C4_NAME) $< $@
+
+.PHONY: c4-early-library
+c4-early-library: $(C4_EARLY_NETLISTS) $(C4_EARLY_LIBRARY)/$(C4_NAME).v
+	$(call c4_library,$(word 1,$(C4_EARLY_NETLISTS)),$(C4_EARLY_LIBRARY)/$(C4_NAME).v,,$(C4_EARLY_LIBRARY)/library)
+	$(call c4_library_bad,$(word 1,$(C4_EARLY_NETLISTS)),,$(word 2,$(C4_EARLY_NETLISTS)),$(C4_EARLY_LIBRARY)/library)
 
 # Model arc table of the derivative, for make c4-model-arcs RUN="run NNN"
 C4_MODEL_ARCS ?= doc/model_arcs_c4.rst

@@ -296,10 +296,10 @@ run of all nine configurations from one commit, which has not been made.
   apart.
 - **Derivative: views check in CI.** Every bad case of `make
   c4-views-check-bad` is a one-fault copy of views written from a routed
-  database, and the library check needs release 1.3's routed views, so CI
-  runs none of them.
-- **Derivative: hold buffers.** No stage removes a buffer that a later
-  repair made unnecessary, so the 2,209 of run 030 are the repairs' count.
+  database, so CI runs none of the 26. CI runs the chip library check and
+  its bad case on netlists of the global placements (`make
+  c4-early-library`), which tests the renaming and the chip top but not
+  the routed netlists.
 
 - **Reset removal in release 1.3's closed base.** `reg_rst_n` reaches the
   register reset synchronizer's RESETN with +0.9 ps of removal in shift at
@@ -378,7 +378,7 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, then four groups side by side, each into a log of its own under `build/ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it; the same for release 1.3's base, and release 1.3's `lock`, `design` and `bench` and `make store-sim` on its new RTL; and the four-column derivative's `lock`, `design` and `bench` at four columns, its flow through global placement with the floorplan check, `--early` on it and `make c4-cycle-check` |
+| `make ci` | the test command: model self-checks, then four groups side by side, each into a log of its own under `build/ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check; the 1.2 GHz grade's `lock` and `design` checks on both its configurations, its flow through global placement and `--early` on it; the same for release 1.3's base, and release 1.3's `lock`, `design` and `bench` and `make store-sim` on its new RTL; and the four-column derivative's `lock`, `design` and `bench` at four columns, its flow through global placement with the floorplan check, `--early` on it, `make c4-cycle-check` and `make c4-mutant-proof`; when all four have run, `make c4-early-library` |
 | `make place` | synthesis, floorplan, power grid, placement with scan and timing repair |
 | `make cts`, `make global_route`, `make route` | clock tree, port-register clock balance and repair in both modes, global routing and repair, fill and detailed routing |
 | `make eco`, `make vt-eco` | the timing ECO on extracted parasitics (shift, then func) with only the changed nets routed again, and a setup ECO by Vt swaps alone |
@@ -398,6 +398,7 @@ as signed off.
 | `make c4-mutant-proof` | the proofs that survivors 2, 9 and 96 of the derivative's second mutation draw are equivalent at the ports of their units (sby), each with a task that must fail |
 | `make c4-picture-insertion` | the derivative's clock pins by insertion delay at SS with each clock gate's mean and max (`CLOCK_INSERTION_DB` names another database) |
 | `make c4-views`, `make c4-views-check`, `make c4-views-check-bad`, `make c4-views-library`, `make c4-views-library-bad`, `make c4-model-arcs RUN=...` | the derivative's hand-off views of its recovered database in `build/c4/views`, each naming the macro `lahore_sce_c4`; their check as release 1.2's, with the name in every view and against release 1.3's views (no module or GDS cell name in common but the kit's and the SRAMs', the same model arcs), and on views with one fault each; a gate simulation of a chip top with release 1.3's macro and the derivative through reset, and the same with the derivative's netlist under the release's name, which must fail; its model-arc table (`doc/model_arcs_c4.rst`) |
+| `make c4-early-library` | the chip library check and its bad case without a routed database: release 1.3's and the derivative's scan netlists written from their global placements, the derivative's renamed `lahore_sce_c4`, simulated through reset in one chip top, and again with the derivative's netlist under the release's name, which must fail as a module defined twice |
 | `make picture-units` | standard cells of the final DEF by unit over the macros |
 | `make store-sim`, `make store-sim-bad`, `make start-taken-proof` | the stored occupancy words under PERR_LANE through a wrapper of the bench, and the same on release 1.2's RTL, which must fail; the proof that mutant 94 is equivalent at the ports (sby) |
 | `make metal-views`, `make metal-views-check`, `make metal-views-check-bad` | release 1.3's hand-off views in `build/r13/metal/views`, checked as release 1.2's and with their LEF against release 1.2's |
