@@ -29,8 +29,9 @@ $(C4_VIEWS_CONSTRAINTS)/%.sdc: constraints/c4/%.sdc
 # Views under the release's name
 # flow/views.mk decides which sessions are out of date, so it is always
 # asked. A view that it does not write again keeps its time, and so does the
-# renamed copy.
-C4_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(C4_VIEWS_WORK) -o $(C4_VIEWS_DB) \
+# renamed copy. The database is no target of that make, so its time counts:
+# views older than it are written again.
+C4_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(C4_VIEWS_WORK) \
   VIEWS_DB=$(C4_VIEWS_DB) CONSTRAINTS=$(C4_VIEWS_CONSTRAINTS)
 
 $(C4_WRITTEN) &: $(C4_VIEWS_CONSTRAINTS)/func.sdc $(C4_VIEWS_CONSTRAINTS)/shift.sdc FORCE
