@@ -10,11 +10,11 @@ R3, D2 a fault of test mode, E1 a finding after release 1.1, E2 to E5
 the review of its fix, G1 to G8 the review of the 1.2 GHz grade's
 budgets (Lahore-SCE plan, Speed grade), and M1 to M5 the review of release
 1.3's spare cells and of its metal-only ECO's budgets (Lahore-SCE plan,
-Spare cells and Metal-only ECO), and C1 to C20 the review of the four-column
+Spare cells and Metal-only ECO), and C1 to C23 the review of the four-column
 derivative's plan, limits, floorplan and budgets, on its trial placement and
 first full pass, with what the derivative's own tests found, C14 to C20
-those of its closure after run 029 (Lahore-SCE plan, Four-column
-derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+those of its closure after run 029 and C21 to C23 those of its release
+build (Lahore-SCE plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -580,6 +580,44 @@ derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interfac
        read 300 ps at SS and 334 ps at FF.
      - sign-off ``electrical`` (max slew) on the closed and the recovered
        databases, run 030 (303.2 ps at FF, 296.1 ps at SS)
+   * - C21
+     - The derivative's recorded databases of run 028 came from an earlier
+       flow and fail the spare report, and run 030's were built in steps
+       from run 029's folder, with the slew repair run three times in
+       copies, so no database of the derivative came from one build of
+       the landed flow.
+     - medium
+     - The release run builds the derivative beside the releases from an
+       empty folder of a clean clone of one commit (``make signoff``).
+     - run 031: SIGNOFF PASS on both databases, recorded, and every
+       stage's DEF and netlist digests equal to run 030's
+   * - C22
+     - The derivative's flow added switches to shared scripts
+       (``flow/cts.tcl``, ``flow/clock_split.tcl``, ``flow/place.tcl``,
+       ``flow/slew_repair.tcl``, ``flow/release13.mk``,
+       ``flow/spares.mk``), and release 1.3 had been rebuilt with them only
+       up to the clock tree.
+     - medium
+     - The switches are off unless the derivative sets them, and the
+       paths without them are unchanged.
+     - run 031: the DEF and netlist digests of releases 1.1, 1.2, 2.0 and
+       1.3 equal runs 019, 023 and 025 at every stage
+   * - C23
+     - The derivative's views rule told the views' make that the recovered
+       database was old (``make -o``), so views written before the database
+       was built again were kept. Run 030's views, model-arc table and views
+       check were those of the recovered database of its second slew
+       repair, not of the signed-off one: the netlist lacked two of the
+       slew repair's copies, and one model arc (``axi_arvalid`` setup at FF)
+       read 407.0 ps against 393.1 ps.
+     - medium
+     - The database's time now counts, and views older than it are written
+       again. ``doc/model_arcs_c4.rst`` is written from run 031's views.
+     - run 031's views, written from the signed-off database in an empty
+       folder, pass ``make c4-views-check`` and all 26 bad cases;
+       ``make -n`` for the LEF and the SS Liberty on a copy of its views
+       folder with a newer database lists three OpenROAD sessions, and
+       none with ``-o``
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

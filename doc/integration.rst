@@ -780,7 +780,8 @@ each occupied neighbour, against 16 in ``lahore_sce``, so a dense tile runs
 in about half the cycles (33,797 cycles for the workload tile, tile_rate
 1.0025). Everything else above holds for it: the registers, the ports and
 their protocols, PERR_LANE, the scan ports and the test modes. Its figures
-from a layout differ and are given here.
+from a layout differ and are given here, from release 3.0 (commit
+60aeb18, run 031), whose databases equal run 030's at every stage.
 
 Its views carry the macro's own name, so a chip library can hold both
 macros. ``make c4-views`` writes ``lahore_sce_c4.gds``, ``.lef``, ``.v``,
@@ -796,9 +797,9 @@ through reset.
 The block is 209.952 x 162.540 um and its core 205.632 x 158.220 um, with
 the LEF origin at the block's lower-left corner. Pins keep release 1.2's
 names, layers, sides and order, and their positions follow the taller and
-wider outline (run 030, read from the LEF by ``make c4-views-check``):
+wider outline (run 031, read from the LEF by ``make c4-views-check``):
 
-.. list-table:: Pins by edge (run 030)
+.. list-table:: Pins by edge (run 031)
    :header-rows: 1
 
    * - Edge
@@ -844,7 +845,7 @@ straps from x 2.16 to 207.792 um. The chip reaches them from above, as for
 Its clocks enter and divide as in ``lahore_sce``, with one more tap at the
 pin: the accumulator and requantizer gates hang on a tap fed from the root
 buffer through a BUFx16f of its own, which brings them near the free
-registers (Lahore-SCE plan, Four-column derivative). On run 030's
+registers (Lahore-SCE plan, Four-column derivative). On run 031's
 recovered database (``make insertion`` and sign-off's clock_arrival
 figures, as for ``lahore_sce``):
 
@@ -854,8 +855,8 @@ figures, as for ``lahore_sce``):
    * - Clock
      - Period
      - Insertion at SS, limit
-     - Insertion at SS, run 030
-     - Mean arrival SS / FF, run 030
+     - Insertion at SS, run 031
+     - Mean arrival SS / FF, run 031
    * - ``clk``
      - 937.5 ps
      - 350 ps
@@ -874,7 +875,7 @@ chip that holds both. The port registers sit at most 37.3 ps from the
 ``clk`` mean on the global routes, and sign-off's port skew passes.
 
 The derivative draws 90.2 mW at TT on the workload (closed database, 89.7
-mW recovered, run 030), against 85.1 mW for release 1.3, and its worst
+mW recovered, run 031), against 85.1 mW for release 1.3, and its worst
 static drop is 8.9 mV (1.27% of 0.7 V) on VDD and 1.05% on VSS, both
 estimates.
 

@@ -82,7 +82,7 @@ recorded with ``--record``:
 
    slew repair    the same 1,154 pins; 8 drivers copied beside themselves, 1 sized up
    final          59,665 standard cells, 8,483.5 um2; GDS
-   recovery       37,109 cells to a slower Vt; RVT 71.3%, SLVT 1.1%; standard-cell leakage
+   recovery       37,109 cells to a slower Vt; RVT 71.4%, SLVT 1.1%; standard-cell leakage
                   at TT 73.3 to 46.8 uW (runs/leakage_c4.rst)
    SIGNOFF PASS lahore_sce_c4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS lahore_sce_c4_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -154,7 +154,7 @@ latest accumulator gate group                           309.9 ps              34
 clock pins at TT / SS                                   41.6 / 51.8 ps        42.1 / 54.8 ps        40.8 / 53.8 ps
 hold buffers                                            3,168                 3,093                 2,209
 standard cells / cell area                              49,737 / 6,663 um2    64,378 / 8,595 um2    59,665 / 8,484 um2
-RVT share recovered, leakage closed / recovered         76.4%, 52.9 / 30.9    not run               71.3%, 73.3 / 46.8 uW
+RVT share recovered, leakage closed / recovered         76.4%, 52.9 / 30.9    not run               71.4%, 73.3 / 46.8 uW
 slew at FF, worst (sign-off)                            within 320 ps         not run               303.2 ps
 ======================================================  ====================  ====================  ====================
 

@@ -309,3 +309,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,483.5
      - 030-c4-closure.rst
+   * - 031
+     - 60aeb18
+     - release 3.0: one clean build of all nine configurations, the released seven equal to runs 019, 023 and 025 and the derivative to run 030 by digest at every stage; full sign-off of all nine, release runs of the derivative's two from the checkout, views named lahore_sce_c4 and their checks
+     - +12.2 (derivative)
+     - 0
+     - +28.6 / +11.3 (derivative)
+     - 0
+     - 0
+     - 8,483.5 (derivative)
+     - 031-release-3.0.rst

@@ -12,6 +12,25 @@ output channels, with eight SRAM macros for occupancy, features and weights.
 
 ![Routed clock nets of the 1.2 GHz grade (run 023) by class, over the macros and the standard-cell area](runs/img/023-g1200-clock.png)
 
+**Release 3.0** is commit 60aeb18. It adds the four-column derivative,
+`lahore_sce_c4`: release 1.3's RTL at COLUMNS = 4, the specification's
+planned size, a macro of its own on its own outline (209.952 x 162.540 um)
+whose hand-off views carry its own name, so that a chip library can hold
+it beside `lahore_sce`. Run 031 built it with `make signoff
+SIGNOFF_FLAGS=--record` in an empty folder of a clean clone of commit
+60aeb18, in one uninterrupted run of 3 h 50 min, together with releases
+1.3, 2.0 and 1.2 (`runs/031-release-3.0.rst`). All nine verdicts are
+SIGNOFF PASS and recorded in `runs/signoff.csv`: the derivative's closed
+(`signoff/lahore_sce_c4.toml`, 27 passed) and recovered database
+(`signoff/lahore_sce_c4_vt.toml`, 28 passed), and the seven of releases
+1.3, 2.0 and 1.2 (28 passed each). The released seven have the DEF and
+netlist digests of runs 019, 023 and 025 at every stage, and the
+derivative's equal run 030's. `signoff run --release` passes on the
+derivative's two from the project's checkout at commit 60aeb18, where the
+lock is compared (29 passed on the closed and 30 on the recovered
+database). The derivative is **signed off** (Release 3.0: the four-column
+derivative, below).
+
 **Release 2.0** is commit 997fe2e. Run 023 built it with `make signoff
 SIGNOFF_FLAGS=--record` in an empty folder of a clean clone of commit
 5a3df93, in one uninterrupted run of 2 h 22 min: release 1.2's two
@@ -75,12 +94,8 @@ where the lock is compared (30 passed each). Release 1.3 is **signed
 off**, and its base layers, the recovered base, are what a later
 metal-only ECO starts from (`doc/plan.rst`, Metal-only ECO).
 
-The **four-column derivative**, `lahore_sce_c4`, is release 1.3's RTL at
-COLUMNS = 4, the specification's planned size, on an outline of its own
-(209.952 x 162.540 um). Run 030 closed it on its frozen RTL with the
-tree's own clock budget met, and its hand-off views carry its own name.
-It is not yet a release: release 3.0 waits for the release run of all nine
-configurations (Four-column derivative, below).
+The **four-column derivative**, `lahore_sce_c4`, is release 3.0 (above,
+and Release 3.0: the four-column derivative, below).
 
 The RTL was frozen at e168404, and the changes since then are listed with
 their reasons in `doc/plan.rst` (RTL freeze). The clock tree's budget and how
@@ -210,7 +225,7 @@ and the metal ECO.
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
 
-## Four-column derivative (not yet a release)
+## Release 3.0: the four-column derivative
 
 The derivative is release 1.3's RTL at COLUMNS = 4, the planned size of the
 specification: 32 products a cycle, 8 cycles an occupied neighbour and
@@ -226,9 +241,9 @@ and its outline, units, floorplan, clock tree and spares are derived in
 `doc/plan.rst` (Four-column derivative). Its hand-off views carry its own
 name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 
-![Clock pins of the derivative by insertion delay at SS after routing (run 030), with each clock gate's mean and max](runs/img/030-c4-insertion.png)
+![Clock pins of the derivative by insertion delay at SS after routing (run 031), with each clock gate's mean and max](runs/img/031-c4-insertion.png)
 
-| target | specification | result (run 030, flow of commits 70577b2 to dc09077) |
+| target | specification | result (run 031, the release run of commit 60aeb18, whose databases equal run 030's) |
 |---|---|---|
 | core clock | 937.5 ps, setup at SS | func SS setup WNS +12.2 ps on the closed and the recovered database (sign-off, extracted) |
 | hold | at SS and FF, the flow's 5 ps margin | +11.4 ps closed and +11.3 ps recovered, at FF in both modes; +28.6 ps at SS |
@@ -236,25 +251,28 @@ name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 | clock-pin transition | 60 ps at TT (sign-off), 50 / 65 ps (the tree's budget) | 40.8 ps at TT and 53.8 ps at SS over all clock pins |
 | max slew | 320 ps at every corner | 303.2 ps at FF, 296.1 ps at SS, 286.2 ps at TT (sign-off) |
 | full scan | eight chains | 6,552 flops in eight chains of 819, 3 lockup latches, stitched again on the built tree; `make scan-sim` shifts all eight |
-| SLVT / RVT share | at most 35%; at least 30% after recovery | 1.1% / 71.3% recovered |
+| SLVT / RVT share | at most 35%; at least 30% after recovery | 1.1% / 71.4% recovered |
 | leakage recovery | TT, 25 C, before and after | standard cells 73.3 to 46.8 uW (`runs/leakage_c4.rst`) |
 | floorplan | 1.3:1 at 54% starting utilization; die area at most 34,126 um2 | core 205.632 x 158.220 um (1.300:1), die 209.952 x 162.540 um = 34,125.6 um2 |
 | static IR drop | within 3% per rail | 1.27% VDD, 1.05% VSS (estimate) |
 | power | workload at the core clock | 90.2 mW closed, 89.7 mW recovered at TT (estimates) |
-| size | 96,000 cells at most | 57,344 synthesized, 59,665 standard cells at the end |
+| size | 96,000 cells at most | 57,344 synthesized (57,336 without the SRAMs), 59,665 standard cells at the end |
 | spares | 1 to 2% of the standard cells | 683 (1.14%), `make spare-report` passes |
 | throughput | `tile_rate` at most 1.06, four columns | 1.0025 (33,797 cycles); `make c4-cycle-check` holds the count |
 | function | bit-exact, at four columns | 12 bench runs pass on the RTL, the synthesized and the final netlist; mutants pass, and survivors 2, 9 and 96 of a second draw are proved equivalent (`make c4-mutant-proof`); `equiv` passes |
 | hand-off views | LEF, Liberty at SS and FF, GDS, netlist, SDC, named `lahore_sce_c4` | `make c4-views`; `make c4-views-check` passes and catches all 26 bad cases; a chip netlist with release 1.3's macro simulates through reset |
 
-Run 030 gives **SIGNOFF PASS** on both databases, 28 passed on the closed
-and 29 on the recovered one, recorded with `--record` in
+Run 031, the release run, gives **SIGNOFF PASS** on both databases, 27
+passed on the closed and 28 on the recovered one with the lock not
+applicable in the clean clone, recorded with `--record` in
 `runs/signoff.csv`, and all our own checks pass on both (scan-sim,
 reset-sim, insertion, clock-report, vt-mix, utilization, spare-report, the
 gate-enable check, `make c4-cycle-check` and its bad case, and `make
 c4-mutant-proof`). `signoff/pending` is empty. `signoff run --release`
-passes on both from the project's checkout, where the lock is compared (29
-and 30 passed).
+passes on both from the project's checkout at commit 60aeb18, where the
+lock is compared (29 passed on the closed and 30 on the recovered database). The same run wrote the views named
+`lahore_sce_c4` and passed their check, all 26 bad cases and the chip
+library simulation with release 1.3's macro.
 
 Timing, IR-drop and power figures rest on the SRAMs' abstract, typical-only
 views and are estimates.
@@ -272,19 +290,11 @@ to early ones. `clk` came down to 283.8 ps and the hold buffers from 3,093
 to 2,209 (`doc/design_review.rst`, C14 to C20). Run 030 was built in steps
 from run 029's placement, and its slew repair was run again twice after
 fixes (a driver with no larger size is now copied, pins are found at SS and
-FF, and a copy stands beside its driver), so release 3.0 needs the release
-run of all nine configurations from one commit, which has not been made.
+FF, and a copy stands beside its driver). Run 031, one build of one
+commit, gave the same databases at every stage.
 
 ## Open items
 
-- **Derivative: release 3.0.** The release run of all nine configurations
-  from one commit, with the seven released ones at the digests of runs 019,
-  023 and 025 and `signoff run --release` on the derivative's two, has not
-  been made. Run 030 was built in steps: synthesis to global placement are
-  run 029's, and the slew repair was run again twice after fixes, each time
-  in a copy of the folder (`runs/030-c4-closure.rst`). `make signoff` now
-  builds the derivative beside the releases and ends with the views and
-  their checks.
 - **Derivative: input-port hold buffers.** With the accumulator and
   requantizer groups clocked earlier, the mean of `clk` fell and the load
   port's registers sit up to 30 ps after it on the tree's estimate. The
@@ -386,7 +396,7 @@ as signed off.
 | `make eco-sources`, `make eco-synth` | release 1.2's RTL and bench (`build/eco/src`, `build/eco/design.json`) and its synthesis with release 1.1's settings |
 | `make functional-eco` | the functional ECO on the closed database: the edit, routing of the changed nets, hold and slew repair by mode, routing again, final database and GDS in `build/eco` |
 | `make leakage-recovery` | the leakage recovery ECO on the ECO's database (Vt swaps only), its GDS, and leakage and Vt mix before and after |
-| `make signoff` | everything above as needed, and the 1.2 GHz grade and release 1.3 beside it; our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`), and on the four-column derivative's closed and recovered databases (`signoff/lahore_sce_c4.toml`, `signoff/lahore_sce_c4_vt.toml`); then release 1.3's and the derivative's views with every check of the latter (`make c4-release-views`); it stops first unless 50 GB are free under `build/` (`SIGNOFF_FREE_GB`) |
+| `make signoff` | everything above as needed, and the 1.2 GHz grade, release 1.3 and the four-column derivative beside it (3 h 50 min and 28 GB in run 031); our own checks and `signoff run` on release 1.2's ECO'd database (`signoff/lahore_sce.toml`) and recovered one (`signoff/lahore_sce_vt.toml`), on the grade's closed and recovered databases (`signoff/lahore_sce_1200.toml`, `signoff/lahore_sce_1200_vt.toml`), on release 1.3's closed base, recovered base and metal ECO (`signoff/lahore_sce_13.toml`, `signoff/lahore_sce_13_vt.toml`, `signoff/lahore_sce_metal.toml`), and on the four-column derivative's closed and recovered databases (`signoff/lahore_sce_c4.toml`, `signoff/lahore_sce_c4_vt.toml`); then release 1.3's and the derivative's views with every check of the latter (`make c4-release-views`); it stops first unless 50 GB are free under `build/` (`SIGNOFF_FREE_GB`) |
 | `make g1200-STAGE` | any stage or report of the closing flow on the 1.2 GHz grade in `build/g1200`, as in `make g1200-place`, `make g1200-final` or `make g1200-clock-report` |
 | `make g1200-recovery`, `make signoff-g1200` | the grade's leakage recovery, and our own checks and `signoff run` on its closed and recovered databases (release 1.2's ECO'd database must exist, since the drop-in check compares against it) |
 | `make g1200-views`, `make g1200-views-check`, `make g1200-views-check-bad`, `make g1200-model-arcs RUN=...` | the grade's hand-off views in `build/g1200/views`, checked as release 1.2's and with their LEF against release 1.2's (run `make views` first), and its model-arc table (`doc/model_arcs_1200.rst`) |
