@@ -243,6 +243,8 @@ name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 
 ![Clock pins of the derivative by insertion delay at SS after routing (run 031), with each clock gate's mean and max](runs/img/031-c4-insertion.png)
 
+![Standard cells of the derivative by unit over the macros and pins, release 3.0 (run 031's database, whose picture equals run 030's byte for byte)](runs/img/030-c4-units.png)
+
 | target | specification | result (run 031, the release run of commit 60aeb18, whose databases equal run 030's) |
 |---|---|---|
 | core clock | 937.5 ps, setup at SS | func SS setup WNS +12.2 ps on the closed and the recovered database (sign-off, extracted) |
