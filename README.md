@@ -243,7 +243,7 @@ name (`make c4-views`, `doc/integration.rst`, The four-column derivative).
 
 ![Clock pins of the derivative by insertion delay at SS after routing (run 031), with each clock gate's mean and max](runs/img/031-c4-insertion.png)
 
-![Standard cells of the derivative by unit over the macros and pins, release 3.0 (run 031's database, whose picture equals run 030's byte for byte)](runs/img/030-c4-units.png)
+![Standard cells of the derivative by unit, over the macros, release 3.0 (run 031's database, whose picture equals run 030's byte for byte)](runs/img/030-c4-units.png)
 
 | target | specification | result (run 031, the release run of commit 60aeb18, whose databases equal run 030's) |
 |---|---|---|
