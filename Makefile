@@ -413,6 +413,7 @@ include flow/c4.mk
 include flow/c4_views.mk
 include flow/c4_mutants.mk
 include flow/pictures_c4.mk
+include flow/c4lp.mk
 
 # Full sign-off
 # Every stage is rebuilt as needed: the closed database of release 1.1, the

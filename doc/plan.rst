@@ -1377,3 +1377,175 @@ needed: the gates' lateness came from the route of their clock, which the
 flow now fixes, and run 030 routed them at 271.9 ps at most. Any later change of the
 derivative's RTL needs a reason from a report, a review row or a failing
 test, as for the signed-off macro.
+
+Power recovery of the derivative (release 3.1)
+----------------------------------------------
+
+Release 3.1 is a revision of ``lahore_sce_c4`` that uses less standard-cell
+energy on the workload and drops into release 3.0's place in a chip: the
+same macro name, outline (core 205.632 x 158.220 um, set in the floorplan
+rather than derived from the cell area), pins, ports and budgets, clocks,
+modes, SRAMs and function, cycle for cycle at the ports. It is built in
+``build/c4lp`` from release 3.0's RTL and ``eco/rtl_c4lp.patch``, and judged
+by ``signoff/lahore_sce_c4_lp.toml`` (closed) and
+``signoff/lahore_sce_c4_lp_vt.toml`` (recovered) on the derivative's limits.
+
+Measure and target
+~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's power check: the final netlist at TT with extracted
+parasitics and the activity of the bench's workload run, 35,255 cycles of
+``clk`` over 33,052.688 ns. Because the figure averages the whole run, we
+turn it into energy. Standard-cell energy is ``power_mw`` less
+``macro_power_mw``, times ``workload_ns``. The SRAMs' share is left out as
+sign-off counts it, which includes their views' clock power, so no change of
+an SRAM's clock or enable can count towards the target.
+
+===============================  ===============  =========================
+Figure                           Release 3.0      Release 3.1 target
+===============================  ===============  =========================
+``power_mw``                     89.739 mW
+``macro_power_mw``               72.149 mW
+standard-cell power              17.590 mW        at most 14.951 mW
+``workload_ns``                  33,052.688 ns    equal
+standard-cell energy             581.40 nJ        at most 494.19 nJ (85%)
+===============================  ===============  =========================
+
+Release 3.0's figures are those of its recovered database in run 031
+(``runs/032-c4-power-reference.rst``). The target is the goal
+``cell_energy_nj`` in ``signoff/lahore_sce_c4_lp_vt.toml``, and the goal
+``workload_ns`` there holds the workload run to release 3.0's length. The
+saving must be at least 2.64 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``runs/power_c4.rst`` sums sign-off's per-instance table of run 031 by
+class, by unit, by clock-gate group, over the free registers of ``clk`` and
+over the logic by the registers it feeds. On the recovered database:
+
+==================  ======  ==========  =========================================
+Class               Cells   mW          Note
+==================  ======  ==========  =========================================
+clock tree          1,101   4.148       697 BUFx12 and 399 dummy loads
+clock gates         41      0.114
+registers           6,501   5.672       1,917 of ``clk`` on no gate, 3.275 mW
+logic               49,130  7.544       multipliers 3.850, column sums 1.111,
+                                        accumulate 0.946, weight mux 0.537
+hold buffers        2,209   0.033
+spares              683     0.079
+==================  ======  ==========  =========================================
+
+A register of ``clk`` on no gate costs about 1.2 uW for its own clock pin,
+and the 197 tree cells that serve only such registers add 2.498 mW, about
+1.3 uW more per register. A register behind a gate that is open for a
+fraction d of the cycles costs d times that. Arithmetic in the array is
+real work: the operand gates are open on 95.7% of the cycles and the
+operands are valid on 95.6%, so almost no product is discarded, and the
+requantizers' stage registers already load only valid channels. Standard
+cells leak 0.05 mW at TT, against 1.03 mW for the SRAM views.
+
+Changes
+~~~~~~~
+
+Each row gives the share that a change acts on and its estimated saving,
+from the run 031 tables and the duty of each enable in the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Change
+     - Share (mW)
+     - Saving (mW)
+     - Basis
+   * - A gate for each hit list over its 243 ``voxel_q`` and 27
+       ``stored_q`` bits, open when the list is filled, when a hit arrives
+       for it or when the sequencer takes its first entry
+     - 1.38
+     - 1.20
+     - 540 free registers (0.675 mW) and their tree share (0.70 mW); hits
+       return on 5.3% of the cycles of each lane, so each gate is open on
+       about 12%
+   * - A gate over the walker's stack, path and voxel registers (140 bits),
+       open on a walk step, a node read's return or a tile start
+     - 0.36
+     - 0.33
+     - the walker waits on the issue unit for most of a tile and acts on
+       about 5% of the cycles
+   * - A tree with no dummy loads
+     - 0.42
+     - 0.42
+     - 399 inverters of 1.28 pF in all on tree nets, 0.166 mW of their own
+       and 0.25 mW to switch their inputs; judged by the skew and the means
+       after the tree
+   * - Gates on the HITS counter and on the upper 28 bits of CYCLES
+     - 0.17
+     - 0.14
+     - hits on 12% of the cycles, carries out of the low four bits on 6%
+   * - Double spacing on the leaf clock nets
+     - 1.4
+     - about 0.2
+     - the leaf nets carry about 1.4 mW of the tree's switching, mostly
+       wire; judged at global route, where it costs routing space
+   * - Repair buffers sized down on positive slack after recovery
+     - 0.76
+     - about 0.15
+     - 1,211 BUFx16f on operand and select fan-outs
+   * - **Sum**
+     -
+     - **2.44**
+     - against 2.64 needed: 13.9% of 17.59 mW
+
+The sum falls short of the target by about 0.2 mW, and the estimates of
+the last three rows are the least certain. We make the first two changes
+first, measure them in a full layout, and add the others in order of their
+saving. These were looked at and left out:
+
+- The output buffer's ``entry_data`` (256 bits, 0.315 mW and a tree share
+  of about 0.33 mW) drives ``out_data`` through one mux. Those are the
+  output port's registers, which keep their ungated clock so that the port
+  balance stays where release 3.0 has it.
+- The products and column sums (588 bits, 1.52 mW) load on 95.6% of the
+  cycles, so a gate would save under 0.07 mW.
+- Separate gates for the lanes' stages: the lane gates are open on 81.5% of
+  the cycles, and each stage's registers would still load on about two
+  thirds of them.
+- The hold buffers draw 0.033 mW. They are fixed at their cause for their
+  area (Clock tree of release 3.1), not for power.
+- A higher RVT share: the standard cells' leakage is 0.05 mW at TT.
+
+New clock gates
+~~~~~~~~~~~~~~~
+
+Every new gate is a ``lahore_clock_gate``, whose ICG takes ``scan_en`` as
+its test enable, with the domain's reset ORed into the enable so that the
+registers behind it see the reset. The gate's clock pin is early in the
+tree and its enable is timed against it at SS, so the enable is made from
+core registers and never from an input port. Port registers, the reset
+synchronizers and the ``reg_phase`` flop get no gate, because the port
+budgets assume their registers where release 3.0 clocks them. A gated
+register keeps its own enable, so a gate that opens on more cycles than
+needed changes no value.
+
+Holding release 3.0's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make c4lp-trace-check`` runs every run of the bench on release 3.0's RTL
+and on release 3.1's and compares every port, cycle by cycle. ``make
+c4lp-cycle-check`` holds the workload tile at 33,797 cycles. The closed
+configuration freezes ports, pin shapes, pin order and outline against
+release 3.0's recovered database. A chip balances the macro's neighbours to
+the mean arrival of ``clk`` and ``reg_clk``, so both stay within 5 ps of
+release 3.0's at SS and FF:
+
+===========  ===============  ===============  ==============  ==============
+Clock        SS, release 3.0  FF, release 3.0  SS, allowed     FF, allowed
+===========  ===============  ===============  ==============  ==============
+``clk``      227.6 ps         143.3 ps         222.6 to 232.6  138.3 to 148.3
+``reg_clk``  287.1 ps         166.8 ps         282.1 to 292.1  161.8 to 171.8
+===========  ===============  ===============  ==============  ==============
+
+These are sign-off's ``clock_arrival`` figures of release 3.0's recovered
+database in run 031. The model arcs of release 3.1's views are compared
+with release 3.0's, and every port budget must still be met.

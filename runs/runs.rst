@@ -319,3 +319,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,483.5 (derivative)
      - 031-release-3.0.rst
+   * - 032
+     - 73ac43c
+     - release 3.0's power before release 3.1: sign-off's power check again on both of run 031's databases, equal to run 031's figures and per-instance tables; breakdown by class, unit and clock-gate group
+     - +12.2 (as run 031)
+     - 0
+     - +28.6 / +11.3 (as run 031)
+     - 0
+     - 0
+     - 8,483.5 (as run 031)
+     - 032-c4-power-reference.rst
