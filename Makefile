@@ -348,6 +348,7 @@ ci-c4:
 	signoff run signoff/lahore_sce_c4.toml --early $(C4)/global_place.odb -j 4
 	$(MAKE) c4-cycle-check
 	$(MAKE) c4-mutant-proof
+	$(MAKE) ci-c4lp
 
 # Layout picture of the placed database
 .PHONY: picture

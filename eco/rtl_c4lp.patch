@@ -1,5 +1,78 @@
---- a/rtl/lahore_issue.sv	2026-12-27 20:18:17.342460501 +0000
-+++ b/rtl/lahore_issue.sv	2026-12-27 20:19:17.372742178 +0000
+--- a/rtl/lahore_control.sv
++++ b/rtl/lahore_control.sv
+@@ -10,6 +10,7 @@
+ module lahore_control (
+   input  logic        clk,
+   input  logic        rst,
++  input  logic        scan_en,
+   input  logic        reg_clk_rising,
+ 
+   input  logic        start_request,
+@@ -92,23 +93,57 @@
+   assign load_hold  = take | held_q | tile_start_q | busy_q;
+ 
+   // hit and cycle counters
+-  always_ff @(posedge clk) begin
++  // HITS moves on about one cycle in eight and the upper bits of CYCLES on
++  // one in sixteen, so both hold behind gates of their own.
++  logic hits_step;
++  logic cycles_carry;
++  logic hits_clock;
++  logic cycles_clock;
++
++  assign hits_step = busy_q & hit_valid & hit_ready & ~hit_end;
++  assign cycles_carry = busy_q & (cycles[3:0] == 4'hF);
++
++  lahore_clock_gate u_hits_gate (
++    .clk(clk),
++    .enable(hits_step | tile_start_q | rst),
++    .test_enable(scan_en),
++    .gated_clock(hits_clock)
++  );
++
++  lahore_clock_gate u_cycles_gate (
++    .clk(clk),
++    .enable(cycles_carry | tile_start_q | rst),
++    .test_enable(scan_en),
++    .gated_clock(cycles_clock)
++  );
++
++  always_ff @(posedge hits_clock) begin
+     if (rst) begin
+       hits <= '0;
+     end else if (tile_start_q) begin
+       hits <= '0;
+-    end else if (busy_q & hit_valid & hit_ready & ~hit_end) begin
++    end else if (hits_step) begin
+       hits <= hits + 32'd1;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      cycles <= '0;
++      cycles[3:0] <= '0;
+     end else if (tile_start_q) begin
+-      cycles <= '0;
++      cycles[3:0] <= '0;
+     end else if (busy_q) begin
+-      cycles <= cycles + 32'd1;
++      cycles[3:0] <= cycles[3:0] + 4'd1;
++    end
++  end
++
++  always_ff @(posedge cycles_clock) begin
++    if (rst) begin
++      cycles[31:4] <= '0;
++    end else if (tile_start_q) begin
++      cycles[31:4] <= '0;
++    end else if (cycles_carry) begin
++      cycles[31:4] <= cycles[31:4] + 28'd1;
+     end
+   end
+ 
+--- a/rtl/lahore_issue.sv
++++ b/rtl/lahore_issue.sv
 @@ -9,6 +9,7 @@
  module lahore_issue (
    input  logic            clk,
@@ -45,9 +118,17 @@
        for (int k = 0; k < OFFSETS; k++) begin
          for (int i = 0; i < 2; i++) begin
            if (arrive_hit[l][i] && result_offset[i] == 5'(k)) begin
---- a/rtl/lahore_sce.sv	2026-12-27 20:18:17.343266190 +0000
-+++ b/rtl/lahore_sce.sv	2026-12-27 20:19:23.039042336 +0000
-@@ -249,6 +249,7 @@
+--- a/rtl/lahore_sce.sv
++++ b/rtl/lahore_sce.sv
+@@ -163,6 +163,7 @@
+   lahore_control u_control (
+     .clk               (clk),
+     .rst               (rst),
++    .scan_en           (scan_en),
+     .reg_clk_rising    (reg_clk_rising),
+     .start_request     (start_request),
+     .done_clear        (done_clear),
+@@ -249,6 +250,7 @@
    lahore_walker u_walker (
      .clk          (clk),
      .rst          (rst),
@@ -55,7 +136,7 @@
      .tile_start   (tile_start),
      .tile_voxels  (tile_voxels[8:0]),
      .walk_empty   (walk_empty),
-@@ -287,6 +288,7 @@
+@@ -287,6 +289,7 @@
    lahore_issue u_issue (
      .clk           (clk),
      .rst           (rst),
@@ -63,8 +144,8 @@
      .voxel_valid   (voxel_valid),
      .voxel_ready   (voxel_ready),
      .voxel_x       (voxel_x),
---- a/rtl/lahore_walker.sv	2026-12-27 20:18:17.343129915 +0000
-+++ b/rtl/lahore_walker.sv	2026-12-27 20:19:17.372951290 +0000
+--- a/rtl/lahore_walker.sv
++++ b/rtl/lahore_walker.sv
 @@ -8,6 +8,7 @@
  module lahore_walker (
    input  logic       clk,

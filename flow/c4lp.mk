@@ -4,18 +4,29 @@ C4LP_SOURCES := $(C4LP)/src
 C4LP_RTL_FILES = $(addprefix $(C4LP_SOURCES)/,$(RTL_FILES))
 C4LP_PATCHES := $(C4_PATCHES) eco/rtl_c4lp.patch
 
+# A list gate that opens without the core reset keeps a stale hit from
+# before it, which only a core reset in the middle of a small dense tile
+# shows. Sign-off takes at most twelve runs, so the core reset run takes the
+# case reset_block, which is such a tile, in place of its default case.
+C4LP_RESET_RUN := +test=core_reset +seed=3
+C4LP_RESET_CASE := reset_block
+
 $(C4LP)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4LP_PATCHES) constraints/c4/func.sdc eco/design_json.py,C4_CORNERS_CASES)
+	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(C4LP_PATCHES) constraints/c4/func.sdc eco/design_json.py,C4_CORNERS_CASES C4LP_RESET_RUN C4LP_RESET_CASE)
 
 $(C4LP)/design.json: $(C4LP)/sources.key
 	$(call patch_sources,$(C4LP_SOURCES),$(C4LP_PATCHES),--sdc constraints/c4/func.sdc --cases corners $(C4_CORNERS_CASES))
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
+	  runs[runs.index(sys.argv[2])] += " +cases=" + sys.argv[3]; json.dump(design, open(sys.argv[1], "w"), indent=2)' \
+	  $@ "$(C4LP_RESET_RUN)" $(C4LP_RESET_CASE)
 
 # Release 3.0's core, so that the outline stays whatever the cell area
 C4LP_CORE := 205.632 158.220
 
-# Release 3.0's closing flow on the new RTL, in a folder of its own
-C4LP_MAKE = $(MAKE) --no-print-directory BUILD=$(C4LP) COLUMNS=4 RTL_FILES="$(C4LP_RTL_FILES)" CONSTRAINTS=constraints/c4 \
-  CORE_SIZE="$(C4LP_CORE)" CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
+# Release 3.0's closing flow on the new RTL, in a folder of its own, with the
+# stages that differ in flow/c4lp_stages.mk
+C4LP_MAKE = $(MAKE) --no-print-directory -f flow/c4lp_stages.mk BUILD=$(C4LP) COLUMNS=4 RTL_FILES="$(C4LP_RTL_FILES)" \
+  CONSTRAINTS=constraints/c4 CORE_SIZE="$(C4LP_CORE)" CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
   ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4LP)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT) \
   CLOCK_REGISTER_ROOT=1 PORT_CLOCK_ROUTED=1 SPARE_GRID="6 5" CLOCK_GATES_ROOT="$(C4_ROOT_GATES)" PLACE_REBUFFER=1 SCAN_REORDER=1 \
@@ -69,5 +80,18 @@ c4-power-breakdown-bad:
 	  --output $(C4LP)/power_bad/power.rst; then echo "the breakdown passed without the array's cells"; exit 1; \
 	else echo "the breakdown refuses a netlist without the array's cells, as it must"; fi
 
+# Release 3.1's checks that need no layout, after the derivative's in CI
+.PHONY: ci-c4lp
+ci-c4lp:
+	$(MAKE) c4lp-sources
+	signoff run signoff/lahore_sce_c4_lp.toml --only lock,design,bench -j 4
+	signoff run signoff/lahore_sce_c4_lp_vt.toml --only lock,design -j 4
+	$(MAKE) c4lp-cycle-check
+	$(MAKE) c4lp-trace-check
+	$(MAKE) c4lp-trace-check-bad
+	$(MAKE) c4lp-sram-count
+	$(MAKE) c4lp-mutant-proof
+
 include flow/c4lp_trace.mk
 include flow/c4lp_sram.mk
+include flow/c4lp_mutants.mk

@@ -1,7 +1,8 @@
 # Release 3.1 against release 3.0 at the macro's ports
-# Every run of the bench is simulated on both RTLs with a wrapper that writes
-# each change of a port of lahore_sce, and the two traces of a run must be the
-# same line for line. TRACE_SOURCES names another copy of release 3.1, as
+# Every run of either release's bench (release 3.1 gives one run another
+# case) is simulated on both RTLs with a wrapper that writes each change of a
+# port of lahore_sce, and the two traces of a run must be the same line for
+# line. TRACE_SOURCES names another copy of release 3.1, as
 # c4lp-trace-check-bad does, and TRACE_DIR its folder.
 TRACE_SOURCES ?= $(C4LP_SOURCES)
 TRACE_DIR ?= $(C4LP)/trace
@@ -30,8 +31,8 @@ c4lp-trace-check: $(C4)/design.json $(C4LP)/design.json
 	$(call trace_build,$(TRACE_SOURCES),$(TRACE_DIR)/r31)
 
 	$(call bench_field,$(C4)/design.json,plusargs) > $(TRACE_DIR)/runs_r30.txt
-	$(call bench_field,$(C4LP)/design.json,plusargs) > $(TRACE_DIR)/runs.txt
-	@cmp -s $(TRACE_DIR)/runs_r30.txt $(TRACE_DIR)/runs.txt || { echo "c4lp-trace-check: the two releases list different bench runs"; exit 1; }
+	$(call bench_field,$(C4LP)/design.json,plusargs) > $(TRACE_DIR)/runs_r31.txt
+	awk '!seen[$$0]++' $(TRACE_DIR)/runs_r30.txt $(TRACE_DIR)/runs_r31.txt > $(TRACE_DIR)/runs.txt
 	@test -s $(TRACE_DIR)/runs.txt || { echo "c4lp-trace-check: no bench runs listed"; exit 1; }
 	$(call bench_field,$(C4LP)/design.json,seconds) > $(TRACE_DIR)/seconds.txt
 	@grep -qx '[1-9][0-9]*' $(TRACE_DIR)/seconds.txt || { echo "c4lp-trace-check: no time limit for a bench run"; exit 1; }

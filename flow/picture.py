@@ -443,18 +443,41 @@ def def_components(def_file):
 
 def units(def_file, image_file):
     source = read_def(def_file)
+    die = source.top_cell().bbox()
     picture, cell, layers = floor_picture(source, def_file, "units", [name for name, _, _ in UNITS])
     mark = int(0.6 / source.dbu)
+    counts = {name: 0 for name, _, _ in UNITS}
     for name, x, y in def_components(def_file):
         for unit, pattern, _ in UNITS:
             if pattern.match(name):
                 cell.shapes(layers[unit]).insert(db.Box(x, y, x + mark, y + mark))
+                counts[unit] += 1
                 break
+
+    # Key
+    unit = 1 / source.dbu
+    height = 3.2
+    x = die.right + int(6 * unit)
+    y = die.top
+    generator = db.TextGenerator.default_generator()
+    box_width = int(2 * height * unit)
+    for name, _, _ in [("standard cells by unit", None, None)] + UNITS:
+        text = generator.text(name if name not in counts else f"{name} ({counts[name]})", source.dbu,
+                              4.5 if name not in counts else height)
+        left = x if name not in counts else x + box_width + int(height * unit)
+        text.move(left - text.bbox().left, y - text.bbox().top)
+        cell.shapes(layers["names"]).insert(text)
+        if name in counts:
+            cell.shapes(layers[name]).insert(db.Box(x, y - int(height * unit), x + box_width, y))
+        y -= int(1.6 * height * unit) if name in counts else int(2.4 * height * unit)
+
     colours = {"die": 0x404040, "cells": 0xeef3f8, "macros": 0xd0a060, "names": 0x202020}
-    colours.update({unit: colour for unit, _, colour in UNITS})
+    colours.update({name: colour for name, _, colour in UNITS})
     view = show(picture, layers, colours)
-    view.zoom_fit()
-    view.save_image(image_file, 800, 630)
+    frame = cell.dbbox().enlarged(2.0, 2.0)
+    width = 1100
+    view.save_image_with_options(image_file, width, round(width * frame.height() / frame.width()),
+                                 0, 1, 0, frame, False)
 
 
 # Insertion view
@@ -487,7 +510,11 @@ def read_insertion(list_file):
             if not words:
                 continue
             if words[0] == "#":
-                title = title or line[1:].strip()
+                # The database is named by its folder and file alone, so that
+                # no machine's path goes into a committed picture.
+                if title is None:
+                    path, _, rest = line[1:].strip().partition(", ")
+                    title = ", ".join([os.path.join(*path.split("/")[-2:])] + ([rest] if rest else []))
                 continue
             if len(words) != 6 or words[5] not in ("register", "sram"):
                 raise SystemExit(f"{list_file}: line not read: {line.strip()}")
