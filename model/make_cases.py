@@ -275,6 +275,13 @@ def build_cases():
     cases.append(spread_case("random_clustered", clustered_set(random.Random(108), 320, 5), 108))
     cases.append(spread_case("list_overlap", list_overlap_set(), 201))
 
+    # Every voxel of a full 3x3x2 block has neighbours, so a core reset in the
+    # middle of the tile finds the next voxel's hit list holding hits. The core
+    # reset test waits for its seventeenth row before its third reset, so 18
+    # voxels are the fewest it can run.
+    block = {(x, y, z) for x in range(8, 11) for y in range(8, 11) for z in range(8, 10)}
+    cases.append(spread_case("reset_block", block, 301))
+
     # requantizer limits, large products
     rng = random.Random(109)
     voxels = cube_cluster(5, rng)
