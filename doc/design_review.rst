@@ -14,7 +14,9 @@ Spare cells and Metal-only ECO), and C1 to C23 the review of the four-column
 derivative's plan, limits, floorplan and budgets, on its trial placement and
 first full pass, with what the derivative's own tests found, C14 to C20
 those of its closure after run 029 and C21 to C23 those of its release
-build (Lahore-SCE plan, Four-column derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
+build (Lahore-SCE plan, Four-column derivative), and P1 to P5 with Q1 to Q3
+the review of release 3.1's plan and of release 3.0's records before it
+(Lahore-SCE plan, Power recovery of the derivative). Every fix is now part of the plan (Lahore-SCE plan) or the interface specification
 (Lahore-SCE interface).
 
 .. list-table::
@@ -618,6 +620,97 @@ build (Lahore-SCE plan, Four-column derivative). Every fix is now part of the pl
        ``make -n`` for the LEF and the SS Liberty on a copy of its views
        folder with a newer database lists three OpenROAD sessions, and
        none with ``-o``
+   * - P1
+     - A target that the figure can meet without a saving. The runs kept
+       only ``power_mw`` (89.7 mW recovered), the plan took the SRAMs as a
+       fixed 48 mW while sign-off also charges their views' clock power,
+       and the figure averages the whole workload run, so gating an SRAM's
+       clock or adding idle cycles would lower it.
+     - high
+     - The target is standard-cell energy, (``power_mw`` less
+       ``macro_power_mw``) times ``workload_ns``, at most 85% of release
+       3.0's 581.40 nJ, with ``workload_ns`` held equal, as goals in
+       ``signoff/lahore_sce_c4_lp_vt.toml``.
+     - run 032 (release 3.0's figures again, equal to run 031's); run 033:
+       the goal fails on the recovered databases of the first two attempts
+       (537.17 and 521.69 nJ), ``workload_ns`` is 33,052.688 ns on each, and
+       the third saves 0.07 mW more on its routed database
+   * - P2
+     - A gate enable from ``out_ready``, ``load_valid`` or an AXI4-Lite
+       valid reaches an early gate clock pin and takes the port's budget,
+       and a gate over the output registers clocks them a stage late
+       against the port balance.
+     - high
+     - Enables come from core registers only, and port registers, the
+       reset synchronizers and the ``reg_phase`` flop get no gate. The
+       output buffer's ``entry_data`` stays on the free tree for that
+       reason.
+     - ``make gate-enable-check`` on release 3.1's synthesized netlist: 46
+       gates, no input port reaches an enable (run 033)
+   * - P3
+     - ``c4-cycle-check`` times the workload tile alone, so a gated hit list
+       that loses the bypass at a list swap under ``out_ready`` low, after a
+       parity walk or on ``list_overlap`` costs a cycle that no check sees.
+     - high
+     - Every run of either release's bench is compared port for port and
+       cycle for cycle between the two RTLs.
+     - ``make c4lp-trace-check``: 13 runs equal; ``make
+       c4lp-trace-check-bad`` fails with ``irq`` a cycle late on 12 runs
+       that pass the bench; ``make c4lp-cycle-check``: 33,797 cycles
+   * - P4
+     - The chip balances neighbours to the mean arrival of ``clk`` (227.6 /
+       143.3 ps at SS / FF) and ``reg_clk``, and gating free registers or
+       moving the load port's registers moves it. The derivative's outline
+       also followed the cell area, with its die 0.4 um2 under the goal.
+     - high
+     - Both means stay within 5 ps of release 3.0's at SS and FF, the core
+       size is set, and ports, pins, pin order and outline are frozen
+       against release 3.0's recovered database. Model arcs are compared
+       with release 3.0's views.
+     - run 033, second attempt's closed database: ``frozen`` passes, and
+       the means are 231.8 / 145.4 ps (``clk``) and 284.7 / 164.9 ps
+       (``reg_clk``) at SS / FF. The views are not written yet.
+   * - P5
+     - A fifth flow beside run 031's four exceeds the memory, in series it
+       adds a whole flow, and the fallback of unchanged older inputs fails
+       once the fixes go into ``flow/cts.tcl`` or ``flow/place.tcl``.
+     - medium
+     - Release 3.1's flow changes live in ``flow/c4lp_stages.mk`` and
+       ``flow/c4lp_cts.tcl``, which only ``flow/c4lp.mk`` names, and the
+       release run takes at most four detailed routes at once.
+     - ``git diff 60aeb18`` names no file that a stage of the seven older
+       configurations reads; the release run is not made yet
+   * - Q1
+     - Release 3.0's records give power only as ``power_mw``, with no
+       breakdown, SRAM share, energy, or the activity it rests on.
+     - medium
+     - Sign-off's figures are recorded for both databases, and its
+       per-instance table is summed by class, unit, clock-gate group, free
+       register and the registers that logic feeds.
+     - run 032, ``runs/power_c4.rst`` (``make c4-power-breakdown``),
+       ``runs/sram_access_c4.rst`` (``make c4lp-sram-count``, and its bad
+       case)
+   * - Q2
+     - 634 input-port hold buffers after the tree (302 in run 029) and 372
+       capture buffers (143).
+     - medium
+     - The cause is the loader's chain: the head and skid registers sit 10
+       to 17 ps after the mean, the store-write registers 35 to 38 ps, and
+       the SRAMs on free leaves, so moving one step moves the buffers to the
+       next. Most capture buffers are SRAM write-data paths that the ECO's
+       shift pass takes first, and about 90 are test-mode AXI paths into
+       ``u_regs``. Not fixed yet.
+     - trials on release 3.0's placement (run 033): the loader's gates
+       nearer the root take input-port buffers from 634 to 488 and add 173
+       on register paths
+   * - Q3
+     - ``runs/img/031-c4-insertion.png`` prints the build folder's absolute
+       path, and ``runs/img/030-c4-units.png`` has no key to its colours.
+     - low
+     - The insertion picture names its database by folder and file, and
+       the units picture has a key with each unit's cell count.
+     - ``runs/img/033-c4lp-insertion.png`` and
+       ``runs/img/033-c4lp-units.png``
 
 The review also checked and found sound the octree word format and index
 arithmetic on hand-worked and random tiles, the widths from 16 to 49 bits

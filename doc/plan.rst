@@ -1549,3 +1549,39 @@ Clock        SS, release 3.0  FF, release 3.0  SS, allowed     FF, allowed
 These are sign-off's ``clock_arrival`` figures of release 3.0's recovered
 database in run 031. The model arcs of release 3.1's views are compared
 with release 3.0's, and every port budget must still be met.
+
+Measured savings
+~~~~~~~~~~~~~~~~
+
+Run 033 built three attempts. The hit-list gates saved 1.38 mW and the
+walker's 0.33, the counter gates 0.09 and the tree without dummy loads
+0.40, close to their estimates, and the recovered standard-cell energy came
+to 537.17 and 521.69 nJ against the goal of 494.19, 10.3% less than release
+3.0 at best. Double spacing on the leaf clock nets, the third attempt, took
+their wire capacitance down by about a fifth but saved only 0.07 mW on the
+routed database, where 0.2 was estimated, and its timing ECO could not route
+the touched nets in two of its three tries, so it was dropped. The target is
+therefore listed in ``signoff/pending`` with the best figure. What limits it
+is the array: its logic draws 6.5 mW on operands that are valid on 95.6% of
+the cycles, its products and column sums load on every cycle, and the output
+port's registers keep their free clock. A further gate on the issue unit's
+dispatch registers or the sequencer would hold about 0.2 mW, and no change
+found so far reaches the 0.8 mW still missing without a new array.
+
+The load port's hold buffers stay as release 3.0 has them for now. Their
+cause is the loader's chain of clocks, the head and skid registers 10 to
+17 ps after the mean, the store-write registers 35 to 38 ps after it and the
+SRAMs on free leaves, and moving one link of the chain earlier moves the
+buffers to the next (run 033). A fix has to clock the whole chain and the
+SRAMs it writes together.
+
+RTL freeze of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's RTL is frozen at commit 7ed0376: release 3.0's RTL with
+``eco/rtl_c4lp.patch``, which adds five clock gates (a hit list each, the
+walker, HITS and the upper bits of CYCLES) and connects ``scan_en`` to the
+units that hold them. It synthesizes to 57,563 cells (run 033). Every run of
+the bench gives release 3.0's port trace, and the workload tile takes
+33,797 cycles. Any later change needs a reason from a report, a review row
+or a failing test.

@@ -14,11 +14,3 @@ $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/port_clock.log flow/port_clock.tcl
 	$(if $(SCAN_REORDER),openroad -exit -no_init -no_splash -log $(BUILD)/scan_reorder.log flow/scan_reorder.tcl)
 
-$(BUILD)/global_route.key: $(BUILD)/cts.odb FORCE
-	$(call key,$(BUILD)/cts.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl flow/global_route.tcl flow/c4lp_global_route.tcl flow/clock_split.tcl flow/report.tcl \
-	  $(if $(PORT_CLOCK_ROUTED),flow/port_clock.tcl),$(ROUTE_SETTINGS) CLOCK_SLEW_BOUND_ROUTED $(if $(PORT_CLOCK_ROUTED),PORT_CLOCK_ROUTED))
-
-$(BUILD)/global_route.odb: $(BUILD)/global_route.key
-	openroad -exit -no_init -no_splash -log $(BUILD)/global_route.log flow/c4lp_global_route.tcl
-	CLOCK_SPLIT_STAGE=global_route openroad -exit -no_init -no_splash -log $(BUILD)/clock_split_global_route.log flow/clock_split.tcl
-	$(if $(PORT_CLOCK_ROUTED),PORT_CLOCK_STAGE=global_route openroad -exit -no_init -no_splash -log $(BUILD)/port_clock_global_route.log flow/port_clock.tcl)

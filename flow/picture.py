@@ -537,6 +537,9 @@ def short_gate(clock, gate):
     found = re.match(r"g_requant\[(\d+)\]\.u_requant/g_gate\[(\d+)\]\.u_gate/u_icg$", gate)
     if found:
         return "rq{}.{}".format(*found.groups())
+    found = re.match(r"u_issue/list\[(\d+)\]\.u_gate/u_icg$", gate)
+    if found:
+        return "hit list {}".format(*found.groups())
     parts = [part for part in gate.split("/") if part not in ("u_icg", "u_gate")]
     return " ".join(re.sub(r"_gate$", "", re.sub(r"^u_", "", part)) for part in parts)
 

@@ -329,3 +329,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,483.5 (as run 031)
      - 032-c4-power-reference.rst
+   * - 033
+     - ed0eaa1, 7ed0376
+     - release 3.1, three attempts at the energy target (hit-list and walker gates; with the counter gates and a tree without dummy loads; with the leaf clock nets at double spacing): GDS, leakage recovery and sign-off's power check of the first two, the third judged on its routed database and stopped in its ECO routing; full sign-off of attempt 2's closed database (electrical fails on slew)
+     - +10.3 (attempt 2)
+     - 0
+     - +8.1 (attempt 2, FF)
+     - 0
+     - 0
+     - 8,419.3 (attempt 2)
+     - 033-c4lp-attempts.rst
