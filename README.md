@@ -31,6 +31,12 @@ lock is compared (29 passed on the closed and 30 on the recovered
 database). The derivative is **signed off** (Release 3.0: the four-column
 derivative, below).
 
+**Release 3.1**, a revision of the derivative for lower standard-cell
+energy on the workload, is in progress and not released (Release 3.1, in
+progress, below). Its RTL is frozen at commit 7ed0376, and its best
+attempt so far uses 10.3% less standard-cell energy than release 3.0
+against the 15% that it aims for (run 033).
+
 **Release 2.0** is commit 997fe2e. Run 023 built it with `make signoff
 SIGNOFF_FLAGS=--record` in an empty folder of a clean clone of commit
 5a3df93, in one uninterrupted run of 2 h 22 min: release 1.2's two
