@@ -200,8 +200,8 @@ $(BUILD)/vt_eco.odb: $(BUILD)/vt_eco.key
 	  openroad -exit -no_init -no_splash -log $(BUILD)/vt_apply.log flow/vt_apply.tcl
 
 # Final views of the closed database
-# The functional ECO (eco/functional.mk) works on it in $(ECO), and the
-# leakage recovery (eco/recovery.mk) on the ECO's result in $(RECOVERED).
+# Release 1.2 is built by these stages in $(ECO) (flow/release12.mk), and the
+# leakage recovery (eco/recovery.mk) works on its result in $(RECOVERED).
 ECO := $(BUILD)/eco
 RECOVERY_BASE ?= $(ECO)
 RECOVERED := $(RECOVERY_BASE)/recovered
@@ -223,15 +223,12 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Release 1.3's metal ECO (flow/release13.mk) streams its own.
-METAL_FOLDER = $(BUILD)/r13/metal
-
-$(BUILD)/klayout.lyt $(ECO)/klayout.lyt $(RECOVERED)/klayout.lyt $(METAL_FOLDER)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt $(RECOVERED)/klayout.lyt: %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $*
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LEF_FILES) --reference-dir $(abspath $*)
 
-$(BUILD)/final.gds $(ECO)/final.gds $(RECOVERED)/final.gds $(METAL_FOLDER)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
+$(BUILD)/final.gds $(RECOVERED)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
@@ -320,8 +317,10 @@ ci:
 ci-main:
 	$(MAKE) eco-sources
 	signoff run signoff/lahore_sce.toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) ci-flow
-	signoff run signoff/lahore_sce.toml --early $(BUILD)/global_place.odb -j 8
+	$(MAKE) r12-ci-flow
+	signoff run signoff/lahore_sce.toml --early $(ECO)/global_place.odb -j 8
+	$(MAKE) weight-tail-sim
+	$(MAKE) weight-tail-sim-bad
 
 ci-grade:
 	$(MAKE) g1200-sources
@@ -332,12 +331,10 @@ ci-grade:
 
 ci-r13:
 	$(MAKE) r13-sources
-	signoff run signoff/lahore_sce_13.toml --only lock,design -j 4
+	signoff run signoff/lahore_sce_13.toml --only lock,design,bench -j 4
 	signoff run signoff/lahore_sce_13_vt.toml --only lock,design -j 4
 	$(MAKE) r13-ci-flow
 	signoff run signoff/lahore_sce_13.toml --early $(R13)/global_place.odb -j 4
-	$(MAKE) metal-sources
-	signoff run signoff/lahore_sce_metal.toml --only lock,design,bench -j 4
 	$(MAKE) store-sim
 
 ci-c4:
@@ -405,7 +402,7 @@ reset-sim:
 	vvp -n $(BUILD)/reset_sim.vvp
 
 include flow/layout_reports.mk
-include eco/functional.mk
+include flow/release12.mk
 include eco/recovery.mk
 include flow/views.mk
 include flow/grade.mk
@@ -415,17 +412,19 @@ include flow/c4_views.mk
 include flow/c4_mutants.mk
 include flow/pictures_c4.mk
 include flow/c4lp.mk
+include flow/reset_assert.mk
+include flow/weight_tail.mk
 
 # Full sign-off
-# Every stage is rebuilt as needed: the closed database of release 1.1, the
-# functional ECO on it, and the leakage recovery on the ECO's result. Our own
-# layout checks run on the ECO's database and the sign-off command judges it;
-# then the recovered database is judged the same way (make signoff-vt). A miss
-# of our own checks must stand in signoff/pending under its name. The ECO's
-# database is held to the SLVT cap alone: the RVT floor is the recovery's
-# target and is judged on the recovered database. Each check runs in a make of
-# its own on the ECO folder, with the database taken as built (-o).
-OWN_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
+# Every stage is rebuilt as needed: release 1.2's closed database and its
+# leakage recovery. Our own layout checks run on the closed database and the
+# sign-off command judges it; then the recovered database is judged the same
+# way (make signoff-vt). A miss of our own checks must stand in signoff/pending
+# under its name. The closed database is held to the SLVT cap alone: the RVT
+# floor is the recovery's target and is judged on the recovered database. Each
+# check runs in a make of its own on the layout's folder, with the database
+# taken as built (-o).
+OWN_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization reset-assert-check weight-tail-netlist
 SIGNOFF_CORES ?= 8
 
 # Own checks into the report $(1): the checks $(2), each run by the make $(3)
@@ -451,20 +450,22 @@ define own_verdict
 endef
 
 .PHONY: signoff signoff-closed
-signoff-closed: $(ECO)/final.gds
+signoff-closed: $(ECO)/design.json
+	$(R12_MAKE) gds
 	@mkdir -p $(ECO)/reports
 	@: > $(ECO)/reports/own_checks.txt
 	@$(call own_checks,$(ECO)/reports/own_checks.txt,$(OWN_CHECKS),$(MAKE) --no-print-directory BUILD=$(ECO) \
 	  -o $(ECO)/final.odb SCAN_DB=$(ECO)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt INSERTION_STAGE=final \
-	  RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_DB=$(ECO)/final.odb RVT_FLOOR=0)
+	  RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_DB=$(ECO)/final.odb RVT_FLOOR=0 RESET_ASSERT_DB=$(ECO)/final.odb \
+	  WEIGHT_TAIL_NETLIST=$(ECO)/final.v WEIGHT_TAIL_COLUMNS=2)
 	@$(call own_checks,$(ECO)/reports/own_checks.txt,gate-enable-check gate-enable-check-bad,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(ECO)/reports/own_checks.txt,signoff/lahore_sce.toml)
 
 # Every verdict is given even when an earlier one fails. The grade's layout,
 # release 1.3's and the four-column derivative's are built beside release
 # 1.2's, and each is judged once release 1.2's database, which the drop-in
-# checks read, is there. The derivative's views and their checks, against
-# release 1.3's views, come last.
+# checks read, is there. The views of all four and their checks come last,
+# the derivative's against release 1.3's.
 # (layout, sign-off, folder): one such job in the background
 define beside_release
 	{ $(MAKE) --no-print-directory $(1) > $(3)/layout.log 2>&1 || { tail -20 $(3)/layout.log; exit 1; }; \
@@ -485,9 +486,9 @@ signoff:
 	@rm -f $(BUILD)/release_built $(BUILD)/release_failed $(G1200)/signoff.log $(R13)/signoff.log $(C4)/signoff.log
 	@status=0; \
 	$(call beside_release,g1200-layout,signoff-g1200,$(G1200)) & grade=$$!; \
-	$(call beside_release,r13-layout metal-layout,signoff-r13,$(R13)) & release13=$$!; \
+	$(call beside_release,r13-layout,signoff-r13,$(R13)) & release13=$$!; \
 	$(call beside_release,c4-layout,signoff-c4,$(C4)) & derivative=$$!; \
-	if $(MAKE) --no-print-directory $(ECO)/final.gds; then touch $(BUILD)/release_built; \
+	if $(MAKE) --no-print-directory r12-gds; then touch $(BUILD)/release_built; \
 	else touch $(BUILD)/release_failed; status=1; fi; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
@@ -495,6 +496,7 @@ signoff:
 	wait $$release13 || status=1; \
 	wait $$derivative || status=1; \
 	cat $(G1200)/signoff.log $(R13)/signoff.log $(C4)/signoff.log; \
-	$(MAKE) --no-print-directory metal-views || status=1; \
-	$(MAKE) --no-print-directory c4-release-views || status=1; \
+	for target in views views-check g1200-views g1200-views-check r13-views r13-views-check c4-release-views; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status

@@ -77,12 +77,14 @@ set_output_delay {*}$core_side -max 470 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
 # Resets
-# rst_n is asynchronous to clk. Its assertion must reach the synchronizer and the
-# gated ready and valid outputs within one core cycle, so the paths are bounded by
-# the core period instead of a clocked budget, and the hold check is dropped.
+# rst_n is asynchronous to clk. Its assertion is bounded by the core period
+# from the pin, and the hold check is dropped. The timer stops at the
+# synchronizer's clear pins, so the paths on through the clear arcs to
+# load_ready and out_valid are timed by flow/reset_assert.tcl against the
+# core period less each port's output delay.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n is asynchronous to reg_clk. Its assertion is bounded by one register
-# cycle for the same reason, and the hold check is dropped.
+# reg_rst_n is bounded the same way by the register period, and its paths
+# to the AXI4-Lite ready and valid outputs are timed by the same check.
 set_max_delay 1875 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -82,11 +82,11 @@ recovery-check-bad:
 # Our own checks run in a make of their own on the recovered folder, with the
 # database taken as built (-o), so that no stage of the closing flow is made
 # there.
-RECOVERED_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
+RECOVERED_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization reset-assert-check weight-tail-netlist
 
-signoff-vt: leakage-recovery
+signoff-vt: r12-recovery
 	@: > $(RECOVERED)/reports/own_checks.txt
 	@$(call own_checks,$(RECOVERED)/reports/own_checks.txt,$(RECOVERED_CHECKS),$(MAKE) --no-print-directory \
 	  BUILD=$(RECOVERED) -o $(RECOVERED)/final.odb SCAN_DB=$(RECOVERED)/final.odb SCAN_LIST=$(ECO)/scan_chains.txt \
-	  INSERTION_STAGE=final RTL_FILES="$(ECO_RTL_FILES)")
+	  INSERTION_STAGE=final RTL_FILES="$(ECO_RTL_FILES)" WEIGHT_TAIL_NETLIST=$(RECOVERED)/final.v WEIGHT_TAIL_COLUMNS=2)
 	$(call own_verdict,$(RECOVERED)/reports/own_checks.txt,signoff/lahore_sce_vt.toml)

@@ -2,7 +2,7 @@
 C4 := $(BUILD)/c4
 C4_SOURCES := $(C4)/src
 C4_RTL_FILES = $(addprefix $(C4_SOURCES)/,$(RTL_FILES))
-C4_PATCHES := $(METAL_PATCHES) eco/rtl_c4.patch
+C4_PATCHES := $(R13_PATCHES) eco/rtl_c4.patch
 
 # At four columns the lanes seldom get a whole voxel ahead of the array, so
 # no run of the bench left the next voxel's hit list filled while the current
@@ -48,7 +48,7 @@ c4-layout: $(C4)/design.json
 	$(C4_MAKE) gds
 
 # Sign-off of the derivative, closed and recovered
-C4_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization spare-report
+C4_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization spare-report reset-assert-check weight-tail-netlist
 
 .PHONY: signoff-c4-closed signoff-c4-vt signoff-c4
 signoff-c4-closed: $(C4)/design.json
@@ -56,7 +56,8 @@ signoff-c4-closed: $(C4)/design.json
 	@mkdir -p $(C4)/reports
 	@: > $(C4)/reports/own_checks.txt
 	@$(call own_checks,$(C4)/reports/own_checks.txt,$(C4_CHECKS),$(C4_MAKE) -o $(C4)/final.odb \
-	  SCAN_DB=$(C4)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(C4)/final.odb RVT_FLOOR=0 SPARE_DB=$(C4)/final.odb)
+	  SCAN_DB=$(C4)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(C4)/final.odb RVT_FLOOR=0 SPARE_DB=$(C4)/final.odb \
+	  WEIGHT_TAIL_NETLIST=$(C4)/final.v WEIGHT_TAIL_COLUMNS=4)
 	@$(call own_checks,$(C4)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  CONSTRAINTS=constraints/c4 GATE_CHECK_NETLIST="$(C4)/synth.v $(C4)/final.v" GATE_CHECK_REPORTS=$(C4)/reports)
 	@$(call own_checks,$(C4)/reports/own_checks.txt,c4-cycle-check c4-cycle-check-bad c4-mutant-proof,$(MAKE) --no-print-directory)
@@ -66,7 +67,8 @@ signoff-c4-vt: c4-recovery
 	@: > $(C4)/recovered/reports/own_checks.txt
 	@$(call own_checks,$(C4)/recovered/reports/own_checks.txt,$(C4_CHECKS),$(C4_MAKE) BUILD=$(C4)/recovered \
 	  -o $(C4)/recovered/final.odb SCAN_DB=$(C4)/recovered/final.odb SCAN_LIST=$(C4_SCAN_LIST) \
-	  INSERTION_STAGE=final SPARE_DB=$(C4)/recovered/final.odb SPARE_SCAN_LIST=$(C4_SCAN_LIST))
+	  INSERTION_STAGE=final SPARE_DB=$(C4)/recovered/final.odb SPARE_SCAN_LIST=$(C4_SCAN_LIST) \
+	  WEIGHT_TAIL_NETLIST=$(C4)/recovered/final.v WEIGHT_TAIL_COLUMNS=4)
 	$(call own_verdict,$(C4)/recovered/reports/own_checks.txt,signoff/lahore_sce_c4_vt.toml)
 
 # Both verdicts are given even when the first fails.

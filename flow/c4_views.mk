@@ -53,7 +53,7 @@ c4-views: $(C4_VIEW_FILES)
 # Besides the checks of the release's views, every view must name the
 # derivative, and release 1.3's views must not clash with them in a chip
 # library. The views are checked where they lie, as for the release.
-C4_VIEWS_CHECK_OPTIONS = --name $(C4_NAME) --library-views $(METAL)/views
+C4_VIEWS_CHECK_OPTIONS = --name $(C4_NAME) --library-views $(R13)/views
 
 c4-views-check: $(C4_VIEWS_CONSTRAINTS)/func.sdc $(C4_VIEWS_CONSTRAINTS)/shift.sdc
 	@mkdir -p $(C4_VIEWS_WORK)/reports
@@ -86,10 +86,10 @@ define c4_library_bad
 endef
 
 c4-views-library:
-	$(call c4_library,$(METAL)/views/$(TOP).v,$(C4_VIEWS)/$(C4_NAME).v,,$(C4_VIEWS_WORK)/library)
+	$(call c4_library,$(R13)/views/$(TOP).v,$(C4_VIEWS)/$(C4_NAME).v,,$(C4_VIEWS_WORK)/library)
 
 c4-views-library-bad:
-	$(call c4_library_bad,$(METAL)/views/$(TOP).v,,$(C4_VIEWS_WORK)/views/$(TOP).v,$(C4_VIEWS_WORK)/library)
+	$(call c4_library_bad,$(R13)/views/$(TOP).v,,$(C4_VIEWS_WORK)/views/$(TOP).v,$(C4_VIEWS_WORK)/library)
 
 # Chip library before routing
 # The same check and its bad case on the scan netlists of release 1.3's and

@@ -2,7 +2,7 @@
 G1200 := $(BUILD)/g1200
 G1200_SOURCES := $(G1200)/src
 G1200_RTL_FILES = $(addprefix $(G1200_SOURCES)/,$(RTL_FILES))
-G1200_PATCHES := eco/rtl.patch eco/bench.patch
+G1200_PATCHES := $(ECO_PATCHES)
 G1200_CORE := 194.886 149.850
 
 # The array's operand registers launch the multiply into product registers on
@@ -76,7 +76,7 @@ g1200-layout: $(G1200)/design.json
 # The drop-in check compares the grade with release 1.2's database, which must
 # have been built. It is not a prerequisite here, so that release 1.2's stages
 # are never made from this target while make signoff builds them beside it.
-G1200_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
+G1200_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization reset-assert-check weight-tail-netlist
 
 signoff-g1200-closed: $(G1200)/design.json
 	@test -f $(ECO)/final.odb || { echo "release 1.2's database $(ECO)/final.odb does not exist"; exit 1; }
@@ -84,7 +84,8 @@ signoff-g1200-closed: $(G1200)/design.json
 	@mkdir -p $(G1200)/reports
 	@: > $(G1200)/reports/own_checks.txt
 	@$(call own_checks,$(G1200)/reports/own_checks.txt,$(G1200_CHECKS),$(G1200_MAKE) -o $(G1200)/final.odb \
-	  SCAN_DB=$(G1200)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(G1200)/final.odb RVT_FLOOR=0)
+	  SCAN_DB=$(G1200)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(G1200)/final.odb RVT_FLOOR=0 \
+	  WEIGHT_TAIL_NETLIST=$(G1200)/final.v WEIGHT_TAIL_COLUMNS=2)
 	@$(call own_checks,$(G1200)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  CONSTRAINTS=constraints/g1200 GATE_CHECK_NETLIST="$(G1200)/synth.v $(G1200)/final.v" GATE_CHECK_REPORTS=$(G1200)/reports)
 	$(call own_verdict,$(G1200)/reports/own_checks.txt,signoff/lahore_sce_1200.toml)
@@ -93,7 +94,7 @@ signoff-g1200-vt: g1200-recovery
 	@: > $(G1200)/recovered/reports/own_checks.txt
 	@$(call own_checks,$(G1200)/recovered/reports/own_checks.txt,$(G1200_CHECKS),$(G1200_MAKE) BUILD=$(G1200)/recovered \
 	  -o $(G1200)/recovered/final.odb SCAN_DB=$(G1200)/recovered/final.odb SCAN_LIST=$(G1200)/scan_chains.txt \
-	  INSERTION_STAGE=final)
+	  INSERTION_STAGE=final WEIGHT_TAIL_NETLIST=$(G1200)/recovered/final.v WEIGHT_TAIL_COLUMNS=2)
 	$(call own_verdict,$(G1200)/recovered/reports/own_checks.txt,signoff/lahore_sce_1200_vt.toml)
 
 # Both verdicts are given even when the first one fails.

@@ -6,6 +6,8 @@
 proc load_mode {mode} {
   global corner_libs reports
   set ::clock_tree_built 1
+  # reset assertion paths through the clear arcs, as in flow/place.tcl
+  sta::set_preset_clr_arcs_enabled 1
   set_mode $mode
   foreach corner {ss ff} {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]

@@ -6,6 +6,10 @@ set_parasitics
 set_cell_limits
 estimate_parasitics -placement
 
+# A reset pin reaches the gated ready and valid outputs only through the
+# synchronizers' clear arcs, which the timer leaves out unless told.
+sta::set_preset_clr_arcs_enabled 1
+
 # Every scene must be constrained before repair.
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   if {[sta::worst_slack -scene $scene -max] > 1e6} {

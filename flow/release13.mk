@@ -1,8 +1,8 @@
-# Release 1.3: release 1.2's RTL built afresh with spare cells, and a metal-only ECO on it
+# Release 1.3: release 1.2's RTL with LAYER.PERR_LANE, built with spare cells
 R13 := $(BUILD)/r13
 R13_SOURCES := $(R13)/src
 R13_RTL_FILES = $(addprefix $(R13_SOURCES)/,$(RTL_FILES))
-R13_PATCHES := eco/rtl.patch eco/bench.patch
+R13_PATCHES := eco/rtl.patch eco/bench.patch eco/rtl_1.3.patch eco/bench_1.3.patch eco/rtl_weight_tail.patch
 
 include flow/spares.mk
 
@@ -78,10 +78,10 @@ r13-layout: $(R13)/design.json
 	$(R13_MAKE) gds
 	$(R13_MAKE) RECOVERY_BASE=$(R13) leakage-recovery
 
-# Sign-off of the base, closed and recovered
-# The drop-in check compares the base with release 1.2's database, which must
-# have been built, as for the grade.
-R13_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization
+# Sign-off of release 1.3, closed and recovered
+# The drop-in check compares it with release 1.2's database, which must have
+# been built, as for the grade.
+R13_CHECKS := scan-sim reset-sim insertion clock-report vt-mix utilization reset-assert-check weight-tail-netlist
 
 .PHONY: signoff-r13-closed signoff-r13-vt
 signoff-r13-closed: $(R13)/design.json
@@ -90,67 +90,28 @@ signoff-r13-closed: $(R13)/design.json
 	@mkdir -p $(R13)/reports
 	@: > $(R13)/reports/own_checks.txt
 	@$(call own_checks,$(R13)/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(R13_MAKE) -o $(R13)/final.odb \
-	  SCAN_DB=$(R13)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(R13)/final.odb RVT_FLOOR=0 SPARE_DB=$(R13)/final.odb)
+	  SCAN_DB=$(R13)/final.odb INSERTION_STAGE=final LAYOUT_DB=$(R13)/final.odb RVT_FLOOR=0 SPARE_DB=$(R13)/final.odb \
+	  WEIGHT_TAIL_NETLIST=$(R13)/final.v WEIGHT_TAIL_COLUMNS=2)
 	@$(call own_checks,$(R13)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
 	  GATE_CHECK_NETLIST="$(R13)/synth.v $(R13)/final.v" GATE_CHECK_REPORTS=$(R13)/reports)
 	@$(call own_checks,$(R13)/reports/own_checks.txt,spare-report-bad,$(MAKE) --no-print-directory SPARE_DB=$(R13)/final.odb)
+	@$(call own_checks,$(R13)/reports/own_checks.txt,store-sim store-sim-bad start-taken-proof,$(MAKE) --no-print-directory)
 	$(call own_verdict,$(R13)/reports/own_checks.txt,signoff/lahore_sce_13.toml)
 
 signoff-r13-vt: r13-recovery
 	@: > $(R13)/recovered/reports/own_checks.txt
 	@$(call own_checks,$(R13)/recovered/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(R13_MAKE) BUILD=$(R13)/recovered \
 	  -o $(R13)/recovered/final.odb SCAN_DB=$(R13)/recovered/final.odb SCAN_LIST=$(R13)/scan_chains.txt \
-	  INSERTION_STAGE=final SPARE_DB=$(R13)/recovered/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt)
+	  INSERTION_STAGE=final SPARE_DB=$(R13)/recovered/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt \
+	  WEIGHT_TAIL_NETLIST=$(R13)/recovered/final.v WEIGHT_TAIL_COLUMNS=2)
 	$(call own_verdict,$(R13)/recovered/reports/own_checks.txt,signoff/lahore_sce_13_vt.toml)
 
-# Release 1.3's RTL and bench for the metal-only ECO
-METAL := $(R13)/metal
-METAL_SOURCES := $(METAL)/src
-METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
-METAL_PATCHES := $(R13_PATCHES) eco/rtl_1.3.patch eco/bench_1.3.patch
-
-$(METAL)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(METAL_PATCHES),)
-
-$(METAL)/design.json: $(METAL)/sources.key
-	$(call patch_sources,$(METAL_SOURCES),$(METAL_PATCHES),)
-
-$(METAL)/synth.key: $(METAL)/design.json FORCE
-	$(call key,$(METAL_RTL_FILES) flow/synth.tcl flow/abc.sh,$(SYNTH_SETTINGS))
-
-$(METAL)/synth.v: $(METAL)/synth.key
-	@mkdir -p $(METAL)/reports
-	BUILD=$(METAL) RTL_FILES="$(METAL_RTL_FILES)" yosys -q -l $(METAL)/synth.log -c flow/synth.tcl
-
-.PHONY: metal-sources metal-synth
-metal-sources: $(METAL)/design.json
-metal-synth: $(METAL)/synth.v
-
-include eco/metal.mk
-
-# Sign-off of the metal-only ECO
-# The ECO keeps every chain as the base stitched it, so its list serves.
-METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) -o $(METAL)/final.odb
-
-.PHONY: metal-layout signoff-metal signoff-r13
-metal-layout: $(METAL)/synth.v $(METAL)/final.gds
-
-signoff-metal: metal-layout
-	@: > $(METAL)/reports/own_checks.txt
-	@$(call own_checks,$(METAL)/reports/own_checks.txt,$(R13_CHECKS) spare-report,$(METAL_MAKE) \
-	  SCAN_DB=$(METAL)/final.odb SCAN_LIST=$(R13)/scan_chains.txt INSERTION_STAGE=final RTL_FILES="$(METAL_RTL_FILES)" \
-	  LAYOUT_DB=$(METAL)/final.odb SPARE_DB=$(METAL)/final.odb SPARE_SCAN_LIST=$(R13)/scan_chains.txt)
-	@$(call own_checks,$(METAL)/reports/own_checks.txt,gate-enable-check,$(MAKE) --no-print-directory \
-	  GATE_CHECK_NETLIST="$(METAL)/synth.v $(METAL)/final.v" GATE_CHECK_REPORTS=$(METAL)/reports)
-	@$(call own_checks,$(METAL)/reports/own_checks.txt,metal-report store-sim store-sim-bad start-taken-proof,$(MAKE) --no-print-directory)
-	$(call own_verdict,$(METAL)/reports/own_checks.txt,signoff/lahore_sce_metal.toml)
-
-# All three verdicts are given even when an earlier one fails.
+# Both verdicts are given even when the first one fails.
+.PHONY: signoff-r13
 signoff-r13:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-r13-closed || status=1; \
 	$(MAKE) --no-print-directory signoff-r13-vt || status=1; \
-	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 # Occupancy words as stored
@@ -158,11 +119,11 @@ signoff-r13:
 # cannot tell lanes 0 to 5 apart, so a wrapper of the bench reads the
 # occupancy macros' contents in the PERR_LANE and parity tests. STORE_SOURCES
 # names another patched copy, as store-sim-bad does.
-STORE_SOURCES ?= $(METAL_SOURCES)
+STORE_SOURCES ?= $(R13_SOURCES)
 STORE_SIM = $(STORE_SOURCES)/../store_sim
 
 .PHONY: store-sim store-sim-bad
-store-sim: $(METAL)/design.json
+store-sim: $(R13)/design.json
 	verilator --binary --timing -O1 -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module lahore_sce_store_tb \
 	  -Mdir $(STORE_SIM) -I$(STORE_SOURCES)/tb $(STORE_SOURCES)/tb/lahore_sce_tb_pkg.sv tests/reset/kit_cells.v \
@@ -176,12 +137,12 @@ store-sim: $(METAL)/design.json
 	done; exit $$status
 
 # Release 1.2's RTL under release 1.3's bench, which the check must fail
-store-sim-bad: $(METAL)/design.json
-	rm -rf $(METAL)/store_bad
-	mkdir -p $(METAL)/store_bad/src
-	cp -r rtl tb $(METAL)/store_bad/src
-	for patch in $(R13_PATCHES) eco/bench_1.3.patch; do patch -s -p1 -d $(METAL)/store_bad/src < $$patch || exit 1; done
-	@if $(MAKE) --no-print-directory store-sim STORE_SOURCES=$(METAL)/store_bad/src; then \
+store-sim-bad: $(R13)/design.json
+	rm -rf $(R13)/store_bad
+	mkdir -p $(R13)/store_bad/src
+	cp -r rtl tb $(R13)/store_bad/src
+	for patch in $(ECO_PATCHES) eco/bench_1.3.patch; do patch -s -p1 -d $(R13)/store_bad/src < $$patch || exit 1; done
+	@if $(MAKE) --no-print-directory store-sim STORE_SOURCES=$(R13)/store_bad/src; then \
 	  echo "store-sim passed release 1.2's RTL"; exit 1; \
 	else \
 	  echo "store-sim fails release 1.2's RTL, as it must"; \
@@ -191,7 +152,7 @@ store-sim-bad: $(METAL)/design.json
 # proved equivalent at the ports on release 1.2's and release 1.3's RTL. The
 # task 'visible' sets the same point stuck at 0, which the proof must catch.
 .PHONY: start-taken-proof
-start-taken-proof: $(ECO)/design.json $(METAL)/design.json
+start-taken-proof: $(ECO)/design.json $(R13)/design.json
 	@test "$(BUILD)" = build || { echo "tests/start_taken/start_taken.sby reads the sources under build/"; exit 1; }
 	sby -f --prefix $(BUILD)/start_taken/start_taken tests/start_taken/start_taken.sby
 
@@ -201,18 +162,18 @@ r13-leakage-report:
 	@test -n "$(RUN)" || { echo "give the run's number, as in make r13-leakage-report RUN=025"; exit 1; }
 	tclsh eco/leakage_report.tcl $(R13)/recovered $(RUN) $(COMMIT) runs/leakage_13.rst r13-leakage-report
 
-# Hand-off views of release 1.3, from the metal ECO's database
+# Hand-off views of release 1.3, from its recovered database
 # Its LEF is checked against release 1.2's, which make views writes.
-METAL_VIEWS = $(METAL_MAKE) VIEWS_DB=$(METAL)/final.odb VIEWS_SCAN_LIST=$(R13)/scan_chains.txt \
+R13_VIEWS = $(R13_MAKE) RECOVERY_BASE=$(R13) VIEWS_SCAN_LIST=$(R13)/scan_chains.txt \
   VIEWS_REFERENCE_LEF=$(abspath $(BUILD)/views/$(TOP).lef)
 
-.PHONY: metal-views metal-views-check metal-views-check-bad metal-model-arcs
-metal-views: $(METAL)/design.json
-	$(METAL_VIEWS) views
+.PHONY: r13-views r13-views-check r13-views-check-bad r13-model-arcs
+r13-views: $(R13)/design.json
+	$(R13_VIEWS) views
 
-metal-views-check metal-views-check-bad: metal-%:
+r13-views-check r13-views-check-bad: r13-%:
 	@test -f $(BUILD)/views/$(TOP).lef || { echo "release 1.2's LEF $(BUILD)/views/$(TOP).lef does not exist, run make views"; exit 1; }
-	$(METAL_VIEWS) $*
+	$(R13_VIEWS) $*
 
-metal-model-arcs:
-	$(METAL_VIEWS) model-arcs MODEL_ARCS=doc/model_arcs_13.rst
+r13-model-arcs:
+	$(R13_VIEWS) model-arcs MODEL_ARCS=doc/model_arcs_13.rst

@@ -18,3 +18,9 @@ gds = "$build/g1200/final.gds"
 start = "$build/eco/final.odb"
 keep = ["outline", "pins", "pin_order", "ports"]
 reason = "a second implementation of release 1.2 at 833.3 ps, on release 1.2's outline, pins and ports, so that the chip can take either"
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=2"]

@@ -1,4 +1,4 @@
-# Lahore-SCE release 1.3 base after leakage recovery
+# Lahore-SCE release 1.3 after leakage recovery
 include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml", "signoff/lahore_sce.modes.toml"]
 design = "$build/r13/design.json"
 
@@ -21,3 +21,9 @@ reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so
 figure = "standard_cell_leakage_mw"
 value = "leakage_power_mw - 8 * 0.1289"
 max = 0.038
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=2"]

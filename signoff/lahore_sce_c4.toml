@@ -12,3 +12,9 @@ build = "build"
 synth = "$build/c4/synth.v"
 odb = "$build/c4/final.odb"
 gds = "$build/c4/final.gds"
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=4"]

@@ -18,3 +18,9 @@ gds = "$build/c4lp/final.gds"
 start = "$build/c4/recovered/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 3.1 replaces release 3.0's macro in place, so its ports, pin shapes, pin order and outline are those of release 3.0's recovered database"
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=4"]

@@ -31,3 +31,9 @@ max = 494.19
 figure = "workload_ns"
 min = 33052.688
 max = 33052.688
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=4"]

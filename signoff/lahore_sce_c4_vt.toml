@@ -17,3 +17,9 @@ start = "$build/c4/final.odb"
 keep = ["logic", "placement", "ports", "pins", "outline", "clock_tree"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "leakage recovery by Vt swaps on the routed, timing-closed database, so no cell moves and no wire changes"
+
+# The locked bench loads no weight image of an odd number of beats.
+[[extra_bench]]
+top = "weight_tail_tb"
+files = ["tests/weight_tail/weight_tail_tb.sv"]
+plusargs = ["+columns=4"]

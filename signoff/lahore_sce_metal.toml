@@ -1,4 +1,6 @@
-# Lahore-SCE release 1.3, the metal-only ECO on the recovered base
+# Lahore-SCE release 1.3, the metal-only ECO on the recovered base, as built
+# by make signoff up to commit fb16a1e; release 1.3 is now laid out from its
+# own RTL (signoff/lahore_sce_13.toml).
 include = ["signoff/lahore_sce.limits.toml", "signoff/lahore_sce.common.toml", "signoff/lahore_sce.modes.toml"]
 
 # Release 1.3's RTL and bench: release 1.2's with their own patches on top
