@@ -152,7 +152,9 @@ is low inverts the block's ``reg_clk`` against the master's. The block's own
 timing cannot catch this, because it is closed against its own ``reg_clk``,
 and every AXI transfer then lands a core cycle away from where its budget
 assumes. ``reg_phase`` must toggle whenever the register side is to run,
-including while ``reg_rst_n`` is held. It is timed as a core-clock input with
+including while ``reg_rst_n`` is held. It may be held at 0 while no
+AXI4-Lite transfer is outstanding, and DONE and PERR raised meanwhile are
+set at the first register edge after it resumes. It is timed as a core-clock input with
 the load port's budget.
 
 Resets
@@ -182,8 +184,8 @@ while the pin is low.
 At power-up we recommend holding ``rst_n`` and ``reg_rst_n`` low together for
 at least eight core cycles with ``clk`` running and ``reg_phase`` toggling,
 which covers both minimum lengths. They may be released in either order.
-Each port stays idle for two edges of its own clock after its reset rises,
-and then accepts transfers. Every ready and valid output falls in the cycle in
+Each port stays idle for three edges of its own clock after its reset rises,
+and accepts transfers from the fourth. Every ready and valid output falls in the cycle in
 which its reset pin falls, so no transfer completes from the assertion on.
 
 Each reset can also be used alone. A core reset aborts a running tile
@@ -341,8 +343,8 @@ while STATUS.BUSY is 1) and then sets CTRL.START.
 For example, a full tile of 448 voxels and 64 occupancy beats takes
 64 x 4 = 256 core cycles of occupancy loading and 448 of features, about 700
 cycles against about 32,000 of computing. The load port is closed from the
-start of the tile until STATUS.DONE, so the next tile's images go in after
-DONE, and loading costs about 2% of the engine's time.
+start of the tile until its last row is taken, so the next tile's images go
+in from then on, and loading costs about 2% of the engine's time.
 
 Software may write START before the DMA has finished. The start is then held
 with STATUS.PENDING at 1 until every open image has received its
@@ -371,7 +373,8 @@ Post-processing that frames tiles by ``out_last`` must handle three cases:
   post-processing that the tile was empty.
 * A parity error on a node that the walk enters stops the walk. The rows of
   the voxels found so far are sent, then one closing row of zeros with
-  ``out_last``, and then STATUS.PERR and STATUS.DONE are set. The tile usually
+  ``out_last``. STATUS.PERR is set when the walk reads the bad node, and
+  STATUS.DONE after the closing row. The tile usually
   has fewer rows than VOXELS, and its last row is not a voxel, so the whole
   tile must be discarded.
 * A parity error seen only by neighbour lookups gives a full tile in which
@@ -389,9 +392,9 @@ Interrupt
 IRQ_ENABLE are both 1. A driver normally enables DONE and PERR. On an
 interrupt it reads STATUS, reads HITS and CYCLES if it wants the tile's
 figures, and writes 1 to the DONE and PERR bits that it has handled, which
-clears ``irq`` in the next register cycle. PERR from a lookup can rise before
-DONE while the tile runs on, so the driver should judge a tile by STATUS at
-DONE.
+clears ``irq`` in the next register cycle. PERR, from a lookup or from the
+walk, can rise before DONE, so a driver that clears it before DONE must count
+that tile as failed.
 
 Test mode and scan chains
 -------------------------

@@ -145,6 +145,10 @@ and ``reg_clk`` rises at edge 2.
 The AXI4-Lite port and ``irq`` are timed to ``reg_clk``. In ``test_mode``
 the divider is bypassed and the register file runs on ``clk``.
 
+``reg_phase`` may be held at 0 while no AXI4-Lite transfer is outstanding.
+DONE and PERR raised meanwhile are set at the first register edge after it
+resumes.
+
 Resets
 ------
 
@@ -152,7 +156,8 @@ Both resets are asynchronous to assert and are released through a
 synchronizer of two stages on their own clock. Every ready and valid output
 of a port falls in the same cycle in which its reset pin falls, so no
 transfer completes from the assertion on. After the pin rises, the port
-stays idle for two edges of its clock and then accepts transfers.
+stays idle for three edges of its clock and accepts transfers from the
+fourth.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +174,8 @@ stays idle for two edges of its clock and then accepts transfers.
    * - ``reg_rst_n``
      - 4 register cycles (8 core cycles), with ``reg_phase`` toggling
      - every register to its reset value, the AXI4-Lite port, ``irq``
-     - the running tile, the loader, the stores
+     - the running tile, the loader, the stores, NODES, VOXELS, HITS and
+       CYCLES
 
 A minimum length counts the synchronizer's two stages, the clock gates,
 whose enables are forced while their domain is in reset, and the pipelines
@@ -181,8 +187,9 @@ not set for an aborted tile. Images are loaded again after a core reset.
 
 A register reset alone returns every register to its reset value. A running
 tile continues, and rows requantized from then on use the reset values of
-BIAS, SCALE and LAYER. Its completion sets STATUS.DONE once the register
-reset has been released.
+BIAS, SCALE and LAYER. Rows in the requantizer when the reset acts may mix
+old and reset values. The tile's completion sets STATUS.DONE once the
+register reset has been released.
 
 Load port
 ---------
@@ -216,9 +223,14 @@ be interleaved beat by beat.
      - discarded
      -
 
+A weight image of an odd number of beats ends with bits 127:0 of its last
+word, and bits 255:128 of that word keep their value, as every word outside
+a short image does.
+
 Beats past a store's capacity are accepted and discarded. ``load_ready`` is
 0 while a tile is running, from the cycle after its start is taken with no
-image open until the cycle after STATUS.DONE is set. While a start is held
+image open until edge E0+1 (Completion timing), so a beat can be accepted
+from edge E0+2. While a start is held
 for an open image the port stays open, so that the image can be completed,
 and it closes in the cycle after the last open image is closed.
 
@@ -230,7 +242,9 @@ occupancy beat takes four core cycles in the loader, because each beat fills
 four store words, so once the buffer is full a run of occupancy beats is
 accepted at one beat in four cycles. With the loader free, a weight or feature beat is written to
 its store at the second core edge after the edge that accepted it, and the
-four words of an occupancy beat at the fourth to the seventh.
+four words of an occupancy beat at the fourth to the seventh. The last beat
+of an odd weight image is written at the fourth, after its word has been
+read back from the store, and the loader takes no other beat in between.
 
 Occupancy image
 ~~~~~~~~~~~~~~~
@@ -271,7 +285,9 @@ bits 31:0 below bit 8(i%4)+n. A voxel's index is the child index at level 4
 minus NODES, and equals its rank in Morton order. The loader records NODES
 as one plus the position of the last nonzero byte of the image, or 1 for an
 image of zero bytes, and VOXELS as the total number of set bits minus NODES
-plus one. Both are read in the registers of the same names.
+plus one. Both are read in the registers of the same names. While an image
+loads they follow its words as they are stored, and they are final when its
+last word is stored.
 
 Weights
 ~~~~~~~
@@ -330,7 +346,10 @@ A start is taken by the core when the core is idle and out of reset. If an
 image is open on any store (at least one beat accepted since its last
 ``load_last``), the start is held and STATUS.PENDING is 1 until every open
 image has received its ``load_last`` and its last write has reached the
-store. The tile then runs on the complete images.
+store. The tile then runs on the complete images. A beat accepted at the
+edge that takes the start opens its image first, so the start is held for
+it. A start taken while writes of a closed image are in flight is held the
+same way until they reach the store.
 
 The write response to a CTRL write that sets START is given once the core
 has taken or refused the start.
@@ -338,7 +357,7 @@ has taken or refused the start.
 .. list-table::
    :header-rows: 1
 
-   * - Core state at edge T+1 of the CTRL write (Access timing)
+   * - Core state at the core edge that takes or refuses the start
      - Response
      - Outcome
    * - idle, no image open
@@ -372,8 +391,8 @@ The walk that enumerates the tile's voxels reads the internal nodes in
 depth-first order, each once, when it first enters them. When it reads a
 node whose word has a parity mismatch, the walk stops. The rows of the
 voxels found before it are computed and sent, without ``out_last``, followed
-by one closing row of zeros with ``out_last``. Then STATUS.PERR and
-STATUS.DONE are set. The voxels found are those that come in Morton order
+by one closing row of zeros with ``out_last``. STATUS.PERR is set when the
+walk reads that node, and STATUS.DONE after the closing row. The voxels found are those that come in Morton order
 before the first node with a bad word that the walk enters. Their neighbor
 lookups still see every word, and a lookup that reads the bad word ends as a
 miss. HITS counts the voxel itself as one of its occupied neighbors.
@@ -509,13 +528,18 @@ Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
      - 31:0
      - R
      - 0
-     - Occupied neighbors found in the last tile
+     - Occupied neighbors found in the last tile. Counts up from 0 while a
+       tile runs
    * - 0x20
      - CYCLES
      - 31:0
      - R
      - 0
-     - Core cycles of the last tile, from start taken to the last row
+     - Core cycles of the last tile, from its launch to the last row:
+       E0 - S - 3 (Access timing, Completion timing) when the start is taken
+       with no image open and no write in flight, and from the release for a
+       held start. Counts up from 0
+       while a tile runs
    * - 0x40 + 4c
      - BIAS[c]
      - 31:0
@@ -588,9 +612,13 @@ completes.
 
 A START write is therefore answered one register edge later than other
 writes, with OKAY or SLVERR as Starting gives. The core takes or refuses the
-start at the core edge between T+1 and T+2, so the answer is ready at T+2
+start at the core edge S between T+1 and T+2, so the answer is ready at T+2
 even when a core reset asserts after T+1. A START write that finds the core
-in reset at T+1 is answered SLVERR at T+1 like any other write. In test mode
+in reset at T+1 is answered SLVERR at T+1 like any other write. A START
+written just as a core reset asserts can be refused before STATUS.CORE_RESET
+reaches the register side. Such a START is answered SLVERR at T+1 if
+CORE_RESET reads 1 there, and otherwise no later than a taken start would be
+answered. In test mode
 the start is taken at T+2 and ``axi_bvalid`` rises at T+3, two edges later
 than for other writes.
 

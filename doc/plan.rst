@@ -603,10 +603,15 @@ and is released two edges after the pin rises. These are the block's only
 flops with an asynchronous reset. Everything else uses the internal reset
 synchronously, because ASAP7 scan flops have no asynchronous reset. Every
 ready and valid output is ANDed with the inverted internal reset, so no
-transfer completes from the assertion on. Both reset pins are exempt from
-timing, and the constraints give the reason. A pin's assertion is
-asynchronous by definition, and its release reaches the logic only through
-the second stage, which is timed like any other flop.
+transfer completes from the assertion on. A pin's release reaches the logic
+only through the second stage, which is timed like any other flop. Its
+assertion reaches the ready and valid outputs through the stages' clear
+arcs, which OpenSTA leaves out unless ``sta::set_preset_clr_arcs_enabled``
+is set. The flow's repair sessions set it, so that the constraints' bound
+from the pin (one period of the reset's clock, less the output's budget at
+the port) is repaired like any other path, and ``flow/reset_assert.tcl``
+(``make reset-assert-check``) times the paths on each signed-off database at
+SS and FF, since sign-off's timing leaves the arcs out.
 
 A core reset alone aborts the tile, clears the run control and the loader,
 and leaves the registers. The register side sees the core's reset only
@@ -757,6 +762,9 @@ Release 1.3 adds LAYER.PERR_LANE (Lahore-SCE interface, Registers) to
 release 1.2's RTL, and makes the change on the recovered base with spare
 cells and metal alone. Its stage, ``eco/metal.tcl`` with ``eco/metal.mk``,
 is the pattern for any later fix of this kind.
+The flow at commit fb16a1e runs it. Release 1.3 is now laid out from its
+own RTL with the spare cells (``flow/release13.mk``), so the stage is no
+longer part of the build.
 
 A fix starts as an RTL patch and a bench patch on the released sources
 (``eco/rtl_1.3.patch``, ``eco/bench_1.3.patch``). The new RTL's synthesis
@@ -997,8 +1005,12 @@ clock pauses, which the interface does not allow.
 Functional ECO
 --------------
 
-Release 1.2 changes the register file after sign-off, so it is made as an
+Release 1.2 changed the register file after sign-off, so it was made as an
 ECO on the routed layout of release 1.1 rather than as a new implementation.
+The flow at commit fb16a1e builds it so. Release 1.2 is now laid out from
+its own RTL by release 1.3's closing flow without the spare cells
+(``flow/release12.mk``), and ``eco/functional.mk`` with its scripts is no
+longer part of the build. The rest of this section describes that ECO.
 The frozen RTL and bench stay in ``rtl/`` and ``tb/``, and ``make`` still
 rebuilds release 1.1's closed database from them. ``eco/rtl.patch`` and
 ``eco/bench.patch`` are applied to a copy (``make eco-sources``), which is
