@@ -45,6 +45,11 @@ if {[lindex [array get ::env PLACE_REBUFFER] 1] eq "1"} {
 # Each port gets its own buffer first, so that scan_en and the wide buses are not
 # driven straight from the pin.
 buffer_ports -inputs -outputs
+
+# The reset pins' nets to their port buffers take no hold buffer, so that the
+# shift repair buffers the test-mode branch and leaves the func assertion path
+# to the synchronizers alone.
+set_dont_touch [get_nets -of_objects [get_ports {rst_n reg_rst_n}]]
 repair_design
 detailed_placement
 check_placement -verbose

@@ -34,3 +34,9 @@ set_input_delay {*}$tester_side -max 4000 $tester_inputs
 set_input_delay {*}$tester_side -min 0 $tester_inputs
 set_output_delay {*}$tester_side -max 4000 [all_outputs]
 set_output_delay {*}$tester_side -min 0 [all_outputs]
+
+# Resets
+# Test mode bypasses the reset synchronizers, so the removal of their clear
+# pins against scan_clk has no effect. Its hold buffers would delay the
+# assertion path that func bounds (flow/reset_assert.tcl).
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -async_pins]
