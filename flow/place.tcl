@@ -49,7 +49,7 @@ buffer_ports -inputs -outputs
 # The reset pins' nets to their port buffers take no hold buffer, so that the
 # shift repair buffers the test-mode branch and leaves the func assertion path
 # to the synchronizers alone.
-set_dont_touch [get_nets -of_objects [get_ports {rst_n reg_rst_n}]]
+set_dont_touch [get_nets {rst_n reg_rst_n}]
 repair_design
 detailed_placement
 check_placement -verbose

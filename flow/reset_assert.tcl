@@ -229,7 +229,7 @@ foreach {pin outputs} $pairs {
     set max_delay [tcl::mathfunc::min {*}$limits]
     set bound [expr {min($period, $max_delay) - $output_delay}]
     dict set bounds $pin $output $bound
-    lappend bound_lines [format "%-9s %-12s %s period %7.1f  set_max_delay %7.1f  max output delay %6.1f  bound %7.1f" \
+    lappend bound_lines [format "%-9s %-12s %-7s period %7.1f  set_max_delay %7.1f  max output delay %6.1f  bound %7.1f" \
       $pin $output $clock $period $max_delay $output_delay $bound]
 
     # The timer's required time must agree with the SDC as read back.
