@@ -339,3 +339,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - 0
      - 8,419.3 (attempt 2)
      - 033-c4lp-attempts.rst
+   * - 034
+     - 9c97fc4
+     - global route in all four; the grade's closed database; stopped before sign-off
+     - -11.6 / -13.2 / -5.7 / -35.9 (global route: release 1.2, grade, release 1.3, derivative)
+     - -18.7 / -78.5 / -5.9 / -1,431.9
+     - +14.3 / +4.5 (release 1.2)
+     - 0
+     - not judged
+     - not judged
+     - 034-mends-first-layouts.rst
