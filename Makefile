@@ -127,8 +127,9 @@ export CLOCK_GATE_LATE := 360
 
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
 	$(call key,$(BUILD)/place.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl flow/cts.tcl flow/clock_split.tcl flow/port_clock.tcl flow/cts_repair.tcl flow/report.tcl flow/scan_enable_check.tcl flow/hold_census.tcl \
-	  $(if $(SCAN_REORDER),flow/scan_reorder.tcl),$(PLACE_SETTINGS) PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY \
-	  $(if $(CLOCK_REGISTER_ROOT),CLOCK_REGISTER_ROOT) $(if $(CLOCK_GATES_ROOT),CLOCK_GATES_ROOT) $(if $(SCAN_REORDER),SCAN_REORDER))
+	  $(if $(SCAN_REORDER),flow/scan_reorder.tcl) $(if $(CLOCK_GATES_REPEATERS),flow/clock_gate_repeaters.tcl),$(PLACE_SETTINGS) \
+	  PORT_CLOCK_WINDOW CLOCK_SLEW_BOUND CLOCK_GATE_LATE CLOCK_GATES_EARLY $(if $(CLOCK_REGISTER_ROOT),CLOCK_REGISTER_ROOT) \
+	  $(if $(CLOCK_GATES_ROOT),CLOCK_GATES_ROOT) $(if $(SCAN_REORDER),SCAN_REORDER) $(if $(CLOCK_GATES_REPEATERS),CLOCK_GATES_REPEATERS))
 
 # With SCAN_REORDER the chains are stitched again on the built tree, and the
 # list of that order (scan_chains_tree.txt) is the one read from then on.
@@ -136,6 +137,7 @@ SCAN_CHAIN_LIST = scan_chains$(if $(SCAN_REORDER),_tree).txt
 
 $(BUILD)/clock_tree.odb: $(BUILD)/cts.key
 	openroad -exit -no_init -no_splash -log $(BUILD)/cts.log flow/cts.tcl
+	$(if $(CLOCK_GATES_REPEATERS),openroad -exit -no_init -no_splash -log $(BUILD)/clock_gate_repeaters.log flow/clock_gate_repeaters.tcl)
 	CLOCK_SPLIT_STAGE=clock_tree openroad -exit -no_init -no_splash -log $(BUILD)/clock_split.log flow/clock_split.tcl
 	openroad -exit -no_init -no_splash -log $(BUILD)/port_clock.log flow/port_clock.tcl
 	$(if $(SCAN_REORDER),openroad -exit -no_init -no_splash -log $(BUILD)/scan_reorder.log flow/scan_reorder.tcl)

@@ -350,6 +350,17 @@ The tree is held to that budget as follows (``flow/cts.tcl`` and
   estimate read about 1.09 times the routed insertion of run 012, so 360 ps
   stands for 330 ps routed. In run 012 this was the loader's gate, the latest
   of all at 381 ps, whose registers include port registers.
+* A clock gate that the tree builder's long-wire repair left behind a
+  repeater counts the wire back through the repeater to the gate tap's
+  buffer, and moves onto the nearest second-level buffer of the trunk when
+  that is more than 20 um nearer (``flow/clock_gate_repeaters.tcl``,
+  ``CLOCK_GATES_REPEATERS``, on the 194.886 x 149.850 um core of release 1.2,
+  the grade and release 1.3). On that core the gate tap's second-level buffer
+  stood at the east and its repeater at the centre, so the loader's head and
+  skid gates at the west edge were reached over about 140 um and two stages.
+  Their registers, port registers of the load port, came 73 to 84 ps after
+  the port's mean at SS, and release 1.3's at 374.7 ps against the 350 ps
+  limit (run 034).
 * Every clock net whose slowest clock pin is over 38 ps on the placement
   estimate at TT gets a copy of its driver, fed from the same net, for one
   of two groups of its sinks by location. Both buffers move to the centre of
@@ -593,6 +604,31 @@ and 1.6% SLVT with every endpoint above its floor, and sign-off's ``slack``
 passed on the result. Its port registers sit at most 37.7 ps from the
 ``clk`` mean at SS (41.7 allowed), and the worst static drop was 1.44% with
 the SRAM power scaled to the clock (run 021, an estimate).
+
+Last stages on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layout ends with the same scripted stages after the timing and Vt
+ECOs, each timed on the extracted wires one mode and corner a session, as
+sign-off times them, and each routing only the nets that it touched
+(``flow/release13.mk``):
+
+* The port-hold stage puts a BUFx2 in front of each endpoint that an input
+  port reaches with under 5 ps of hold.
+* The slew repair sizes up the driver of each pin within 20 ps of the
+  libraries' 320 ps limit, or copies it. It runs twice, the second time on
+  the first round's wires (``slew_check``): rerouting the repaired nets and
+  their neighbours lengthened another net of the loader's weight merge on
+  release 1.2 to 345.9 ps at SS at sign-off, where the first round had found
+  it under 300 ps (run 034).
+* The port-setup stage (``flow/port_setup.tcl``) lists each input-port
+  endpoint under 10 ps of setup at func SS whose path runs from the input
+  buffer through hold buffers alone into its first logic cell, and moves
+  that cell's pin onto the input buffer's output. The hold buffers keep the
+  direct captures that needed them. On the derivative ``load_dest[1]``
+  passed two hold buffers on its way to the loader's ready register, whose
+  setup missed by 3.7 ps at SS at sign-off, while its hold at FF had 86.7 ps
+  (run 034).
 
 Resets
 ------

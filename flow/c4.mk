@@ -21,13 +21,18 @@ $(C4)/design.json: $(C4)/sources.key
 C4_ROOT_GATES := $(foreach bank,0 1,$(foreach step,0 1 2 3,u_array/g_bank[$(bank)].g_step[$(step)].u_gate/u_icg)) \
   $(foreach group,0 1 2 3,$(foreach gate,1 2 3 4 5 6,g_requant[$(group)].u_requant/g_gate[$(gate)].u_gate/u_icg))
 
+# The derivative's outline is release 3.0's, fixed: sized by utilization, the
+# loader's weight-tail mend grew it to a die of 34,270 um2, over the 34,126
+# um2 of the limits (run 034).
+C4_CORE := 205.632 158.220
+
 # The derivative takes release 1.3's closing flow: spare cells, the early
 # operand gates, double spacing on the upper clock nets, the input-port hold
 # stage, the slew repair and the recovery's input-port floor.
 C4_MAKE = $(MAKE) --no-print-directory BUILD=$(C4) COLUMNS=4 RTL_FILES="$(C4_RTL_FILES)" CONSTRAINTS=constraints/c4 \
-  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
+  CORE_SIZE="$(C4_CORE)" CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
-  ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT) \
+  ECO_ACCESS_ROWS=1 PORT_HOLD_RESETS=1 FINAL_SOURCE=$(C4)/port_setup.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT) \
   CLOCK_REGISTER_ROOT=1 PORT_CLOCK_ROUTED=1 SPARE_GRID="6 5" CLOCK_GATES_ROOT="$(C4_ROOT_GATES)" PLACE_REBUFFER=1 SCAN_REORDER=1 \
   SLEW_REPAIR_CORNERS="ss ff"
 

@@ -13,9 +13,20 @@ G1200_EARLY_GATES := u_array/u_feature_gate/u_icg u_array/u_weight_gate/u_icg
 # Double spacing on the upper clock nets (CLOCK_NDR=spacing) took 15.6 ps off
 # the clk insertion but left four pins over the 320 ps slew limit at SS
 # (run 022), so the grade routes without it.
+# The loader's weight-word merge drives its write data to the weight macros
+# through OR3x1 gates; at the grade 15 of their pins reached 346 to 360 ps
+# at SS after the port-hold stage (run 034), so the grade takes the slew
+# repair stage too. The loader's head and skid gates stood behind a long-wire
+# repeater of the gate tap's tree, and their registers reached 370.4 ps at SS
+# against the 350 ps limit (run 034), so gates behind a repeater move onto the
+# trunk (CLOCK_GATES_REPEATERS, flow/clock_gate_repeaters.tcl). The skid
+# registers then capture the load port earlier, and the tree's hold census
+# found three shift-repair buffers on func paths with 40.7 to 47.2 ps of setup
+# at SS (scan_in[5] and two load_data bits), which the later stages time and
+# repair, so the grade's census stops at 40 ps (HOLD_CENSUS_MARGIN).
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200) CONSTRAINTS=constraints/g1200 CLOCK_PERIOD=833.3 \
   CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(G1200_RTL_FILES)" CLOCK_GATES_EARLY="$(G1200_EARLY_GATES)" \
-  FINAL_SOURCE=$(G1200)/port_hold.odb
+  CLOCK_GATES_REPEATERS=1 HOLD_CENSUS_MARGIN=40 FINAL_SOURCE=$(G1200)/port_setup.odb
 
 # Hold at the input ports, one corner a session
 # The repair sessions load both corners, where a port's delay refers to the

@@ -27,8 +27,11 @@ eco-sources: $(ECO)/design.json
 # Release 1.3's closing flow without the spare cells: the early operand
 # gates, double spacing on the upper clock nets, the input-port hold stage,
 # the slew repair and the recovery's input-port floor, on release 1.2's core.
+# The loader's head and skid gates stood behind a long-wire repeater of the
+# gate tap's tree, 73 ps after the load port's mean at SS at sign-off (run
+# 034), so gates behind a repeater move onto the trunk (CLOCK_GATES_REPEATERS).
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(ECO_RTL_FILES)" \
-  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_NDR=spacing ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(ECO)/slew_repair.odb \
+  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_GATES_REPEATERS=1 CLOCK_NDR=spacing ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(ECO)/port_setup.odb \
   RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
 
 # Any target of the closing flow on release 1.2, as in make r12-place

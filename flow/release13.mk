@@ -19,10 +19,15 @@ R13_EARLY_GATES ?= $(G1200_EARLY_GATES)
 # RVT at the recovery's 1.4 step derate slows by 168 ps, so input-port paths
 # under 200 ps keep their cells.
 R13_INPUT_LIMIT := 200
+
+# The loader's head and skid gates and a lane gate stood behind a long-wire
+# repeater of the gate tap's tree, and their registers reached 374.7 ps at SS
+# against the 350 ps limit (run 034), so gates behind a repeater move onto the
+# trunk (CLOCK_GATES_REPEATERS, flow/clock_gate_repeaters.tcl).
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(R13_RTL_FILES)" \
-  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" \
+  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_GATES_REPEATERS=1 \
   GLOBAL_PLACE_SCRIPT=flow/global_place_spares.tcl GLOBAL_PLACE_FILES=flow/spares.tcl CLOCK_NDR=spacing \
-  ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/slew_repair.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
+  ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(R13)/port_setup.odb RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
 
 # Slew on the extracted wires after the port-hold stage
 # Pins within SLEW_REPAIR_MARGIN (ps) of the libraries' 320 ps limit get a
@@ -32,29 +37,68 @@ R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) CORE_SIZE="$(G1200_CORE)" R
 export SLEW_REPAIR_MARGIN := 20
 SLEW_REPAIR_CORNERS ?= ss
 
-$(BUILD)/slew_repair.key: $(BUILD)/port_hold.odb FORCE
-	$(call key,$(BUILD)/port_hold.odb $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
-	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/slew_repair.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
-	  ROUTE_THREADS SLEW_REPAIR_MARGIN $(if $(filter-out ss,$(SLEW_REPAIR_CORNERS)),SLEW_REPAIR_CORNERS))
+# Stage $(2) from stage $(1)
+define slew_repair_stage
+$$(BUILD)/$(2).key: $$(BUILD)/$(1).odb FORCE
+	$$(call key,$$(BUILD)/$(1).odb $$(CONSTRAINTS)/func.sdc $$(CONSTRAINTS)/shift.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/slew_repair.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$$(ROUTE_SETTINGS) \
+	  ROUTE_THREADS SLEW_REPAIR_MARGIN $$(if $$(filter-out ss,$$(SLEW_REPAIR_CORNERS)),SLEW_REPAIR_CORNERS))
 
-$(BUILD)/slew_repair.odb: $(BUILD)/slew_repair.key
-	SPEF_DB=$(BUILD)/port_hold.odb SPEF_FILE=$(BUILD)/port_hold.odb.spef \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_spef.log flow/spef.tcl
-	@rm -f $(BUILD)/slew_repair_pins.txt*
-	@: > $(BUILD)/slew_repair_pins.txt
-	for corner in $(SLEW_REPAIR_CORNERS); do for mode in func shift; do \
-	  SLEW_REPAIR_STEP=find MODE=$$mode SLEW_REPAIR_CORNER=$$corner SLEW_REPAIR_SOURCE=$(BUILD)/port_hold.odb \
-	    SLEW_REPAIR_PINS=$(BUILD)/slew_repair_pins.txt \
-	    openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_$${mode}_$$corner.log flow/slew_repair.tcl || exit 1; \
+$$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
+	SPEF_DB=$$(BUILD)/$(1).odb SPEF_FILE=$$(BUILD)/$(1).odb.spef \
+	  openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_spef.log flow/spef.tcl
+	@rm -f $$(BUILD)/$(2)_pins.txt*
+	@: > $$(BUILD)/$(2)_pins.txt
+	for corner in $$(SLEW_REPAIR_CORNERS); do for mode in func shift; do \
+	  SLEW_REPAIR_STEP=find MODE=$$$$mode SLEW_REPAIR_CORNER=$$$$corner SLEW_REPAIR_SOURCE=$$(BUILD)/$(1).odb \
+	    SLEW_REPAIR_PINS=$$(BUILD)/$(2)_pins.txt \
+	    openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_$$$${mode}_$$$$corner.log flow/slew_repair.tcl || exit 1; \
 	done; done
-	@cat $(BUILD)/slew_repair_pins.txt
-	if [ -s $(BUILD)/slew_repair_pins.txt ]; then \
-	  SLEW_REPAIR_STEP=edit SLEW_REPAIR_SOURCE=$(BUILD)/port_hold.odb SLEW_REPAIR_PINS=$(BUILD)/slew_repair_pins.txt \
-	    SLEW_REPAIR_TARGET=$(BUILD)/slew_repair_edit.odb \
-	    openroad -exit -no_init -no_splash -log $(BUILD)/slew_repair_edit.log flow/slew_repair.tcl && \
-	  flow/eco_route.sh $(BUILD)/slew_repair_edit.odb $@; \
+	@cat $$(BUILD)/$(2)_pins.txt
+	if [ -s $$(BUILD)/$(2)_pins.txt ]; then \
+	  SLEW_REPAIR_STEP=edit SLEW_REPAIR_SOURCE=$$(BUILD)/$(1).odb SLEW_REPAIR_PINS=$$(BUILD)/$(2)_pins.txt \
+	    SLEW_REPAIR_TARGET=$$(BUILD)/$(2)_edit.odb \
+	    openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_edit.log flow/slew_repair.tcl && \
+	  flow/eco_route.sh $$(BUILD)/$(2)_edit.odb $$@; \
 	else \
-	  cp $(BUILD)/port_hold.odb $@; \
+	  cp $$(BUILD)/$(1).odb $$@; \
+	fi
+endef
+
+$(eval $(call slew_repair_stage,port_hold,slew_repair))
+
+# A second round on the repaired database
+# Rerouting the repaired nets and their neighbours can lengthen another net:
+# on release 1.2 an OR3x1 in the loader's weight merge reached 345.9 ps at
+# SS at sign-off after the round (run 034), where the round had found it
+# under 300. The second round finds the pins again on the repaired wires.
+$(eval $(call slew_repair_stage,slew_repair,slew_check))
+
+# Input-port setup paths behind hold buffers (flow/port_setup.tcl)
+# The endpoints are found at func SS within PORT_SETUP_MARGIN (ps), one
+# corner a session as sign-off times them. Where a path runs from the input
+# buffer through hold buffers into its first logic cell, that pin moves onto
+# the input buffer's output, and the two nets are routed again.
+export PORT_SETUP_MARGIN := 10
+
+$(BUILD)/port_setup.key: $(BUILD)/slew_check.odb FORCE
+	$(call key,$(BUILD)/slew_check.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_setup.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
+	  ROUTE_THREADS PORT_SETUP_MARGIN)
+
+$(BUILD)/port_setup.odb: $(BUILD)/port_setup.key
+	SPEF_DB=$(BUILD)/slew_check.odb SPEF_FILE=$(BUILD)/slew_check.odb.spef \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_spef.log flow/spef.tcl
+	PORT_SETUP_STEP=find MODE=func CORNER=ss PORT_SETUP_SOURCE=$(BUILD)/slew_check.odb PORT_SETUP_MOVES=$(BUILD)/port_setup_moves.txt \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_find.log flow/port_setup.tcl
+	@cat $(BUILD)/port_setup_moves.txt
+	if [ -s $(BUILD)/port_setup_moves.txt ]; then \
+	  PORT_SETUP_STEP=edit PORT_SETUP_SOURCE=$(BUILD)/slew_check.odb PORT_SETUP_MOVES=$(BUILD)/port_setup_moves.txt \
+	    PORT_SETUP_TARGET=$(BUILD)/port_setup_edit.odb \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_edit.log flow/port_setup.tcl && \
+	  flow/eco_route.sh $(BUILD)/port_setup_edit.odb $@; \
+	else \
+	  cp $(BUILD)/slew_check.odb $@; \
 	fi
 
 $(R13)/sources.key: FORCE
