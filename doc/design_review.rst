@@ -620,6 +620,42 @@ the review of release 3.1's plan and of release 3.0's records before it
        ``make -n`` for the LEF and the SS Liberty on a copy of its views
        folder with a newer database lists three OpenROAD sessions, and
        none with ``-o``
+   * - C24
+     - On release 1.2's core the tree builder's long-wire repair put a
+       repeater between the gate tap's east buffer and the loader's head and
+       skid gates at the west edge, which the far-gate rule then weighed by
+       the repeater's distance alone. The load port's registers came 73 to
+       84 ps after the port's mean at SS, and release 1.3's ``clk`` reached
+       374.7 ps against 350 (run 035, on run 034's databases).
+     - high
+     - A gate behind a repeater counts the wire back to the first tree
+       buffer and moves onto the trunk's nearest second-level buffer
+       (``flow/clock_gate_repeaters.tcl``, release 1.2, the grade and
+       release 1.3).
+     - sign-off ``clocks`` (port skew) and our ``insertion`` and
+       ``clock-report`` on the rebuilt databases (run 035)
+   * - C25
+     - The slew repair found its pins once, on the port-hold stage's wires;
+       rerouting left one pin of release 1.2 at 345.9 ps at sign-off.
+     - medium
+     - A second round finds the pins again on the repaired wires
+       (``slew_check``, all four flows).
+     - sign-off ``electrical`` on the rebuilt databases (run 035)
+   * - C26
+     - Hold buffers behind an input buffer slowed every load of the port:
+       ``load_dest[1]`` to the loader's ready register missed setup by 3.7 ps
+       (derivative) and 6.9 ps (release 1.2) at SS at sign-off.
+     - high
+     - The input-port setup stage moves such a path's first logic pin onto
+       the input buffer's output (``flow/port_setup.tcl``, all four flows).
+     - sign-off ``slack`` on the rebuilt databases (run 035)
+   * - C27
+     - The derivative's outline was sized by utilization, so the mend's cells
+       grew its die to 34,270 um2 against the 34,126 um2 of its limits.
+     - high
+     - The core is fixed at release 3.0's 205.632 x 158.220 um
+       (``C4_CORE``, ``flow/c4.mk``).
+     - sign-off ``goals`` (die area) on the rebuilt databases (run 035)
    * - P1
      - A target that the figure can meet without a saving. The runs kept
        only ``power_mw`` (89.7 mW recovered), the plan took the SRAMs as a

@@ -175,18 +175,24 @@ while the pin is low.
    * - ``rst_n``
      - ``clk``
      - 4 core cycles
-     - 937.5 ps from the pin, no hold check
+     - 937.5 ps from the pin to the synchronizer, no hold check; on to
+       ``load_ready`` 467.5 ps and ``out_valid`` 562.5 ps
+       (``make reset-assert-check``)
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 register cycles (8 core cycles) with ``reg_phase`` toggling
-     - 1,875 ps from the pin, no hold check
+     - 1,875 ps from the pin to the synchronizer, no hold check; on to the
+       AXI4-Lite ready and valid outputs 1,030 ps
 
 At power-up we recommend holding ``rst_n`` and ``reg_rst_n`` low together for
 at least eight core cycles with ``clk`` running and ``reg_phase`` toggling,
 which covers both minimum lengths. They may be released in either order.
 Each port stays idle for three edges of its own clock after its reset rises,
-and accepts transfers from the fourth. Every ready and valid output falls in the cycle in
-which its reset pin falls, so no transfer completes from the assertion on.
+and accepts transfers from the fourth. A reset pin's fall reaches the ready
+and valid outputs of its ports within one period of its clock less the
+output's budget (interface specification, Resets), so a pin that falls at a
+clock edge has them low at the receiver for the next edge, and no transfer
+completes from that edge on.
 
 Each reset can also be used alone. A core reset aborts a running tile
 without a last row, keeps the registers, and requires every image to be

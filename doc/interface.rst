@@ -153,11 +153,41 @@ Resets
 ------
 
 Both resets are asynchronous to assert and are released through a
-synchronizer of two stages on their own clock. Every ready and valid output
-of a port falls in the same cycle in which its reset pin falls, so no
-transfer completes from the assertion on. After the pin rises, the port
-stays idle for three edges of its clock and accepts transfers from the
-fourth.
+synchronizer of two stages on their own clock. A reset pin's fall reaches
+every ready and valid output of its ports through the synchronizer's
+asynchronous clear, within the reset's clock period less the output's
+budget (Port timing of the integration guide):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Outputs
+     - Bound at 937.5 ps
+     - Bound at 833.3 ps
+   * - ``rst_n``
+     - ``load_ready``
+     - 467.5 ps
+     - 363.3 ps
+   * - ``rst_n``
+     - ``out_valid``
+     - 562.5 ps
+     - 458.3 ps
+   * - ``reg_rst_n``
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
+       ``axi_rvalid``
+     - 1,030 ps
+     - 821.6 ps
+
+For an edge to see an output low, the pin must fall at least the output's
+delay from the pin plus its budget before that edge, and the bound keeps
+that within one period: a pin that falls at a clock edge has the outputs
+low at the receiver for the next edge, and no transfer completes from that
+edge on. A transfer may still complete at the edge that the fall precedes.
+``make reset-assert-check`` times these paths at SS and FF on the
+extracted wires of a database and holds each to its bound. After the pin
+rises, the port stays idle for three edges of its clock and accepts
+transfers from the fourth.
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,8 @@ The derivative's worst path is the accumulators' bank select again
 (``u_array/g_accumulate[0].channel[3]`` through five slew buffers to
 ``accumulator[830]``), -35.9 ps and TNS -1,431.9 ps, where run 030 had
 -2.0 ps at this stage. The timing ECO and the Vt ECO on the routed database
-were still to judge it when the session ended.
+took it to +10.2 ps in the recovery's own timing; sign-off then found one
+input-port path 3.7 ps short (run 035).
 
 Where it stopped
 ----------------
@@ -76,14 +77,16 @@ Where it stopped
 - The grade reached its closed database (``final.odb``), and its leakage
   recovery stopped: 15 pins over their slew limit at func SS before the
   recovery, among them ``u_loader/_5855_/C`` at 359.99 ps and
-  ``u_loader/_5301_/C`` at 345.48 ps. The grade's flow has no slew repair
-  stage (release 1.3's and the derivative's have), and these pins are in the
+  ``u_loader/_5301_/C`` at 345.48 ps. The grade's flow had no slew repair
+  stage (release 1.3's and the derivative's had), and these pins are in the
   loader, which the mend widened.
-- Release 1.2 and release 1.3 were in their Vt ECO, the derivative in its
-  timing ECO's routing.
+- Release 1.2, release 1.3 and the derivative ran on to their closed and
+  recovered databases (``final.odb`` at 13:18, 13:15 and 13:40 by the build
+  folder's clock), after this record was first written. Their sign-off and
+  what it found are in run 035 (``035-mends-closure.rst``).
 - Detailed routing of four layouts side by side took about 90 minutes each
   for release 1.2 and release 1.3 and longer for the derivative, with the
   machine's load near 25.
 
-Not run: sign-off, our own checks on routed databases (the reset check on
-extracted wires, the odd-image test on final netlists), the views.
+Not run in this run: sign-off, our own checks on routed databases, the
+views.

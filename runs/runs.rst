@@ -349,3 +349,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - not judged
      - not judged
      - 034-mends-first-layouts.rst
+   * - 035
+     - 51855d2, 3cb0f5d
+     - sign-off of run 034's release 1.2, release 1.3 and derivative databases (all fail); the four built again from the tree (the derivative from the floorplan), to global routing in all four and on into the stages after routing
+     - -6.9 / -3.7 (sign-off, run 034's release 1.2 and derivative); -2.0 / 0.0 / +0.2 / -10.2 (global route of the second build)
+     - -6.9 / -3.7
+     - +13.1 / +5.0 (release 1.2, global route)
+     - 0
+     - run 034's derivative: drc passes
+     - 8,555.6 (run 034's derivative)
+     - 035-mends-closure.rst

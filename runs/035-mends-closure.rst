@@ -1,0 +1,128 @@
+Run 035: sign-off of run 034's databases, and the four layouts again
+=====================================================================
+
+Run 034's release 1.2, release 1.3 and derivative flows had reached their
+closed and recovered databases. This run judged them with sign-off and our
+own checks, found the faults below, mended the flow, and built the layouts
+again from the stage that each fault changed, in the working checkout's
+folder under ``/var/cache``, four flows side by side, four threads a stage
+and eight for routing.
+
+Sign-off of run 034's databases
+-------------------------------
+
+``make signoff-closed``, ``signoff-r13`` and ``signoff-c4`` ran on the
+closed databases (``SIGNOFF_FLAGS=--record``; the recorded figures of these
+failed runs were not kept). None passed:
+
+.. code-block:: text
+
+   release 1.2 (signoff/lahore_sce.toml)
+     electrical  slew/func/SS: u_loader/_5369_/C 345.9 ps (at most 320)
+     slack       setup/func/SS: -6.9 ps, load_dest[1] to u_loader/ready_q
+     clocks      port_skew/func/SS/clk: 73.1 ps (at most 46.9),
+                 u_loader/head_data_q[85] at 317.4, mean 244.3; 262 of 550 over
+   release 1.3 (signoff/lahore_sce_13.toml)
+     clocks      port_skew/func/SS/clk: 83.6 ps, u_loader/skid_dest_q[0] at
+                 342.8, mean 259.1; 263 of 550 over
+     own checks  insertion: clk 374.7 ps at SS (limit 350);
+                 clock-report: 91.1 ps at SS on u_loader/u_skid_gate/u_icg/CLK
+                 (budget 65), 86.5 ps at TT (budget 50)
+   derivative (signoff/lahore_sce_c4.toml)
+     slack       setup/func/SS: -3.7 ps, load_dest[1] to u_loader/ready_q
+     goals       die_area_um2: 34,270 (at most 34,126)
+
+Every other check passed on the derivative (26 passed, among them drc,
+lvs, gatesim, mutants, bench and power), and our own checks passed on it,
+the reset check and the odd-image test on its final netlist among them.
+The runs of release 1.2 and release 1.3 were stopped once the faults were
+known. On the grade's routed database (``vt_eco.odb``) the insertion check
+read 370.4 ps for ``clk`` at SS, latest at ``u_loader/head_data_q[85]``.
+
+Causes
+------
+
+.. image:: img/035-r13-clock.png
+   :alt: Routed clock nets of release 1.3's closed database of run 034 by
+         class (upper tree, gated trees, leaves), over the macros
+
+Release 1.3's closed database of run 034 (``make picture-clock`` on a copy
+of it). From its DEF: the gate tap at (116.4, 88.3 um), the gate tap's
+second-level buffer at (148.8, 61.6 um), the repeater ``wire1508`` at
+(77.8, 62.6 um), and the loader's skid and head gates at (13.4, 64.8) and
+(15.4, 64.3 um), ``u_lane1``'s gate at (26.0, 31.9 um).
+
+- Loader gates behind a repeater. On release 1.2's core the gate tap's
+  second-level buffer stood at the east (148.8, 61.6 um) and the tree
+  builder's long-wire repeater ``wire1508`` at the centre (77.8, 62.6 um),
+  so the loader's head and skid gates and ``u_lane1``'s gate at the west
+  edge were reached over about 140 um and two stages (release 1.3: GCLK
+  at 319.9 ps, its three clock pins at 80 to 91 ps of transition). The
+  cts script's far-gate rule weighs only the distance to the repeater.
+  The head and skid registers are the load port's registers: late, they
+  set the port skew and the insertion, and their hold from the port took
+  hold buffers that slowed the port's other paths.
+- Hold buffers after the input buffer. ``load_dest[1]`` reached the loader's
+  ready register through the hold buffers that its direct captures needed;
+  on the derivative two of them stood after ``input183``. Moving the ready
+  path's first gate onto ``input183``'s output gave +25.3 ps of setup at SS
+  in sign-off's timing, and the moved paths kept at least +33.1 ps of hold
+  at FF in func and +35.8 ps in shift (a probe on sign-off's parasitics).
+- A pin that the slew repair did not see. ``u_loader/_5369_/C`` (an OR3x1 at
+  117.4 um driving an OA211x2 at 25.9 um, 91 um of wire) was not in the
+  repair's list on ``port_hold.odb``, and read 345.9 ps at sign-off.
+- The derivative's outline is sized by utilization, and the mend's cells
+  grew it past the limits' die area.
+
+Mends
+-----
+
+- ``flow/clock_gate_repeaters.tcl`` (``CLOCK_GATES_REPEATERS=1`` for release
+  1.2, the grade and release 1.3): a gate driven by a repeater counts the
+  wire back to the first tree buffer and moves onto the nearest second-level
+  buffer of the trunk when that is more than 20 um nearer; a repeater left
+  without loads goes. On each of the three it moved the head, skid, loader
+  and ``u_lane1`` gates (134 to 161 um behind the repeater, 12 to 97 um from
+  the trunk's buffer) and removed the repeater.
+- A second slew repair round on the repaired wires (``slew_check``) and the
+  input-port setup stage (``flow/port_setup.tcl``) after it, in all four
+  flows (``doc/plan.rst``, Last stages on the routed database).
+- The derivative's core is fixed at release 3.0's 205.632 x 158.220 um.
+- The grade takes the slew repair, and its tree's hold census stops at
+  40 ps: with the skid registers earlier, three shift-repair buffers sat on
+  func paths with 40.7 to 47.2 ps at SS at the tree, which the later stages
+  time.
+
+Rebuild
+-------
+
+Global routing, second build (0 overflow in all):
+
+.. code-block:: text
+
+   layout          func SS setup  hold SS / FF
+   release 1.2     -2.0 ps        +13.1 / +5.0
+   1.2 GHz grade    0.0 ps        +10.3 / +3.7
+   release 1.3     +0.2 ps        +7.0 / +5.0
+   derivative     -10.2 ps        +11.7 / +4.9
+
+Where it stopped
+----------------
+
+The derivative's first detailed routing in this build was ended by the
+kernel's out-of-memory killer at 80% of its first pass, with four flows and
+CI on the machine, and started again. When this record was written:
+
+- Release 1.2 reached its closed database (``final.odb``, GDS). The second
+  slew round found no pin and the port-setup stage no endpoint under 10 ps.
+  On the extracted wires, in the recovery's own timing, func SS setup is
+  +16.7 ps, hold +29.4 ps at SS and +9.1 ps at FF (func), +7.2 ps at FF
+  (shift). ``make insertion``: ``clk`` 327.2 ps at SS (run 034: 345.8),
+  ``reg_clk`` 319.9 ps. Its leakage recovery and its sign-off with our own
+  checks were running (scan-sim, reset-sim, insertion, clock-report and
+  vt-mix had passed).
+- The grade was in its slew repair, release 1.3 in its port-hold stage, and
+  the derivative in detailed routing.
+
+Not judged yet: sign-off of any database of this build, the views, the
+reset check's figures on the new databases.

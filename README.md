@@ -20,17 +20,33 @@ patch chain of every release, tested by `make weight-tail-sim` on the RTL
 and `make weight-tail-netlist` on gate netlists, and an extra bench of every
 sign-off configuration). Each reset pin's assertion is now timed through
 the synchronizers' clear arcs to the gated ready and valid outputs, against
-the reset's clock period less the output's budget: the flow's repair
-sessions enable those arcs, and `make reset-assert-check` times them on
-each database at SS and FF. Release 1.2 and release 1.3 are laid out from
-their own RTL (`flow/release12.mk`, `flow/release13.mk`), so their
-functional and metal-only ECOs leave the build and run at commit fb16a1e.
-Run 034 built the four layouts as far as global routing, where every one
-has 0 overflow and the reset assertion meets its bound, and the grade's
-closed database. No database of this checkout has been judged by sign-off
-yet (`runs/034-mends-first-layouts.rst`). The releases below keep their
-commits, runs and verdicts, and their databases are built by their own
-commits.
+the reset's clock period less the output's budget (Lahore-SCE interface,
+Resets): the flow's repair sessions enable those arcs, and `make
+reset-assert-check` times them on each database at SS and FF. Release 1.2
+and release 1.3 are laid out from their own RTL (`flow/release12.mk`,
+`flow/release13.mk`), so their functional and metal-only ECOs leave the
+build and run at commit fb16a1e.
+
+No database of this checkout is signed off. Sign-off of run 034's closed
+databases failed on all three that it judged (`runs/035-mends-closure.rst`):
+the loader's head and skid registers sat behind a repeater of the clock
+tree and came 73 to 84 ps after the load port's mean (port skew, and
+release 1.3's `clk` insertion at 374.7 ps against 350), `load_dest[1]`
+missed setup to the loader's ready register by 6.9 ps (release 1.2) and
+3.7 ps (derivative) through hold buffers behind its input buffer, one
+loader pin of release 1.2 read 345.9 ps of slew, and the derivative's die
+grew to 34,270 um2 against its limit of 34,126. Our own checks, the reset
+check and the odd-image test on the final netlists among them, passed on
+the derivative's and release 1.2's databases. The flow now moves clock
+gates from behind such repeaters, runs the slew repair a second time,
+moves a port path's first logic pin ahead of the hold buffers behind its
+input buffer, and keeps the derivative on release 3.0's outline
+(`doc/plan.rst`, Clock tree and Last stages on the routed database). Run
+035 builds the four layouts again with these changes; at global routing
+all four have 0 overflow and func SS setup of -2.0, 0.0, +0.2 and
+-10.2 ps (release 1.2, grade, release 1.3, derivative). The releases below
+keep their commits, runs and verdicts, and their databases are built by
+their own commits.
 
 **Release 3.0** is commit 60aeb18. It adds the four-column derivative,
 `lahore_sce_c4`: release 1.3's RTL at COLUMNS = 4, the specification's
@@ -359,15 +375,19 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
 
 ## Open items
 
-- **The mended layouts are not signed off.** Run 034 stopped before
-  sign-off: release 1.2 and release 1.3 were in their Vt ECO, the
-  derivative in its timing ECO (-35.9 ps at global routing on the
-  accumulators' bank select, against -2.0 ps in run 030), and the grade's
-  leakage recovery refused its closed database, which has 15 pins over their
-  slew limit at SS, the worst in the loader (`u_loader/_5855_/C`,
-  359.99 ps). The grade's flow has no slew repair stage. The reset check on
-  extracted wires, the odd-image test on final netlists and the views are
-  not run yet, and the interface gives no measured assertion figure yet.
+- **The mended layouts are not signed off.** When this checkout was
+  written, run 035's second build had release 1.2's closed database (func SS
+  setup +16.7 ps and `clk` insertion 327.2 ps on the extracted wires, its
+  recovery and sign-off running), the grade in its slew repair, release 1.3
+  in its port-hold stage and the derivative in detailed routing
+  (`runs/035-mends-closure.rst`). Sign-off, our own checks, the views and
+  the measured reset-assertion figures of the mended databases are still to
+  come; the interface gives the bounds that the check holds.
+- **Grade: hold census at 40 ps.** With the loader's skid registers moved
+  onto the trunk, the tree's census found three shift-repair hold buffers on
+  func paths with 40.7 to 47.2 ps of setup at SS (`scan_in[5]` and two
+  `load_data` bits), under its usual 50 ps, so the grade's census stops at
+  40 ps (`flow/grade.mk`). The later stages and sign-off time those paths.
 - **Four-state gate simulation of the derivative.** On its synthesized
   netlist Icarus leaves the first tile unknown, because the walker's child
   registers have no reset and the next-node logic mixes them in before the
