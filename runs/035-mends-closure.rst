@@ -118,9 +118,20 @@ CI on the machine, and started again. When this record was written:
   On the extracted wires, in the recovery's own timing, func SS setup is
   +16.7 ps, hold +29.4 ps at SS and +9.1 ps at FF (func), +7.2 ps at FF
   (shift). ``make insertion``: ``clk`` 327.2 ps at SS (run 034: 345.8),
-  ``reg_clk`` 319.9 ps. Its leakage recovery and its sign-off with our own
-  checks were running (scan-sim, reset-sim, insertion, clock-report and
-  vt-mix had passed).
+  ``reg_clk`` 319.9 ps. Our own checks of ``make signoff-closed`` all
+  passed on it (scan-sim, reset-sim, insertion, clock-report, vt-mix,
+  utilization, reset-assert-check, weight-tail-netlist); its leakage
+  recovery and the sign-off run itself were running. The reset check on its
+  extracted wires:
+
+  .. code-block:: text
+
+     corner pin       output          delay  input    bound    slack
+     SS     rst_n     load_ready      393.8    1.7    467.5     72.0
+     SS     rst_n     out_valid       404.3    1.7    562.5    156.5
+     SS     reg_rst_n axi_wready      615.3    1.6   1030.0    413.1  (worst AXI)
+     FF     rst_n     load_ready      237.5    0.9    467.5    229.1
+     FF     reg_rst_n axi_wready      316.2    0.8   1030.0    713.0  (worst AXI)
 - The grade was in its slew repair, release 1.3 in its port-hold stage, and
   the derivative in detailed routing.
 
