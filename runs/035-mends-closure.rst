@@ -120,9 +120,13 @@ CI on the machine, and started again. When this record was written:
   (shift). ``make insertion``: ``clk`` 327.2 ps at SS (run 034: 345.8),
   ``reg_clk`` 319.9 ps. Our own checks of ``make signoff-closed`` all
   passed on it (scan-sim, reset-sim, insertion, clock-report, vt-mix,
-  utilization, reset-assert-check, weight-tail-netlist); its leakage
-  recovery and the sign-off run itself were running. The reset check on its
-  extracted wires:
+  utilization, reset-assert-check, weight-tail-netlist). Its leakage
+  recovery was running, and so was the sign-off run
+  (``signoff/lahore_sce.toml``, eight cores), where lock, placement, size,
+  structure, grid, design, equiv, electrical, parasitics, slack, corners,
+  crossings, lvs, macros and bench had passed and the rest (clocks with the
+  port skew, routing, drc, gatesim and others) had not reported. The reset
+  check on its extracted wires:
 
   .. code-block:: text
 

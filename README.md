@@ -379,7 +379,9 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
   written, run 035's second build had release 1.2's closed database (func SS
   setup +16.7 ps and `clk` insertion 327.2 ps on the extracted wires, all
   our own checks passed, `rst_n` to `load_ready` 393.8 ps at SS against
-  467.5; its recovery and sign-off running), the grade in its slew repair, release 1.3
+  467.5; in its sign-off run, still going, electrical, slack, lvs and
+  eleven other checks had passed and clocks, routing and drc had not
+  reported), the grade in its slew repair, release 1.3
   in its port-hold stage and the derivative in detailed routing
   (`runs/035-mends-closure.rst`). Sign-off, our own checks, the views and
   the measured reset-assertion figures of the mended databases are still to
