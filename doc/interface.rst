@@ -260,9 +260,10 @@ a short image does.
 Beats past a store's capacity are accepted and discarded. ``load_ready`` is
 0 while a tile is running, from the cycle after its start is taken with no
 image open until edge E0+1 (Completion timing), so a beat can be accepted
-from edge E0+2. While a start is held
-for an open image the port stays open, so that the image can be completed,
-and it closes in the cycle after the last open image is closed.
+from edge E0+2. For a tile with no voxels, a beat can be accepted from the
+register edge that sets DONE or from the core edge after it. While a start
+is held for an open image the port stays open, so that the image can be
+completed, and it closes in the cycle after the last open image is closed.
 
 Accepted beats wait in a buffer of two entries at the port until the loader
 takes them, and ``load_ready`` is driven by a register. It falls in the
@@ -565,11 +566,12 @@ Addresses are byte addresses of 32-bit registers. ``axi_awaddr`` and
      - 31:0
      - R
      - 0
-     - Core cycles of the last tile, from its launch to the last row:
-       E0 - S - 3 (Access timing, Completion timing) when the start is taken
-       with no image open and no write in flight, and from the release for a
-       held start. Counts up from 0
-       while a tile runs
+     - Core cycles of the last tile, from its launch to the last row
+       (Access timing, Completion timing): E0 - S - 3 when the start is taken
+       with ``load_ready`` at 1 before edge S, no image open and no write in
+       flight, and E0 - S - 2 when ``load_ready`` is already 0 there (a start
+       taken at edge E0+1 of the tile before); from the release for a held
+       start. Counts up from 0 while a tile runs
    * - 0x40 + 4c
      - BIAS[c]
      - 31:0

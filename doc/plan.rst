@@ -64,8 +64,9 @@ Module                          Rough cells  Function
                                              clock mux, reset synchronizers
 wrappers                                     ``lahore_sram_occ``, ``lahore_sram_feat``,
                                              ``lahore_sram_wgt``, ``lahore_clock_gate``,
-                                             ``lahore_clock_mux``, ``lahore_sync``,
-                                             ``lahore_reset_sync``
+                                             ``lahore_clock_mux``, ``lahore_reset_sync``;
+                                             ``lahore_sync`` is a two-flop synchronizer
+                                             without reset that no unit uses
 ==============================  ===========  =====================================================
 
 The rough figures add up to 46,000 cells at COLUMNS = 4, and the plan
@@ -193,8 +194,8 @@ simulates a plain write, and fakeram7_64x256 ships only a stub, so its wrapper
 carries its own behavioural model.
 
 A macro's chip enable is high only in the cycles in which the loader writes
-it or a lane or the sequencer reads it, so an idle block draws macro leakage
-alone. The bench checks this rule in every run.
+it or reads back a weight word, or a lane or the sequencer reads it, so an
+idle block draws macro leakage alone. The bench checks this rule in every run.
 
 Throughput and latency
 ----------------------
@@ -203,7 +204,8 @@ The array does 8 x COLUMNS products per cycle, and a neighbour needs
 16 x 16 = 256, so each occupied neighbour takes 8 cycles at COLUMNS = 4 and 16
 at COLUMNS = 2. A 448-voxel tile averaging nine occupied neighbours has 4,032
 of them and takes about 32,000 cycles (30 us). The workload run holds the
-engine to within 6% of that array bound:
+engine to within 6% of that array bound. The bound is the workload tile's;
+a tile with many sparse voxels can exceed it:
 
 .. code-block:: text
 
