@@ -656,6 +656,43 @@ the review of release 3.1's plan and of release 3.0's records before it
      - The core is fixed at release 3.0's 205.632 x 158.220 um
        (``C4_CORE``, ``flow/c4.mk``).
      - sign-off ``goals`` (die area) on the rebuilt databases (run 035)
+   * - C28
+     - The input-port setup stage took a hold buffer only by a name that
+       begins with ``hold``, so one inside a module (``u_loader/hold1828``)
+       ended its walk. Release 1.3's ``load_dest[1]`` to the loader's ready
+       register missed setup by 5.3 ps at SS at sign-off, and the stage had
+       listed the path and moved nothing.
+     - high
+     - A hold buffer is matched by its leaf name in any module
+       (``flow/port_setup.tcl``).
+     - sign-off ``slack`` on release 1.3's rebuilt database (run 035)
+   * - C29
+     - Two port registers of the grade (``u_issue`` list 1, the head of scan
+       chain 5 among them) hung on a trunk leaf whose buffer stood about
+       90 um from its parent, 50.2 ps after the port registers' mean at SS
+       at sign-off against 41.7. The flow balanced only early port
+       registers.
+     - high
+     - A port register later than the mean by more than 30 ps on the
+       routed database moves to the nearby leaf of its tree that brings it
+       nearest the mean (``flow/port_late.tcl``, ``PORT_LATE_WINDOW``, the
+       grade).
+     - sign-off ``clocks`` (port skew) on the grade's rebuilt database
+       (run 035)
+   * - C30
+     - The detailed router does not model the corner spacing of two V1 cuts
+       with M2 end caps: on release 1.2 it dropped the clock's V1 onto an
+       ICGx8DC's clock pin 20.6 nm from the cell's own V1, against 23 nm
+       (V1.S.2, sign-off ``drc``).
+     - high
+     - Listed markers are routed around on the routed database
+       (``flow/drc_fix.tcl``, ``flow/drc_markers/``); the stage stops when a
+       marker finds no routed cut or a cut is still there after routing.
+       Sign-off's deck runs on 64 of the die's 320 windows, so a cut of
+       this kind elsewhere is not seen.
+     - sign-off ``drc`` on release 1.2's rebuilt database (run 035);
+       ``make drc-fix-bad`` refuses four bad marker lists and an unrouted
+       database
    * - P1
      - A target that the figure can meet without a saving. The runs kept
        only ``power_mw`` (89.7 mW recovered), the plan took the SRAMs as a

@@ -626,11 +626,27 @@ sign-off times them, and each routing only the nets that it touched
 * The port-setup stage (``flow/port_setup.tcl``) lists each input-port
   endpoint under 10 ps of setup at func SS whose path runs from the input
   buffer through hold buffers alone into its first logic cell, and moves
-  that cell's pin onto the input buffer's output. The hold buffers keep the
+  that cell's pin onto the input buffer's output; a hold buffer counts by
+  its name in any module. The hold buffers keep the
   direct captures that needed them. On the derivative ``load_dest[1]``
   passed two hold buffers on its way to the loader's ready register, whose
   setup missed by 3.7 ps at SS at sign-off, while its hold at FF had 86.7 ps
   (run 034).
+* Where a configuration sets ``PORT_LATE_WINDOW`` (the grade, 30 ps), the
+  late-port stage (``flow/port_late.tcl``) times func at SS and moves each
+  port register later than the port registers' mean by more than that onto
+  the nearby leaf net of its tree that brings it nearest the mean; both
+  leaf nets are routed again. The early ones take delay buffers before
+  routing (``flow/port_clock.tcl``).
+* Where a configuration lists markers of sign-off's drc check in
+  ``flow/drc_markers/`` (``DRC_FIX_MARKERS``), the drc-fix stage
+  (``flow/drc_fix.tcl``) puts an obstruction over each routed cut that makes
+  a listed cut-spacing marker, routes its net again, removes the
+  obstructions, and stops if a routed cut still lies at a marker or if a
+  marker finds none. The detailed router does not model the corner spacing
+  of two V1 cuts with M2 end caps (V1.S.2): on release 1.2 it dropped the
+  clock's V1 onto an ICGx8DC's clock pin 20.6 nm from the cell's own V1,
+  against 23 nm (run 035).
 
 Resets
 ------

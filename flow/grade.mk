@@ -24,9 +24,12 @@ G1200_EARLY_GATES := u_array/u_feature_gate/u_icg u_array/u_weight_gate/u_icg
 # found three shift-repair buffers on func paths with 40.7 to 47.2 ps of setup
 # at SS (scan_in[5] and two load_data bits), which the later stages time and
 # repair, so the grade's census stops at 40 ps (HOLD_CENSUS_MARGIN).
+# Two port registers of u_issue's second list came 50.2 ps after the port
+# registers' mean at SS at sign-off (run 035, limit 41.7), so late port
+# registers move to a nearer leaf (PORT_LATE_WINDOW, flow/port_late.tcl).
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200) CONSTRAINTS=constraints/g1200 CLOCK_PERIOD=833.3 \
   CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(G1200_RTL_FILES)" CLOCK_GATES_EARLY="$(G1200_EARLY_GATES)" \
-  CLOCK_GATES_REPEATERS=1 HOLD_CENSUS_MARGIN=40 FINAL_SOURCE=$(G1200)/port_setup.odb
+  CLOCK_GATES_REPEATERS=1 HOLD_CENSUS_MARGIN=40 PORT_LATE_WINDOW=30 FINAL_SOURCE=$(G1200)/port_late.odb
 
 # Hold at the input ports, one corner a session
 # The repair sessions load both corners, where a port's delay refers to the

@@ -45,21 +45,24 @@ if {$step eq "find"} {
       if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
       lappend cells [list [get_full_name [$pin instance]] $pin]
     }
+    # A hold buffer is named holdN in whichever module it stands, as
+    # u_loader/hold1828 behind release 1.3's load_dest[1] input buffer.
     set state port
     set found ""
     foreach entry $cells {
       lassign $entry name pin
       set master [[master_of $pin] getName]
       set buffer [string match BUF* $master]
+      set hold [expr {$buffer && [regexp {(^|/)hold[0-9]+$} $name]}]
       if {$state eq "port"} {
         if {$buffer && [string match input* $name]} {
           set state input
           set input $name
-        } elseif {!($buffer && [string match hold* $name])} {
+        } elseif {!$hold} {
           break
         }
       } elseif {$state in {input hold}} {
-        if {$buffer && [string match hold* $name]} {
+        if {$hold} {
           set state hold
         } elseif {$state eq "hold"} {
           set found [get_full_name $pin]

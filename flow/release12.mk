@@ -30,8 +30,10 @@ eco-sources: $(ECO)/design.json
 # The loader's head and skid gates stood behind a long-wire repeater of the
 # gate tap's tree, 73 ps after the load port's mean at SS at sign-off (run
 # 034), so gates behind a repeater move onto the trunk (CLOCK_GATES_REPEATERS).
+# Sign-off's drc check found one V1 corner-spacing marker at an ICG's clock pin
+# (run 035), which the drc_fix stage routes around (flow/drc_markers).
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(ECO_RTL_FILES)" \
-  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_GATES_REPEATERS=1 CLOCK_NDR=spacing ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(ECO)/port_setup.odb \
+  CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_GATES_REPEATERS=1 CLOCK_NDR=spacing ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(ECO)/drc_fix.odb DRC_FIX_MARKERS=flow/drc_markers/lahore_sce.txt \
   RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
 
 # Any target of the closing flow on release 1.2, as in make r12-place

@@ -101,6 +101,87 @@ $(BUILD)/port_setup.odb: $(BUILD)/port_setup.key
 	  cp $(BUILD)/slew_check.odb $@; \
 	fi
 
+# Late port registers (flow/port_late.tcl), where a configuration sets
+# PORT_LATE_WINDOW (ps): a port register later than the mean arrival of clk
+# by more than that at func SS moves to a nearby leaf of its tree that brings
+# it nearer, and both leaf nets are routed again.
+export PORT_LATE_REACH := 40
+
+$(BUILD)/port_late.key: $(BUILD)/port_setup.odb FORCE
+	$(call key,$(BUILD)/port_setup.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_late.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
+	  ROUTE_THREADS PORT_LATE_WINDOW PORT_LATE_REACH)
+
+$(BUILD)/port_late.odb: $(BUILD)/port_late.key
+	@test -n "$(PORT_LATE_WINDOW)" || { echo "PORT_LATE_WINDOW is not set"; exit 1; }
+	SPEF_DB=$(BUILD)/port_setup.odb SPEF_FILE=$(BUILD)/port_setup.odb.spef \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/port_late_spef.log flow/spef.tcl
+	PORT_LATE_STEP=find PORT_LATE_SOURCE=$(BUILD)/port_setup.odb PORT_LATE_MOVES=$(BUILD)/port_late_moves.txt \
+	  PORT_LATE_WINDOW=$(PORT_LATE_WINDOW) \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/port_late_find.log flow/port_late.tcl
+	@cat $(BUILD)/port_late_moves.txt
+	if [ -s $(BUILD)/port_late_moves.txt ]; then \
+	  PORT_LATE_STEP=edit PORT_LATE_SOURCE=$(BUILD)/port_setup.odb PORT_LATE_MOVES=$(BUILD)/port_late_moves.txt \
+	    PORT_LATE_TARGET=$(BUILD)/port_late_edit.odb \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/port_late_edit.log flow/port_late.tcl && \
+	  flow/eco_route.sh $(BUILD)/port_late_edit.odb $@; \
+	else \
+	  cp $(BUILD)/port_setup.odb $@; \
+	fi
+
+# Listed DRC markers on the routed database (flow/drc_fix.tcl)
+# Where a configuration names a marker list in DRC_FIX_MARKERS, each routed
+# cut that makes a listed cut-spacing marker gets an obstruction over it, its
+# net is routed again around it, and the obstructions go. The detailed router
+# does not model the corner spacing of two V1 cuts with M2 end caps
+# (V1.S.2), which a routed cut next to a cell's own V1 can break.
+export DRC_FIX_REACH := 0.005
+DRC_FIX_FROM ?= port_setup
+
+$(BUILD)/drc_fix.key: $(BUILD)/$(DRC_FIX_FROM).odb FORCE
+	$(call key,$(BUILD)/$(DRC_FIX_FROM).odb $(DRC_FIX_MARKERS) flow/platform.tcl flow/mode.tcl flow/drc_fix.tcl \
+	  flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) ROUTE_THREADS DRC_FIX_REACH)
+
+$(BUILD)/drc_fix.odb: $(BUILD)/drc_fix.key
+	@test -f "$(DRC_FIX_MARKERS)" || { echo "DRC_FIX_MARKERS ($(DRC_FIX_MARKERS)) does not exist"; exit 1; }
+	DRC_FIX_STEP=mark DRC_FIX_SOURCE=$(BUILD)/$(DRC_FIX_FROM).odb DRC_FIX_MARKERS=$(DRC_FIX_MARKERS) \
+	  DRC_FIX_TARGET=$(BUILD)/drc_fix_mark.odb \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/drc_fix_mark.log flow/drc_fix.tcl
+	flow/eco_route.sh $(BUILD)/drc_fix_mark.odb $(BUILD)/drc_fix_route.odb
+	DRC_FIX_STEP=clear DRC_FIX_SOURCE=$(BUILD)/drc_fix_route.odb DRC_FIX_MARKERS=$(DRC_FIX_MARKERS) \
+	  DRC_FIX_TARGET=$@ openroad -exit -no_init -no_splash -log $(BUILD)/drc_fix_clear.log flow/drc_fix.tcl
+
+# Bad marker lists (tests/cases/drc_fix), each of which the stage must refuse,
+# on the database DRC_FIX_BAD_DB (release 1.2's by default), and a clear step
+# on a marked database that was not routed again, which must stop
+DRC_FIX_BAD_DB ?= $(BUILD)/eco/port_setup.odb
+# A database marked but not routed again, whose cut still lies at the marker
+DRC_FIX_BAD_MARKED ?= $(BUILD)/eco/drc_fix_mark.odb
+
+.PHONY: drc-fix-bad
+drc-fix-bad:
+	@test -f $(DRC_FIX_BAD_DB) || { echo "$(DRC_FIX_BAD_DB) does not exist"; exit 1; }
+	@mkdir -p $(BUILD)/drc_fix_bad
+	@status=0; \
+	for case in tests/cases/drc_fix/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  if DRC_FIX_STEP=mark DRC_FIX_SOURCE=$(DRC_FIX_BAD_DB) DRC_FIX_MARKERS=$$case \
+	    DRC_FIX_TARGET=$(BUILD)/drc_fix_bad/$$name.odb BUILD=$(BUILD)/drc_fix_bad \
+	    openroad -exit -no_init -no_splash -log $(BUILD)/drc_fix_bad/$$name.log flow/drc_fix.tcl > $(BUILD)/drc_fix_bad/$$name.out 2>&1; then \
+	    echo "FAIL drc-fix stage took $$case"; status=1; \
+	  else \
+	    echo "ok   drc-fix stage refused $$case: $$(grep -h "^Error" $(BUILD)/drc_fix_bad/$$name.out | head -1)"; \
+	  fi; \
+	done; \
+	if DRC_FIX_STEP=clear DRC_FIX_SOURCE=$(DRC_FIX_BAD_MARKED) DRC_FIX_MARKERS=flow/drc_markers/lahore_sce.txt \
+	  DRC_FIX_TARGET=$(BUILD)/drc_fix_bad/unrouted.odb BUILD=$(BUILD)/drc_fix_bad \
+	  openroad -exit -no_init -no_splash -log $(BUILD)/drc_fix_bad/unrouted.log flow/drc_fix.tcl > $(BUILD)/drc_fix_bad/unrouted.out 2>&1; then \
+	  echo "FAIL drc-fix stage cleared $(DRC_FIX_BAD_MARKED), whose cut still lies at the marker"; status=1; \
+	else \
+	  echo "ok   drc-fix stage refused to clear $(DRC_FIX_BAD_MARKED): $$(grep -h "^Error" $(BUILD)/drc_fix_bad/unrouted.out | head -1)"; \
+	fi; \
+	exit $$status
+
 $(R13)/sources.key: FORCE
 	$(call key,$(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json $(R13_PATCHES),)
 
