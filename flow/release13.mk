@@ -151,7 +151,7 @@ $(BUILD)/drc_fix.odb: $(BUILD)/drc_fix.key
 	DRC_FIX_STEP=clear DRC_FIX_SOURCE=$(BUILD)/drc_fix_route.odb DRC_FIX_MARKERS=$(DRC_FIX_MARKERS) \
 	  DRC_FIX_TARGET=$@ openroad -exit -no_init -no_splash -log $(BUILD)/drc_fix_clear.log flow/drc_fix.tcl
 
-# Bad marker lists (tests/cases/drc_fix), each of which the stage must refuse,
+# Bad marker lists (tests/drc_fix), each of which the stage must refuse,
 # on the database DRC_FIX_BAD_DB (release 1.2's by default), and a clear step
 # on a marked database that was not routed again, which must stop
 DRC_FIX_BAD_DB ?= $(BUILD)/eco/port_setup.odb
@@ -163,7 +163,7 @@ drc-fix-bad:
 	@test -f $(DRC_FIX_BAD_DB) || { echo "$(DRC_FIX_BAD_DB) does not exist"; exit 1; }
 	@mkdir -p $(BUILD)/drc_fix_bad
 	@status=0; \
-	for case in tests/cases/drc_fix/*.txt; do \
+	for case in tests/drc_fix/*.txt; do \
 	  name=$$(basename $$case .txt); \
 	  if DRC_FIX_STEP=mark DRC_FIX_SOURCE=$(DRC_FIX_BAD_DB) DRC_FIX_MARKERS=$$case \
 	    DRC_FIX_TARGET=$(BUILD)/drc_fix_bad/$$name.odb BUILD=$(BUILD)/drc_fix_bad \
