@@ -185,9 +185,31 @@ that within one period: a pin that falls at a clock edge has the outputs
 low at the receiver for the next edge, and no transfer completes from that
 edge on. A transfer may still complete at the edge that the fall precedes.
 ``make reset-assert-check`` times these paths at SS and FF on the
-extracted wires of a database and holds each to its bound. After the pin
-rises, the port stays idle for three edges of its clock and accepts
-transfers from the fourth.
+extracted wires of a database and holds each to its bound. On release
+1.2's signed-off databases (run 035) the paths take at most, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Output
+     - Closed database
+     - Recovered database
+   * - ``rst_n``
+     - ``load_ready``
+     - 393.8 ps
+     - 393.8 ps
+   * - ``rst_n``
+     - ``out_valid``
+     - 404.3 ps
+     - 404.3 ps
+   * - ``reg_rst_n``
+     - ``axi_wready`` (the latest AXI output)
+     - 615.3 ps
+     - 773.0 ps
+
+After the pin rises, the port stays idle for three edges of its clock and
+accepts transfers from the fourth.
 
 .. list-table::
    :header-rows: 1

@@ -106,8 +106,92 @@ Global routing, second build (0 overflow in all):
    release 1.3     +0.2 ps        +7.0 / +5.0
    derivative     -10.2 ps        +11.7 / +4.9
 
-Where it stopped
-----------------
+Stages after routing and sign-off
+---------------------------------
+
+The build went on in the same folder (stages keyed by content), four flows
+and up to three sign-off runs side by side, four cores a sign-off run
+(``SIGNOFF_FLAGS=--record``).
+
+Release 1.2. Sign-off of its closed database failed on ``drc`` alone (27
+passed): one V1.S.2 marker at (158.27, 144.55 um), the clock's V1 dropped
+onto the clock pin of an ICGx8DC 20.6 nm from the cell's own V1 (23 nm
+asked). The drc-fix stage (``flow/drc_fix.tcl``, marker list
+``flow/drc_markers/lahore_sce.txt``) routed ``clock_split_10_net`` again
+with a V1 obstruction over that cut; the router reached the pin by a V2
+onto the cell's M2, with 0 violations, and the stage found no routed cut at
+the marker. ``make drc-fix-bad`` refuses the four bad lists of
+``tests/drc_fix/`` and a marked database that was not routed again. Then:
+
+.. code-block:: text
+
+   signoff/lahore_sce.toml     SIGNOFF PASS, 28 passed   setup +18.1 ps, hold +8.7 ps
+   signoff/lahore_sce_vt.toml  SIGNOFF PASS, 29 passed   setup +14.1 ps, hold +10.1 ps,
+                                                         84.70 mW, RVT 75.4%, SLVT 0.8%
+
+Our own checks passed on both (scan-sim, reset-sim, insertion, clock-report,
+vt-mix, utilization, reset-assert-check, weight-tail-netlist, and the
+gate-enable check and its bad case on the closed one). ``clk`` 327.2 ps and
+``reg_clk`` 319.9 ps at SS. Reset assertion at SS, from the pin's fall to
+the output on the extracted wires (bound in brackets):
+
+.. code-block:: text
+
+                  rst_n to load_ready   rst_n to out_valid   reg_rst_n, worst AXI
+   closed         393.8 (467.5)         404.3 (562.5)        615.3 axi_wready (1,030)
+   recovered      393.8 (467.5)         404.3 (562.5)        773.0 axi_wready (1,030)
+
+1.2 GHz grade. Sign-off of its closed database failed on ``clocks`` alone
+(28 passed): ``u_issue/list[1].stored_q[24]`` (the head of scan chain 5)
+and ``u_issue/list[1].voxel_q[222]`` on ``clknet_leaf_12_clock_trunk_net``,
+whose buffer stood about 90 um from its parent, 50.2 ps after the port
+registers' mean at SS (limit 41.7). The late-port stage
+(``flow/port_late.tcl``, window 30 ps) read both at +56.0 ps in its own
+timing and moved them to ``clknet_leaf_6_clock_trunk_net`` (about +24 ps).
+On that database, sign-off (closed) passed ``clocks``, ``slack`` (+16.6
+ps), ``drc`` and 25 more checks, and failed ``rtl``:
+
+.. code-block:: text
+
+   rtl  fail outputs: 128 of 173 outputs differ from the RTL (out_data[0] ...)
+        fail registers: 170 of 5590 registers' next states differ
+             (u_sequencer.wgt_read_enable, u_control.hits[0] ...)
+        fail macros: u_wgt0..3.u_macro/ce_in
+        note: 22 registers of the RTL and 31 of the final netlist have no partner
+             (u_sequencer.count[2:1], offset[2:0], wgt_read_enable[3:0],
+             feat_read_enable[1:0], voxels_held[1:0], u_loader.split_node_q[9:2];
+             u_lane1.count_node_q[7:0], walk_byte[7:0], three scan lockups ...)
+
+``equiv`` (final netlist against the synthesized one) passed, and so did
+``gatesim`` (the locked bench and the odd-image bench on the final netlist)
+and our ``weight-tail-netlist``. The synthesized netlist was made from the
+same patched sources (``synth.key`` digests equal the sources'). Release
+1.2's closed and recovered databases, from the same sources and patches,
+pass ``rtl`` (7 of 7). The cause was not found in this run.
+
+Release 1.3. Sign-off of its closed database (of the second build) failed
+on ``slack``: ``load_dest[1]`` to ``u_loader/ready_q`` -5.3 ps at SS, where
+the port-setup stage had listed the path and moved nothing, since it took
+``u_loader/hold1828`` (a hold buffer inside the loader) for logic. The
+stage now matches a hold buffer by its name in any module; it moved
+``u_loader/_4524_/A`` onto ``input178/Y``. The same run failed ``rtl`` as
+the grade did (same points), with ``equiv`` and ``gatesim`` passing.
+
+Derivative. Its timing ECO, vt ECO and port-hold stage ran; the slew
+repair's routing (996 pin-corner entries, 36 nets) needed its second
+attempt after a pin without access, and that attempt was ended by the
+out-of-memory killer with three sign-off runs and CI on the machine. It
+was started again.
+
+.. image:: img/035-g1200-clock.png
+   :alt: Routed clock nets of the grade's closed database of run 035 by
+         class (upper tree, gated trees, leaves), over the macros
+
+The grade's closed database after the late-port stage (``make
+g1200-picture-clock``).
+
+Where the first part stopped
+----------------------------
 
 The derivative's first detailed routing in this build was ended by the
 kernel's out-of-memory killer at 80% of its first pass, with four flows and
@@ -139,5 +223,7 @@ CI on the machine, and started again. When this record was written:
 - The grade was in its slew repair, release 1.3 in its port-hold stage, and
   the derivative in detailed routing.
 
-Not judged yet: sign-off of any database of this build, the views, the
-reset check's figures on the new databases.
+Not judged in this run: the views of any of the four; sign-off of the
+grade's recovered database and of release 1.3's rebuilt closed and
+recovered databases had not ended when this record was written (see the
+README); the derivative's closure.

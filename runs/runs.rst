@@ -350,12 +350,12 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - not judged
      - 034-mends-first-layouts.rst
    * - 035
-     - 51855d2, 3cb0f5d
-     - sign-off of run 034's release 1.2, release 1.3 and derivative databases (all fail); the four built again from the tree (the derivative from the floorplan), to global routing in all four and on into the stages after routing
-     - -6.9 / -3.7 (sign-off, run 034's release 1.2 and derivative); -2.0 / 0.0 / +0.2 / -10.2 (global route of the second build)
-     - -6.9 / -3.7
-     - +13.1 / +5.0 (release 1.2, global route)
+     - 51855d2, 3cb0f5d, 4b8d8b5
+     - sign-off of run 034's release 1.2, release 1.3 and derivative databases (all fail); the four built again from the tree (the derivative from the floorplan); release 1.2's closed and recovered databases signed off; the grade's closed database fails rtl alone; the derivative in its slew repair
+     - +18.1 / +14.1 (sign-off, release 1.2 closed / recovered); +16.6 (grade closed); -6.9 / -3.7 (sign-off, run 034's release 1.2 and derivative)
+     - 0 (release 1.2)
+     - +8.7 / +10.1 (sign-off worst, release 1.2 closed / recovered)
      - 0
-     - run 034's derivative: drc passes
-     - 8,555.6 (run 034's derivative)
+     - release 1.2 and grade: drc passes
+     - 6,612.8 (release 1.2 closed); 6,628.5 (grade closed)
      - 035-mends-closure.rst

@@ -3,20 +3,20 @@ lahore_sce,bench_columns,2
 lahore_sce,bench_tile_cycles,67505
 lahore_sce,bench_tile_neighbors,4214
 lahore_sce,bench_tile_voxels,448
-lahore_sce,cell_area_um2,6505.42
+lahore_sce,cell_area_um2,6612.85
 lahore_sce,core_area_um2,29203.7
 lahore_sce,die_area_um2,30711.6
-lahore_sce,excepted_endpoints,12
-lahore_sce,exceptions,7
-lahore_sce,hold_slack_ns,0.010336
+lahore_sce,excepted_endpoints,16
+lahore_sce,exceptions,8
+lahore_sce,hold_slack_ns,0.008721
 lahore_sce,max_delays_ns,2.8125
 lahore_sce,period_ns,0.9375
-lahore_sce,power_mw,84.9323
-lahore_sce,setup_slack_ns,0.017689
-lahore_sce,synth_cells,43028
+lahore_sce,power_mw,84.9512
+lahore_sce,setup_slack_ns,0.018145
+lahore_sce,synth_cells,44000
 lahore_sce,tile_rate,1.0012
-lahore_sce,timed_endpoints,31325
-lahore_sce,wire_length_um,376644
+lahore_sce,timed_endpoints,31360
+lahore_sce,wire_length_um,410285
 lahore_sce_1200,bench_columns,2
 lahore_sce_1200,bench_tile_cycles,67505
 lahore_sce_1200,bench_tile_neighbors,4214
@@ -150,18 +150,18 @@ lahore_sce_vt,bench_columns,2
 lahore_sce_vt,bench_tile_cycles,67505
 lahore_sce_vt,bench_tile_neighbors,4214
 lahore_sce_vt,bench_tile_voxels,448
-lahore_sce_vt,cell_area_um2,6505.42
+lahore_sce_vt,cell_area_um2,6612.85
 lahore_sce_vt,core_area_um2,29203.7
 lahore_sce_vt,die_area_um2,30711.6
-lahore_sce_vt,excepted_endpoints,12
-lahore_sce_vt,exceptions,7
-lahore_sce_vt,hold_slack_ns,0.010206
+lahore_sce_vt,excepted_endpoints,16
+lahore_sce_vt,exceptions,8
+lahore_sce_vt,hold_slack_ns,0.010065
 lahore_sce_vt,max_delays_ns,2.8125
 lahore_sce_vt,period_ns,0.9375
-lahore_sce_vt,power_mw,84.6853
-lahore_sce_vt,setup_slack_ns,0.012133
-lahore_sce_vt,standard_cell_leakage_mw,0.0358132
-lahore_sce_vt,synth_cells,43028
+lahore_sce_vt,power_mw,84.7007
+lahore_sce_vt,setup_slack_ns,0.014063
+lahore_sce_vt,standard_cell_leakage_mw,0.0352271
+lahore_sce_vt,synth_cells,44000
 lahore_sce_vt,tile_rate,1.0012
-lahore_sce_vt,timed_endpoints,31325
-lahore_sce_vt,wire_length_um,376644
+lahore_sce_vt,timed_endpoints,31360
+lahore_sce_vt,wire_length_um,410285

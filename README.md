@@ -27,26 +27,26 @@ and release 1.3 are laid out from their own RTL (`flow/release12.mk`,
 `flow/release13.mk`), so their functional and metal-only ECOs leave the
 build and run at commit fb16a1e.
 
-No database of this checkout is signed off. Sign-off of run 034's closed
-databases failed on all three that it judged (`runs/035-mends-closure.rst`):
-the loader's head and skid registers sat behind a repeater of the clock
-tree and came 73 to 84 ps after the load port's mean (port skew, and
-release 1.3's `clk` insertion at 374.7 ps against 350), `load_dest[1]`
-missed setup to the loader's ready register by 6.9 ps (release 1.2) and
-3.7 ps (derivative) through hold buffers behind its input buffer, one
-loader pin of release 1.2 read 345.9 ps of slew, and the derivative's die
-grew to 34,270 um2 against its limit of 34,126. Our own checks, the reset
-check and the odd-image test on the final netlists among them, passed on
-the derivative's and release 1.2's databases. The flow now moves clock
-gates from behind such repeaters, runs the slew repair a second time,
-moves a port path's first logic pin ahead of the hold buffers behind its
-input buffer, and keeps the derivative on release 3.0's outline
-(`doc/plan.rst`, Clock tree and Last stages on the routed database). Run
-035 builds the four layouts again with these changes; at global routing
-all four have 0 overflow and func SS setup of -2.0, 0.0, +0.2 and
--10.2 ps (release 1.2, grade, release 1.3, derivative). The releases below
-keep their commits, runs and verdicts, and their databases are built by
-their own commits.
+Of the mended databases, release 1.2's closed and recovered ones are
+**signed off** (run 035, `runs/035-mends-closure.rst`):
+`signoff/lahore_sce.toml` SIGNOFF PASS with 28 passed (setup +18.1 ps,
+hold +8.7 ps) and `signoff/lahore_sce_vt.toml` SIGNOFF PASS with 29 passed
+(setup +14.1 ps, hold +10.1 ps, 84.70 mW), recorded in `runs/signoff.csv`,
+and our own checks pass on both, the reset check (`rst_n` to `load_ready`
+393.8 ps at SS against 467.5) and the odd-image test on the final netlists
+among them. Sign-off of run 034's databases had failed on the loader's
+clock (head and skid registers behind a repeater of the tree), on
+`load_dest[1]`'s setup through hold buffers, on one slew pin and on the
+derivative's die area; run 035 built the four again with the flow's mends,
+and routed one V1 corner-spacing marker of release 1.2 around by a scripted
+stage (`flow/drc_fix.tcl`). The grade's closed database, with its two late
+port registers moved to a nearer leaf (`flow/port_late.tcl`), passes every
+sign-off check but `rtl`, which finds 170 registers whose next states
+differ from the RTL while `equiv` and `gatesim` pass; release 1.3's fails
+the same way, and its `load_dest[1]` path is mended in the flow. The
+derivative is in its slew repair. Their items are open (Open items, below).
+The releases below keep their commits, runs and verdicts, and their
+databases are built by their own commits.
 
 **Release 3.0** is commit 60aeb18. It adds the four-column derivative,
 `lahore_sce_c4`: release 1.3's RTL at COLUMNS = 4, the specification's
@@ -375,17 +375,21 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
 
 ## Open items
 
-- **The mended layouts are not signed off.** When this checkout was
-  written, run 035's second build had release 1.2's closed database (func SS
-  setup +16.7 ps and `clk` insertion 327.2 ps on the extracted wires, all
-  our own checks passed, `rst_n` to `load_ready` 393.8 ps at SS against
-  467.5; in its sign-off run, still going, electrical, slack, lvs and
-  eleven other checks had passed and clocks, routing and drc had not
-  reported), the grade in its slew repair, release 1.3
-  in its port-hold stage and the derivative in detailed routing
-  (`runs/035-mends-closure.rst`). Sign-off, our own checks, the views and
-  the measured reset-assertion figures of the mended databases are still to
-  come; the interface gives the bounds that the check holds.
+- **Mended grade, release 1.3 and derivative not signed off.** The
+  grade's closed database of run 035 fails sign-off's `rtl` alone: 128
+  outputs, 170 registers' next states and the four weight macros' chip
+  enables differ from the RTL, with 22 registers of the RTL and 31 of the
+  netlist unpaired (`u_sequencer` read enables and counters, `u_loader`
+  split node, `u_lane1` walk registers, three scan lockups). `equiv` (final
+  against synthesized netlist) and `gatesim` (the locked bench and the
+  odd-image bench on the final netlist) pass, the synthesis was made from
+  the same patched sources, and release 1.2 from the same sources passes
+  `rtl`; the cause is not found. Release 1.3's closed database of the second
+  build failed the same `rtl` points and `load_dest[1]`'s setup (-5.3 ps,
+  mended in the port-setup stage, C28); sign-off of its rebuilt databases
+  and of the grade's recovered one had not ended at this writing. The
+  derivative's slew repair was ended by the out-of-memory killer and
+  started again. Views of the mended databases are not written.
 - **Grade: hold census at 40 ps.** With the loader's skid registers moved
   onto the trunk, the tree's census found three shift-repair hold buffers on
   func paths with 40.7 to 47.2 ps of setup at SS (`scan_in[5]` and two
@@ -491,7 +495,7 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | test tiles and expected rows (`cases/`, generated by `model/make_cases.py`), the scan model, the checks of the views and the recovery against bad inputs, the proof that mutant 94 is equivalent (`start_taken/`), the odd-length weight images (`weight_tail/`), the reset check's bad case (`reset_assert/`), the drc-fix stage's bad marker lists (`drc_fix/`), and release 3.1's port-trace wrapper (`trace/`), SRAM access counter (`power/`) and mutant draw and proofs (`c4lp_mutants/`) |
 | `constraints/` | SDC for the `func` and `shift` modes; `constraints/g1200/` holds the 1.2 GHz grade's, `constraints/c4/` the four-column derivative's |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/release12.mk` runs them for release 1.2, `flow/grade.mk` for the 1.2 GHz grade, `flow/release13.mk` for release 1.3 with its spare cells (`flow/spares.tcl`, `flow/spare_report.tcl`), `flow/c4.mk` for the four-column derivative, `flow/c4lp.mk` with the `flow/c4lp_*` files for release 3.1 |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and our own layout checks; `flow/release12.mk` runs them for release 1.2, `flow/grade.mk` for the 1.2 GHz grade, `flow/release13.mk` for release 1.3 with its spare cells (`flow/spares.tcl`, `flow/spare_report.tcl`), `flow/c4.mk` for the four-column derivative, `flow/c4lp.mk` with the `flow/c4lp_*` files for release 3.1; `flow/drc_markers/` lists the sign-off drc markers that the drc-fix stage routes around |
 | `eco/` | release 1.2's RTL and bench patches, release 1.3's, the four-column derivative's RTL patch (`eco/rtl_c4.patch`), the loader's mend that every release takes (`eco/rtl_weight_tail.patch`) and release 3.1's (`eco/rtl_c4lp.patch`); the leakage recovery; and, outside the build, the functional ECO of release 1.2 (`eco/functional.mk`, `eco/functional.tcl`, `eco/functional_repair.tcl`) and the metal-only ECO of release 1.3 (`eco/metal.mk`, `eco/metal.tcl`), which the flow at commit fb16a1e runs |
 | `signoff/` | sign-off configurations of release 1.2's closed and recovered databases, of the 1.2 GHz grade's, of release 1.3's (and of its metal ECO, built at commit fb16a1e), of the four-column derivative's closed and recovered databases, and of release 3.1's; the locked limits of both grades and of the derivative, and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, the leakage report, and `signoff.csv`, the figures of the recorded sign-off runs |
