@@ -223,7 +223,9 @@ CI on the machine, and started again. When this record was written:
 - The grade was in its slew repair, release 1.3 in its port-hold stage, and
   the derivative in detailed routing.
 
-Not judged in this run: the views of any of the four; sign-off of the
-grade's recovered database and of release 1.3's rebuilt closed and
-recovered databases had not ended when this record was written (see the
-README); the derivative's closure.
+Later in the run: sign-off of the grade's recovered database and of
+release 1.3's rebuilt closed and recovered databases (port-setup mend in)
+gave SIGNOFF PASS, 29 passed each, ``rtl`` among them, recorded.
+
+Not judged in this run: the views of any of the four; the derivative's
+closure.

@@ -40,58 +40,58 @@ lahore_sce_1200_vt,bench_columns,2
 lahore_sce_1200_vt,bench_tile_cycles,67505
 lahore_sce_1200_vt,bench_tile_neighbors,4214
 lahore_sce_1200_vt,bench_tile_voxels,448
-lahore_sce_1200_vt,cell_area_um2,6561.73
+lahore_sce_1200_vt,cell_area_um2,6628.49
 lahore_sce_1200_vt,core_area_um2,29203.7
 lahore_sce_1200_vt,die_area_um2,30711.6
-lahore_sce_1200_vt,excepted_endpoints,12
-lahore_sce_1200_vt,exceptions,7
-lahore_sce_1200_vt,hold_slack_ns,0.00864
+lahore_sce_1200_vt,excepted_endpoints,16
+lahore_sce_1200_vt,exceptions,8
+lahore_sce_1200_vt,hold_slack_ns,0.002228
 lahore_sce_1200_vt,max_delays_ns,2.4999
 lahore_sce_1200_vt,period_ns,0.8333
-lahore_sce_1200_vt,power_mw,95.364
-lahore_sce_1200_vt,setup_slack_ns,0.012896
-lahore_sce_1200_vt,synth_cells,43028
+lahore_sce_1200_vt,power_mw,95.4632
+lahore_sce_1200_vt,setup_slack_ns,0.01444
+lahore_sce_1200_vt,synth_cells,44000
 lahore_sce_1200_vt,tile_rate,1.0012
 lahore_sce_1200_vt,tile_time_us,56.2519
-lahore_sce_1200_vt,timed_endpoints,31325
-lahore_sce_1200_vt,wire_length_um,379391
+lahore_sce_1200_vt,timed_endpoints,31360
+lahore_sce_1200_vt,wire_length_um,409957
 lahore_sce_13,bench_columns,2
 lahore_sce_13,bench_tile_cycles,67505
 lahore_sce_13,bench_tile_neighbors,4214
 lahore_sce_13,bench_tile_voxels,448
-lahore_sce_13,cell_area_um2,6662.78
+lahore_sce_13,cell_area_um2,6708.39
 lahore_sce_13,core_area_um2,29203.7
 lahore_sce_13,die_area_um2,30711.6
-lahore_sce_13,excepted_endpoints,12
-lahore_sce_13,exceptions,7
-lahore_sce_13,hold_slack_ns,0.000883
+lahore_sce_13,excepted_endpoints,16
+lahore_sce_13,exceptions,8
+lahore_sce_13,hold_slack_ns,0.005468
 lahore_sce_13,max_delays_ns,2.8125
 lahore_sce_13,period_ns,0.9375
-lahore_sce_13,power_mw,85.1443
-lahore_sce_13,setup_slack_ns,0.011728
-lahore_sce_13,synth_cells,43028
+lahore_sce_13,power_mw,85.1745
+lahore_sce_13,setup_slack_ns,0.014877
+lahore_sce_13,synth_cells,43963
 lahore_sce_13,tile_rate,1.0012
-lahore_sce_13,timed_endpoints,31481
-lahore_sce_13,wire_length_um,385026
+lahore_sce_13,timed_endpoints,31531
+lahore_sce_13,wire_length_um,413152
 lahore_sce_13_vt,bench_columns,2
 lahore_sce_13_vt,bench_tile_cycles,67505
 lahore_sce_13_vt,bench_tile_neighbors,4214
 lahore_sce_13_vt,bench_tile_voxels,448
-lahore_sce_13_vt,cell_area_um2,6662.78
+lahore_sce_13_vt,cell_area_um2,6708.39
 lahore_sce_13_vt,core_area_um2,29203.7
 lahore_sce_13_vt,die_area_um2,30711.6
-lahore_sce_13_vt,excepted_endpoints,12
-lahore_sce_13_vt,exceptions,7
-lahore_sce_13_vt,hold_slack_ns,0.008582
+lahore_sce_13_vt,excepted_endpoints,16
+lahore_sce_13_vt,exceptions,8
+lahore_sce_13_vt,hold_slack_ns,0.010328
 lahore_sce_13_vt,max_delays_ns,2.8125
 lahore_sce_13_vt,period_ns,0.9375
-lahore_sce_13_vt,power_mw,84.8831
-lahore_sce_13_vt,setup_slack_ns,0.011723
-lahore_sce_13_vt,standard_cell_leakage_mw,0.0341173
-lahore_sce_13_vt,synth_cells,43028
+lahore_sce_13_vt,power_mw,84.9324
+lahore_sce_13_vt,setup_slack_ns,0.014332
+lahore_sce_13_vt,standard_cell_leakage_mw,0.0345581
+lahore_sce_13_vt,synth_cells,43963
 lahore_sce_13_vt,tile_rate,1.0012
-lahore_sce_13_vt,timed_endpoints,31481
-lahore_sce_13_vt,wire_length_um,385026
+lahore_sce_13_vt,timed_endpoints,31531
+lahore_sce_13_vt,wire_length_um,413152
 lahore_sce_c4,bench_columns,4
 lahore_sce_c4,bench_tile_cycles,33797
 lahore_sce_c4,bench_tile_neighbors,4214

@@ -42,9 +42,12 @@ and routed one V1 corner-spacing marker of release 1.2 around by a scripted
 stage (`flow/drc_fix.tcl`). The grade's closed database, with its two late
 port registers moved to a nearer leaf (`flow/port_late.tcl`), passes every
 sign-off check but `rtl`, which finds 170 registers whose next states
-differ from the RTL while `equiv` and `gatesim` pass; release 1.3's fails
-the same way, and its `load_dest[1]` path is mended in the flow. The
-derivative is in its slew repair. Their items are open (Open items, below).
+differ from the RTL while `equiv` and `gatesim` pass; the grade's
+recovered database (`signoff/lahore_sce_1200_vt.toml`) and release 1.3's
+rebuilt closed and recovered databases (`signoff/lahore_sce_13.toml`,
+`signoff/lahore_sce_13_vt.toml`) give SIGNOFF PASS, 29 passed each,
+recorded. The derivative is in its slew repair. Their items are open (Open
+items, below).
 The releases below keep their commits, runs and verdicts, and their
 databases are built by their own commits.
 
@@ -384,10 +387,11 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
   against synthesized netlist) and `gatesim` (the locked bench and the
   odd-image bench on the final netlist) pass, the synthesis was made from
   the same patched sources, and release 1.2 from the same sources passes
-  `rtl`; the cause is not found. Release 1.3's closed database of the second
-  build failed the same `rtl` points and `load_dest[1]`'s setup (-5.3 ps,
-  mended in the port-setup stage, C28); sign-off of its rebuilt databases
-  and of the grade's recovered one had not ended at this writing. The
+  `rtl`, as do the grade's recovered database and release 1.3's rebuilt
+  ones (SIGNOFF PASS); the cause is not found. Release 1.3's closed
+  database before the port-setup mend (C28) failed the same `rtl` points.
+  Views and our own checks' figures of the grade and release 1.3 are not
+  in the README's tables yet. The
   derivative's slew repair was ended by the out-of-memory killer and
   started again. Views of the mended databases are not written.
 - **Grade: hold census at 40 ps.** With the loader's skid registers moved
