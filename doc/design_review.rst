@@ -693,6 +693,32 @@ the review of release 3.1's plan and of release 3.0's records before it
      - sign-off ``drc`` on release 1.2's rebuilt database (run 035);
        ``make drc-fix-bad`` refuses four bad marker lists and an unrouted
        database
+   * - C31
+     - ``make views`` and ``make leakage-recovery`` from the top made
+       release 1.2's recovered database with the top's settings, not those
+       of its closing flow (core size, clock spacing rule, access rows, the
+       recovery's input-port floor). The recovery's key then differed, and
+       the recovery started again on other settings, so the views would
+       have come from a database other than the signed-off one (run 035,
+       stopped in its first session).
+     - high
+     - From the top, both are made with release 1.2's settings
+       (``R12_SETTINGS``, ``flow/release12.mk``), and its closed database is
+       taken as it lies. The configurations' own views rules are unchanged.
+     - ``make views`` on run 035's folder wrote the views from the
+       signed-off recovered database with no recovery session (key equal)
+   * - C32
+     - The views check read only one form of hold exception, so it stopped
+       on the shift SDC's exemption of the synchronizers' clear pins
+       (``set_false_path -hold`` from both reset pins to
+       ``all_registers -async_pins``), and ``make views-check`` failed on
+       every mended database's views.
+     - medium
+     - The check reads that form too; it removes no port's hold arc, and
+       any other form still stops the check.
+     - ``make views-check`` and ``make g1200-views-check`` on run 035's
+       views; the bad case ``sdc_false_path`` (the same exception to
+       ``-data_pins``) is refused
    * - P1
      - A target that the figure can meet without a saving. The runs kept
        only ``power_mw`` (89.7 mW recovered), the plan took the SRAMs as a

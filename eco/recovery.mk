@@ -61,8 +61,13 @@ $(RECOVERED)/reports/vt_mix_after.txt: $(RECOVERED)/final.odb flow/vt_mix.tcl
 	  openroad -exit -no_init -no_splash -log $(RECOVERED)/vt_mix_after.log flow/vt_mix.tcl
 
 .PHONY: leakage-recovery leakage-report recovery-check-bad signoff-vt
+ifeq ($(origin RECOVERY_BASE),command line)
 leakage-recovery: $(RECOVERED)/final.gds $(RECOVERED)/reports/leakage_before.txt $(RECOVERED)/reports/leakage_after.txt \
   $(RECOVERED)/reports/vt_mix_before.txt $(RECOVERED)/reports/vt_mix_after.txt
+else
+leakage-recovery:
+	$(R12_TOP_MAKE) leakage-recovery
+endif
 
 # Record of the recovery, for make leakage-report RUN=NNN
 # COMMIT names the commit whose scripts built the folder, the checkout's by default.

@@ -32,9 +32,14 @@ eco-sources: $(ECO)/design.json
 # 034), so gates behind a repeater move onto the trunk (CLOCK_GATES_REPEATERS).
 # Sign-off's drc check found one V1 corner-spacing marker at an ICG's clock pin
 # (run 035), which the drc_fix stage routes around (flow/drc_markers).
-R12_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(ECO_RTL_FILES)" \
+R12_SETTINGS = CORE_SIZE="$(G1200_CORE)" RTL_FILES="$(ECO_RTL_FILES)" \
   CLOCK_GATES_EARLY="$(R13_EARLY_GATES)" CLOCK_GATES_REPEATERS=1 CLOCK_NDR=spacing ECO_ACCESS_ROWS=1 FINAL_SOURCE=$(ECO)/drc_fix.odb DRC_FIX_MARKERS=flow/drc_markers/lahore_sce.txt \
   RECOVERY_INPUT_LIMIT=$(R13_INPUT_LIMIT)
+R12_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) $(R12_SETTINGS)
+# make views and make leakage-recovery from the top: release 1.2's recovered
+# database is keyed with these settings, so they are made with them, in this
+# folder, and its closed database is taken as it lies
+R12_TOP_MAKE = $(MAKE) --no-print-directory $(R12_SETTINGS) RECOVERY_BASE=$(ECO)
 
 # Any target of the closing flow on release 1.2, as in make r12-place
 r12-%: $(ECO)/design.json FORCE

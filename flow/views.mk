@@ -12,7 +12,12 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt _ss.lib _ff.li
   _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
 
 .PHONY: views views-check views-check-bad
+ifeq ($(origin RECOVERY_BASE),command line)
 views: $(VIEWS)
+else
+views:
+	$(R12_TOP_MAKE) views
+endif
 
 # Layout
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)

@@ -144,6 +144,13 @@ rm "$work/sdc_opt/${view}_shift_ss.sdc"
 sed '1a\# Port delays as from /opt/signoff/sdc.tcl' "$views/${view}_shift_ss.sdc" > "$work/sdc_opt/${view}_shift_ss.sdc"
 expect sdc_opt "${view}_shift_ss.sdc:2: reference to /opt"
 
+# A hold exception on the reset pins that the check does not know
+copy sdc_false_path
+rm "$work/sdc_false_path/${view}_shift_ss.sdc"
+sed 's/^\(set_false_path -hold -from \[get_ports {rst_n reg_rst_n}\] -to \[all_registers\) -async_pins\]$/\1 -data_pins]/' \
+  "$views/${view}_shift_ss.sdc" > "$work/sdc_false_path/${view}_shift_ss.sdc"
+expect sdc_false_path "cannot parse 'set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -dat"
+
 # Constraints without the setup delay of load_ready
 copy sdc_delay_removed
 rm "$work/sdc_delay_removed/${view}_func_ff.sdc"

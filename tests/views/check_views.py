@@ -519,9 +519,14 @@ def read_sdc_rules(path):
             constants[match[2]] = int(match[1])
         elif text.startswith('set_false_path'):
             match = re.fullmatch(r'set_false_path -hold -from \[get_ports (\w+)\]', text)
+            if match:
+                no_hold.add(match[1])
+                continue
+            # removal at the clear pins alone: the ports keep their other hold checks
+            match = re.fullmatch(r'set_false_path -hold -from \[get_ports \{(\w+(?: \w+)*)\}\] '
+                                 r'-to \[all_registers -async_pins\]', text)
             if not match:
                 unparsed(path, number, line)
-            no_hold.add(match[1])
     return clocks, constants, no_hold
 
 
