@@ -21,21 +21,21 @@ lahore_sce_1200,bench_columns,2
 lahore_sce_1200,bench_tile_cycles,67505
 lahore_sce_1200,bench_tile_neighbors,4214
 lahore_sce_1200,bench_tile_voxels,448
-lahore_sce_1200,cell_area_um2,6561.73
+lahore_sce_1200,cell_area_um2,6628.49
 lahore_sce_1200,core_area_um2,29203.7
 lahore_sce_1200,die_area_um2,30711.6
-lahore_sce_1200,excepted_endpoints,12
-lahore_sce_1200,exceptions,7
-lahore_sce_1200,hold_slack_ns,0.006756
+lahore_sce_1200,excepted_endpoints,16
+lahore_sce_1200,exceptions,8
+lahore_sce_1200,hold_slack_ns,0.002228
 lahore_sce_1200,max_delays_ns,2.4999
 lahore_sce_1200,period_ns,0.8333
-lahore_sce_1200,power_mw,95.6179
-lahore_sce_1200,setup_slack_ns,0.012986
-lahore_sce_1200,synth_cells,43028
+lahore_sce_1200,power_mw,95.7258
+lahore_sce_1200,setup_slack_ns,0.016565
+lahore_sce_1200,synth_cells,44000
 lahore_sce_1200,tile_rate,1.0012
 lahore_sce_1200,tile_time_us,56.2519
-lahore_sce_1200,timed_endpoints,31325
-lahore_sce_1200,wire_length_um,379391
+lahore_sce_1200,timed_endpoints,31360
+lahore_sce_1200,wire_length_um,409957
 lahore_sce_1200_vt,bench_columns,2
 lahore_sce_1200_vt,bench_tile_cycles,67505
 lahore_sce_1200_vt,bench_tile_neighbors,4214
