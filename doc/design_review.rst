@@ -719,6 +719,25 @@ the review of release 3.1's plan and of release 3.0's records before it
      - ``make views-check`` and ``make g1200-views-check`` on run 035's
        views; the bad case ``sdc_false_path`` (the same exception to
        ``-data_pins``) is refused
+   * - C33
+     - The derivative's last stages left two sign-off misses: its second
+       slew round sized the driver of ``drain_step[1]`` (89 loads) up to
+       INVx13, the largest inverter, and 18 of its pins still reached up to
+       334 ps at FF; and the port-setup stage, which moves one path's pin a
+       round, loaded ``load_dest[0]``'s input buffer, so that the loader's
+       ready register missed setup by 1.5 ps at SS through two hold buffers
+       (run 036).
+     - high
+     - The derivative runs a third slew round, which copies a driver that
+       has no larger size, and a second port-setup round
+       (``slew_check_2``, ``port_setup_2``, ``flow/release13.mk``). The
+       third round first stopped on a copy name that the first round had
+       taken (``invalid command name "NULL"``), so a copy now takes the
+       next free name (``flow/slew_repair.tcl``), which names every copy of
+       the earlier runs as before. The other configurations' stages are
+       unchanged.
+     - sign-off ``electrical`` and ``slack`` on the derivative's database
+       of run 036
    * - P1
      - A target that the figure can meet without a saving. The runs kept
        only ``power_mw`` (89.7 mW recovered), the plan took the SRAMs as a

@@ -244,8 +244,9 @@ master's register clock to that of ``reg_clk`` (285.0 ps at SS in run 019).
 The Liberty models carry the block's side of these paths as arcs on ``clk``,
 the register interface included. They include the block's own clock tree, so
 the chip's timer needs no separate latency for it. The table below is
-written from the models of run 019 by ``make model-arcs`` and gives the
-worst over each group's pins, with clock to output at 5 fF.
+written by ``make model-arcs`` from the models of run 036 (release 1.2 laid
+out again with the loader and reset mends, recovered database) and gives
+the worst over each group's pins, with clock to output at 5 fF.
 
 .. include:: model_arcs.rst
 
@@ -700,7 +701,8 @@ definitions are in its own ``lahore_sce_chains.txt``.
 The grade draws 95.6 mW at TT on the workload (run 023, closed database),
 against 84.9 mW for release 1.2, and its worst static drop is 10.1 mV
 (1.44% of 0.7 V) on VDD with the SRAM power scaled to the clock, both
-estimates. Its model arcs, written from its own views by ``make
+estimates. Its model arcs, written from its own views of run 036 (the
+grade laid out again with the mends, recovered database) by ``make
 g1200-model-arcs``:
 
 .. include:: model_arcs_1200.rst
@@ -772,10 +774,12 @@ ECO took 38 spares in six clusters, listed by role in its record
 (``make metal-report``, ``build/r13/metal/reports/metal_edit.txt``).
 ``make spare-report`` on a database lists every spare as free or taken.
 
-Its views come from the metal ECO's database and pass ``make
-metal-views-check``, whose LEF comparison finds release 1.2's size and pin
-shapes. Its model arcs, written from those views by ``make
-metal-model-arcs``:
+Release 1.3 laid out again with the mends takes LAYER.PERR_LANE in its
+RTL, so its views come from its recovered database (``make r13-views``;
+the metal ECO's views are built at commit fb16a1e). They pass ``make
+r13-views-check``, whose LEF comparison finds release 1.2's size and pin
+shapes. Its model arcs, written from those views of run 036 by ``make
+r13-model-arcs``:
 
 .. include:: model_arcs_13.rst
 

@@ -632,6 +632,13 @@ sign-off times them, and each routing only the nets that it touched
   passed two hold buffers on its way to the loader's ready register, whose
   setup missed by 3.7 ps at SS at sign-off, while its hold at FF had 86.7 ps
   (run 034).
+* The derivative then runs a third slew round and a second port-setup round
+  (``slew_check_2``, ``port_setup_2``). Its second slew round had sized the
+  driver of a net of 89 loads up to the largest inverter, which left 18
+  pins at up to 334 ps at FF, and its first port-setup move loaded the
+  input buffer that ``load_dest[0]`` shares with the loader's ready
+  register, whose path through two hold buffers then missed setup by
+  1.5 ps at SS at sign-off (run 036).
 * Where a configuration sets ``PORT_LATE_WINDOW`` (the grade, 30 ps), the
   late-port stage (``flow/port_late.tcl``) times func at SS and moves each
   port register later than the port registers' mean by more than that onto

@@ -80,26 +80,40 @@ $(eval $(call slew_repair_stage,slew_repair,slew_check))
 # buffer through hold buffers into its first logic cell, that pin moves onto
 # the input buffer's output, and the two nets are routed again.
 export PORT_SETUP_MARGIN := 10
-
-$(BUILD)/port_setup.key: $(BUILD)/slew_check.odb FORCE
-	$(call key,$(BUILD)/slew_check.odb $(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl \
-	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_setup.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$(ROUTE_SETTINGS) \
+# Stage $(2) from stage $(1)
+define port_setup_stage
+$$(BUILD)/$(2).key: $$(BUILD)/$(1).odb FORCE
+	$$(call key,$$(BUILD)/$(1).odb $$(CONSTRAINTS)/func.sdc flow/platform.tcl flow/mode.tcl \
+	  flow/extract.tcl flow/spef.tcl flow/eco_procs.tcl flow/port_setup.tcl flow/fill.tcl flow/eco_route.tcl flow/eco_route.sh,$$(ROUTE_SETTINGS) \
 	  ROUTE_THREADS PORT_SETUP_MARGIN)
-
-$(BUILD)/port_setup.odb: $(BUILD)/port_setup.key
-	SPEF_DB=$(BUILD)/slew_check.odb SPEF_FILE=$(BUILD)/slew_check.odb.spef \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_spef.log flow/spef.tcl
-	PORT_SETUP_STEP=find MODE=func CORNER=ss PORT_SETUP_SOURCE=$(BUILD)/slew_check.odb PORT_SETUP_MOVES=$(BUILD)/port_setup_moves.txt \
-	  openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_find.log flow/port_setup.tcl
-	@cat $(BUILD)/port_setup_moves.txt
-	if [ -s $(BUILD)/port_setup_moves.txt ]; then \
-	  PORT_SETUP_STEP=edit PORT_SETUP_SOURCE=$(BUILD)/slew_check.odb PORT_SETUP_MOVES=$(BUILD)/port_setup_moves.txt \
-	    PORT_SETUP_TARGET=$(BUILD)/port_setup_edit.odb \
-	    openroad -exit -no_init -no_splash -log $(BUILD)/port_setup_edit.log flow/port_setup.tcl && \
-	  flow/eco_route.sh $(BUILD)/port_setup_edit.odb $@; \
+$$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
+	SPEF_DB=$$(BUILD)/$(1).odb SPEF_FILE=$$(BUILD)/$(1).odb.spef \
+	  openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_spef.log flow/spef.tcl
+	PORT_SETUP_STEP=find MODE=func CORNER=ss PORT_SETUP_SOURCE=$$(BUILD)/$(1).odb PORT_SETUP_MOVES=$$(BUILD)/$(2)_moves.txt \
+	  openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_find.log flow/port_setup.tcl
+	@cat $$(BUILD)/$(2)_moves.txt
+	if [ -s $$(BUILD)/$(2)_moves.txt ]; then \
+	  PORT_SETUP_STEP=edit PORT_SETUP_SOURCE=$$(BUILD)/$(1).odb PORT_SETUP_MOVES=$$(BUILD)/$(2)_moves.txt \
+	    PORT_SETUP_TARGET=$$(BUILD)/$(2)_edit.odb \
+	    openroad -exit -no_init -no_splash -log $$(BUILD)/$(2)_edit.log flow/port_setup.tcl && \
+	  flow/eco_route.sh $$(BUILD)/$(2)_edit.odb $$@; \
 	else \
-	  cp $(BUILD)/slew_check.odb $@; \
+	  cp $$(BUILD)/$(1).odb $$@; \
 	fi
+endef
+
+$(eval $(call port_setup_stage,slew_check,port_setup))
+
+# A third slew round and a second input-port setup round, where a
+# configuration names port_setup_2 as its final source. On the derivative
+# the second slew round sized the driver of a net of 89 loads up to the
+# largest inverter, which left 18 pins at up to 334 ps at FF, and the first
+# port-setup move loaded the input buffer that load_dest[0] shares with the
+# loader's ready register, whose path through two hold buffers then missed
+# by 1.5 ps at SS (sign-off, run 036). The third round copies a driver that
+# has no larger size; the second port-setup round finds the path again.
+$(eval $(call slew_repair_stage,port_setup,slew_check_2))
+$(eval $(call port_setup_stage,slew_check_2,port_setup_2))
 
 # Late port registers (flow/port_late.tcl), where a configuration sets
 # PORT_LATE_WINDOW (ps): a port register later than the mean arrival of clk

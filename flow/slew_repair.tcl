@@ -145,8 +145,13 @@ foreach net $nets {
     }
     set keyed [lsort -integer -index 0 $keyed]
     set moved [lrange $keyed [expr {[llength $keyed] / 2}] end]
-    set copy [odb::dbInst_create $block [$driver getMaster] slew_repair_copy_[llength $changed]]
-    set copy_net [odb::dbNet_create $block slew_repair_copy_[llength $changed]_net]
+    # An earlier round's copy may hold the name already (run 036).
+    set index [llength $changed]
+    while {[$block findInst slew_repair_copy_$index] ne "NULL" || [$block findNet slew_repair_copy_${index}_net] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] slew_repair_copy_$index]
+    set copy_net [odb::dbNet_create $block slew_repair_copy_${index}_net]
     foreach term [$driver getITerms] {
       if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
         [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
