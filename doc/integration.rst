@@ -895,8 +895,9 @@ estimates.
 The eight SRAMs are the same macros as in ``lahore_sce``, placed by the
 derivative's own floorplan, and its figures rest on their typical views in
 the same way (Estimates from the SRAM views). Its model arcs, written from
-its own views by ``make c4-model-arcs``, are those of release 1.3 pin for
-pin, with other values:
+its own views of run 036 (the derivative laid out again with the mends,
+recovered database) by ``make c4-model-arcs``, are those of release 1.3 pin
+for pin, with other values:
 
 .. include:: model_arcs_c4.rst
 

@@ -185,28 +185,51 @@ that within one period: a pin that falls at a clock edge has the outputs
 low at the receiver for the next edge, and no transfer completes from that
 edge on. A transfer may still complete at the edge that the fall precedes.
 ``make reset-assert-check`` times these paths at SS and FF on the
-extracted wires of a database and holds each to its bound. On release
-1.2's signed-off databases (run 035) the paths take at most, at SS:
+extracted wires of a database and holds each to its bound. On the mended
+databases (runs 035 and 036) the paths take at most, at SS:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Output
-     - Closed database
-     - Recovered database
-   * - ``rst_n``
-     - ``load_ready``
+   * - Database
+     - ``rst_n`` to ``load_ready``
+     - ``rst_n`` to ``out_valid``
+     - ``reg_rst_n`` to the latest AXI output
+   * - Release 1.2, closed
      - 393.8 ps
+     - 404.3 ps
+     - 615.3 ps (``axi_wready``)
+   * - Release 1.2, recovered
      - 393.8 ps
-   * - ``rst_n``
-     - ``out_valid``
      - 404.3 ps
-     - 404.3 ps
-   * - ``reg_rst_n``
-     - ``axi_wready`` (the latest AXI output)
-     - 615.3 ps
-     - 773.0 ps
+     - 773.0 ps (``axi_wready``)
+   * - 1.2 GHz grade, closed
+     - 343.5 ps
+     - 406.8 ps
+     - 619.5 ps (``axi_wready``)
+   * - 1.2 GHz grade, recovered
+     - 343.3 ps
+     - 405.2 ps
+     - 778.1 ps (``axi_wready``)
+   * - Release 1.3, closed
+     - 411.5 ps
+     - 418.6 ps
+     - 513.2 ps (``axi_arready``)
+   * - Release 1.3, recovered
+     - 411.5 ps
+     - 418.6 ps
+     - 611.8 ps (``axi_arready``)
+   * - Derivative, closed
+     - 409.7 ps
+     - 459.4 ps
+     - 561.1 ps (``axi_bvalid``)
+   * - Derivative, recovered
+     - 409.7 ps
+     - 459.4 ps
+     - 603.2 ps (``axi_bvalid``)
+
+The bounds are those of the table above: 467.5, 562.5 and 1,030 ps at
+937.5 ps, and 363.3, 458.3 and 821.6 ps for the grade at 833.3 ps.
 
 After the pin rises, the port stays idle for three edges of its clock and
 accepts transfers from the fourth.

@@ -359,3 +359,13 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
      - release 1.2 and grade: drc passes
      - 6,612.8 (release 1.2 closed); 6,628.5 (grade closed)
      - 035-mends-closure.rst
+   * - 036
+     - cf24ea0, b6be3cb
+     - the grade's closed database signed off; views of release 1.2, the grade and release 1.3 written and checked; the derivative's third slew round and second port-setup round, its closed and recovered databases signed off and its views written
+     - +16.6 (sign-off, grade closed); +9.0 / +9.0 (sign-off, derivative closed / recovered)
+     - 0
+     - +2.2 (sign-off worst, grade closed); +10.7 / +11.0 (derivative closed / recovered)
+     - 0
+     - grade and derivative: drc passes
+     - 8,569.6 (derivative closed)
+     - 036-mends-signoff.rst

@@ -96,38 +96,38 @@ lahore_sce_c4,bench_columns,4
 lahore_sce_c4,bench_tile_cycles,33797
 lahore_sce_c4,bench_tile_neighbors,4214
 lahore_sce_c4,bench_tile_voxels,448
-lahore_sce_c4,cell_area_um2,8483.49
+lahore_sce_c4,cell_area_um2,8569.58
 lahore_sce_c4,core_area_um2,32535.1
 lahore_sce_c4,die_area_um2,34125.6
-lahore_sce_c4,excepted_endpoints,12
-lahore_sce_c4,exceptions,7
-lahore_sce_c4,hold_slack_ns,0.011374
+lahore_sce_c4,excepted_endpoints,16
+lahore_sce_c4,exceptions,8
+lahore_sce_c4,hold_slack_ns,0.010715
 lahore_sce_c4,max_delays_ns,2.8125
 lahore_sce_c4,period_ns,0.9375
-lahore_sce_c4,power_mw,90.2376
-lahore_sce_c4,setup_slack_ns,0.012191
-lahore_sce_c4,synth_cells,57336
+lahore_sce_c4,power_mw,90.5238
+lahore_sce_c4,setup_slack_ns,0.008969
+lahore_sce_c4,synth_cells,58401
 lahore_sce_c4,tile_rate,1.00252
-lahore_sce_c4,timed_endpoints,36073
-lahore_sce_c4,wire_length_um,433322
+lahore_sce_c4,timed_endpoints,36108
+lahore_sce_c4,wire_length_um,470017
 lahore_sce_c4_vt,bench_columns,4
 lahore_sce_c4_vt,bench_tile_cycles,33797
 lahore_sce_c4_vt,bench_tile_neighbors,4214
 lahore_sce_c4_vt,bench_tile_voxels,448
-lahore_sce_c4_vt,cell_area_um2,8483.49
+lahore_sce_c4_vt,cell_area_um2,8569.58
 lahore_sce_c4_vt,core_area_um2,32535.1
 lahore_sce_c4_vt,die_area_um2,34125.6
-lahore_sce_c4_vt,excepted_endpoints,12
-lahore_sce_c4_vt,exceptions,7
-lahore_sce_c4_vt,hold_slack_ns,0.011252
+lahore_sce_c4_vt,excepted_endpoints,16
+lahore_sce_c4_vt,exceptions,8
+lahore_sce_c4_vt,hold_slack_ns,0.010958
 lahore_sce_c4_vt,max_delays_ns,2.8125
 lahore_sce_c4_vt,period_ns,0.9375
-lahore_sce_c4_vt,power_mw,89.7393
-lahore_sce_c4_vt,setup_slack_ns,0.01218
-lahore_sce_c4_vt,synth_cells,57336
+lahore_sce_c4_vt,power_mw,90.0373
+lahore_sce_c4_vt,setup_slack_ns,0.008969
+lahore_sce_c4_vt,synth_cells,58401
 lahore_sce_c4_vt,tile_rate,1.00252
-lahore_sce_c4_vt,timed_endpoints,36073
-lahore_sce_c4_vt,wire_length_um,433322
+lahore_sce_c4_vt,timed_endpoints,36108
+lahore_sce_c4_vt,wire_length_um,470017
 lahore_sce_metal,bench_columns,2
 lahore_sce_metal,bench_tile_cycles,67505
 lahore_sce_metal,bench_tile_neighbors,4214
